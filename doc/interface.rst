@@ -1,0 +1,176 @@
+lodos-fex interface
+===================
+
+This is what the chip sees of lodos-fex at its ports and registers. The
+behaviour behind it is in the *lodos-fex specification*. Everything here is
+meant to be verified from.
+
+Ports
+-----
+
+All ports are synchronous to the clock given, sampled or launched on its
+rising edge. Input budgets are the part of the period used outside the block,
+counted from the mean clock arrival at the block's registers.
+
+=================  =====  =====  ==========  ============================================
+port               dir    width  clock       use
+=================  =====  =====  ==========  ============================================
+``clk``            in     1                  core clock, 140 MHz
+``rst_n``          in     1      async       core reset, active low
+``smp_data``       in     192    ``clk``     samples, channel c on bits ``12c+11:12c``
+``smp_valid``      in     1      ``clk``     one sample per channel on ``smp_data``
+``ts_sync``        in     1      ``clk``     time base sync
+``hit_data``       out    64     ``clk``     hit record
+``hit_valid``      out    1      ``clk``     ``hit_data`` holds a record
+``hit_ready``      in     1      ``clk``     the receiver takes the record
+``apb_pclk``       in     1                  APB clock, 50 MHz, asynchronous to ``clk``
+``apb_presetn``    in     1      async       APB reset, active low
+``apb_psel``       in     1      apb_pclk    APB select
+``apb_penable``    in     1      apb_pclk    APB access phase
+``apb_pwrite``     in     1      apb_pclk    write access
+``apb_paddr``      in     8      apb_pclk    byte address, bits 1:0 ignored
+``apb_pwdata``     in     32     apb_pclk    write data
+``apb_prdata``     out    32     apb_pclk    read data, valid with ``apb_pready``
+``apb_pready``     out    1      apb_pclk    access completes in this cycle
+``apb_pslverr``    out    1      apb_pclk    access completes with an error
+``scan_en``        in     1                  scan shift enable
+``scan_mode``      in     1                  test mode: clock gates open, resets bypassed
+``scan_in``        in     8                  scan chain inputs
+``scan_out``       out    8                  scan chain outputs
+=================  =====  =====  ==========  ============================================
+
+==============================  ======================  ========================
+interface                       edge                    budget in ``func``
+==============================  ======================  ========================
+``smp_*``                       south                   input 2.6 ns
+``hit_*``                       north                   input and output 3.6 ns
+``ts_sync``                     west                    input 2.5 ns
+``apb_*``                       west                    input 9 ns, output 8 ns
+``scan_*``, ``clk``, ``rst_n``  west                    25% of the period
+==============================  ======================  ========================
+
+In ``shift`` mode every port is budgeted at 10 ns in and out, at 25 MHz.
+Inputs are specified as driven by ``sg13g2_buf_2``, and every output drives
+20 fF.
+
+Sample bus
+~~~~~~~~~~
+
+``smp_valid`` is 1 for one cycle with each set of 16 samples, nominally every
+fourth cycle. A ``smp_valid`` that comes less than four cycles after the last
+accepted one is ignored and counted in ``STROBE_ERRORS``. Longer gaps are
+allowed and cost nothing. The first sample after a reset has sample index 0.
+
+``ts_sync`` is 1 for one or more cycles. The sample that arrives in the same
+cycle as ``ts_sync``, or otherwise the next sample, gets coarse time 0. A
+record carries the coarse time of the sample before its crossing, counted from
+the last ``ts_sync`` seen before the record passed the crossing-select stage,
+modulo 2^20. A record whose crossing came before that ``ts_sync`` carries a
+time just below 2^20.
+
+Hit port
+~~~~~~~~
+
+``hit_valid`` and ``hit_data`` come straight from registers. A record is taken
+in a cycle in which ``hit_valid`` and ``hit_ready`` are both 1. ``hit_data``
+holds its value while ``hit_valid`` is 1 and ``hit_ready`` is 0. ``hit_ready``
+may be low for any time: the block stores up to 258 records (256 in the FIFO
+and two in the output stage) and then stops its extractor. Windows that wait
+too long for the extractor are discarded and counted.
+
+=======  ===========  ==============================================================
+bits     field        meaning
+=======  ===========  ==============================================================
+63:60    channel      0 to 15
+59:40    coarse time  sample index of the sample before the crossing, from ``ts_sync``
+39:32    fine time    crossing point between that sample and the next, in 1/256
+31:13    charge       sum of the window samples minus the baseline, signed
+12       pileup       a second trigger came while the window was open
+11:0     baseline     floor of the mean of the 8 pre-trigger samples
+=======  ===========  ==============================================================
+
+APB
+~~~
+
+The slave follows APB (AMBA 3 with ``pready`` and ``pslverr``). ``apb_pready``
+is low from the first access-phase cycle until the core has performed the
+access, normally four to six ``apb_pclk`` cycles, and high for exactly the
+completing cycle. ``apb_prdata`` and ``apb_pslverr`` are 0 in every other
+cycle.
+
+Registers
+---------
+
+All registers are 32 bits wide at word addresses. Bits not listed read as 0
+and ignore writes.
+
+=======  ===============  =======  ==================================================  =========================
+address  name             access   fields                                              reset
+=======  ===============  =======  ==================================================  =========================
+0x00     ``IDENT``        RO       identification, ``0x4C465801``
+0x04     ``CONFIG``       RW       [5:0] ``window_length``, [10:8] ``fraction``        32, 4
+0x08     ``ENABLE``       RW       [15:0] one enable per channel                        0xFFFF
+0x0C     ``STATUS``       RO       [4:0] queue entries, [24:16] FIFO records,
+                                   [27:26] output stage records
+0x10     ``STROBE_ERRORS``  RO/C   [15:0] rejected strobes                              0
+0x40+4c  ``THRESHOLD``    RW       [13:0] trigger threshold of channel c                256
+0x80+4c  ``DROPS``        RO/C     [15:0] windows of channel c dropped at a full queue  0
+0xC0+4c  ``DISCARDS``     RO/C     [15:0] windows of channel c discarded as stale       0
+=======  ===============  =======  ==================================================  =========================
+
+RO/C registers are counters. They stop at 0xFFFF, and a write of any value
+clears them. ``window_length`` is stored as 4 when a smaller value is written
+and as ``MAX_WINDOW`` when a larger one is. A ``fraction`` of 0 is stored
+as 1. The constant-fraction threshold is ``fraction/8`` of the peak.
+
+An access to any other address (0x14 to 0x3C), and a write to ``IDENT`` or
+``STATUS``, completes with ``apb_pslverr`` and has no effect. Reads of such
+addresses return 0.
+
+When requests meet
+------------------
+
+=====================================================  =====================================================
+case                                                   outcome
+=====================================================  =====================================================
+counter read in the cycle it increments                the read returns the value before the increment
+counter clear in the cycle it increments               the counter ends at 1 (the event is kept)
+``THRESHOLD`` or ``ENABLE`` written with windows open  takes effect at the next sample; an open window of a
+                                                       channel being disabled is abandoned without a count,
+                                                       and the channel blanks its next 12 samples
+``window_length`` written with windows open            an open window keeps its end; a retrigger uses the
+                                                       new length
+``fraction`` written with windows in the extractor     a window uses the value in force at its threshold
+                                                       stage
+two windows offered in one cycle                       cannot happen: each bank offers only in its own
+                                                       write slot, and only one lane of a bank completes a
+                                                       word per sample
+offer to a full queue in a cycle with a pop            the offer is dropped; the pop does not make room
+FIFO full and a record drained in one cycle            the extractor stays stopped in that cycle and moves
+                                                       in the next
+``ts_sync`` in the same cycle as ``smp_valid``         that sample gets coarse time 0
+coarse time or sample index past 2^20                  both wrap to 0; records stay correct
+=====================================================  =====================================================
+
+Resets
+------
+
+``rst_n`` alone clears the core: configuration back to its reset values,
+counters, discriminators, queue, extractor, FIFO pointers and output stage.
+Records not yet taken at the port are lost, and the SRAM contents are not
+used again until rewritten. ``hit_valid`` is 0 from the assertion of
+``rst_n`` until after its release, samples are ignored, and every APB access
+in that time completes with ``apb_pslverr`` and no effect. The core leaves
+reset two ``clk`` cycles after ``rst_n`` rises, and its channels then blank
+12 samples before they can trigger.
+
+``apb_presetn`` alone resets only the bridge. The core keeps its
+configuration, counters and traffic. While ``apb_presetn`` is low,
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 and no access is
+taken. An access that was in progress is abandoned, and a write that the core
+had already performed stays done. The first access after release works
+normally.
+
+A reset of one side never lets a request or acknowledge of the other through
+stale: the core takes a request only after seeing it low since its own reset,
+and the bridge raises one only after seeing the acknowledge low.

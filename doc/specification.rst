@@ -1,0 +1,374 @@
+lodos-fex specification
+=======================
+
+lodos-fex is the feature-extraction digitizer for 16 channels of the
+photodetector readout ASIC. Each channel delivers a 12-bit unsigned sample
+every fourth core cycle (35 MS/s at 140 MHz). A discriminator per channel finds
+pulses, the samples around each pulse stay in a lookback memory, and one shared
+pipelined extractor turns each pulse window into a 64-bit hit record with its
+baseline, charge and constant-fraction time. Records leave through a
+valid/ready port, and configuration and counters sit behind a 32-bit APB
+slave. The chip carries four copies of the block, hardened flat in IHP SG13G2
+as the level ``lodos_fex``.
+
+This document is the reference for the RTL, the reference model and the
+testbench. Where it gives a rule as pseudo-code, the RTL and the model follow
+it cycle for cycle. The ports and registers are in the interface description
+(*lodos-fex interface*), and the floorplan and budgets are derived in
+`Physical plan`_ below.
+
+Conventions
+-----------
+
+A *cycle* is one period of ``clk``. A register written "in cycle n" shows its
+new value from cycle n+1. Sample indices, coarse times and all arithmetic on
+them are modulo 2^20. ``MAX_WINDOW`` is the RTL parameter that sizes the
+window (32 as built). Channel ``c`` belongs to bank ``b = c / 4`` and has the
+lane number ``j = c mod 4`` within its bank.
+
+Units
+-----
+
+============================  ==============================================================
+module                        contents
+============================  ==============================================================
+``fex_capture``               sample bus and strobe registers, strobe check, slot phase,
+                              sample index, ``ts_sync`` register and time base
+``fex_sample_packer``         four-sample word assembly per channel, bank write registers
+``fex_lookback_bank`` (x4)    one 256x48 SRAM, its write slot and read-capture register
+``fex_discriminator`` (x16)   running sum, baseline tracker, trigger, window, pileup flag
+``fex_window_queue``          slot arbiter over the offers, 16-entry queue, drop events
+``fex_scheduler``             next-window register, read sequencer, ring check, stall
+``fex_extractor``             bank select, alignment, sums, peak, threshold, comparators,
+                              crossing select, interpolation divider
+``fex_record_packer``         record assembly, FIFO write or bypass
+``fex_output_fifo``           256x64 SRAM, occupancy and full flag, two-entry output stage
+``fex_apb_bridge``            APB slave in the ``apb_pclk`` domain, request/acknowledge
+``fex_registers``             configuration, counters and status in the core domain
+``fex_sram_256x48``,          SRAM wrappers (BIST pins inactive, ``A_DLY`` tied to 1)
+``fex_sram_256x64``
+``fex_clock_gate``            ``sg13g2_slgcp_1`` with its test pin on ``scan_mode``
+``fex_sync``                  two-flop synchronizer
+``fex_reset_sync``            asynchronous assert, synchronous release, bypassed by
+                              ``scan_mode``
+``lodos_fex``                 top level
+============================  ==============================================================
+
+Clocks and resets
+-----------------
+
+``clk`` (140 MHz, 7.142 ns) clocks everything except the APB bridge, which
+runs on ``apb_pclk`` (50 MHz, asynchronous to ``clk``). ``rst_n`` resets the
+core and ``apb_presetn`` the bridge. Each is asserted asynchronously and
+released through its own ``fex_reset_sync``, two flops on the clock of its
+domain. While ``scan_mode`` is 1 the synchronizers pass the reset pin straight
+through and every clock gate is open.
+
+Sample capture and time base
+----------------------------
+
+``smp_data`` and ``smp_valid`` are registered at the pins. The strobe check
+keeps the write slots intact: a strobe is accepted only if the previous
+accepted strobe was at least four cycles earlier. In terms of registers, a
+``smp_valid`` seen at the pins in cycle n is accepted when, in cycle n,
+``sample_strobe`` is 0 and ``slot_phase`` is 2 or more. An accepted strobe
+sets ``sample_strobe`` for cycle n+1 and loads ``sample_data`` with the bus. A
+rejected one leaves both untouched and counts in ``STROBE_ERRORS``. Missing
+strobes are harmless: nothing is written until the next sample arrives.
+
+``slot_phase`` (0 to 4) is 0 in the cycle after ``sample_strobe``, counts up
+by one each cycle and stops at 4, which means no write is due. It resets to
+4. Bank ``b`` writes in the cycle in which ``slot_phase`` equals ``b``.
+
+``sample_index`` is the index of the sample held in ``sample_data``. It resets
+to 2^20-1 and increments with every accepted strobe, so the first sample after
+a reset has index 0. It never stops or jumps, and the ring bookkeeping uses it
+alone.
+
+``ts_sync`` is registered at its pin. In a cycle in which the registered
+``ts_sync`` is 1, ``ts_base`` is loaded with ``sample_index`` if
+``sample_strobe`` is also 1, and with ``sample_index + 1`` otherwise. In other
+words, the sample that arrives together with ``ts_sync``, or the next one if
+none does, gets coarse time 0. ``ts_base`` resets to 0. The coarse time of a
+sample with index x is ``(x - ts_base) mod 2^20``, evaluated with the
+``ts_base`` in force when the record passes the crossing-select stage. A
+record whose crossing precedes the last ``ts_sync`` therefore carries a time
+just below 2^20, which is its distance before the sync modulo 2^20.
+
+Sample packer and lookback banks
+--------------------------------
+
+A bank word holds four consecutive samples of one channel. Lane ``j`` of a
+bank starts its words at sample phase ``j``: sample x of channel c lies in the
+word with first sample ``x - ((x - j) mod 4)``, at position
+``l = (x - j) mod 4``, on bits ``12l+11:12l``. The word address is
+``{j[1:0], w[5:0]}`` with ``w = ((x - j) mod 2^20) >> 2`` (low six bits), so
+each channel owns a ring of 64 words (256 samples).
+
+At the strobe of sample i, the word of lane ``(i + 1) mod 4`` completes in
+every bank. The packer keeps the first three samples of each channel's open
+word in an assembly register and, for the completing lane, loads the bank's
+write data register with the full word and its write address register with
+its address. Both are written only on ``sample_strobe``. Bank b then writes
+that word in its slot (``slot_phase == b``). The four banks write in four
+different cycles, so every bank is free for reads in three cycles of four.
+
+The bank's read-capture register takes ``A_DOUT`` in the cycle after a read
+(see `Extractor pipeline`_). ``A_DOUT`` holds its value until the next read of
+the same bank, and a write does not change it.
+
+Discriminator
+-------------
+
+Every discriminator register is written only on ``sample_strobe``. At the
+strobe of sample i with value x[i] (the channel's 12 bits of
+``sample_data``), the discriminator evaluates, in this order:
+
+1. ``sum4 = x[i] + x[i-1] + x[i-2] + x[i-3]`` (14 bits), from three history
+   registers that shift on every strobe and reset to 0.
+2. ``above = sum4 > (track >> 4) + threshold``, a 15-bit comparison.
+   ``track`` is an 18-bit baseline accumulator holding 16 times the tracked
+   four-sample baseline. ``threshold`` is the channel's 14-bit register.
+3. ``armed = enable and (blank == 12)``, where ``blank`` counts enabled
+   samples and saturates at 12.
+4. ``trigger = armed and above and not above_prev``.
+5. Window update, with ``L = window_length`` and ``M = MAX_WINDOW``:
+
+   - trigger and no window open: open with start ``t = i``, end
+     ``e = i + L - 1``, pileup 0;
+   - trigger and a window open: pileup 1, ``e = max(e, min(i + L - 1, t + M - 1))``;
+   - then, if a window is open, ``e <= i`` and ``(i - j) mod 4 == 3`` (the
+     word holding the last sample completes now): the window closes and is
+     offered. ``win_done`` is set with the descriptor start ``s0 = t - 8``,
+     length ``n = e - t + 1`` and the pileup flag. Otherwise ``win_done`` is
+     cleared.
+
+6. Baseline: if ``blank < 12``, ``track = sum4 << 4``; else, if no window was
+   open before this strobe, ``track = track + sum4 - (track >> 4)``; else
+   ``track`` holds.
+7. ``above_prev = above``; ``blank = min(blank + 1, 12)``; history shifts.
+
+A window therefore stays open for retriggers until it is offered, up to three
+samples after its last sample. With ``enable`` at 0 the strobe clears
+``blank``, ``above_prev`` and ``win_done``, abandons an open window without
+offering or counting it, and holds ``track``. The history registers shift
+regardless.
+
+Triggers are ignored for the first 12 samples after reset and after a channel
+is enabled, because ``blank`` starts at 0. The first sample that can trigger
+is the 13th, so all 8 pre-trigger samples and the up to 3 samples of word
+phase ahead of them were written since. ``window_length`` takes values 4 to
+``MAX_WINDOW``. With at least 4 samples per window, a channel offers at most
+once per sample period, and consecutive offers of one channel are at least
+four samples apart.
+
+Window queue
+------------
+
+``win_done`` stays high for one sample period. The queue takes the offer of
+bank b's completing channel in bank b's write slot, the same cycle in which
+the bank writes the last word. Only one lane per bank completes a word per
+sample, so the slots form a fixed round robin over the four banks and two
+offers never meet in one cycle. An entry holds the channel (4 bits), ``s0``
+(20 bits), ``n`` (6 bits) and the pileup flag.
+
+In a cycle with an offer, the offer is pushed if the registered queue count
+is below 16, and otherwise dropped and counted on its channel's drop counter.
+A pop in the same cycle does not make room. The queue is not held by the
+stall. The count is ``count + push - pop`` each cycle.
+
+Scheduler
+---------
+
+The scheduler reads each window from its bank, one 48-bit word per read. For a
+window of channel c with start ``s0`` and length n, the offset is
+``o = (s0 - j) mod 4``, the first word's first sample is ``a0 = s0 - o``, and
+the window needs ``R = ((o + 8 + n - 1) >> 2) + 1`` reads of consecutive ring
+words, starting at word ``((a0 - j) mod 2^20) >> 2``. At n = 32 that is 10 or
+11 reads.
+
+State: a next-window register ``nxt`` (valid flag, descriptor and
+precomputed bank, first word and read count) and the current window ``cur``
+(busy flag, bank, lane, next word, first sample ``a`` of the next word, beat
+number, reads left, descriptor). All of it is held by the stall.
+
+The stall is decided from registers in the cycle it takes effect::
+
+    stall = fifo_full or (cur.busy and slot_phase == cur.bank)
+
+In every cycle without a stall, in this order:
+
+1. If ``cur.busy``, attempt the next read of ``cur``. Otherwise, if
+   ``nxt.valid`` and ``slot_phase != nxt.bank``, load ``cur`` from ``nxt``
+   and attempt its first read in this same cycle; ``nxt`` is then consumed.
+   A window whose first read would fall on its own bank's slot waits, without
+   a stall, so the tail of the window ahead keeps moving.
+2. An attempt checks the ring: the read is allowed if
+   ``(sample_index - a) mod 2^20 <= 258``. A word counts as overwritten from
+   the strobe that completes its successor in the ring, whether or not the
+   bank has written that successor yet.
+
+   - Allowed: the bank is read at ``{j, word}``, and a beat enters the
+     pipeline with its beat number k and ``last = (left == 1)``. Then
+     ``word += 1``, ``a += 4``, ``k += 1``, ``left -= 1``, and ``cur.busy``
+     stays set while reads are left.
+   - Refused: no read. A terminal beat (``last = 1``, ``discard = 1``)
+     enters the pipeline, ``cur.busy`` clears and the channel's discard
+     counter increments. The window gives no record.
+
+3. If ``nxt`` is empty or consumed in this cycle and the queue is not empty,
+   ``nxt`` takes the queue head and the queue pops.
+
+In a stalled cycle nothing of this happens, and the active bank's read enable
+is held low in the same cycle. The stall is raised only by registers outside
+the held set: ``slot_phase``, the FIFO occupancy and full flag, their copies,
+and the bank write side. A held ``slot_phase`` would freeze the stall forever.
+
+The active bank is the bank of ``cur`` while ``cur.busy``; between windows
+there is none. The next window's first read comes in the first free cycle
+after the last read of the window ahead, or one cycle later if that cycle is
+its own bank's slot. A slot stall can therefore fall in the tail of a window
+only while a following window is busy.
+
+Reads of a window that sits in the queue or in ``nxt`` under back-pressure are
+checked when they are issued, so a window whose ring has moved on is
+discarded whole and no record is ever built from newer samples. The check
+uses the 20-bit index, so it aliases only after a window has waited 2^20 - 259
+samples (about 30 ms); such a window is not recognized as stale. This is a
+known limit of the block.
+
+Extractor pipeline
+------------------
+
+The extractor takes four samples per beat. Every register from the read
+issue to the pack stage is held by the stall, so a beat advances one stage in
+each cycle without a stall. The stages, in advancing cycles after a beat's
+read issue:
+
+=====  ====================  ===============================================================
+cycle  stage                 work
+=====  ====================  ===============================================================
+0      read issue            scheduler presents address and read enable
+1      read capture          ``A_DOUT`` into the capture register beside the bank
+2      select and align      4:1 bank select; sample r of the window is lane l of beat k,
+                             with ``r = 4k + l - o``; lanes outside 0 to ``n + 7`` are ignored
+3      accumulate            pre-trigger sum of ``r`` 0 to 7, raw sum and raw peak of
+                             ``r`` 8 to ``n + 7``, window array ``s[r - 8]``, last
+                             pre-trigger sample ``p7`` (r = 7); the first beat restarts them
+4      threshold             last beat only: per-window registers, see below
+5      compare               ``cmp[k] = (k < n) and (s[k] > T)``, all ``MAX_WINDOW`` at once
+6      crossing select       first k with ``cmp[k]``, its sample and the one before, coarse time
+7-9    interpolate           8-bit quotient, three stages of the restoring divider
+10     pack                  record into the FIFO, or into the output stage
+=====  ====================  ===============================================================
+
+A terminal beat flows through the same stages and produces nothing.
+
+At the threshold stage, with ``f`` taken from ``CONFIG`` in that cycle::
+
+    B      = presum >> 3                          baseline, 12 bits
+    peak   = rawpeak - B                          signed
+    thr    = floor(f * peak / 8)                  arithmetic shift, f = 1 to 7
+    T      = B + thr                              raw threshold, signed
+    charge = rawsum - n * B                       19 bits, signed
+
+The per-window values (``B``, ``T``, charge, ``p7``, ``s0``, ``n``, channel,
+pileup) are captured into registers of that window's own at this stage,
+because the next window can follow three cycles behind. Its first two or
+three beats restart the pre-trigger sum, raw sum, peak and ``p7``, and its
+first window sample writes ``s[0]`` no earlier than the end of the
+crossing-select cycle of the window ahead. No stage may be added between
+accumulate and crossing select unless the window array is double-buffered.
+
+Crossing select, with ``k*`` the lowest k with ``cmp[k]`` (``k* = 0`` when
+none is set)::
+
+    a      = p7 if k* == 0 else s[k* - 1]
+    b      = s[k*]
+    coarse = (s0 + 7 + k* - ts_base) mod 2^20    the sample before the crossing
+    fine   = floor((T - a) * 256 / (b - a))   if a crossing exists and a <= T
+           = 0                                 otherwise
+
+A crossing is the first window sample strictly above ``T``, so for k* above 0
+the sample before it is at or below ``T`` and the quotient lies in 0 to 255.
+A crossing can exist only with ``peak > 0``. With no crossing (a flat or
+negative window) the record carries the coarse time of the last pre-trigger
+sample and fine time 0. At the first window sample the sample before is
+``p7``; if ``p7`` is already above ``T``, the fine time is 0.
+
+The record is::
+
+    [63:60] channel   [59:40] coarse time   [39:32] fine time
+    [31:13] charge    [12] pileup           [11:0] baseline B
+
+Output FIFO and output stage
+----------------------------
+
+The record packer writes the 256x64 single-port FIFO, or the two-entry output
+stage directly. ``hit_valid`` and ``hit_data`` come straight from the output
+stage's head. None of these registers is held by the stall. In each cycle,
+with registered ``count`` (records in the SRAM), ``inflight`` (a FIFO read
+issued in the previous cycle) and ``stage`` (output stage entries)::
+
+    pop      = hit_valid and hit_ready
+    record   = pack stage holds a record and no stall
+    bypass   = record and count == 0 and not inflight and stage < 2
+    write    = record and not bypass
+    read     = not write and count > 0 and stage + inflight < 2
+    count    = count + write - read;  fifo_full = (count == 256)
+    stage    = stage - pop + inflight + bypass
+    inflight = read
+
+Entries join the output stage in order: the read data that arrives
+(``A_DOUT``, when ``inflight``) or the bypassed record, behind the entries
+that remain after the pop. A write takes the port before a read. The bypass
+needs an empty FIFO and no read in flight, so a record never overtakes one
+still on ``A_DOUT``. The full flag stops the extractor before a record could
+be lost.
+
+Register file and APB
+---------------------
+
+Configuration and counters live in the core domain. The bridge carries each
+APB access over by a four-phase request/acknowledge handshake: it holds the
+address, direction and write data stable, raises the request, and holds
+``apb_pready`` low until the synchronized acknowledge comes back with the read
+data and error flag, which the core holds stable until the request falls. The
+core performs the access in one cycle, the first in which it sees the
+synchronized request high, and raises the acknowledge. A register written in
+cycle n acts from cycle n+1, and a read returns the value of cycle n.
+
+While the core is in reset the bridge completes every access with
+``apb_pslverr`` and no effect. Its core-in-reset flag is set asynchronously by
+``rst_n`` and released through a synchronizer on ``apb_pclk``, and it takes
+priority over the acknowledge. The core accepts a request only after seeing it
+low since its own reset, and the bridge raises a request only after seeing the
+acknowledge low. A reset of one side alone therefore never lets a stale
+request or acknowledge through.
+
+Latency and throughput
+----------------------
+
+Latency runs from the cycle of a window's first read to the first cycle in
+which its record is on ``hit_data`` with ``hit_valid``, without back-pressure.
+It must not exceed 32 cycles.
+
+A window of R reads issues them in at most ``R + ceil(R/3)`` cycles (15 for
+R = 11, when the first read falls just before its bank's slot). The last beat
+then needs 10 advancing cycles to the pack stage, and the record is at the
+port one cycle later. A stall can fall in this tail only in the slot of a
+following window that is busy. Two such stalls are at least three cycles
+apart, because a window never starts in its own slot and the window ahead must
+issue its last read before the next one starts. The reference model records
+the latency of every window, and its sweep over bank orders, offsets and
+lengths gives the worst case that the testbench asserts.
+
+At n = 32 every window takes 11 reads in 14 or 15 cycles, depending on where
+its bank's slots fall, so the sustained rate is one window per 15 cycles at
+most. Offers arrive at most one per cycle, and the queue absorbs bursts of up
+to 16 windows.
+
+Physical plan
+-------------
+
+To be derived from the first synthesis.
