@@ -94,8 +94,8 @@ APB
 
 The slave follows APB (AMBA 3 with ``pready`` and ``pslverr``). ``apb_pready``
 is low from the first access-phase cycle until the core has performed the
-access, normally four to six ``apb_pclk`` cycles, and high for exactly the
-completing cycle. ``apb_prdata`` and ``apb_pslverr`` are 0 in every other
+access and returned its acknowledge, five to nine ``apb_pclk`` cycles at the
+nominal clocks, and high for exactly the completing cycle. ``apb_prdata`` and ``apb_pslverr`` are 0 in every other
 cycle.
 
 Registers
@@ -174,3 +174,6 @@ normally.
 A reset of one side never lets a request or acknowledge of the other through
 stale: the core takes a request only after seeing it low since its own reset,
 and the bridge raises one only after seeing the acknowledge low.
+The core's acknowledge comes out of reset high and falls only on a real low
+sample of the request, so a request raised by the bridge right after a core
+reset is never lost between the two, at any ratio of the clocks.

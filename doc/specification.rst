@@ -137,8 +137,10 @@ strobe of sample i with value x[i] (the channel's 12 bits of
    - trigger and no window open: open with start ``t = i``, end
      ``e = i + L - 1``, pileup 0;
    - trigger and a window open: pileup 1, ``e = max(e, min(i + L - 1, t + M - 1))``;
-   - then, if a window is open, ``e <= i`` and ``(i - j) mod 4 == 3`` (the
-     word holding the last sample completes now): the window closes and is
+   - then, if a window is open, its last sample has arrived
+     (``(i - t) >= (e - t)``, both counted from the trigger so that the index
+     wrap never enters the comparison) and ``(i - j) mod 4 == 3`` (the word
+     holding the last sample completes now): the window closes and is
      offered. ``win_done`` is set with the descriptor start ``s0 = t - 8``,
      length ``n = e - t + 1`` and the pileup flag. Otherwise ``win_done`` is
      cleared.
