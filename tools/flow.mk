@@ -1,0 +1,129 @@
+# Synthesis and layout of lodos_fex, included by the top Makefile
+# (gatesyn for synthesis, laypnr for layout, eqcheck for equivalence; pictures
+# come from OpenROAD).
+#
+# Each run has its own folder, $(BUILD)/flow/$(FLOW_RUN). A stage reruns only
+# when the content of its inputs has changed (scripts/if_changed.py).
+
+FLOW_RUN   ?= main
+FLOW_DIR   := $(BUILD)/flow/$(FLOW_RUN)
+SYNTH_DIR  := $(FLOW_DIR)/synth
+LAYOUT_DIR := $(FLOW_DIR)/layout
+REPORT_DIR := $(FLOW_DIR)/reports
+STAMPS     := $(FLOW_DIR)/stamps
+
+FILE_LIST  ?= rtl/files.f
+
+# While exploring only: a MAX_WINDOW for synthesis, in place of the RTL default
+MAX_WINDOW ?=
+SYNTH_PARAMETERS := $(if $(MAX_WINDOW),MAX_WINDOW=$(MAX_WINDOW))
+
+PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LIBS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SLOW_LIBS  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(SRAM_LIBS)/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+              $(SRAM_LIBS)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+SDC_FILES      := constraints/flow.sdc constraints/crossings.sdc
+SCAN_SDC_FILES := constraints/lockup.sdc
+FLOW_COMMON    := flow/settings.tcl flow/common.tcl
+
+IF_CHANGED := $(PYTHON) scripts/if_changed.py
+FLOW_MAKE  := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+LAYPNR     := timeout 3600 laypnr -exit
+LAYOUT_ENV := RESULTS_DIR=$(abspath $(LAYOUT_DIR)) REPORTS_DIR=$(abspath $(REPORT_DIR)) \
+              NETLIST=$(abspath $(SYNTH_DIR))/lodos_fex.v \
+              SDC_FILES="$(abspath $(SDC_FILES))" SCAN_SDC_FILES="$(abspath $(SCAN_SDC_FILES))"
+
+# Run one step with its log; on failure show the log's end.
+define logged
+	@mkdir -p $(dir $(2))
+	@echo "$(1) -> $(2)"
+	@$(1) > $(2) 2>&1 || { tail -40 $(2); echo "failed: $(1) (log $(2))"; exit 1; }
+endef
+
+.PHONY: synth floorplan global-place place ci-flow eqcheck early check-floorplan broadcast-report picture
+
+synth:
+	@mkdir -p $(SYNTH_DIR) $(REPORT_DIR) $(STAMPS)
+	@$(IF_CHANGED) $(STAMPS)/synth --file-list $(FILE_LIST) --input tools/synth.tcl \
+	  $(addprefix --input ,$(SDC_FILES)) --value "$(SYNTH_PARAMETERS)" --output $(SYNTH_DIR)/lodos_fex.v -- \
+	  $(FLOW_MAKE) synth-run
+	@$(PYTHON) scripts/unit_counts.py $(SYNTH_DIR)/lodos_fex.v $(SLOW_LIBS) -o $(REPORT_DIR)/units.txt > /dev/null
+
+.PHONY: synth-run
+synth-run:
+	$(call logged,timeout 1800 gatesyn tools/synth.tcl $(SYNTH_DIR) $(FILE_LIST) $(SYNTH_PARAMETERS),$(SYNTH_DIR)/synth.log)
+
+floorplan: synth
+	@$(IF_CHANGED) $(STAMPS)/floorplan --input $(SYNTH_DIR)/lodos_fex.v $(addprefix --input ,$(FLOW_COMMON) $(SDC_FILES)) \
+	  --input flow/floorplan.tcl --input flow/scan_swap.tcl --input flow/pins.tcl --input flow/pdn.tcl \
+	  --output $(LAYOUT_DIR)/floorplan.odb -- \
+	  $(FLOW_MAKE) layout-step STEP=floorplan
+
+global-place: floorplan
+	@$(IF_CHANGED) $(STAMPS)/global_place --input $(LAYOUT_DIR)/floorplan.odb \
+	  $(addprefix --input ,$(FLOW_COMMON) $(SDC_FILES) $(SCAN_SDC_FILES)) \
+	  --input flow/global_place.tcl --input flow/scan_stitch.tcl --output $(LAYOUT_DIR)/global_place.odb -- \
+	  $(FLOW_MAKE) layout-step STEP=global_place
+
+place: global-place
+	@$(IF_CHANGED) $(STAMPS)/detail_place --input $(LAYOUT_DIR)/global_place.odb \
+	  $(addprefix --input ,$(FLOW_COMMON) $(SDC_FILES) $(SCAN_SDC_FILES)) \
+	  --input flow/detail_place.tcl --input flow/report_timing.tcl --output $(LAYOUT_DIR)/placed.odb -- \
+	  $(FLOW_MAKE) layout-step STEP=detail_place
+	$(call logged,env $(LAYOUT_ENV) STAGE=placed $(LAYPNR) flow/report_timing.tcl,$(LAYOUT_DIR)/report_timing.log)
+	$(call logged,env $(LAYOUT_ENV) STAGE=placed $(LAYPNR) flow/checks.tcl,$(LAYOUT_DIR)/checks_placed.log)
+	@cat $(REPORT_DIR)/timing_placed.txt
+
+.PHONY: layout-step
+layout-step:
+	$(call logged,env $(LAYOUT_ENV) $(LAYPNR) flow/$(STEP).tcl,$(LAYOUT_DIR)/$(STEP).log)
+
+# CI: synthesis through global placement, then the placed design's checks
+ci-flow: global-place
+	$(call logged,env $(LAYOUT_ENV) STAGE=global_place $(LAYPNR) flow/checks.tcl,$(LAYOUT_DIR)/checks_global_place.log)
+	@cat $(REPORT_DIR)/checks_global_place.txt
+
+# Equivalence of the last netlist of ci-flow with the RTL, in functional mode.
+# eqcheck refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level down.
+EQ_DIR := $(FLOW_DIR)/eqcheck
+eqcheck:
+	@test -f $(LAYOUT_DIR)/global_place.v || { echo "eqcheck: run make ci-flow first"; exit 1; }
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(call logged,timeout 1800 gatesyn ref --top lodos_fex $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	  $(if $(SYNTH_PARAMETERS),-G $(SYNTH_PARAMETERS)) -o $(EQ_DIR)/in/reference.v -f $(FILE_LIST),$(EQ_DIR)/ref.log)
+	@$(PYTHON) scripts/drop_ports.py $(LAYOUT_DIR)/global_place.v scan_out $(EQ_DIR)/in/netlist.v
+	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	@sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(SLOW_LIBS)))|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	@cd $$(realpath $(EQ_DIR)) && timeout 2000 eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status (only 0 passes), log $(EQ_DIR)/eqcheck.log"; exit 1; fi
+
+# sign-off's early run on the DEF that ci-flow placed
+EARLY_DEF ?= $(LAYOUT_DIR)/global_place.def
+early:
+	@test -f $(EARLY_DEF) || { echo "early: no $(EARLY_DEF); run make ci-flow first"; exit 1; }
+	signoff run signoff/lodos_fex.toml --early $(EARLY_DEF) --out $(BUILD)/signoff-early
+
+PLACED_DEF ?= $(LAYOUT_DIR)/global_place.def
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl \
+	  --floorplan $(REPORT_DIR)/floorplan.txt --chains $(REPORT_DIR)/scan_chains.txt
+
+BROADCAST_STAGE ?= placed
+broadcast-report:
+	$(call logged,env $(LAYOUT_ENV) STAGE=$(BROADCAST_STAGE) $(LAYPNR) scripts/report_broadcast.tcl,$(LAYOUT_DIR)/broadcast.log)
+	@cat $(REPORT_DIR)/broadcast_$(BROADCAST_STAGE).txt
+
+PICTURE_STAGE ?= placed
+picture:
+	$(call logged,env QT_QPA_PLATFORM=offscreen DEF_FILE=$(LAYOUT_DIR)/$(PICTURE_STAGE).def \
+	  IMAGE_FILE=$(REPORT_DIR)/$(PICTURE_STAGE).png IMAGE_WIDTH=1600 timeout 600 openroad -exit flow/picture.tcl,$(LAYOUT_DIR)/picture.log)
+	$(call logged,env QT_QPA_PLATFORM=offscreen DEF_FILE=$(LAYOUT_DIR)/$(PICTURE_STAGE).def \
+	  IMAGE_FILE=$(REPORT_DIR)/$(PICTURE_STAGE)_small.png IMAGE_WIDTH=480 timeout 600 openroad -exit flow/picture.tcl,$(LAYOUT_DIR)/picture_small.log)
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
