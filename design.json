@@ -70,7 +70,8 @@
  "flow": {
   "config": "tools/flow.mk",
   "sdc": [
-   "constraints/func.sdc"
+   "constraints/flow.sdc",
+   "constraints/crossings.sdc"
   ]
  },
  "goal": {

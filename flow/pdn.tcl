@@ -1,0 +1,32 @@
+# Power grid: Metal1 rails, Metal5 horizontal straps over the SRAMs, TopMetal1
+# vertical straps as the block's supply pins. TopMetal2 is left to the chip.
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
+# SRAM supplies: the array supply joins VDD
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid. The rails run parallel to Metal5 and take via stacks straight to
+# TopMetal1. Core straps on Metal5 stopped pdngen with channels that it could
+# not repair (PDN-0179).
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
+  -offset [expr {$top_strap_pitch / 4}] -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Each SRAM has its supply pins upright on Metal4 over its whole area. Metal5
+# straps cross them, and the core's TopMetal1 straps pass over the strips.
+define_pdn_grid -name sram -macro -cells $sram_cells -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $metal5_strap_width -pitch $sram_strap_pitch \
+  -offset [expr {$sram_strap_pitch / 4}]
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
