@@ -326,7 +326,9 @@ Entries join the output stage in order: the read data that arrives
 that remain after the pop. A write takes the port before a read. The bypass
 needs an empty FIFO and no read in flight, so a record never overtakes one
 still on ``A_DOUT``. The full flag stops the extractor before a record could
-be lost.
+be lost. Because the read-ahead counts the registered stage
+entries, a backlog in the FIFO drains at two records in three cycles with
+``hit_ready`` held high, far above the extractor's rate.
 
 Register file and APB
 ---------------------
@@ -365,9 +367,10 @@ issue its last read before the next one starts. The reference model records
 the latency of every window, and its sweep over bank orders, offsets and
 lengths gives the worst case that the testbench asserts.
 
-At n = 32 every window takes 11 reads in 14 or 15 cycles, depending on where
-its bank's slots fall, so the sustained rate is one window per 15 cycles at
-most. Offers arrive at most one per cycle, and the queue absorbs bursts of up
+At n = 32 a window takes 10 reads when its start is word-aligned and 11
+otherwise, issued in at most 15 cycles depending on where its bank's slots
+fall, so a saturated stream of such windows needs at most 15 cycles per
+window. Offers arrive at most one per cycle, and the queue absorbs bursts of up
 to 16 windows.
 
 Physical plan

@@ -1,0 +1,781 @@
+#!/usr/bin/env python3
+"""Cycle-accurate reference model of lodos_fex."""
+
+import argparse
+import collections
+import sys
+
+CHANNELS = 16
+BANKS = 4
+MAX_WINDOW = 32
+INDEX_BITS = 20
+INDEX_MASK = (1 << INDEX_BITS) - 1
+INDEX_HALF = 1 << (INDEX_BITS - 1)
+SAMPLE_MASK = 0xFFF
+RING_LIMIT = 258
+QUEUE_DEPTH = 16
+FIFO_DEPTH = 256
+OUTPUT_STAGE_DEPTH = 2
+BLANK_SAMPLES = 12
+PRE_TRIGGER = 8
+COUNTER_MAX = 0xFFFF
+RESET_SYNC_CYCLES = 2
+APB_DELAY = 16
+
+# extractor stages, in advancing cycles after the read issue
+STAGE_THRESHOLD = 4
+STAGE_SELECT = 6
+STAGE_PACK = 10
+
+# register map
+REG_IDENT = 0x00
+REG_CONFIG = 0x04
+REG_ENABLE = 0x08
+REG_STATUS = 0x0C
+REG_STROBE_ERRORS = 0x10
+REG_THRESHOLD = 0x40
+REG_DROPS = 0x80
+REG_DISCARDS = 0xC0
+IDENT_VALUE = 0x4C465801
+DEFAULT_THRESHOLD = 256
+DEFAULT_FRACTION = 4
+DEFAULT_ENABLE = 0xFFFF
+
+
+class ModelError(Exception):
+    pass
+
+
+def signed_index(value):
+    value &= INDEX_MASK
+    return value - (1 << INDEX_BITS) if value & INDEX_HALF else value
+
+
+def read_count(offset, length):
+    return ((offset + PRE_TRIGGER + length - 1) >> 2) + 1
+
+
+def window_values(words, offset, length, fraction):
+    """Baseline B, peak, level T, charge, p7 and the window samples s[k]."""
+    samples = []
+    for word in words:
+        samples.append(word & SAMPLE_MASK)
+        samples.append((word >> 12) & SAMPLE_MASK)
+        samples.append((word >> 24) & SAMPLE_MASK)
+        samples.append((word >> 36) & SAMPLE_MASK)
+    span = samples[offset:offset + PRE_TRIGGER + length]
+    if len(span) != PRE_TRIGGER + length:
+        raise ModelError("window shorter than its reads")
+    pre = span[:PRE_TRIGGER]
+    window = span[PRE_TRIGGER:]
+    baseline = sum(pre) >> 3
+    peak = max(window) - baseline
+    level = baseline + ((fraction * peak) >> 3)
+    charge = sum(window) - length * baseline
+    return baseline, peak, level, charge, pre[-1], window
+
+
+def crossing(window, level, last_pre):
+    """Crossing index, fine time and whether a crossing exists."""
+    for k, value in enumerate(window):
+        if value > level:
+            before = last_pre if k == 0 else window[k - 1]
+            if before <= level:
+                fine = ((level - before) * 256) // (value - before)
+            else:
+                fine = 0
+            return k, fine, True
+    return 0, 0, False
+
+
+def pack_record(channel, coarse, fine, charge, pileup, baseline):
+    if not 0 <= fine <= 255:
+        raise ModelError("fine time out of range: %d" % fine)
+    if not -(1 << 18) <= charge < (1 << 18):
+        raise ModelError("charge out of range: %d" % charge)
+    return ((channel << 60) | (coarse << 40) | (fine << 32)
+            | ((charge & 0x7FFFF) << 13) | (int(pileup) << 12) | baseline)
+
+
+class Window:
+    __slots__ = (
+        'serial', 'channel', 'start', 'length', 'pileup', 'offer_cycle',
+        'bank', 'lane', 'offset', 'word', 'sample', 'reads', 'left', 'words',
+        'first_read', 'last_read', 'slot_waits', 'stage', 'discarded',
+        'baseline', 'peak', 'level', 'charge', 'last_pre',
+        'samples', 'crossing', 'has_crossing', 'fine', 'coarse', 'record',
+        'port_cycle', 'pop_cycle', 'threshold_cycle', 'select_cycle',
+        'pack_cycle')
+
+    def __init__(self, serial, channel, start, length, pileup, offer_cycle):
+        self.serial = serial
+        self.channel = channel
+        self.start = start
+        self.length = length
+        self.pileup = pileup
+        self.offer_cycle = offer_cycle
+        self.bank = channel >> 2
+        self.lane = channel & 3
+        self.offset = (start - self.lane) & 3
+        self.sample = (start - self.offset) & INDEX_MASK
+        self.word = (((self.sample - self.lane) & INDEX_MASK) >> 2) & 63
+        self.reads = read_count(self.offset, length)
+        self.left = self.reads
+        self.words = []
+        self.first_read = None
+        self.last_read = None
+        self.slot_waits = 0
+        self.stage = 0
+        self.discarded = False
+        self.record = None
+        self.port_cycle = None
+        self.pop_cycle = None
+
+    @property
+    def latency(self):
+        if self.port_cycle is None or self.first_read is None:
+            return None
+        return self.port_cycle - self.first_read
+
+
+class FexModel:
+    def __init__(self, max_window=MAX_WINDOW):
+        self.max_window = max_window
+        self.cycle = 0
+        self.epoch = 0
+        self.banks = [[None] * 256 for _ in range(BANKS)]
+        self.windows = []
+        self.records = []
+        self.stats = collections.Counter()
+        self.max_allowed_age = None
+        self.min_refused_age = None
+        self.drop_log = []
+        self.trace = None
+        self._reset_core()
+        self.reset_left = 0
+        self.quiet_until = -1
+
+    # reset values
+    def _reset_core(self):
+        self.sample_strobe = False
+        self.sample_data = 0
+        self.sample_index = INDEX_MASK
+        self.slot_phase = 4
+        self.ts_register = False
+        self.ts_base = 0
+
+        self.hist1 = [0] * CHANNELS
+        self.hist2 = [0] * CHANNELS
+        self.hist3 = [0] * CHANNELS
+        self.track = [0] * CHANNELS
+        self.above_prev = [False] * CHANNELS
+        self.blank = [0] * CHANNELS
+        self.window_open = [False] * CHANNELS
+        self.window_start = [0] * CHANNELS
+        self.window_end = [0] * CHANNELS
+        self.window_pileup = [False] * CHANNELS
+        self.done = [None] * CHANNELS
+
+        # packer assembly holds samples of unknown origin after a reset
+        self.assembly = [[None, None, None] for _ in range(CHANNELS)]
+        self.bank_write = [None] * BANKS
+
+        self.queue = collections.deque()
+        self.nxt = None
+        self.cur = None
+        self.pipe = []
+
+        self.fifo = collections.deque()
+        self.inflight = None
+        self.output = collections.deque()
+        self.fifo_full = False
+
+        self.window_length = self.max_window
+        self.fraction = DEFAULT_FRACTION
+        self.enable = DEFAULT_ENABLE
+        self.threshold = [DEFAULT_THRESHOLD] * CHANNELS
+        self.drops = [0] * CHANNELS
+        self.discards = [0] * CHANNELS
+        self.strobe_errors = 0
+
+    def core_reset(self, cycles):
+        self.epoch += 1
+        self._reset_core()
+        self.reset_left = cycles + RESET_SYNC_CYCLES
+        self.quiet_until = self.cycle + cycles + 8
+        self.stats['core_resets'] += 1
+
+    @property
+    def in_reset(self):
+        return self.reset_left > 0
+
+    @property
+    def idle(self):
+        return (not self.queue and self.nxt is None and self.cur is None
+                and not self.pipe and not self.fifo and self.inflight is None
+                and not self.output)
+
+    # register file
+    def apb_write(self, addr, data):
+        """Returns the slave error flag."""
+        if self.in_reset:
+            raise ModelError("APB write to 0x%02x lands during core reset" % addr)
+        word = addr & 0xFC
+        if word == REG_CONFIG:
+            length = data & 0x3F
+            self.window_length = min(max(length, 4), self.max_window)
+            fraction = (data >> 8) & 7
+            self.fraction = fraction if fraction else 1
+        elif word == REG_ENABLE:
+            self.enable = data & 0xFFFF
+        elif word == REG_STROBE_ERRORS:
+            self.strobe_errors = 0
+        elif REG_THRESHOLD <= word < REG_DROPS:
+            self.threshold[(word >> 2) & 15] = data & 0x3FFF
+        elif REG_DROPS <= word < REG_DISCARDS:
+            self.drops[(word >> 2) & 15] = 0
+        elif word >= REG_DISCARDS:
+            self.discards[(word >> 2) & 15] = 0
+        else:
+            return True
+        return False
+
+    def apb_read(self, addr):
+        """Returns (data, slave error flag)."""
+        if self.in_reset:
+            raise ModelError("APB read of 0x%02x lands during core reset" % addr)
+        word = addr & 0xFC
+        if word == REG_IDENT:
+            return IDENT_VALUE, False
+        if word == REG_CONFIG:
+            return self.window_length | (self.fraction << 8), False
+        if word == REG_ENABLE:
+            return self.enable, False
+        if word == REG_STATUS:
+            stage = len(self.output)
+            return len(self.queue) | (len(self.fifo) << 16) | (stage << 26), False
+        if word == REG_STROBE_ERRORS:
+            return self.strobe_errors, False
+        if REG_THRESHOLD <= word < REG_DROPS:
+            return self.threshold[(word >> 2) & 15], False
+        if REG_DROPS <= word < REG_DISCARDS:
+            return self.drops[(word >> 2) & 15], False
+        if word >= REG_DISCARDS:
+            return self.discards[(word >> 2) & 15], False
+        return 0, True
+
+    # one clk cycle
+    def step(self, valid, ready, ts_sync, data):
+        cycle = self.cycle
+        if self.reset_left:
+            self.reset_left -= 1
+            if valid:
+                raise ModelError("smp_valid during core reset at cycle %d" % cycle)
+            self.cycle = cycle + 1
+            return
+        if valid and cycle < self.quiet_until:
+            raise ModelError("smp_valid within 8 cycles of a reset release at cycle %d" % cycle)
+
+        slot = self.slot_phase
+        index = self.sample_index
+        cur = self.cur
+        stall = self.fifo_full or (cur is not None and slot == cur.bank)
+        if stall:
+            self.stats['stall_cycles'] += 1
+            if self.fifo_full:
+                self.stats['full_stall_cycles'] += 1
+
+        # extractor pipeline
+        packed = None
+        if not stall and self.pipe:
+            moving = []
+            for window in self.pipe:
+                window.stage += 1
+                stage = window.stage
+                if stage == STAGE_THRESHOLD:
+                    self._threshold_stage(window, cycle)
+                elif stage == STAGE_SELECT:
+                    self._select_stage(window, cycle)
+                elif stage == STAGE_PACK:
+                    window.pack_cycle = cycle
+                    packed = window
+                    continue
+                moving.append(window)
+            self.pipe = moving
+
+        # scheduler
+        queue_count = len(self.queue)
+        read_bank = None
+        read_addr = None
+        if not stall:
+            nxt = self.nxt
+            if cur is None and nxt is not None:
+                if slot != nxt.bank:
+                    cur = self.cur = nxt
+                    nxt = self.nxt = None
+                else:
+                    nxt.slot_waits += 1
+                    self.stats['slot_waits'] += 1
+            if cur is not None:
+                age = (index - cur.sample) & INDEX_MASK
+                if age <= RING_LIMIT:
+                    if self.max_allowed_age is None or age > self.max_allowed_age:
+                        self.max_allowed_age = age
+                    read_bank = cur.bank
+                    read_addr = (cur.lane << 6) | cur.word
+                    if slot == read_bank:
+                        raise ModelError("read in the write slot of bank %d" % read_bank)
+                    entry = self.banks[read_bank][read_addr]
+                    if entry is None or entry[0] != self.epoch or entry[1] != cur.sample:
+                        raise ModelError(
+                            "cycle %d: bank %d word 0x%02x does not hold sample %d"
+                            % (cycle, read_bank, read_addr, cur.sample))
+                    cur.words.append(entry[2])
+                    if cur.first_read is None:
+                        cur.first_read = cycle
+                    cur.word = (cur.word + 1) & 63
+                    cur.sample = (cur.sample + 4) & INDEX_MASK
+                    cur.left -= 1
+                    if cur.left == 0:
+                        cur.last_read = cycle
+                        cur.stage = 0
+                        self.pipe.append(cur)
+                        self.cur = None
+                else:
+                    if self.min_refused_age is None or age < self.min_refused_age:
+                        self.min_refused_age = age
+                    cur.discarded = True
+                    cur.last_read = cycle
+                    channel = cur.channel
+                    self.discards[channel] = min(self.discards[channel] + 1, COUNTER_MAX)
+                    self.stats['discards'] += 1
+                    if cur.words:
+                        self.stats['discards_mid_window'] += 1
+                    self.cur = None
+            if nxt is None and queue_count:
+                self.nxt = self.queue.popleft()
+
+        # output FIFO and output stage
+        output = self.output
+        stage_count = len(output)
+        pop = stage_count > 0 and ready
+        fifo_count = len(self.fifo)
+        inflight = self.inflight
+        bypass = packed is not None and fifo_count == 0 and inflight is None and stage_count < 2
+        write = packed is not None and not bypass
+        read = (not write) and fifo_count > 0 and stage_count + (inflight is not None) < 2
+        if pop:
+            popped = output.popleft()
+            popped.pop_cycle = cycle
+        if inflight is not None:
+            output.append(inflight)
+        if bypass:
+            output.append(packed)
+            self.stats['bypass'] += 1
+        if write:
+            self.stats['fifo_writes'] += 1
+            if fifo_count == 0 and inflight is not None:
+                self.stats['writes_behind_read'] += 1
+            if fifo_count >= FIFO_DEPTH:
+                raise ModelError("FIFO write while full at cycle %d" % cycle)
+            self.fifo.append(packed)
+        self.inflight = self.fifo.popleft() if read else None
+        self.fifo_full = len(self.fifo) == FIFO_DEPTH
+        if len(output) > OUTPUT_STAGE_DEPTH:
+            raise ModelError("output stage overflow at cycle %d" % cycle)
+        if output and output[0].port_cycle is None:
+            head = output[0]
+            head.port_cycle = cycle + 1
+            self.records.append(head)
+
+        # window queue offers in the bank write slot
+        if slot < BANKS:
+            offered = None
+            for channel in range(slot * 4, slot * 4 + 4):
+                if self.done[channel] is not None:
+                    if offered is not None:
+                        raise ModelError("two offers from bank %d at cycle %d" % (slot, cycle))
+                    offered = channel
+            if offered is not None:
+                start, length, pileup = self.done[offered]
+                self.stats['offers'] += 1
+                if queue_count < QUEUE_DEPTH:
+                    window = Window(len(self.windows), offered, start, length, pileup, cycle)
+                    self.windows.append(window)
+                    self.queue.append(window)
+                else:
+                    self.drops[offered] = min(self.drops[offered] + 1, COUNTER_MAX)
+                    self.stats['drops'] += 1
+                    self.drop_log.append((cycle, offered, start, length, queue_count))
+
+        # bank write slot
+        if slot < BANKS:
+            pending = self.bank_write[slot]
+            if pending is not None:
+                addr, tag = pending
+                self.banks[slot][addr] = tag
+
+        if self.sample_strobe:
+            self._strobe()
+
+        # capture, slot phase and time base
+        if self.ts_register:
+            self.ts_base = index if self.sample_strobe else (index + 1) & INDEX_MASK
+        self.ts_register = bool(ts_sync)
+        next_slot = 0 if self.sample_strobe else min(slot + 1, 4)
+        if valid and not self.sample_strobe and slot >= 2:
+            self.sample_strobe = True
+            self.sample_data = data
+            self.sample_index = (index + 1) & INDEX_MASK
+        else:
+            self.sample_strobe = False
+            if valid:
+                self.strobe_errors = min(self.strobe_errors + 1, COUNTER_MAX)
+                self.stats['strobe_errors'] += 1
+        self.slot_phase = next_slot
+
+        if self.trace is not None:
+            self.trace.write(
+                "%d slot=%d idx=%d stall=%d rd=%s q=%d fifo=%d stage=%d valid=%d\n"
+                % (cycle, slot, index, stall,
+                   "-" if read_bank is None else "%d:%02x" % (read_bank, read_addr),
+                   queue_count, fifo_count, stage_count, stage_count > 0))
+        self.cycle = cycle + 1
+
+    def _strobe(self):
+        index = self.sample_index
+        data = self.sample_data
+        enable = self.enable
+        length = self.window_length
+        cap = self.max_window - 1
+        completing = (index + 1) & 3
+        epoch = self.epoch
+
+        for channel in range(CHANNELS):
+            x = (data >> (12 * channel)) & SAMPLE_MASK
+            h1 = self.hist1[channel]
+            h2 = self.hist2[channel]
+            h3 = self.hist3[channel]
+            if (enable >> channel) & 1:
+                sum4 = x + h1 + h2 + h3
+                track = self.track[channel]
+                above = sum4 > (track >> 4) + self.threshold[channel]
+                blank = self.blank[channel]
+                was_open = self.window_open[channel]
+
+                if blank == BLANK_SAMPLES and above and not self.above_prev[channel]:
+                    if was_open:
+                        self.window_pileup[channel] = True
+                        end = signed_index(self.window_end[channel] - index)
+                        limit = min(length - 1, signed_index(self.window_start[channel] + cap - index))
+                        self.window_end[channel] = (index + max(end, limit)) & INDEX_MASK
+                    else:
+                        self.window_open[channel] = True
+                        self.window_start[channel] = index
+                        self.window_end[channel] = (index + length - 1) & INDEX_MASK
+                        self.window_pileup[channel] = False
+
+                done = None
+                if (self.window_open[channel]
+                        and signed_index(self.window_end[channel] - index) <= 0
+                        and ((index - channel) & 3) == 3):
+                    start = self.window_start[channel]
+                    size = signed_index(self.window_end[channel] - start) + 1
+                    done = ((start - PRE_TRIGGER) & INDEX_MASK, size, self.window_pileup[channel])
+                    self.window_open[channel] = False
+                self.done[channel] = done
+
+                if blank < BLANK_SAMPLES:
+                    track = sum4 << 4
+                elif not was_open:
+                    track = track + sum4 - (track >> 4)
+                self.track[channel] = track
+                self.above_prev[channel] = above
+                self.blank[channel] = min(blank + 1, BLANK_SAMPLES)
+            else:
+                self.blank[channel] = 0
+                self.above_prev[channel] = False
+                self.done[channel] = None
+                self.window_open[channel] = False
+            self.hist3[channel] = h2
+            self.hist2[channel] = h1
+            self.hist1[channel] = x
+
+        # sample packer: the completing lane of every bank
+        for bank in range(BANKS):
+            channel = bank * 4 + completing
+            parts = self.assembly[channel]
+            x = (data >> (12 * channel)) & SAMPLE_MASK
+            first = (index - 3) & INDEX_MASK
+            addr = (completing << 6) | ((((first - completing) & INDEX_MASK) >> 2) & 63)
+            if None in parts:
+                tag = None
+            else:
+                value = parts[2] | (parts[1] << 12) | (parts[0] << 24) | (x << 36)
+                tag = (epoch, first, value)
+            self.bank_write[bank] = (addr, tag)
+        for channel in range(CHANNELS):
+            parts = self.assembly[channel]
+            parts[2] = parts[1]
+            parts[1] = parts[0]
+            parts[0] = (data >> (12 * channel)) & SAMPLE_MASK
+
+    def _threshold_stage(self, window, cycle):
+        window.threshold_cycle = cycle
+        (window.baseline, window.peak, window.level, window.charge,
+         window.last_pre, window.samples) = window_values(
+             window.words, window.offset, window.length, self.fraction)
+
+    def _select_stage(self, window, cycle):
+        window.select_cycle = cycle
+        k, fine, found = crossing(window.samples, window.level, window.last_pre)
+        window.crossing = k
+        window.has_crossing = found
+        window.fine = fine
+        window.coarse = (window.start + PRE_TRIGGER - 1 + k - self.ts_base) & INDEX_MASK
+        window.record = pack_record(window.channel, window.coarse, fine,
+                                    window.charge, window.pileup, window.baseline)
+
+
+# stimulus files
+class Stimulus:
+    def __init__(self):
+        self.config = []
+        self.cycles = []
+        self.events = collections.defaultdict(list)
+
+
+def parse_stimulus(text, name="<stimulus>"):
+    stim = Stimulus()
+    for number, raw in enumerate(text.splitlines(), 1):
+        line = raw.strip()
+        if not line or line.startswith('#'):
+            continue
+        fields = line.split()
+        try:
+            if fields[0] == 'cfg':
+                if stim.cycles or stim.events or len(fields) != 3:
+                    raise ValueError
+                stim.config.append((int(fields[1], 16), int(fields[2], 16)))
+            elif fields[0] == 'apbw' and len(fields) == 3:
+                stim.events[len(stim.cycles)].append(('apbw', int(fields[1], 16), int(fields[2], 16)))
+            elif fields[0] == 'apbr' and len(fields) == 4:
+                stim.events[len(stim.cycles)].append(
+                    ('apbr', int(fields[1], 16), int(fields[2], 16), int(fields[3], 16)))
+            elif fields[0] == 'rst' and len(fields) == 2:
+                stim.events[len(stim.cycles)].append(('rst', int(fields[1])))
+            elif len(fields) == 4 and len(fields[3]) == 48:
+                valid, ready, ts_sync = (int(field) for field in fields[:3])
+                if valid not in (0, 1) or ready not in (0, 1) or ts_sync not in (0, 1):
+                    raise ValueError
+                stim.cycles.append((valid, ready, ts_sync, int(fields[3], 16)))
+            else:
+                raise ValueError
+        except ValueError:
+            raise ModelError("%s:%d: cannot parse '%s'" % (name, number, line)) from None
+    if len(stim.events.get(len(stim.cycles), ())):
+        raise ModelError("%s: events after the last cycle line" % name)
+    return stim
+
+
+class Result:
+    def __init__(self, model, reads):
+        self.model = model
+        self.records = model.records
+        self.reads = reads
+        latencies = [w.latency for w in model.windows if w.latency is not None]
+        self.max_latency = max(latencies) if latencies else 0
+        self.drops = list(model.drops)
+        self.discards = list(model.discards)
+        self.strobe_errors = model.strobe_errors
+
+
+def simulate(stim, apb_delay=APB_DELAY, max_window=MAX_WINDOW, trace=None):
+    model = FexModel(max_window)
+    model.trace = trace
+    for addr, data in stim.config:
+        model.apb_write(addr, data)
+    pending = collections.defaultdict(list)
+    reads = []
+    release = None
+    for cycle, (valid, ready, ts_sync, data) in enumerate(stim.cycles):
+        for event in stim.events.get(cycle, ()):
+            kind = event[0]
+            if kind == 'rst':
+                model.core_reset(event[1])
+                release = cycle + event[1]
+                for later in pending:
+                    if later > cycle:
+                        raise ModelError("APB access in flight across the reset at cycle %d" % cycle)
+            else:
+                if release is not None and cycle < release + 16:
+                    raise ModelError("APB access at cycle %d too close to a core reset" % cycle)
+                pending[cycle + apb_delay].append(event + (cycle,))
+        for event in pending.pop(cycle, ()):
+            if event[0] == 'apbw':
+                model.apb_write(event[1], event[2])
+            else:
+                data_read, error = model.apb_read(event[1])
+                reads.append((event[4], event[1], data_read, error, event[2], event[3]))
+        model.step(valid, ready, ts_sync, data)
+    if pending:
+        raise ModelError("APB access still pending after the last cycle")
+    if not model.idle or model.in_reset:
+        raise ModelError("the block is not idle after the last cycle (%d)" % model.cycle)
+    return Result(model, reads)
+
+
+def format_expected(name, result, figure=None, notes=()):
+    lines = ["# generated by model/gen_cases.py for %s.stim; do not edit" % name]
+    for note in notes:
+        lines.append("# " + note)
+    for window in result.records:
+        lines.append("rec %d %016x" % (window.port_cycle, window.record))
+    lines.append("lat %d" % result.max_latency)
+    for channel in range(CHANNELS):
+        lines.append("cnt drops %d %d" % (channel, result.drops[channel]))
+    for channel in range(CHANNELS):
+        lines.append("cnt discards %d %d" % (channel, result.discards[channel]))
+    lines.append("cnt strobe_errors %d" % result.strobe_errors)
+    if figure is not None:
+        lines.append("fig %s %.3f" % figure)
+    return "\n".join(lines) + "\n"
+
+
+def check_reads(result):
+    misses = []
+    for cycle, addr, data, error, expect, mask in result.reads:
+        if error or (data & mask) != expect:
+            misses.append("apbr at cycle %d: 0x%02x reads 0x%08x, expected 0x%08x mask 0x%08x"
+                          % (cycle, addr, data, expect, mask))
+    return misses
+
+
+# self-test with worked examples
+def _selftest():
+    # crossing at window sample 0
+    pre = [100] * 8
+    window = [900, 700, 500, 300]
+    words = []
+    samples = pre + window
+    for k in range(3):
+        chunk = samples[4 * k:4 * k + 4]
+        words.append(chunk[0] | (chunk[1] << 12) | (chunk[2] << 24) | (chunk[3] << 36))
+    baseline, peak, level, charge, last_pre, values = window_values(words, 0, 4, 4)
+    assert (baseline, peak, level, charge, last_pre) == (100, 800, 500, 2000, 100)
+    assert crossing(values, level, last_pre) == (0, 128, True)
+
+    # p7 above the level gives fine time 0 at sample 0
+    assert crossing([400, 380, 300], 265, 340) == (0, 0, True)
+
+    # crossing inside the window, from s[2] = 250 to s[3] = 650 over a level of 400
+    assert crossing([100, 200, 250, 650, 700], 400, 90) == (3, 96, True)
+
+    # negative and flat windows carry no crossing
+    baseline, peak, level, charge, last_pre, values = window_values(
+        [2900 | (2900 << 12) | (2900 << 24) | (2900 << 36),
+         100 | (100 << 12) | (100 << 24) | (100 << 36),
+         1500 | (100 << 12) | (100 << 24) | (100 << 36)], 0, 4, 4)
+    assert (baseline, peak, level) == (1500, 0, 1500)
+    assert crossing(values, level, last_pre) == (0, 0, False)
+    assert charge == 1500 + 300 - 4 * 1500
+
+    # floor of a negative fraction is an arithmetic shift
+    assert (3 * -5) >> 3 == -2
+
+    # read counts at n = 32 and word offsets
+    assert [read_count(o, 32) for o in range(4)] == [10, 11, 11, 11]
+    assert [read_count(o, 4) for o in range(4)] == [3, 4, 4, 4]
+
+    # record fields
+    record = pack_record(9, 0xFFFFE, 200, -3, True, 0xABC)
+    assert record >> 60 == 9 and (record >> 40) & INDEX_MASK == 0xFFFFE
+    assert (record >> 32) & 0xFF == 200 and (record >> 13) & 0x7FFFF == 0x7FFFD
+    assert (record >> 12) & 1 == 1 and record & 0xFFF == 0xABC
+
+    # strobe check, slot phase and time base
+    model = FexModel()
+    pins = {0: (1, 0), 2: (1, 0), 4: (1, 0), 5: (1, 0), 9: (1, 1), 11: (0, 1)}
+    for cycle in range(16):
+        valid, ts_sync = pins.get(cycle, (0, 0))
+        model.step(valid, 1, ts_sync, cycle)
+        if cycle == 9:
+            # the strobes of cycles 2 and 5 come too early
+            assert (model.sample_index, model.sample_data, model.strobe_errors) == (2, 9, 2)
+        if cycle == 10:
+            # sync with the strobe of sample 2: coarse time 0 from that sample
+            assert model.ts_base == 2 and model.slot_phase == 0
+    # sync between strobes: the next sample gets coarse time 0
+    assert model.ts_base == 3 and model.slot_phase == 4
+
+    # one pulse on channel 5 (bank 1, lane 1) through the whole block
+    stim = Stimulus()
+    base = [100] * CHANNELS
+    pulse = {40: 1100, 41: 900, 42: 700, 43: 500}
+    for sample in range(64):
+        values = list(base)
+        values[5] = pulse.get(sample, 100)
+        data = 0
+        for channel, value in enumerate(values):
+            data |= value << (12 * channel)
+        for phase in range(4):
+            stim.cycles.append((1 if phase == 0 else 0, 1, 0, data))
+    stim.config.append((REG_CONFIG, 0x404))
+    for _ in range(40):
+        stim.cycles.append((0, 1, 0, 0))
+    result = simulate(stim)
+    assert len(result.records) == 1
+    window = result.records[0]
+    # trigger at 40, s0 = 32, offset 3, four reads from sample 29
+    assert (window.start, window.length, window.offset, window.reads) == (32, 4, 3, 4)
+    assert (window.baseline, window.level) == (100, 600)
+    # level 600 lies between p7 = 100 and s[0] = 1100: 500 * 256 / 1000
+    assert (window.crossing, window.fine, window.coarse) == (0, 128, 39)
+    assert window.charge == 3200 - 400
+    assert window.record == pack_record(5, 39, 128, 2800, False, 100)
+    # four reads in at most six cycles, 10 advancing cycles, one to the port
+    assert window.latency <= 5 + 10 + 1, window.latency
+    print("fex_model selftest passed")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('stim', nargs='?', help='stimulus file (.stim)')
+    parser.add_argument('-o', '--output', help='write the expected results here')
+    parser.add_argument('--apb-delay', type=int, default=APB_DELAY)
+    parser.add_argument('--max-window', type=int, default=MAX_WINDOW)
+    parser.add_argument('--trace', help='write one line per cycle to this file')
+    parser.add_argument('--selftest', action='store_true')
+    args = parser.parse_args(argv)
+
+    if args.selftest:
+        _selftest()
+        return 0
+    if not args.stim:
+        parser.error("a stimulus file or --selftest is needed")
+    with open(args.stim) as handle:
+        text = handle.read()
+    trace = open(args.trace, 'w') if args.trace else None
+    try:
+        result = simulate(parse_stimulus(text, args.stim), args.apb_delay, args.max_window, trace)
+    except ModelError as error:
+        print("fex_model: %s" % error, file=sys.stderr)
+        return 1
+    finally:
+        if trace:
+            trace.close()
+    name = args.stim.rsplit('/', 1)[-1].rsplit('.', 1)[0]
+    text = format_expected(name, result)
+    if args.output:
+        with open(args.output, 'w') as handle:
+            handle.write(text)
+    else:
+        sys.stdout.write(text)
+    misses = check_reads(result)
+    for miss in misses:
+        print(miss, file=sys.stderr)
+    return 1 if misses else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
