@@ -57,8 +57,19 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
-  ]
+   "+test=workload",
+   "+test=latency",
+   "+test=backpressure",
+   "+test=duty",
+   "+test=cross0",
+   "+test=core_reset",
+   "+test=config",
+   "+test=random",
+   "+test=regs",
+   "+test=apb_reset",
+   "+test=apb_core_reset"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/fex_model.py",

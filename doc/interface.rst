@@ -162,7 +162,11 @@ used again until rewritten. ``hit_valid`` is 0 from the assertion of
 ``rst_n`` until after its release, samples are ignored, and every APB access
 in that time completes with ``apb_pslverr`` and no effect. The core leaves
 reset two ``clk`` cycles after ``rst_n`` rises, and its channels then blank
-12 samples before they can trigger.
+12 samples before they can trigger. The bridge sees the core out of reset two
+``apb_pclk`` edges after ``rst_n`` rises, so an access that starts within
+those two cycles can still complete with ``apb_pslverr``. A core reset that
+falls after the core performed an access but before the access completes on
+APB also turns the completion into an error.
 
 ``apb_presetn`` alone resets only the bridge. The core keeps its
 configuration, counters and traffic. While ``apb_presetn`` is low,

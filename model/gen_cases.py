@@ -406,7 +406,7 @@ def search_episodes(rng, count, max_window, family_r1):
 
 
 # worst episode found by the offline sweep (--sweep)
-SWEEP_WORST = [(5, 7, 32), (14, 32, 7), (0, 34, 7), (1, 31, 10), (2, 32, 10), (8, 39, 4), (3, 41, 4)]
+SWEEP_WORST = [(3, 6, 36), (15, 33, 10), (8, 30, 13), (5, 35, 10), (13, 37, 10), (4, 37, 10), (2, 42, 7)]
 
 
 def case_latency():
@@ -709,7 +709,7 @@ def case_cross0():
     gap()
 
     # pileup: spike trains that retrigger every third sample
-    for channel, length in ((2, 7), (8, 10), (14, 32), (3, 32)):
+    for channel, length in ((2, 7), (8, 10), (14, case.max_window), (3, case.max_window)):
         trigger = case.sample + 12
         for spike in spike_train(trigger, length, case.max_window):
             case.add(channel, spike, 200)
@@ -806,7 +806,7 @@ def case_core_reset():
 
         # configuration is back at its reset values
         case.idle(12)
-        case.apb_read(fm.REG_CONFIG, config_word(32, 4))
+        case.apb_read(fm.REG_CONFIG, config_word(case.max_window, 4))
         case.idle(40)
         case.apb_read(fm.REG_THRESHOLD + 4 * 5, fm.DEFAULT_THRESHOLD)
         case.idle(40)

@@ -102,17 +102,25 @@ module fex_apb_bridge (
   // The core keeps ack_rdata and ack_slverr until the next request, and its
   // reset leaves them alone, so they are taken here behind the registered
   // qualifier without a synchronizer of their own.
+  logic        slverr_q;
+  logic [31:0] rdata_q;
+
   always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata <= '0;
+      slverr_q <= 1'b0;
+      rdata_q <= '0;
     end else begin
       apb_pready <= complete;
-      apb_pslverr <= (answered && (error || ack_slverr)) || (refused && !req);
-      apb_prdata <= ack_rdata & {32{answered && !error}};
+      slverr_q <= (answered && (error || ack_slverr)) || (refused && !req);
+      rdata_q <= ack_rdata & {32{answered && !error}};
     end
   end
+
+  // A core reset that falls after the decision still turns the completion
+  // into an error, because the flag takes priority over the acknowledge.
+  assign apb_pslverr = slverr_q || (apb_pready && !core_ready);
+  assign apb_prdata = rdata_q & {32{core_ready}};
 
   // Request registers
   // These hold through an APB reset, because the core may still be reading

@@ -5,7 +5,7 @@
 // sample completes, and every register moves only on sample_strobe.
 module fex_discriminator #(
   parameter int LANE = 0,
-  parameter int MAX_WINDOW = 32,
+  parameter int MAX_WINDOW = 36,
   localparam int LEN_W = $clog2(MAX_WINDOW + 1)
 ) (
   input  logic             clk,

@@ -6,7 +6,7 @@
 // window's own values, and compare, crossing select and a three-stage
 // restoring divider follow. A stage moves only in a cycle without stall.
 module fex_extractor #(
-  parameter  int MAX_WINDOW = 32,
+  parameter  int MAX_WINDOW = 36,
   localparam int LEN_W      = $clog2(MAX_WINDOW + 1),
   localparam int READS_MAX  = ((MAX_WINDOW + 10) >> 2) + 1,
   localparam int BEAT_W     = $clog2(READS_MAX + 1)

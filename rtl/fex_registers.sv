@@ -3,7 +3,7 @@
 // in which the request is seen high. The acknowledge then stays high with its
 // read data and error flag until the request falls.
 module fex_registers #(
-  parameter int MAX_WINDOW = 32,
+  parameter int MAX_WINDOW = 36,
   localparam int LEN_W = $clog2(MAX_WINDOW + 1)
 ) (
   input  logic              clk,

@@ -5,7 +5,7 @@
 // ahead. Every read is checked against the sample index at issue, and a window
 // whose ring has moved on ends with a terminal beat and a discard event.
 module fex_scheduler #(
-  parameter  int MAX_WINDOW = 32,
+  parameter  int MAX_WINDOW = 36,
   localparam int LEN_W      = $clog2(MAX_WINDOW + 1),
   localparam int READS_MAX  = ((MAX_WINDOW + 10) >> 2) + 1,
   localparam int BEAT_W     = $clog2(READS_MAX + 1)

@@ -4,7 +4,7 @@
 // multiplexer, which needs fewer cells than a shift register because an entry is
 // written once and never moves. A full queue drops the offer and reports it.
 module fex_window_queue #(
-  parameter int MAX_WINDOW = 32,
+  parameter int MAX_WINDOW = 36,
   localparam int LEN_W = $clog2(MAX_WINDOW + 1)
 ) (
   input  logic                clk,

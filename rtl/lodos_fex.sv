@@ -1,6 +1,6 @@
 // lodos-fex top level
 module lodos_fex #(
-  parameter int MAX_WINDOW = 32,
+  parameter int MAX_WINDOW = 36,
   localparam int LEN_W = $clog2(MAX_WINDOW + 1),
   localparam int READS_MAX = ((MAX_WINDOW + 10) >> 2) + 1,
   localparam int BEAT_W = $clog2(READS_MAX + 1)
