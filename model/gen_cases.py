@@ -45,6 +45,7 @@ class Case:
         self.notes = []
         self.misses = []
         self.figure = None
+        self.figure_records = None
         self.sample = 0
         self.baseline = [200] * CHANNELS
         self.noise = [0] * CHANNELS
@@ -276,9 +277,10 @@ def workload_figure(case, result, last_onset_cycle):
     span = records[last].port_cycle - records[first].port_cycle
     figure = span / (last - first)
     case.figure = ('window_cycles', figure)
-    case.note("window_cycles is taken from record 20 (cycle %d) to record %d (cycle %d), "
+    case.figure_records = (first + 1, last + 1)
+    case.note("window_cycles is taken from record %d (cycle %d) to record %d (cycle %d), "
               "the last one offered before the last pulse onset (cycle %d)"
-              % (records[first].port_cycle, last + 1, records[last].port_cycle, last_onset_cycle))
+              % (first + 1, records[first].port_cycle, last + 1, records[last].port_cycle, last_onset_cycle))
     case.expect(figure <= WINDOW_CYCLES_LIMIT, "window_cycles %.3f above %.1f" % (figure, WINDOW_CYCLES_LIMIT))
     case.expect(sum(result.drops) == 0, "%d windows dropped" % sum(result.drops))
     for cycle, channel, start, length, count in case.model.drop_log:
@@ -537,6 +539,36 @@ def case_backpressure():
 
 
 # duty
+def ready_at_fifo_edge(model):
+    """hit_ready that keeps one record in the FIFO behind a full output stage.
+
+    A pop is timed so that the FIFO's last record is read in the next cycle
+    and the following record reaches the pack stage one cycle after that,
+    while the read is still in flight. Otherwise the port takes records only
+    above that level.
+    """
+    fifo = len(model.fifo)
+    stage = len(model.output)
+    inflight = model.inflight is not None
+    if fifo == 1 and stage == 2 and not inflight:
+        # pack cycles of the windows in the extractor, taking the current
+        # window's write-slot stalls as they fall with regular strobes
+        cur = model.cur
+        slot = model.slot_phase
+        stalls = [cur is not None and slot < 4 and (slot + k) % 4 == cur.bank for k in range(3)]
+        packs = set()
+        for window in model.pipe:
+            left = fm.STAGE_PACK - window.stage
+            for k in range(3):
+                if not stalls[k]:
+                    left -= 1
+                    if left == 0:
+                        packs.add(k)
+                        break
+        return int(2 in packs and 1 not in packs)
+    return int(fifo + stage + inflight > 3)
+
+
 def case_duty():
     case = Case('duty', 404, "saturated input with a random hit_ready duty cycle")
     case.cfg(fm.REG_CONFIG, config_word(8, 5))
@@ -546,14 +578,17 @@ def case_duty():
     traffic = Traffic(case, gap=(18, 26), amplitude=(600, 3400), decay=(1.5, 4.0), rise=(1, 3))
 
     # Duties near the record rate keep the FIFO going in and out of empty,
-    # which is where a record can meet a FIFO read in flight.
-    segments = [1.0, 0.5, 0.9, 'bursts', 0.2, 0.7, 0.17, 0.35, 'bursts', 0.95, 0.6, 0.19, 0.1, 0.8,
-                'alternate', 0.45, 'pairs', 0.21, 'bursts', 0.3, 0.85, 'third', 0.65, 0.18, 'bursts',
-                0.15, 0.75, 1.0]
+    # which is where a record can meet a FIFO read in flight. The edge
+    # segments time hit_ready so that this happens to most records.
+    segments = [1.0, 0.5, 0.9, 'edge', 'bursts', 0.2, 0.7, 0.17, 0.35, 'bursts', 'edge', 0.95, 0.6, 0.19,
+                0.1, 0.8, 'alternate', 0.45, 'edge', 'pairs', 0.21, 'bursts', 0.3, 0.85, 'third', 0.65,
+                'edge', 0.18, 'bursts', 0.15, 0.75, 1.0]
     duty = {'value': 1.0, 'level': 1, 'until': 0}
 
     def ready(cycle):
         value = duty['value']
+        if value == 'edge':
+            return ready_at_fifo_edge(case.model)
         if value == 'alternate':
             return cycle & 1
         if value == 'pairs':
@@ -580,7 +615,8 @@ def case_duty():
     case.note("%d cycles with the FIFO full, %d records bypassed the FIFO, %d written to an "
               "empty FIFO behind a read in flight"
               % (stats['full_stall_cycles'], stats['bypass'], stats['writes_behind_read']))
-    case.expect(stats['writes_behind_read'] > 0, "no record meets a FIFO read in flight")
+    case.expect(stats['writes_behind_read'] >= 200, "only %d records meet a FIFO read in flight"
+                % stats['writes_behind_read'])
     return case
 
 
@@ -1188,8 +1224,12 @@ def main(argv=None):
             case.expect(result.max_latency == extra, "latency %d, the episodes gave %d"
                         % (result.max_latency, extra))
         write_file(os.path.join(args.out, name + '.stim'), text)
-        write_file(os.path.join(args.out, name + '.exp'),
-                   fm.format_expected(name, result, case.figure, case.notes))
+        expected = fm.format_expected(name, result, case.figure, case.notes)
+        if case.figure:
+            # the testbench measures the figure between these two records
+            fig = "fig %s %.3f" % case.figure
+            expected = expected.replace(fig + "\n", fig + " %d %d\n" % case.figure_records)
+        write_file(os.path.join(args.out, name + '.exp'), expected)
         figure = "%s %.3f" % case.figure if case.figure else ""
         print("%-13s %7d %7d %7d %6d %8d %7d  %s"
               % (name, len(case.lines), len(result.records), result.max_latency,
