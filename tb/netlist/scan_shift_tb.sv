@@ -50,14 +50,14 @@ module scan_shift_tb;
     .scan_out    (scan_out)
   );
 
-  // write_chains(fd, cycle): one line per chain, flop Q values in chain order
+  // write_chains(fd, cycle), generated from the chain file
   `include "scan_probes.svh"
 
   always #(PERIOD / 2) clk = ~clk;
 
-  // Shift: a random bit per chain and cycle, scan_out seen late in the cycle,
-  // and every flop in the last cycles. A snapshot of every flop tells two
-  // swapped neighbours apart only where their bits differ, hence several.
+  // Shift: a random bit per chain and cycle, scan_out seen late in the cycle.
+  // Every flop is written out in each of the last SNAPSHOTS cycles, because
+  // one snapshot tells two swapped neighbours apart only where their bits differ.
   initial begin
     if (!$value$plusargs("cycles=%d", cycles) || !$value$plusargs("trace=%s", trace_file)) begin
       $fatal(1, "scan_shift_tb: +cycles= and +trace= are required");
