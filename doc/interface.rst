@@ -108,7 +108,7 @@ and ignore writes.
 address  name             access   fields                                              reset
 =======  ===============  =======  ==================================================  =========================
 0x00     ``IDENT``        RO       identification, ``0x4C465801``
-0x04     ``CONFIG``       RW       [5:0] ``window_length``, [10:8] ``fraction``        32, 4
+0x04     ``CONFIG``       RW       [5:0] ``window_length``, [10:8] ``fraction``        36, 4
 0x08     ``ENABLE``       RW       [15:0] one enable per channel                        0xFFFF
 0x0C     ``STATUS``       RO       [4:0] queue entries, [24:16] FIFO records,
                                    [27:26] output stage records

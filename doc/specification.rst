@@ -23,7 +23,7 @@ Conventions
 A *cycle* is one period of ``clk``. A register written "in cycle n" shows its
 new value from cycle n+1. Sample indices, coarse times and all arithmetic on
 them are modulo 2^20. ``MAX_WINDOW`` is the RTL parameter that sizes the
-window (32 as built). Channel ``c`` belongs to bank ``b = c / 4`` and has the
+window (36 as built). Channel ``c`` belongs to bank ``b = c / 4`` and has the
 lane number ``j = c mod 4`` within its bank.
 
 Units

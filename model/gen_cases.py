@@ -491,6 +491,7 @@ def phase_stats(case, before):
 
 # backpressure
 FILL_LEVEL = 80
+TRICKLE_READY = 0.1
 
 
 def case_backpressure():
@@ -506,7 +507,7 @@ def case_backpressure():
 
     traffic.run_cycles(400)
     phases = []
-    for hold, release in ((1000, 'fifo'), (2000, 40), (5000, 1200)):
+    for hold, release in ((1000, 'fifo'), (2000, 40), (5000, 1200), (1800, 'trickle')):
         before = dict(model.stats)
         start = len(case.lines)
         case.ready_value = 0
@@ -516,6 +517,16 @@ def case_backpressure():
             # leave enough in the FIFO that the next hold stalls for about 800 cycles
             while len(model.fifo) > FILL_LEVEL:
                 traffic.step()
+        elif release == 'trickle':
+            # A record taken now and then lets one in, so the full flag stops
+            # the extractor again at a new point of its read sequence each
+            # time. Noise makes every ring word differ from its neighbours.
+            case.noise = [3] * CHANNELS
+            case.ready_hook = lambda cycle: int(rng.random() < TRICKLE_READY)
+            traffic.run_cycles(1200)
+            case.ready_hook = None
+            case.noise = [0] * CHANNELS
+            traffic.run_cycles(1200)
         else:
             traffic.run_cycles(release)
         phases.append((hold, start, phase_stats(case, before)))

@@ -9,7 +9,7 @@ module fex_window_queue #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic scan_mode,
+  input  logic                scan_mode,
   input  logic [2:0]          slot_phase,
   input  logic [19:0]         sample_index,
   input  logic [15:0]         win_done,
@@ -85,12 +85,21 @@ module fex_window_queue #(
   end
 
   // entries
+  // Each entry is its own register on its own gated clock, so that no array
+  // is written from several clocks.
   logic [ENTRY_W-1:0] entry [16];
 
   for (genvar k = 0; k < 16; k++) begin : g_entry
-    logic entry_clk;
+    logic               entry_clk;
+    logic [ENTRY_W-1:0] stored;
+
     fex_clock_gate u_cg (.clk(clk), .enable(push && write_pointer == 4'(k)), .scan_mode(scan_mode), .gated_clk(entry_clk));
-    always_ff @(posedge entry_clk) entry[k] <= offer_entry;
+
+    always_ff @(posedge entry_clk) begin
+      stored <= offer_entry;
+    end
+
+    assign entry[k] = stored;
   end
 
   // head

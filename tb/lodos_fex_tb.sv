@@ -1107,6 +1107,55 @@ module lodos_fex_tb;
     end
   endtask
 
+  // first rising edge of clk after a time
+  function automatic realtime next_clk_edge(realtime after);
+    return period_ns * ($floor(after / period_ns - 0.5) + 1.5);
+  endfunction
+
+  // A 3 ns rst_n pulse just after the apb_pclk edge that raises a write's
+  // request. The bridge drops the request only at the next apb_pclk edge,
+  // and with the clk phase picked here the core leaves reset and samples the
+  // request while it is still high. The core must not serve it, so the write
+  // completes with pslverr and the register keeps its reset value.
+  localparam realtime PULSE_DELAY = 0.2;
+  localparam realtime SHORT_PULSE = 3.0;
+
+  task automatic stale_request_pulses();
+    apb_transfer_t t;
+    int unsigned ticket;
+    logic [7:0] addr;
+    realtime request_edge;
+    int aligned = 0;
+    repeat (24) begin
+      addr = 8'(ADDR_THRESHOLD + 4 * ($urandom % 16));
+      repeat (4) @(posedge apb_pclk);
+
+      // A write posted just after an edge starts at the drive point and
+      // raises its request two edges later. Pick an edge for which the core's
+      // third clk edge after the release falls before the next apb_pclk edge.
+      for (int k = 0; k < 20; k++) begin
+        @(posedge apb_pclk);
+        request_edge = $realtime + 4.0 * APB_HALF_PERIOD;
+        if (next_clk_edge(request_edge + PULSE_DELAY + SHORT_PULSE) + 2.0 * period_ns
+            < request_edge + 2.0 * APB_HALF_PERIOD - 0.3) begin
+          aligned++;
+          break;
+        end
+      end
+      #(1.0);
+      ticket = apb.post(1'b1, addr, 32'h1000 + $urandom_range(0, 32'hFFF));
+      repeat (2) @(posedge apb_pclk);
+      #(PULSE_DELAY);
+      core_reset_pulse(SHORT_PULSE);
+      apb.wait_for(ticket, t);
+      judge_near_reset(t);
+      steps(4);
+      check_read(addr);
+    end
+    check_configuration();
+    $display("%0d of 24 short pulses fell where the core could see a request from before its reset", aligned);
+  endtask
+
   task automatic test_apb_core_reset();
     apb_transfer_t t;
     int burst;
@@ -1169,6 +1218,7 @@ module lodos_fex_tb;
       check_configuration();
       check_read(ADDR_IDENT);
     end
+    stale_request_pulses();
     $display("%0d accesses in the stream, %0d first accesses after a release completed without pslverr",
              stream_count, first_cycle_checks);
     $display("%0d accesses refused in the two apb_pclk edges after a release", refused_near_reset);
