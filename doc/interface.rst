@@ -73,7 +73,9 @@ Hit port
 
 ``hit_valid`` and ``hit_data`` come straight from registers. A record is taken
 in a cycle in which ``hit_valid`` and ``hit_ready`` are both 1. ``hit_data``
-holds its value while ``hit_valid`` is 1 and ``hit_ready`` is 0. ``hit_ready``
+holds its value while ``hit_valid`` is 1 and ``hit_ready`` is 0. While
+``hit_valid`` is 0, ``hit_data`` keeps the last record shown; after a core
+reset it is undefined until the first record. ``hit_ready``
 may be low for any time: the block stores up to 258 records (256 in the FIFO
 and two in the output stage) and then stops its extractor. Windows that wait
 too long for the extractor are discarded and counted.
@@ -104,19 +106,19 @@ Registers
 All registers are 32 bits wide at word addresses. Bits not listed read as 0
 and ignore writes.
 
-=======  ===============  =======  ==================================================  =========================
-address  name             access   fields                                              reset
-=======  ===============  =======  ==================================================  =========================
-0x00     ``IDENT``        RO       identification, ``0x4C465801``
-0x04     ``CONFIG``       RW       [5:0] ``window_length``, [10:8] ``fraction``        36, 4
-0x08     ``ENABLE``       RW       [15:0] one enable per channel                        0xFFFF
-0x0C     ``STATUS``       RO       [4:0] queue entries, [24:16] FIFO records,
-                                   [27:26] output stage records
-0x10     ``STROBE_ERRORS``  RO/C   [15:0] rejected strobes                              0
-0x40+4c  ``THRESHOLD``    RW       [13:0] trigger threshold of channel c                256
-0x80+4c  ``DROPS``        RO/C     [15:0] windows of channel c dropped at a full queue  0
-0xC0+4c  ``DISCARDS``     RO/C     [15:0] windows of channel c discarded as stale       0
-=======  ===============  =======  ==================================================  =========================
+=======  ===================  ======  ====================================================  ======
+address  name                 access  fields                                                reset
+=======  ===================  ======  ====================================================  ======
+0x00     ``IDENT``            RO      identification, ``0x4C465801``
+0x04     ``CONFIG``           RW      [5:0] ``window_length``, [10:8] ``fraction``          36, 4
+0x08     ``ENABLE``           RW      [15:0] one enable per channel                         0xFFFF
+0x0C     ``STATUS``           RO      [4:0] queue entries, [24:16] FIFO records, [27:26]
+                                      output stage records
+0x10     ``STROBE_ERRORS``    RO/C    [15:0] rejected strobes                               0
+0x40+4c  ``THRESHOLD``        RW      [13:0] trigger threshold of channel c                 256
+0x80+4c  ``DROPS``            RO/C    [15:0] windows of channel c dropped at a full queue   0
+0xC0+4c  ``DISCARDS``         RO/C    [15:0] windows of channel c discarded as stale        0
+=======  ===================  ======  ====================================================  ======
 
 RO/C registers are counters. They stop at 0xFFFF, and a write of any value
 clears them. ``window_length`` is stored as 4 when a smaller value is written

@@ -376,4 +376,123 @@ to 16 windows.
 Physical plan
 -------------
 
-To be derived from the first synthesis.
+Budgets
+~~~~~~~
+
+Synthesis at ``MAX_WINDOW`` 36 gives these counts. The flop column of the
+plan's budget is kept beside it. The discriminators and the extractor side
+came out well below it, and the register file above it, because its 33
+sixteen-bit counters each need their own incrementer.
+
+=============================  ======  =====  =============
+unit                           cells   flops  planned flops
+=============================  ======  =====  =============
+discriminators (16)            11,250  1,504  2,100
+sample packer                  1,491   776    800
+input capture                  348     238    220
+bank ports (4)                 250     196    420
+window queue                   991     514    650
+scheduler, extractor, packer   7,102   1,336  2,500
+output stage and FIFO          554     158    160
+register file and bridge       4,211   882    600
+top level and synchronizers    298     4
+total                          26,495  5,608  7,450
+=============================  ======  =====  =============
+
+``MAX_WINDOW`` moves the size less than planned. Placed with scan flops and
+repair buffers, the block has 29,900 cells at 24, 30,700 at 32, 31,300 at 36
+and 31,300 at 40. Both 36 and 40 lie within 1% of the planned 31,000 cells,
+and 36 is built because its worst latency is 30 cycles against 31 at 40.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The outline follows from the synthesized standard-cell area at 56%
+utilization, with a width of 1.5 times the height::
+
+    standard cells   478,700 um2 synthesized + 81,400 um2 scan flops = 560,100 um2
+    macros           4 x 596.48 x 118.78 + 784.48 x 118.78             = 376,580 um2
+    core             (560,100 + 376,580) / 0.56                         = 1,672,650 um2
+    core height      sqrt(1,672,650 / 1.5) = 1,056 um, rounded to rows  = 1,058.40 um
+    core width       1.5 x 1,056 um, rounded to sites                   = 1,580.64 um
+    die              core plus a 10 um margin on each side              = 1,600.80 x 1,081.08 um
+
+Floorplan
+~~~~~~~~~
+
+Data enters at the south and leaves at the north::
+
+     north  hit_* pins
+     +----------------------------------------------------------------+
+     |      output stage (40 um band)                                 |
+     |      [ FIFO 256x64, MX, pins toward the north pins ]           |
+     |  register file, extractor, record packer, scheduler            |
+     | [bank 1, R0]            upper gap                [bank 3, R0]  |
+     | ====== bank channel (71.6 um): bank ports, bank select ====== |
+     | [bank 0, MX]            lower gap                [bank 2, MX]  |
+     |  input capture, discriminators 0 to 15 west to east,           |
+     |  sample packer, window queue in the middle                     |
+     +----------------------------------------------------------------+
+     south  smp_* pins in channel order      west: APB, ts_sync, scan, clk, rst_n
+
+The banks stand in two columns along the west and east edges, channels 0 to
+7 on the west and 8 to 15 on the east, so that the sample bus runs straight
+up from its pins. The two rows face each other across the bank channel,
+which holds every bank's write, address and read-capture registers. The gaps
+between the columns carry all south-north traffic: the write data, the queue
+head, the register bus, the selected read data and the stall. Partial
+blockages hold their cell density at 40%, so that their vertical tracks stay
+free. The channel is 71.6 um high, because at 49 um its mouths overflowed in
+global routing by about a third. The halos are 5 um on a macro's pin edge and
+10 um elsewhere. Signals route on Metal1 to Metal5. Of the flops, 3,032 sit
+south of the banks, 329 in the channel and 2,247 north of it.
+
+Power grid
+~~~~~~~~~~
+
+VDD and VSS run as Metal1 rails, Metal5 straps (1.8 um wide, 45.36 um pitch)
+midway between rails, and TopMetal1 straps (3 um wide, 50 um pitch), which
+are the block's supply pins. Over each SRAM, Metal5 straps at a 20 um pitch
+cross its Metal4 supply pins, and ``VDDARRAY!`` joins VDD. TopMetal2 is left
+to the chip. The IR analysis is fed only where the chip's TopMetal2 straps
+cross the block's TopMetal1 pins (see the integration notes for the pitch
+assumed), and the chip's own drop adds to the block's.
+
+Clocking
+~~~~~~~~
+
+``clk`` has one tree with a fanout of at most 8 at every buffer, with gated
+branches below the clock gates of the strobe, stall and register groups.
+The SRAM clock pins take an earlier tap. In the last layout the registers
+see an insertion delay of 2.52 to 2.73 ns at the slow corner (skew 0.20 ns),
+and the SRAM clock pins lead their mean by 0.29 to 0.49 ns. ``apb_pclk``
+clocks 69 registers with a skew of 0.04 ns.
+
+SRAM timing
+~~~~~~~~~~~
+
+At the slow corner an SRAM gives ``A_DOUT`` 5.26 to 5.55 ns after its clock.
+With the early tap, the read-capture register beside the pins keeps about
+1.4 ns of the 6.93 ns left after uncertainty, so no logic may stand in that
+path. The inputs need up to about 1.4 ns of hold at the slow corner
+(``A_ADDR``), which the early tap makes worse, so every SRAM input is
+padded with hold buffers.
+
+Port budgets
+~~~~~~~~~~~~
+
+Input and output delays count from the mean clock arrival at the block's
+registers. Every input is driven by ``sg13g2_buf_2`` and every output drives
+20 fF, in both modes, and minimum delays are 0.
+
+==================================  ===================  ===================
+ports                               ``func``             ``shift`` (40 ns)
+==================================  ===================  ===================
+``smp_data``, ``smp_valid``         input 2.6 ns         10 ns
+``hit_ready``                       input 3.6 ns         10 ns
+``hit_data``, ``hit_valid``         output 3.6 ns        10 ns
+``ts_sync``                         input 2.5 ns         10 ns
+``apb_*`` inputs                    input 9 ns           10 ns
+``apb_*`` outputs                   output 8 ns          10 ns
+``scan_*``                          25% of the period    10 ns
+==================================  ===================  ===================

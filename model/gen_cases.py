@@ -884,8 +884,73 @@ def case_core_reset():
     traffic.running = False
     case.samples(40)
     case.drain()
+
+    covered = reset_sweep(case, range(1, 21))
+    case.drain()
     case.note("windows or records in flight at the resets: %s" % " and ".join(str(n) for n in lost))
+    case.note("stages holding a record at the resets of the sweep: %s" % " ".join(covered))
     return case
+
+
+def sample_period_until(case, due):
+    """Case.strobe cut short before the first cycle for which due() holds."""
+    if due():
+        return True
+    case.data = case.pack(case.sample)
+    case.emit(1, case.data)
+    for overlay in case.overlay:
+        overlay.pop(case.sample - 64, None)
+    case.sample += 1
+    for _ in range(3):
+        if due():
+            return True
+        case.emit(0)
+    return False
+
+
+RESET_SWEEP_ONSETS = {0: 12, 5: 13, 10: 14, 15: 15, 3: 17, 6: 18, 9: 20, 12: 23}
+
+
+def reset_sweep(case, offsets):
+    """Short bursts, each cut by a core reset at its own cycle offset after the
+    last read of the burst's first window, so that over the sweep a reset meets
+    a record in every extractor stage. A reset never falls in the first cycle
+    of a record on the port, because the record would then be listed without
+    ever being sampled."""
+    model = case.model
+    occupied = collections.Counter()
+    for number, offset in enumerate(offsets):
+        first = len(model.windows)
+        base = case.sample
+        for channel, onset in RESET_SWEEP_ONSETS.items():
+            case.put(channel, base + onset, decay_pulse(2000, 1, 3.0))
+        target = [None]
+
+        def due():
+            cycle = len(case.lines)
+            if target[0] is None:
+                done = [w for w in model.windows[first:] if w.last_read is not None]
+                if not done:
+                    return False
+                target[0] = done[0].last_read + offset
+            if cycle < target[0]:
+                return False
+            return not any(w.port_cycle == cycle for w in model.records[-2:])
+
+        limit = case.sample + 200
+        while not sample_period_until(case, due):
+            if case.sample > limit:
+                raise fm.ModelError("%s: burst %d finds no reset point" % (case.name, number))
+        for window in model.pipe:
+            if not window.discarded:
+                occupied["stage %d" % window.stage] += 1
+        if model.cur is not None or model.nxt is not None:
+            occupied["reads"] += 1
+        case.reset(1 + number % 3)
+    names = ["reads"] + ["stage %d" % stage for stage in range(fm.STAGE_PACK)]
+    missing = [name for name in names if not occupied[name]]
+    case.expect(not missing, "no reset of the sweep meets a record at %s" % ", ".join(missing))
+    return ["%s (%d)" % (name, occupied[name]) for name in names]
 
 
 # configuration changes, time base and strobe faults

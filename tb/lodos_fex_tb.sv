@@ -134,6 +134,8 @@ module lodos_fex_tb;
   bit core_reset_seen = 1'b0;
   bit monitor_on = 1'b0;
   bit previous_valid = 1'b0;
+  bit record_shown = 1'b0;
+  logic [63:0] shown_data = '0;
   longint release_count = 0;
   realtime core_fall_time = -1.0;
   realtime core_rise_time = -1.0;
@@ -143,6 +145,7 @@ module lodos_fex_tb;
 
   always @(negedge rst_n) begin
     core_fall_time = $realtime;
+    record_shown = 1'b0;
     if (monitor_on && previous_valid) begin
       resets_with_record++;
     end
@@ -233,6 +236,7 @@ module lodos_fex_tb;
         fail($sformatf("hit_valid %b while the core is in reset", hit_valid));
       end
       previous_valid = 1'b0;
+      record_shown = 1'b0;
       return;
     end
     if ($isunknown(hit_valid) || $isunknown(hit_ready)) begin
@@ -248,6 +252,15 @@ module lodos_fex_tb;
       end
     end else if (hit_valid) begin
       new_record(case_cycle(), hit_data);
+    end
+
+    // hit_data keeps the last record shown while hit_valid is 0
+    if (hit_valid) begin
+      shown_data = hit_data;
+      record_shown = 1'b1;
+    end else if (record_shown && hit_data !== shown_data) begin
+      fail($sformatf("hit_data changed from %h to %h while hit_valid is 0", shown_data, hit_data));
+      shown_data = hit_data;
     end
     previous_valid = hit_valid;
     previous_ready = hit_ready;
