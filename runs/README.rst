@@ -1,0 +1,23 @@
+Runs
+====
+
+One row per layout run that decided something. Slack is the worst of the
+slow corner in the flow's own timing unless the row says sign-off; hold is
+the worst at the fast corner. Cells count every placed instance but fill.
+Each run's record, where it has one, is named in the last column.
+
+=============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
+run            MAX_WINDOW   stage reached       WNS     TNS     hold    overflow  DRC    cells   record
+=============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
+trial-24       24           detailed placement  +0.68   0       n/a     n/a       n/a    29,872  ``window-size.rst``
+trial-28       28           detailed placement  +0.62   0       n/a     n/a       n/a    29,920  ``window-size.rst``
+trial-32       32           detailed placement  +0.55   0       n/a     n/a       n/a    30,674  ``window-size.rst``
+trial-36       36           detailed placement  +0.31   0       n/a     n/a       n/a    31,277  ``window-size.rst``
+trial-40       40           detailed placement  +0.42   0       n/a     n/a       n/a    31,269  ``window-size.rst``
+route-1        36           global route        n/a     n/a     n/a     mouths    n/a    n/a     ``first-route.rst``
+route-2        36           GDS                 +0.25   0       +0.070  0         0      see    ``first-route.rst``
+signoff-1      36           sign-off            +0.25   0       +0.070  0         0      see    ``signoff-1.rst``
+=============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
+
+WNS and TNS are in ns. Placement rows use ideal clocks and placement
+parasitics. The trial rows were made before the bank channel was widened.
