@@ -25,9 +25,9 @@ help:
 	@echo "make signoff      the whole build to GDS and views, then the sign-off run"
 	@echo "make ci           what CI runs"
 
-# sign-off's source checks: lock, design, testbench runs and mutants
+# sign-off's source checks: lock, design, testbench runs, coverage and mutants
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/signoff
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff
 
 # Every step runs; CI fails if any did.
 CI_STEPS := ci-signoff model-check ci-flow eqcheck early check-floorplan

@@ -407,7 +407,8 @@ and 36 is built because its worst latency is 30 cycles against 31 at 40.
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The outline follows from the synthesized standard-cell area at 56%
+The RTL is frozen at ``MAX_WINDOW`` 36, and the outline is fixed from its
+synthesis. It follows from the synthesized standard-cell area at 56%
 utilization, with a width of 1.5 times the height::
 
     standard cells   478,700 um2 synthesized + 81,400 um2 scan flops = 560,100 um2
@@ -416,6 +417,10 @@ utilization, with a width of 1.5 times the height::
     core height      sqrt(1,672,650 / 1.5) = 1,056 um, rounded to rows  = 1,058.40 um
     core width       1.5 x 1,056 um, rounded to sites                   = 1,580.64 um
     die              core plus a 10 um margin on each side              = 1,600.80 x 1,081.08 um
+
+The floorplan script keeps these core dimensions from now on, whatever later
+synthesis runs give. Every later RTL change names its reason (a report, a
+review finding or a failing test) in its commit.
 
 Floorplan
 ~~~~~~~~~

@@ -321,7 +321,7 @@ def check_chains(design, values, chain_file):
         return name.startswith("scan_lockup_")
 
     def next_elements(net):
-        """Scan inputs reached from a net through buffers only."""
+        """Scan inputs reached from a net through buffers and hold delay cells only."""
         found = []
         seen = set()
         stack = [net]
@@ -340,8 +340,8 @@ def check_chains(design, values, chain_file):
                     found.append(("flop", inst))
                 elif pin == "D" and is_lockup(inst):
                     found.append(("lockup", inst))
-                elif pin == "A" and re.match(r"sg13g2_(buf|inv)_", master):
-                    output = pins_of.get(inst, {}).get("X" if "buf" in master else "Y")
+                elif pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate\w+)_", master):
+                    output = pins_of.get(inst, {}).get("Y" if "inv" in master else "X")
                     if output:
                         stack.append(output)
         return found
@@ -396,7 +396,7 @@ def check_chains(design, values, chain_file):
 
 
 def read_sizes(values):
-    """Macro sizes from the flow platform's LEF views."""
+    """Macro and cell sizes from the flow platform's LEF views."""
     import os
     root = os.environ.get("FLOW_HOME")
     if not root:
@@ -409,7 +409,46 @@ def read_sizes(values):
         if not match:
             sys.exit(f"check_floorplan.py: {path}: no SIZE")
         sizes[cell] = (float(match.group(1)), float(match.group(2)))
+    path = f"{root}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
+    with open(path) as handle:
+        cells = re.findall(r"^MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", handle.read(), re.S | re.M)
+    if not cells:
+        sys.exit(f"check_floorplan.py: {path}: no cell sizes")
+    for name, width, height in cells:
+        sizes[name] = (float(width), float(height))
     return sizes
+
+
+def report_utilization(design, sizes):
+    """Cells and macros over the core, and standard cells over the core left free by the macros and their halos."""
+    left, bottom, right, top = design["core"]
+    core = (right - left) * (top - bottom)
+    cells = 0.0
+    macros = 0.0
+    for name, component in design["components"].items():
+        master = component["master"]
+        if master not in sizes:
+            fail(f"utilization: no size for {master} ({name})")
+            return
+        if re.match(r"sg13g2_(fill|decap)", master):
+            continue
+        width, height = sizes[master]
+        if master.startswith("RM_IHPSG13"):
+            macros += width * height
+        else:
+            cells += width * height
+    # the hard blockages are the macros with their halos, and do not overlap
+    blocked = 0.0
+    for blockage in design["blockages"]:
+        if blockage["partial"] is None:
+            x0, y0, x1, y1 = blockage["box"]
+            blocked += (x1 - x0) * (y1 - y0)
+    if blocked < macros:
+        fail(f"utilization: hard blockages of {blocked:.0f} um2 cover less than the macros' {macros:.0f} um2")
+        return
+    free = core - blocked
+    notes.append(f"utilization of the placed design: cells and macros over the core {100 * (cells + macros) / core:.1f}%, "
+                 f"standard cells over the free core {100 * cells / free:.1f}%")
 
 
 def main():
@@ -431,6 +470,7 @@ def main():
     check_pins(design)
     check_layers(design, values)
     check_chains(design, values, args.chains)
+    report_utilization(design, sizes)
 
     for note in notes:
         print(f"ok   {note}")

@@ -1,0 +1,105 @@
+# lodos-fex
+
+lodos-fex is the 16-channel self-triggered feature-extraction digitizer of a
+photodetector readout ASIC. Each channel delivers a 12-bit sample every fourth
+cycle of a 140 MHz clock. A running-sum discriminator per channel finds
+pulses, four lookback SRAMs keep 256 samples of every channel, and one shared
+pipelined extractor turns each pulse window into a 64-bit hit record
+(channel, coarse and constant-fraction fine time, charge, pileup, baseline)
+that leaves through a valid/ready port. Configuration and counters sit behind
+a 32-bit APB slave on its own clock. The block is hardened flat in IHP SG13G2
+with five SRAM macros, and the chip carries four copies.
+
+![routed block](doc/layout.png)
+
+The routed block, 1,600.8 by 1,081.1 um: the four lookback banks in two
+columns facing the bank channel, the output FIFO under the north edge.
+
+## Status
+
+The RTL is frozen at `MAX_WINDOW` 36. The full build reaches GDS and the
+hand-off views from a clean checkout. The design is **not signed off yet**:
+the last whole sign-off run ended in SIGNOFF FAIL, and the items still open
+are in the table below and in `signoff/pending`.
+
+| target | required | measured | from |
+| --- | --- | --- | --- |
+| core clock, slow corner (1.08 V, 125 C) | 140 MHz, setup slack >= 0 with 210 ps uncertainty and 5% OCV | +0.565 ns worst setup slack, every mode and corner | sign-off run 1 |
+| hold, both corners | >= 0 with 50 ps uncertainty | +0.034 ns | sign-off run 1 |
+| APB clock | 50 MHz, asynchronous | met (slack above) | sign-off run 1 |
+| sustained rate, 32-sample windows | one window per 15 cycles | 14.45 cycles per window | testbench run `workload` |
+| drops below the queue's capacity | none | none | testbench run `workload` |
+| latency, first read to port | <= 32 cycles | 30 cycles worst | reference model sweep, cycle-exact in the testbench |
+| stall, strobe and threshold paths | positive slack at both corners | stall +1.13 / +4.49 ns (1,699 registers), strobe +1.59 / +4.68 ns (2,517), threshold +1.32 / +4.64 ns (60), slow / fast | `make broadcast-report` on the final layout |
+| static IR drop | <= 3% per rail | pass | sign-off run 1 |
+| outline | width 1.5 x height, 56% starting utilization | 1,580.6 x 1,058.4 um core (1.49), 55.99% | floorplan report |
+| size | about 31,000 cells plus five SRAMs | 31,277 cells placed at `MAX_WINDOW` 36 | trial placement |
+| power, workload | | 24.4 mW at the typical corner | sign-off run 1 |
+| scan | eight chains, balanced within 10% | 698 to 704 flops (0.9%) | `make check-floorplan` |
+| DRC and LVS | clean, no waiver | clean | sign-off run 1 |
+| slew, capacitance, fanout | Liberty and SDC limits | 2 pins 0.06 ns over the slew limit | sign-off run 1 |
+
+Sign-off run 1 ran on the layout built from commit 2b4b901 with the back-end
+scripts that followed it; runs/ holds its record and the run table.
+
+## Building and testing
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs the sign-off command's source checks (lock, design, the testbench's
+eleven runs, coverage and mutants), checks that the reference model still
+gives the committed test cases, runs synthesis, floorplan and global placement
+with their checks, proves the placed netlist equal to the RTL, runs the
+sign-off command's early checks on the placed design, and holds it to the
+floorplan and scan targets. It takes about five minutes.
+
+Other targets:
+
+| target | what it does |
+| --- | --- |
+| `make model` | regenerates `tests/cases` from the reference model |
+| `make bench` | every testbench run in the simulator |
+| `make place` | synthesis through detailed placement, with the placed timing report |
+| `make signoff` | the whole build to GDS and views, then the sign-off run and the project's own checks |
+| `make views` | GDS, LEF, Liberty (slow and fast), netlist, SPEF and SDC in `build/views` |
+| `make scan-check`, `make reset-x-check` | scan shift through every chain, and the four-state reset check |
+
+`build/` may be a link to a cache folder; every stage reruns when the
+content of its inputs changes.
+
+## Tools
+
+The project needs the installed sign-off command `signoff` (the project's
+sign-off: only SIGNOFF PASS signs the design off), the IHP SG13G2 kit under
+`$PDK_ROOT`, and the synthesis, layout, simulation and equivalence tools
+listed with their versions in [tools/README.rst](tools/README.rst), which
+also says which tool runs each step. Python 3.11 with its standard library
+runs the reference model and the project's scripts.
+
+## Documents
+
+- [doc/specification.rst](doc/specification.rst): the specification, with the
+  floorplan, clocking and the derivation of sizes and margins
+- [doc/interface.rst](doc/interface.rst): ports, registers and what happens when
+  requests meet
+- [doc/integration.rst](doc/integration.rst): integration notes for the chip
+- [doc/design_review.rst](doc/design_review.rst): the review of the plan and the
+  tests that cover each finding
+- [runs/](runs/README.rst): the run table and the records of the runs that
+  decided something
+
+## Layout of the repository
+
+| folder | contents |
+| --- | --- |
+| `rtl/` | the RTL, one module per file; `rtl/files.f` gives the order |
+| `tb/` | the self-checking testbench, and small harnesses for the netlist checks |
+| `model/` | the reference model and the generator of the test cases |
+| `tests/cases/` | generated stimulus and expected results |
+| `constraints/` | SDC by mode |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts |
+| `scripts/` | the project's own checks and reports |
+| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `tools/` | everything that names a particular tool |
