@@ -28,10 +28,12 @@ SDC_FILES      := constraints/flow.sdc constraints/crossings.sdc
 SCAN_SDC_FILES := constraints/lockup.sdc
 FLOW_COMMON    := flow/settings.tcl flow/common.tcl
 
+PYTHON_EXE ?= python3
 IF_CHANGED := $(PYTHON) scripts/if_changed.py
 FLOW_MAKE  := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 LAYPNR     := timeout 3600 laypnr -exit
 LAYOUT_ENV := RESULTS_DIR=$(abspath $(LAYOUT_DIR)) REPORTS_DIR=$(abspath $(REPORT_DIR)) \
+              LAYOUT_HOOKS=$(abspath tools/laypnr_hooks.tcl) \
               NETLIST=$(abspath $(SYNTH_DIR))/lodos_fex.v \
               SDC_FILES="$(abspath $(SDC_FILES))" SCAN_SDC_FILES="$(abspath $(SCAN_SDC_FILES))"
 
@@ -43,6 +45,7 @@ define logged
 endef
 
 .PHONY: synth floorplan global-place place ci-flow eqcheck early check-floorplan broadcast-report picture
+.PHONY: clock-tree global-route route eco gds clock-tree-report views signoff
 
 synth:
 	@mkdir -p $(SYNTH_DIR) $(REPORT_DIR) $(STAMPS)
@@ -75,6 +78,85 @@ place: global-place
 	$(call logged,env $(LAYOUT_ENV) STAGE=placed $(LAYPNR) flow/report_timing.tcl,$(LAYOUT_DIR)/report_timing.log)
 	$(call logged,env $(LAYOUT_ENV) STAGE=placed $(LAYPNR) flow/checks.tcl,$(LAYOUT_DIR)/checks_placed.log)
 	@cat $(REPORT_DIR)/timing_placed.txt
+
+# Clock tree and repair behind it, global route, detailed route, ECO
+LAYOUT_STAGE_INPUTS = $(addprefix --input ,$(FLOW_COMMON) $(SDC_FILES) $(SCAN_SDC_FILES))
+
+clock-tree: place
+	@$(IF_CHANGED) $(STAMPS)/clock_tree --input $(LAYOUT_DIR)/placed.odb $(LAYOUT_STAGE_INPUTS) \
+	  --input flow/clock_tree.tcl --input tools/laypnr_hooks.tcl --output $(LAYOUT_DIR)/clock_tree.odb -- \
+	  $(FLOW_MAKE) layout-step STEP=clock_tree
+
+global-route: clock-tree
+	@$(IF_CHANGED) $(STAMPS)/global_route --input $(LAYOUT_DIR)/clock_tree.odb $(LAYOUT_STAGE_INPUTS) \
+	  --input flow/global_route.tcl --output $(LAYOUT_DIR)/global_route.odb -- \
+	  $(FLOW_MAKE) layout-step STEP=global_route
+	@cat $(REPORT_DIR)/global_route.txt
+
+route: global-route
+	@$(IF_CHANGED) $(STAMPS)/detail_route --input $(LAYOUT_DIR)/global_route.odb $(LAYOUT_STAGE_INPUTS) \
+	  --input flow/detail_route.tcl --output $(LAYOUT_DIR)/routed.odb -- \
+	  $(FLOW_MAKE) layout-step STEP=detail_route
+	@cat $(REPORT_DIR)/routed.txt
+
+eco: route
+	@$(IF_CHANGED) $(STAMPS)/eco --input $(LAYOUT_DIR)/routed.odb --input $(LAYOUT_DIR)/routed.spef $(LAYOUT_STAGE_INPUTS) \
+	  --input flow/eco.tcl --output $(LAYOUT_DIR)/final.odb -- \
+	  $(FLOW_MAKE) layout-step STEP=eco
+	@cat $(REPORT_DIR)/eco.txt
+
+# GDS of the final DEF, merged in KLayout with the kit's cell and SRAM views
+GDS_FILES := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds \
+             $(PLATFORM)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+LEF_FILES  := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+              $(PLATFORM)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+gds: eco
+	@$(IF_CHANGED) $(STAMPS)/gds --input $(LAYOUT_DIR)/final.def --input flow/stream_gds.py \
+	  --output $(LAYOUT_DIR)/final.gds -- \
+	  $(FLOW_MAKE) gds-run
+
+.PHONY: gds-run
+gds-run:
+	$(call logged,timeout 1800 $(PYTHON_EXE) flow/stream_gds.py --def $(LAYOUT_DIR)/final.def --top lodos_fex \
+	  --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map $(addprefix --lef ,$(LEF_FILES)) \
+	  $(addprefix --gds ,$(GDS_FILES)) --allow-empty RM_IHPSG13_1P_BITKIT_ -o $(LAYOUT_DIR)/final.gds,$(LAYOUT_DIR)/gds.log)
+
+# insertion delay and skew over every register, at each corner
+TREE_STAGE ?= final
+clock-tree-report:
+	$(call logged,env $(LAYOUT_ENV) STAGE=$(TREE_STAGE) CORNER=slow SPEF=$(if $(filter final,$(TREE_STAGE)),$(abspath $(LAYOUT_DIR))/final.spef) \
+	  $(LAYPNR) scripts/report_clock_tree.tcl,$(LAYOUT_DIR)/clock_tree_report_slow.log)
+	$(call logged,env $(LAYOUT_ENV) STAGE=$(TREE_STAGE) CORNER=fast SPEF=$(if $(filter final,$(TREE_STAGE)),$(abspath $(LAYOUT_DIR))/final.spef) \
+	  $(LAYPNR) scripts/report_clock_tree.tcl,$(LAYOUT_DIR)/clock_tree_report_fast.log)
+	@cat $(REPORT_DIR)/clock_tree_$(TREE_STAGE)_slow.txt $(REPORT_DIR)/clock_tree_$(TREE_STAGE)_fast.txt
+
+# Hand-off views, each corner's timing model in a session of its own
+VIEWS_DIR      := $(BUILD)/views
+VIEW_SDC_FILES := constraints/func.sdc constraints/crossings.sdc constraints/lockup.sdc
+VIEW_ENV        = $(LAYOUT_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_SDC_FILES="$(abspath $(VIEW_SDC_FILES))"
+views: gds
+	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	$(call logged,env $(VIEW_ENV) CORNER=slow $(LAYPNR) flow/views.tcl,$(LAYOUT_DIR)/views_slow.log)
+	$(call logged,env $(VIEW_ENV) CORNER=fast $(LAYPNR) flow/views.tcl,$(LAYOUT_DIR)/views_fast.log)
+	@cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/lodos_fex.gds
+	@ls $(VIEWS_DIR)
+
+# The whole build from synthesis to views, then the sign-off command and the
+# project's own checks on the final layout. Every part runs; the target fails
+# if any of them did. The views take each corner's SPEF from sign-off's own
+# extraction, whose slow and fast corners scale the kit's nominal rules.
+SIGNOFF_OUT   := $(BUILD)/signoff/lodos_fex
+SIGNOFF_FLAGS ?=
+signoff: views
+	@status=0; \
+	$(FLOW_MAKE) clock-tree-report TREE_STAGE=final || status=1; \
+	$(FLOW_MAKE) broadcast-report BROADCAST_STAGE=final || status=1; \
+	$(FLOW_MAKE) check-floorplan PLACED_DEF=$(LAYOUT_DIR)/final.def || status=1; \
+	signoff run signoff/lodos_fex.toml -D run=$(FLOW_RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  cp $(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef $(VIEWS_DIR)/lodos_fex_$${corner%%:*}.spef || status=1; \
+	done; \
+	exit $$status
 
 .PHONY: layout-step
 layout-step:

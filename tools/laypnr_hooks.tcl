@@ -1,0 +1,13 @@
+# laypnr's own options on the flow's OpenROAD commands, sourced by
+# flow/common.tcl when LAYOUT_HOOKS names this file
+
+proc tool_options {command} {
+  switch -- $command {
+    clock_tree_synthesis {
+      # Without a bound the tree builder spends skew on timing. Copies of
+      # plain gates in the clock network are barred for the equivalence checks.
+      return [list -max_skew $::cts_max_skew -no_gate_clones]
+    }
+  }
+  return {}
+}
