@@ -60,6 +60,13 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 
+# The bridge's core-in-reset flag, cleared by rst_n without a clock, gates
+# the APB read data and error outputs, so rst_n reaches them through logic. An
+# asynchronous input has no edge to meet the 8 ns output budget against, so
+# these paths are bounded instead: the outputs settle within one APB period
+# less that budget after rst_n falls.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {apb_prdata[*] apb_pslverr}]
+
 # scan_mode selects the mode and is set by the tester with the clocks stopped;
 # sign-off holds it by case analysis in each mode. Here it is left free so that
 # both sides of its muxes are repaired. Its own paths are bounded to two core

@@ -2,6 +2,15 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# a layout tool's own options, from its hook file
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+} else {
+  proc tool_options {command} {
+    return {}
+  }
+}
+
 proc read_kit {} {
   global tech_lef cell_lef macro_lefs slow_libs fast_libs
   read_lef $tech_lef

@@ -126,8 +126,18 @@ set bank_row_0 [expr {ceil(($south_height + $halo_other_sides) / $row_height) * 
 set bank_row_1 [expr {floor(($fifo_row - $halo_other_sides - $north_height - $halo_other_sides - $bank_height) / $row_height) * $row_height}]
 set north_height [expr {$fifo_row - $halo_other_sides - ($bank_row_1 + $bank_height + $halo_other_sides)}]
 set channel_height [expr {$bank_row_1 - $halo_pin_side - ($bank_row_0 + $bank_height + $halo_pin_side)}]
+
+# The channel is sized by its tracks rather than its cells: every bus of the
+# west and east banks runs along it to the gaps. A shortfall comes out of the
+# south and north bands in proportion to their heights.
 if {$channel_height < $channel_min} {
-  error "floorplan: the bank channel is only $channel_height um high"
+  set shortfall [expr {$channel_min - $channel_height}]
+  set south_share [expr {$south_height / ($south_height + $north_height)}]
+  set bank_row_0 [expr {$bank_row_0 - ceil($shortfall * $south_share / $row_height) * $row_height}]
+  set bank_row_1 [expr {$bank_row_1 + ceil($shortfall * (1 - $south_share) / $row_height) * $row_height}]
+  set south_height [expr {$bank_row_0 - $halo_other_sides}]
+  set north_height [expr {$fifo_row - $halo_other_sides - ($bank_row_1 + $bank_height + $halo_other_sides)}]
+  set channel_height [expr {$bank_row_1 - $halo_pin_side - ($bank_row_0 + $bank_height + $halo_pin_side)}]
 }
 
 # Banks in two columns against the west and east core edges. The bottom row

@@ -1,5 +1,5 @@
-# Power grid: Metal1 rails, Metal5 horizontal straps over the SRAMs, TopMetal1
-# vertical straps as the block's supply pins. TopMetal2 is left to the chip.
+# Power grid: Metal1 rails, Metal5 horizontal straps, TopMetal1 vertical straps
+# as the block's supply pins. TopMetal2 is left to the chip.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -13,13 +13,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid. The rails run parallel to Metal5 and take via stacks straight to
-# TopMetal1. Core straps on Metal5 stopped pdngen with channels that it could
-# not repair (PDN-0179).
+# TopMetal1 where they cross its straps. A Metal5 strap lying over a rail blocks
+# that rail's stacks, and pdngen then stops on the unconnected rail
+# (PDN-0179), so the straps are centred midway between two rails: the offset
+# counts to the strap's centreline, and the pitch is a whole number of rows.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $metal5_strap_width -pitch $metal5_strap_pitch \
+  -offset [expr {2.5 * $row_height}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
   -offset [expr {$top_strap_pitch / 4}] -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Each SRAM has its supply pins upright on Metal4 over its whole area. Metal5
 # straps cross them, and the core's TopMetal1 straps pass over the strips.

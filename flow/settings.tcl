@@ -56,8 +56,9 @@ set halo_other_sides 10.0
 # The output stage sits between the FIFO's pin edge and the north pins.
 set output_band 40.0
 
-# least height of the bank channel (bank port registers, select, scheduler)
-set channel_min 40.0
+# Least height of the bank channel. At 49 um its mouths overflowed in global
+# routing by about a third (each bank's write, read and address buses).
+set channel_min 68.0
 
 # gaps between the bank columns carry the south-north traffic
 set gap_max_density 40
@@ -66,9 +67,14 @@ set gap_max_density 40
 set min_routing_layer Metal1
 set max_routing_layer Metal5
 
+# Global-route capacity held back per layer. Metal2 and Metal3 carry the pin
+# access and most short nets, so leaving them room shortens detailed routing.
+set layer_adjustments {Metal1 0.3 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
 # power grid
 set rail_width 0.44
 set metal5_strap_width 1.8
+set metal5_strap_pitch 45.36
 set sram_strap_pitch 20.0
 set top_strap_width 3.0
 set top_strap_pitch 50.0
@@ -80,3 +86,38 @@ set tie_high_cell sg13g2_tiehi
 
 # placement
 set place_density 0.62
+
+# clock tree
+# The kit's fanout limit of 8 holds on clock nets too, hence the cluster size.
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_buffer_distance 200.0
+set cts_max_skew 0.15
+
+# SRAM clock pins on a tap ahead of the flops: the window of lead, ns, the
+# buffer beside each pin, how far its tap may lie, um, and how many taps to try
+set sram_clock_pin A_CLK
+set sram_clock_lead {0.2 0.45}
+set sram_tap_buffer sg13g2_buf_8
+set sram_tap_reach 400.0
+set sram_tap_trials 20
+
+# the kit's extraction rules, one nominal corner
+set extraction_rules $platform/rcx_patterns.rules
+
+# antennas, fill
+set diode_cell sg13g2_antennanp
+set antenna_margin 30
+# Decap cells break rule M1.b of the kit's deck, so rows take plain fill alone.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Repair margins, ns. Hold into the SRAM inputs needs about 0.1 ns in hand to
+# survive extraction.
+set setup_margin 0.05
+set hold_margin 0.1
+set eco_setup_margin 0.02
+set eco_hold_margin 0.05
+
+# Slew and capacitance margin of the ECO round, percent of each limit
+set eco_limit_margin 15
