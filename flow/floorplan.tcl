@@ -53,6 +53,9 @@ set row_height [microns [$site_object getHeight]]
 set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
 set core_height [expr {ceil(sqrt($core_area * $aspect_ratio) / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+}
 set margin [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]

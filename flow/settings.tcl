@@ -36,6 +36,10 @@ set dont_use_cells {
 set utilization 0.56
 set aspect_ratio [expr {1.0 / 1.5}]
 set core_margin 10.0
+
+# Core outline, fixed at RTL freeze from the synthesis at MAX_WINDOW 36 and
+# 56% utilization; the floorplan keeps it whatever later synthesis gives.
+set frozen_core {1580.64 1058.40}
 set site CoreSite
 set manufacturing_grid 0.005
 
