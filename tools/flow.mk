@@ -44,7 +44,7 @@ define logged
 	@$(1) > $(2) 2>&1 || { tail -40 $(2); echo "failed: $(1) (log $(2))"; exit 1; }
 endef
 
-.PHONY: synth floorplan global-place place ci-flow eqcheck early check-floorplan broadcast-report picture
+.PHONY: synth floorplan global-place place ci-flow equivalence early check-floorplan broadcast-report picture
 .PHONY: clock-tree global-route route eco gds clock-tree-report views signoff
 
 synth:
@@ -171,7 +171,7 @@ ci-flow: global-place
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level down.
 EQ_DIR := $(FLOW_DIR)/eqcheck
-eqcheck:
+equivalence:
 	@test -f $(LAYOUT_DIR)/global_place.v || { echo "eqcheck: run make ci-flow first"; exit 1; }
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(call logged,timeout 1800 gatesyn ref --top lodos_fex $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
