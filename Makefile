@@ -30,7 +30,7 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff
 
 # Every step runs; CI fails if any did.
-CI_STEPS := ci-signoff model-check ci-flow eqcheck early check-floorplan
+CI_STEPS := ci-signoff model-check ci-flow equivalence early check-floorplan
 ci:
 	@failed=""; \
 	for step in $(CI_STEPS); do \

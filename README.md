@@ -69,6 +69,26 @@ Other targets:
 `build/` may be a link to a cache folder; every stage reruns when the
 content of its inputs changes.
 
+## Project checks
+
+Besides the sign-off command, the project runs its own checks on what the
+command does not measure. Each was seen to fail once on a bad input.
+
+| check | what it holds | seen to fail on |
+| --- | --- | --- |
+| testbench (`make bench`) | every record, its order and the cycle it reaches the port against the reference model; counters; register map; resets | a corrupted expected record, a garbled stimulus line, a missing case file, a port-only stub (watchdog) |
+| `make model-check` | the committed cases are what the model generates | an edited `.exp`, a deleted `.stim` |
+| `make ci-flow` checks | no unconstrained endpoint, no constraint that matches nothing, legal macros, every supply pin connected | a constraint naming a missing instance |
+| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, routing layers, eight balanced scan chains | a bank turned to FS, a truncated DEF, chains cut at delay cells |
+| `make broadcast-report` | slack of the stall, strobe and threshold paths at both corners and the registers each reaches | a netlist without the `stall` net |
+| `make clock-tree-report` | insertion delay and skew over every register, SRAM tap lead | a design without a clock tree |
+| `make scan-check` | shift through all eight chains on the netlist | a cut chain, swapped flops, a bypassed lockup latch |
+| `make reset-x-check` | no control output unknown after reset, RTL and netlist | a removed reset in the RTL and in the netlist |
+| `make equivalence` | placed netlist equal to the RTL in functional mode | an XOR of the scheduler turned into an AND in a copy of the placed netlist |
+
+The block is flat, so the check of flat timing across levels has nothing to
+do here.
+
 ## Tools
 
 The project needs the installed sign-off command `signoff` (the project's
