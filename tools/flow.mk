@@ -196,7 +196,7 @@ check-floorplan:
 
 BROADCAST_STAGE ?= placed
 broadcast-report:
-	$(call logged,env $(LAYOUT_ENV) STAGE=$(BROADCAST_STAGE) $(LAYPNR) scripts/report_broadcast.tcl,$(LAYOUT_DIR)/broadcast.log)
+	$(call logged,env $(LAYOUT_ENV) STAGE=$(BROADCAST_STAGE) SPEF=$(if $(filter final,$(BROADCAST_STAGE)),$(abspath $(LAYOUT_DIR))/final.spef) $(LAYPNR) scripts/report_broadcast.tcl,$(LAYOUT_DIR)/broadcast.log)
 	@cat $(REPORT_DIR)/broadcast_$(BROADCAST_STAGE).txt
 
 PICTURE_STAGE ?= placed
