@@ -9,9 +9,24 @@ set_thread_count $threads
 read_kit
 set stage $::env(STAGE)
 read_db $results/$stage.odb
+
+# Behind the clock tree the clocks are propagated and the port budgets follow
+# the tree, and a routed stage takes its extracted parasitics.
+if {$stage ne "placed"} {
+  set ::clock_tree_built 1
+}
 read_constraints [concat $::env(SDC_FILES) $::env(SCAN_SDC_FILES)]
+if {$stage ne "placed"} {
+  set_propagated_clock [all_clocks]
+}
 set_wire_values
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  set parasitics "extracted parasitics"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
 set block [ord::get_db_block]
 
 proc is_clock_gate {master} {
@@ -178,5 +193,5 @@ foreach {name label nets} $sources {
   puts $report [format "%-10s %9s %9s %9s %9s %10d %6d %7d  %s" $name {*}$slacks \
     [llength $registers] [llength $gates] [llength $macros] $label]
 }
-puts $report "slack in ns at the stage $stage, placement parasitics; registers reached through logic or clock gate enables"
+puts $report "slack in ns at the stage $stage, $parasitics; registers reached through logic or clock gate enables"
 close $report
