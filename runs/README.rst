@@ -15,9 +15,15 @@ trial-32       32           detailed placement  +0.55   0       n/a     n/a     
 trial-36       36           detailed placement  +0.31   0       n/a     n/a       n/a    31,277  ``window-size.rst``
 trial-40       40           detailed placement  +0.42   0       n/a     n/a       n/a    31,269  ``window-size.rst``
 route-1        36           global route        n/a     n/a     n/a     mouths    n/a    n/a     ``first-route.rst``
-route-2        36           GDS                 +0.25   0       +0.070  0         0      see    ``first-route.rst``
-signoff-1      36           sign-off            +0.25   0       +0.070  0         0      see    ``signoff-1.rst``
+route-2        36           GDS                 +0.25   0       +0.070  0         0      n/a     ``first-route.rst``
+signoff-1      36           sign-off            +0.565  0       +0.034  0         0      n/a     ``signoff-1.rst``
+signoff-2      36           sign-off            +0.578  0       +0.034  0         0      36,258  ``release-1.rst``
+release-1      36           sign-off, PASS      +0.578  0       +0.034  0         0      36,258  ``release-1.rst``
 =============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
 
 WNS and TNS are in ns. Placement rows use ideal clocks and placement
 parasitics. The trial rows were made before the bank channel was widened.
+Sign-off rows give the sign-off command's worst setup and hold over both
+modes and all corners with extracted parasitics, and its placed cell count
+(clock tree, hold and repair buffers included). ``signoff.csv`` holds the
+figures of release run 1, which later whole runs are held to.

@@ -15,15 +15,15 @@ cycles, so they now get two core periods as their bound.
 With both fixed, every size from 24 to 40 placed with no negative slack.
 The size moves the cell count far less than planned:
 
-==========  ==============  =====  ==========  ==================
-MAX_WINDOW  cells placed    flops  worst slack worst latency
-==========  ==============  =====  ==========  ==================
-24          29,872          5,396  +0.68 ns
-28          29,920          5,448  +0.62 ns
-32          30,674          5,555  +0.55 ns    29 cycles
-36          31,277          5,608  +0.31 ns    30 cycles
-40          31,269          5,660  +0.42 ns    31 cycles
-==========  ==============  =====  ==========  ==================
+==========  ============  =====  ===========  =============
+MAX_WINDOW  cells placed  flops  worst slack  worst latency
+==========  ============  =====  ===========  =============
+24          29,872        5,396  +0.68 ns
+28          29,920        5,448  +0.62 ns
+32          30,674        5,555  +0.55 ns     29 cycles
+36          31,277        5,608  +0.31 ns     30 cycles
+40          31,269        5,660  +0.42 ns     31 cycles
+==========  ============  =====  ===========  =============
 
 Latencies come from the reference model's sweep. Slack is the flow's own
 slow-corner figure at detailed placement with ideal clocks.
