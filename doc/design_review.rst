@@ -133,11 +133,12 @@ Changes after the review
    * - A1
      - The plan's two interpolation stages run four dependent 13-bit
        restoring steps each, about 6 ns at the slow corner plus register
-       overhead, against 6.9 ns after uncertainty. The first placement would
-       miss it.
+       overhead, against 6.9 ns after uncertainty, so the stage could not
+       close.
      - medium
      - Three interpolation stages. The tail grows from 9 to 10 advancing
-       cycles, and the worst latency at ``MAX_WINDOW`` 32 stays below 32.
+       cycles. The worst latency is 29 cycles at ``MAX_WINDOW`` 32 and 30 at
+       36, as built.
      - run ``latency`` and the model's sweep of the worst latency
    * - A2
      - Offers held as a level for a whole sample period, arbitrated round

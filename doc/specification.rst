@@ -364,8 +364,10 @@ port one cycle later. A stall can fall in this tail only in the slot of a
 following window that is busy. Two such stalls are at least three cycles
 apart, because a window never starts in its own slot and the window ahead must
 issue its last read before the next one starts. The reference model records
-the latency of every window, and its sweep over bank orders, offsets and
-lengths gives the worst case that the testbench asserts.
+the latency of every window. Its sweep over bank orders, offsets and lengths
+gives a worst case of 30 cycles at ``MAX_WINDOW`` 36, the case generator
+refuses any case with a latency above 32 cycles, and the testbench checks the
+arrival cycle of every record against the model.
 
 At n = 32 a window takes 10 reads when its start is word-aligned and 11
 otherwise, issued in at most 15 cycles depending on where its bank's slots
