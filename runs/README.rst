@@ -19,6 +19,7 @@ route-2        36           GDS                 +0.25   0       +0.070  0       
 signoff-1      36           sign-off            +0.565  0       +0.034  0         0      n/a     ``signoff-1.rst``
 signoff-2      36           sign-off            +0.578  0       +0.034  0         0      36,258  ``release-1.rst``
 release-1      36           sign-off, PASS      +0.578  0       +0.034  0         0      36,258  ``release-1.rst``
+release-2      36           sign-off, PASS      +0.578  0       +0.034  0         0      36,258  ``release-1.rst``
 =============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
 
 WNS and TNS are in ns. Placement rows use ideal clocks and placement

@@ -39,3 +39,16 @@ crossings         3 unlisted       0
 power             24.39 mW         24.40 mW
 verdict           FAIL             PASS
 ================  ===============  ===============
+
+Release run 2
+-------------
+
+``make signoff`` then ran again on a clean checkout of commit f787651, this
+time in a folder with the locked limits beside it, in 40 minutes. The layout
+figures equal those of release run 1, and the two checks that had nothing to
+judge before now pass::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2202 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lodos_fex: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -17,36 +17,36 @@ columns facing the bank channel, the output FIFO under the north edge.
 
 ## Status
 
-The RTL is frozen at `MAX_WINDOW` 36. A clean checkout of commit ad54793
+The RTL is frozen at `MAX_WINDOW` 36. A clean checkout of commit f787651
 builds from synthesis to GDS and the hand-off views and gives **SIGNOFF PASS**
-(release run 1, `runs/release-1.rst`), with every project check passing on
-the same layout. In that checkout the locked limits were not beside it, so
-the lock check had nothing to compare; CI compares them on every landing.
-`signoff/pending` is empty.
+with all 30 applicable checks passing, lock and record included (release run
+2, `runs/release-1.rst`), and every project check passes on the same layout.
+Release run 1, on a clean checkout of ad54793, gave the same figures and
+recorded `runs/signoff.csv`. `signoff/pending` is empty. The figures below
+come from these runs, whose layouts are identical.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
-| core clock, slow corner (1.08 V, 125 C) | 140 MHz, setup slack >= 0 with 210 ps uncertainty and 5% OCV | +0.578 ns worst setup slack over both modes and all corners | release run 1 |
-| hold, both corners | >= 0 with 50 ps uncertainty | +0.034 ns (shift, fast); +0.072 ns in func | release run 1 |
-| APB clock | 50 MHz, asynchronous | met (slack above), crossings listed and checked | release run 1 |
+| core clock, slow corner (1.08 V, 125 C) | 140 MHz, setup slack >= 0 with 210 ps uncertainty and 5% OCV | +0.578 ns worst setup slack over both modes and all corners | release runs 1 and 2 |
+| hold, both corners | >= 0 with 50 ps uncertainty | +0.034 ns (shift, fast); +0.072 ns in func | release runs 1 and 2 |
+| APB clock | 50 MHz, asynchronous | met (slack above), crossings listed and checked | release runs 1 and 2 |
 | sustained rate, 32-sample windows | one window per 15 cycles | 14.45 cycles per window | testbench run `workload` |
 | drops below the queue's capacity | none | none | testbench run `workload` |
 | latency, first read to port | <= 32 cycles | 30 cycles worst | reference model sweep; the testbench checks every record's arrival cycle against the model |
 | stall, strobe and threshold paths | positive slack at both corners | setup slow / fast: stall +1.28 / +4.60 ns (1,699 registers), strobe +1.45 / +4.64 ns (2,517), threshold +1.09 / +4.57 ns (60) | broadcast report on the final layout at b7f26ea, nominal extracted parasitics |
-| static IR drop | <= 3% per rail | 0.045% (0.53 mV), fed at the assumed TopMetal2 crossings | release run 1 |
+| static IR drop | <= 3% per rail | 0.045% (0.53 mV), fed at the assumed TopMetal2 crossings | release runs 1 and 2 |
 | outline | width 1.5 x height, 56% starting utilization | 1,580.64 x 1,058.40 um core (1.49), 55.99%; die 1,600.80 x 1,081.08 um | floorplan report |
-| size | about 31,000 cells plus five SRAMs | 31,277 cells at placement; 36,258 in the final layout with clock tree, hold and repair buffers | trial placement; release run 1 |
+| size | about 31,000 cells plus five SRAMs | 31,277 cells at placement; 36,258 in the final layout with clock tree, hold and repair buffers | trial placement; release runs 1 and 2 |
 | utilization of the final layout | | 62.1% (cells and macros over the core), 53.4% (cells over the core outside macros and halos) | floorplan check |
-| power, workload | | 24.4 mW at the typical corner | release run 1 |
+| power, workload | | 24.4 mW at the typical corner | release runs 1 and 2 |
 | scan | eight chains, balanced within 10% | 698 to 704 flops (0.9%), two lockup latches | floorplan check, scan shift check |
-| DRC and LVS | clean, no waiver | clean | release run 1 |
-| slew, capacitance, fanout | Liberty and SDC limits | met | release run 1 |
-| coverage | 90% of lines and branches | 100% lines, 99.5% branches | release run 1 |
-| mutants | 85% over all modules, 70% in control | 90%, 95% | release run 1 |
+| DRC and LVS | clean, no waiver | clean | release runs 1 and 2 |
+| slew, capacitance, fanout | Liberty and SDC limits | met | release runs 1 and 2 |
+| coverage | 90% of lines and branches | 100% lines, 99.5% branches | release runs 1 and 2 |
+| mutants | 85% over all modules, 70% in control | 90%, 95% | release runs 1 and 2 |
 
 The stall reaches 1,699 registers rather than the 2,500 that the plan
-estimated, because the held set of the RTL is smaller (see the
-specification, section Budgets). Open weaknesses, none of which fails a
+estimated, because the held set of the RTL is smaller. Open weaknesses, none of which fails a
 check: a window that waits more than 2^20 - 259 samples in the queue aliases
 in the ring check and is not recognized as stale; the scan bypass of the
 reset synchronizers is the one branch that the functional testbench does not
