@@ -65,6 +65,7 @@
    "+test=core_reset",
    "+test=config",
    "+test=random",
+   "+test=sync",
    "+test=regs",
    "+test=apb_reset",
    "+test=apb_core_reset"

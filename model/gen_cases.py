@@ -1118,6 +1118,105 @@ def case_config():
     return case
 
 
+# time base under back-pressure
+SYNC_KINDS = (
+    # name, ts_sync cycles of the sample before the sync sample and of the sync
+    # sample itself, offset of the sample that gets coarse time 0
+    ("with a strobe", (), (0,), 0),
+    ("between strobes", (2,), (), 0),
+    ("over five cycles", (2, 3), (0, 1, 2), 1),
+)
+
+
+def case_sync():
+    case = Case('sync', 909, "ts_sync while windows wait for a full FIFO in the queue, nxt and cur")
+    case.cfg(fm.REG_CONFIG, config_word(8, 4))
+    rng = case.rng
+    case.baseline = [rng.randint(100, 500) for _ in range(CHANNELS)]
+    model = case.model
+    plan = Plan(case)
+    case.samples(20)
+
+    waits = (60, 120, 170)
+    spanning = ((3, 6, 13), (9, 14, 4), (0, 7, 10))
+    held = []
+    last_pulse = [-100] * CHANNELS
+    for (kind, before, at, zero), wait, (sharp, slow, late) in zip(SYNC_KINDS, waits, spanning):
+        # Fill the FIFO with a new pulse whenever fewer than ten windows are
+        # open or waiting. The queue and nxt then hold windows when it fills,
+        # and the queue never reaches 16.
+        case.ready_value = 0
+        limit = case.sample + 2000
+        while not (model.fifo_full and model.cur is not None and model.nxt is not None
+                   and len(model.queue) >= 2):
+            outstanding = len(model.queue) + (model.nxt is not None) + sum(model.window_open)
+            free = [c for c in range(CHANNELS)
+                    if case.sample - last_pulse[c] >= 24 and not model.window_open[c]]
+            if outstanding < 10 and free:
+                channel = min(free, key=lambda c: (last_pulse[c], c))
+                last_pulse[channel] = case.sample
+                case.put(channel, case.sample, decay_pulse(rng.randint(800, 3000), 1, 1.5))
+            case.strobe()
+            if model.fifo_full and model.nxt is None:
+                raise fm.ModelError("%s: the FIFO fills with nxt empty" % case.name)
+            if case.sample > limit:
+                raise fm.ModelError("%s: the FIFO does not fill" % case.name)
+        case.samples(20)
+
+        # Three windows around the sync sample S: one crossing two samples
+        # ahead of it, one triggered there too but crossing after it, and one
+        # triggered after it with its pre-trigger samples on both sides.
+        sync_sample = case.sample + 16
+        base = sync_sample + zero
+        b = case.baseline[sharp]
+        plan.window(sharp, sync_sample - 2, flat(b, 8), [b + 2200, b + 1400] + flat(b + 700, 6),
+                    "crossing ahead of the sync, %s" % kind,
+                    lambda w, c=sync_sample - 3 - base: w.crossing == 0 and w.coarse == c & fm.INDEX_MASK)
+        b = case.baseline[slow]
+        plan.window(slow, sync_sample - 2, flat(b, 8), [b + 600, b + 700, b + 800, b + 2500] + flat(b + 900, 4),
+                    "crossing after the sync, %s" % kind,
+                    lambda w, c=sync_sample - base: w.crossing == 3 and w.coarse == c & fm.INDEX_MASK)
+        b = case.baseline[late]
+        plan.window(late, sync_sample + 2, flat(b, 8), [b + 2000] + flat(b + 800, 7),
+                    "pre-trigger samples across the sync, %s" % kind,
+                    lambda w, c=sync_sample + 1 - base: w.crossing == 0 and w.coarse == c & fm.INDEX_MASK)
+        case.samples(sync_sample - 1 - case.sample)
+        case.strobe(ts=before)
+        waiting = (len(model.queue), model.nxt is not None, model.cur is not None,
+                   sorted(w.stage for w in model.pipe))
+        case.strobe(ts=at)
+        case.expect(model.ts_base == base & fm.INDEX_MASK, "sync %s loads ts_base %d, not %d"
+                    % (kind, model.ts_base, base))
+        case.expect(model.fifo_full and waiting[0] >= 2 and waiting[1] and waiting[2],
+                    "sync %s: FIFO full %s, %d queued, nxt %s, cur %s"
+                    % (kind, model.fifo_full, waiting[0], waiting[1], waiting[2]))
+        sync_cycle = len(case.lines)
+
+        # hold on, then release and drain
+        case.samples(wait)
+        case.ready_value = 1
+        while not model.idle or any(model.window_open):
+            case.strobe()
+        case.samples(8)
+        after = [w for w in model.windows if w.offer_cycle < sync_cycle and not w.discarded
+                 and w.select_cycle >= sync_cycle]
+        oldest = max((w.first_read - w.offer_cycle for w in after), default=0)
+        held.append("%s: %d queued, nxt and cur busy, extractor stages %s; %d windows selected after it, "
+                    "the longest wait from offer to first read %d cycles"
+                    % (kind, waiting[0], " ".join(str(s) for s in waiting[3]) or "empty", len(after), oldest))
+        case.expect(len(after) >= 8, "only %d windows wait through the sync %s" % (len(after), kind))
+
+    case.drain()
+    plan.verify()
+    for text in held:
+        case.note("sync " + text)
+    wrapped = sum(1 for w in model.records if w.coarse > fm.INDEX_MASK - 2048)
+    case.note("%d of %d records carry a coarse time just below 2^20" % (wrapped, len(model.records)))
+    case.expect(sum(model.drops) == 0 and sum(model.discards) == 0,
+                "%d drops and %d discards" % (sum(model.drops), sum(model.discards)))
+    return case
+
+
 # random traffic
 def case_random():
     case = Case('random', 808, "random pulses, amplitudes, lengths and baselines, random hit_ready")
@@ -1253,6 +1352,7 @@ CASES = (
     ('core_reset', case_core_reset),
     ('config', case_config),
     ('random', case_random),
+    ('sync', case_sync),
 )
 
 

@@ -172,6 +172,30 @@ module lodos_fex_apb_master
     end
   end
 
+  // Output pins change only at a rising edge of apb_pclk
+  // In a zero-delay simulation a register output changes in the time step of
+  // its clock edge, so any other time stamp means a path from a reset or from
+  // the core domain. The one exception is the asynchronous clear of the
+  // output registers when apb_presetn falls, which takes all three to 0.
+  realtime pclk_rise_time = -1.0;
+  int pin_faults = 0;
+
+  always @(posedge apb_pclk) begin
+    pclk_rise_time = $realtime;
+  end
+
+  function automatic bit outputs_cleared();
+    return apb_presetn !== 1'b1 && apb_pready === 1'b0 && apb_pslverr === 1'b0 && apb_prdata === '0;
+  endfunction
+
+  always @(apb_pready or apb_pslverr or apb_prdata) begin
+    if (check_enable && $realtime != pclk_rise_time && !outputs_cleared()) begin
+      pin_faults++;
+      fail($sformatf("pready %b pslverr %b prdata %h changed %0.3f ns after an apb_pclk edge", apb_pready,
+                     apb_pslverr, apb_prdata, $realtime - pclk_rise_time));
+    end
+  end
+
   // protocol checks at every rising edge
   logic previous_pready = 1'b0;
 

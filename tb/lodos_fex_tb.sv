@@ -354,66 +354,90 @@ module lodos_fex_tb;
     end
   endfunction
 
-  // The bridge sees the core out of reset at the second rising edge of
-  // apb_pclk after rst_n rises. Until then it refuses what it is offered.
-  int pclk_edges_after_rise = 0;
-  realtime core_ready_edge = -1.0;
+  // Outcome of an access that meets a core reset. It must end with pslverr
+  // if it started while rst_n was low, or if rst_n fell before the core could
+  // have taken its request. The earliest the bridge can raise a request is
+  // the edge that samples the setup phase, and the core takes it at the third
+  // rising edge of clk after that, behind its two-flop synchronizer. An
+  // access that rst_n met later, or that started within three apb_pclk cycles
+  // after the release, may end either way. Without pslverr it was performed,
+  // so a read returns the value from before the reset, and a write is lost
+  // with the rest of the configuration.
+  localparam realtime RELEASE_WINDOW = 6.0 * APB_HALF_PERIOD;
 
-  always @(posedge rst_n) begin
-    pclk_edges_after_rise = 0;
-    core_ready_edge = -1.0;
-  end
+  register_model model_before_reset = new();
+  int served_near_reset = 0;
 
-  always @(posedge apb_pclk) begin
-    if (rst_n === 1'b1 && pclk_edges_after_rise < 2) begin
-      pclk_edges_after_rise++;
-      if (pclk_edges_after_rise == 2) begin
-        core_ready_edge = $realtime;
-      end
+  function automatic realtime earliest_service(realtime setup_edge);
+    return next_clk_edge(setup_edge) + 2.0 * period_ns;
+  endfunction
+
+  typedef enum {RESET_APART, RESET_STARTED_LOW, RESET_BEFORE_SERVICE, RESET_AFTER_SERVICE,
+                RESET_AFTER_RELEASE} reset_meeting_t;
+
+  function automatic reset_meeting_t reset_meeting(apb_transfer_t t);
+    bit still_low = core_rise_time < core_fall_time;
+    if (core_fall_time < 0.0) return RESET_APART;
+    if (t.start_time >= core_fall_time && (still_low || t.start_time < core_rise_time)) return RESET_STARTED_LOW;
+    if (t.start_time < core_fall_time && core_fall_time < t.end_time) begin
+      if (core_fall_time < earliest_service(t.setup_time)) return RESET_BEFORE_SERVICE;
+      return RESET_AFTER_SERVICE;
     end
-  end
+    if (!still_low && t.start_time >= core_rise_time && t.start_time < core_rise_time + RELEASE_WINDOW) begin
+      return RESET_AFTER_RELEASE;
+    end
+    return RESET_APART;
+  endfunction
 
-  // Around a core reset an access may also end with pslverr and no effect if
-  // its setup phase was sampled at or before the second apb_pclk edge after
-  // rst_n rose. An access during which rst_n fell, or that completes while
-  // rst_n is low, must end with pslverr, because the core-in-reset flag takes
-  // priority over the acknowledge.
   function automatic void judge_near_reset(apb_transfer_t t);
-    bit refuse;
-    bit met_reset;
-    bit must_refuse;
-    bit still_low;
-    if (verbose) begin
-      $display("%t %s %s %h: done %b pslverr %b rdata %h, setup edge %t, rst_n fell %t rose %t", t.end_time,
-               access_kind(t.write), register_name(t.addr), t.wdata, t.done, t.slverr, t.rdata, t.setup_time,
-               core_fall_time, core_rise_time);
-    end
+    reset_meeting_t meeting;
+    string access;
+    logic [31:0] expected;
     if (t.timeout) begin
       return;
     end
+    access = $sformatf("%s of %s from %t to %t", access_kind(t.write), register_name(t.addr), t.start_time,
+                       t.end_time);
     if (t.aborted) begin
-      fail($sformatf("%s of %s abandoned without an APB reset", access_kind(t.write), register_name(t.addr)));
+      fail($sformatf("%s abandoned without an APB reset", access));
       return;
     end
-    refuse = register_model::refused(t.write, t.addr);
-    still_low = core_rise_time < core_fall_time;
-    met_reset = core_fall_time >= 0.0 && t.end_time >= core_fall_time
-                && (still_low || core_ready_edge < 0.0 || t.setup_time <= core_ready_edge);
-    must_refuse = core_fall_time >= 0.0 && t.end_time >= core_fall_time
-                  && (t.start_time <= core_fall_time || still_low || t.end_time <= core_rise_time);
-    if (must_refuse && !t.slverr) begin
-      fail($sformatf("%s of %s from %t to %t completed without pslverr, rst_n fell at %t", access_kind(t.write),
-                     register_name(t.addr), t.start_time, t.end_time, core_fall_time));
+    meeting = reset_meeting(t);
+    if (verbose) begin
+      $display("%t %s %h: pslverr %b rdata %h, setup edge %t, rst_n fell %t rose %t, %s", t.end_time, access,
+               t.wdata, t.slverr, t.rdata, t.setup_time, core_fall_time, core_rise_time, meeting.name());
+    end
+    if (meeting == RESET_APART) begin
+      judge(t);
       return;
     end
-    if (t.slverr && !refuse && met_reset) begin
+    if (t.slverr) begin
       if (t.rdata !== '0) begin
-        fail($sformatf("%s of %s with pslverr returned %h", access_kind(t.write), register_name(t.addr), t.rdata));
+        fail($sformatf("%s with pslverr returned %h", access, t.rdata));
       end
-      refused_near_reset++;
+      if (!register_model::refused(t.write, t.addr)) begin
+        refused_near_reset++;
+      end
       return;
     end
-    judge(t);
+    if (meeting == RESET_STARTED_LOW || meeting == RESET_BEFORE_SERVICE) begin
+      fail($sformatf("%s completed without pslverr, rst_n fell at %t (%s)", access, core_fall_time, meeting.name()));
+      return;
+    end
+    if (meeting == RESET_AFTER_RELEASE) begin
+      judge(t);
+      return;
+    end
+    served_near_reset++;
+    if (register_model::refused(t.write, t.addr)) begin
+      fail($sformatf("%s completed without pslverr", access));
+    end else if (!t.write && {t.addr[7:2], 2'b00} != ADDR_STATUS) begin
+      expected = model_before_reset.read(t.addr);
+      if (t.rdata !== expected) begin
+        fail($sformatf("%s, served before rst_n fell at %t: expected %h, observed %h", access, core_fall_time,
+                       expected, t.rdata));
+      end
+    end
   endfunction
 
   task automatic check_read(logic [7:0] addr);
@@ -1094,6 +1118,7 @@ module lodos_fex_tb;
 
   task automatic core_reset_pulse(real length);
     rst_n = 1'b0;
+    model_before_reset = model.copy();
     model.reset();
     #(length);
     rst_n = 1'b1;
@@ -1125,11 +1150,20 @@ module lodos_fex_tb;
     return period_ns * ($floor(after / period_ns - 0.5) + 1.5);
   endfunction
 
+  // time since the last rising edge of clk, in eighths of a period
+  localparam int PHASE_BINS = 8;
+
+  function automatic int clk_phase_bin(realtime at);
+    realtime phase = at - (next_clk_edge(at) - period_ns);
+    int bin = int'($floor(phase / period_ns * PHASE_BINS));
+    return bin < 0 ? 0 : bin >= PHASE_BINS ? PHASE_BINS - 1 : bin;
+  endfunction
+
   // A 3 ns rst_n pulse just after the apb_pclk edge that raises a write's
   // request. The bridge drops the request only at the next apb_pclk edge,
   // and with the clk phase picked here the core leaves reset and samples the
-  // request while it is still high. The core must not serve it, so the write
-  // completes with pslverr and the register keeps its reset value.
+  // request while it is still high. The core must not serve it after its
+  // reset, so the register keeps its reset value.
   localparam realtime PULSE_DELAY = 0.2;
   localparam realtime SHORT_PULSE = 3.0;
 
@@ -1167,6 +1201,143 @@ module lodos_fex_tb;
     end
     check_configuration();
     $display("%0d of 24 short pulses fell where the core could see a request from before its reset", aligned);
+  endtask
+
+  // rst_n falls at every point of a THRESHOLD read and write, from before the
+  // setup phase to after the completion, 1 ns apart and 0.1 ns before every
+  // apb_pclk edge. The trials start at unrelated clk phases. The register
+  // holds a value other than its reset value, so a read served before the
+  // reset is told apart from one served after it.
+  localparam realtime SWEEP_STEP = 1.0;
+  localparam realtime SWEEP_SPAN = 200.0;
+  localparam realtime SWEEP_FIRST = 0.9;
+  localparam realtime SWEEP_SETTLE = 80.0;
+
+  typedef enum {FALL_BEFORE_SERVICE, FALL_AFTER_SERVICE, FALL_COMPLETING_CYCLE, FALL_BEFORE_EDGE,
+                FALL_AFTER_COMPLETION} fall_point_t;
+
+  int sweep_falls[2][2][5];
+  int sweep_errors[2][2][5];
+  int sweep_phases[PHASE_BINS];
+  int sweep_trial = 0;
+
+  // One access met by one rst_n pulse. With to_pready set, the fall comes
+  // that long after apb_pready rises, otherwise that long after the apb_pclk
+  // edge ahead of the setup phase.
+  task automatic core_reset_trial(bit write, int pulse_kind, realtime pulse, realtime offset, bit to_pready);
+    apb_transfer_t t;
+    int unsigned ticket;
+    logic [7:0] addr;
+    logic [31:0] held;
+    realtime fall;
+    realtime completing_edge;
+    fall_point_t point;
+    string access;
+
+    addr = 8'(ADDR_THRESHOLD + 4 * (sweep_trial % CHANNELS));
+    held = 32'h1000 + sweep_trial;
+    check_write(addr, held);
+    @(posedge apb_pclk);
+    fork
+      begin
+        #(1.0);
+        ticket = apb.post(write, addr, write ? 32'h2000 + sweep_trial : '0);
+      end
+      begin
+        if (to_pready) begin
+          @(posedge apb_pready);
+        end
+        #(offset);
+        fall = $realtime;
+        sweep_phases[clk_phase_bin(fall)]++;
+        core_reset_pulse(pulse);
+      end
+    join
+    apb.wait_for(ticket, t);
+    access = $sformatf("%s of %s from %t to %t, rst_n fell at %t", access_kind(write), register_name(addr),
+                       t.start_time, t.end_time, fall);
+
+    // where the fall landed
+    completing_edge = t.end_time;
+    if (!t.done) begin
+      fail($sformatf("%s did not complete", access));
+      point = FALL_AFTER_COMPLETION;
+    end else if (fall > completing_edge) begin
+      point = FALL_AFTER_COMPLETION;
+    end else if (fall < earliest_service(t.setup_time)) begin
+      point = FALL_BEFORE_SERVICE;
+    end else if (completing_edge - fall < 0.15) begin
+      point = FALL_BEFORE_EDGE;
+    end else if (completing_edge - fall < 2.0 * APB_HALF_PERIOD) begin
+      point = FALL_COMPLETING_CYCLE;
+    end else begin
+      point = FALL_AFTER_SERVICE;
+    end
+    sweep_falls[write][pulse_kind][point]++;
+    if (t.done && t.slverr) begin
+      sweep_errors[write][pulse_kind][point]++;
+    end
+
+    // outcome
+    if (t.done) begin
+      if (t.slverr && t.rdata !== '0) begin
+        fail($sformatf("%s: pslverr with read data %h", access, t.rdata));
+      end
+      if (point == FALL_AFTER_COMPLETION && t.slverr) begin
+        fail($sformatf("%s: pslverr although the access completed first", access));
+      end
+      if (point == FALL_BEFORE_SERVICE && !t.slverr) begin
+        fail($sformatf("%s: no pslverr although the core could not have served it yet", access));
+      end
+      if (!t.slverr && !write && t.rdata !== held) begin
+        fail($sformatf("%s: read %h, expected %h from before the reset", access, t.rdata, held));
+      end
+    end
+
+    // a write never survives the reset, and is never served after it
+    #(SWEEP_SETTLE);
+    check_read(addr);
+    sweep_trial++;
+  endtask
+
+  task automatic core_reset_sweep();
+    realtime pulses[2] = '{3.0, 60.0};
+    realtime in_cycle[3] = '{0.1, 10.0, 19.9};
+    string names[5] = '{"before service", "after service", "completing cycle", "0.1 ns before the edge",
+                        "after completion"};
+    int phases_met = 0;
+    for (int write = 0; write < 2; write++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int step = 0; SWEEP_FIRST + step * SWEEP_STEP < SWEEP_SPAN; step++) begin
+          core_reset_trial(1'(write), kind, pulses[kind], SWEEP_FIRST + step * SWEEP_STEP, 1'b0);
+        end
+        // inside the cycle in which apb_pready is high, 0.1 ns after its
+        // edge, in the middle and 0.1 ns before the edge that completes
+        foreach (in_cycle[i]) begin
+          repeat (4) core_reset_trial(1'(write), kind, pulses[kind], in_cycle[i], 1'b1);
+        end
+      end
+    end
+    for (int write = 0; write < 2; write++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        $display("core reset sweep, %s, %0.1f ns pulse:", access_kind(1'(write)), pulses[kind]);
+        for (int point = 0; point < 5; point++) begin
+          $display("  %-24s %4d falls, %4d with pslverr", names[point], sweep_falls[write][kind][point],
+                   sweep_errors[write][kind][point]);
+          if (sweep_falls[write][kind][point] == 0) begin
+            fail_summary($sformatf("core reset sweep: no %s fall %s", access_kind(1'(write)), names[point]));
+          end
+        end
+      end
+    end
+    foreach (sweep_phases[i]) begin
+      phases_met += sweep_phases[i] > 0;
+    end
+    $display("falls in %0d of %0d eighths of the clk period", phases_met, PHASE_BINS);
+    if (phases_met < PHASE_BINS) begin
+      fail_summary("core reset sweep: falls miss part of the clk period");
+    end
+    check_configuration();
   endtask
 
   task automatic test_apb_core_reset();
@@ -1234,7 +1405,9 @@ module lodos_fex_tb;
     stale_request_pulses();
     $display("%0d accesses in the stream, %0d first accesses after a release completed without pslverr",
              stream_count, first_cycle_checks);
-    $display("%0d accesses refused in the two apb_pclk edges after a release", refused_near_reset);
+    $display("%0d accesses met by a core reset ended with pslverr, %0d were served", refused_near_reset,
+             served_near_reset);
+    core_reset_sweep();
     $display("%0d of 40 resets met a record on the port", resets_with_record);
   endtask
 
@@ -1357,6 +1530,7 @@ module lodos_fex_tb;
                      record_count, expected_cycle[record_count], record_text(expected_data[record_count])));
     end
     interrupted_writes();
+    apb_reset_write_sweep();
   endtask
 
   // Writes of new values cut by an APB reset: the register then holds the
@@ -1401,6 +1575,102 @@ module lodos_fex_tb;
     check_configuration();
   endtask
 
+  // A THRESHOLD write met by an apb_presetn pulse whose fall steps from the
+  // setup phase to past the completion. The register must end with its old or
+  // its new value, which differ in every bit of the field, and nothing else
+  // may change.
+  // An access posted as apb_presetn rises must then complete correctly: a
+  // read of the register on even steps, a write of ENABLE on odd ones.
+  localparam realtime PRESET_STEP = 1.0;
+  localparam realtime PRESET_SPAN = 180.0;
+  localparam realtime PRESET_FIRST = 0.25;
+  localparam logic [7:0] SWEEP_REGISTER = 8'(ADDR_THRESHOLD + 4 * 7);
+
+  task automatic apb_reset_write_sweep();
+    apb_transfer_t t;
+    apb_transfer_t first;
+    int unsigned ticket;
+    int unsigned first_ticket;
+    realtime pulses[2] = '{7.5, 70.0};
+    int kept[2] = '{0, 0};
+    int taken[2] = '{0, 0};
+    int falls = 0;
+    int phases[PHASE_BINS] = '{default: 0};
+    int phases_met = 0;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    logic [31:0] enable_value;
+    bit first_write;
+    string access;
+
+    check_write(SWEEP_REGISTER, 32'h0AAA);
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int step = 0; PRESET_FIRST + step * PRESET_STEP < PRESET_SPAN; step++) begin
+        old_value = model.read(SWEEP_REGISTER);
+        new_value = old_value == 32'h0AAA ? 32'h1555 : 32'h0AAA;
+        @(posedge apb_pclk);
+        #(1.0);
+        ticket = apb.post(1'b1, SWEEP_REGISTER, new_value);
+        #(1.0 + PRESET_FIRST + step * PRESET_STEP);
+        phases[clk_phase_bin($realtime)]++;
+        apb_presetn = 1'b0;
+        #(pulses[kind]);
+        apb_presetn = 1'b1;
+        first_write = step % 2 == 1;
+        enable_value = model.enable == 16'hFFFF ? 32'h0000_A5C3 : 32'h0000_FFFF;
+        if (first_write) begin
+          first_ticket = apb.post(1'b1, ADDR_ENABLE, enable_value);
+        end else begin
+          first_ticket = apb.post(1'b0, SWEEP_REGISTER, '0);
+        end
+        apb.wait_for(ticket, t);
+        apb.wait_for(first_ticket, first);
+        falls++;
+        access = $sformatf("write of %h over %h to %s from %t, apb_presetn low for %0.1f ns from %t", new_value,
+                           old_value, register_name(SWEEP_REGISTER), t.start_time, pulses[kind],
+                           apb.presetn_fall_time);
+
+        // the register holds one of the two values, the new one if the write completed
+        read_register(SWEEP_REGISTER, value);
+        if (t.done && (t.slverr || value !== new_value)) begin
+          fail($sformatf("%s: completed with pslverr %b, register reads %h", access, t.slverr, value));
+        end
+        if (value === new_value) begin
+          taken[kind]++;
+          model.write(SWEEP_REGISTER, new_value);
+        end else if (value === old_value) begin
+          kept[kind]++;
+        end else begin
+          // put the old value back, so that the next step starts from one of the pair
+          fail($sformatf("%s: register reads %h", access, value));
+          write_register(SWEEP_REGISTER, old_value);
+        end
+
+        // the first access after the release
+        if (!first.done || first.slverr) begin
+          fail($sformatf("%s: the %s after the release ended with done %b pslverr %b", access,
+                         first_write ? "write of ENABLE" : "read", first.done, first.slverr));
+        end else if (first_write) begin
+          model.write(ADDR_ENABLE, enable_value);
+        end else if (first.rdata !== value) begin
+          fail($sformatf("%s: the read after the release returned %h, the register reads %h", access,
+                         first.rdata, value));
+        end
+        check_configuration();
+      end
+    end
+    $display("APB reset write sweep, %0d falls: %0.1f ns pulse %0d old %0d new, %0.1f ns pulse %0d old %0d new",
+             falls, pulses[0], kept[0], taken[0], pulses[1], kept[1], taken[1]);
+    foreach (phases[i]) begin
+      phases_met += phases[i] > 0;
+    end
+    $display("falls in %0d of %0d eighths of the clk period", phases_met, PHASE_BINS);
+    if (phases_met < PHASE_BINS || kept[0] + kept[1] == 0 || taken[0] + taken[1] == 0) begin
+      fail_summary("APB reset write sweep: a clk phase, or the old or the new outcome, never met");
+    end
+  endtask
+
   // ---------------------------------------------------------------------
   // verdict
 
@@ -1415,6 +1685,9 @@ module lodos_fex_tb;
                record_mismatches);
     end else begin
       $display("records: %0d observed", record_count);
+    end
+    if (apb.pin_faults > 0) begin
+      $display("%0d changes of apb_pready, apb_pslverr or apb_prdata away from an apb_pclk edge", apb.pin_faults);
     end
     $display("run %s: %0d clk cycles, %0d APB transfers, longest APB wait %0d cycles, %0d errors",
              test_name, clk_count, apb.completed, apb.longest_wait, total);
@@ -1460,7 +1733,8 @@ module lodos_fex_tb;
     join_none
 
     case (test_name)
-      "workload", "latency", "backpressure", "duty", "cross0", "core_reset", "config", "random": run_case(test_name);
+      "workload", "latency", "backpressure", "duty", "cross0", "core_reset", "config", "random", "sync":
+        run_case(test_name);
       "regs": test_regs();
       "apb_reset": test_apb_reset();
       "apb_core_reset": test_apb_core_reset();

@@ -78,6 +78,18 @@ package lodos_fex_tb_pkg;
       end
     endfunction
 
+    function register_model copy();
+      register_model other = new();
+      other.window_length = window_length;
+      other.fraction = fraction;
+      other.enable = enable;
+      other.strobe_errors = strobe_errors;
+      other.threshold = threshold;
+      other.drops = drops;
+      other.discards = discards;
+      return other;
+    endfunction
+
     static function bit is_mapped(logic [7:0] addr);
       logic [7:0] word = {addr[7:2], 2'b00};
       return word <= ADDR_STROBE_ERRORS || word >= ADDR_THRESHOLD;
