@@ -1,4 +1,4 @@
-# Scan shift and four-state reset checks in Poppy
+# Scan shift, scan capture and four-state reset checks in Poppy
 
 BUILD    ?= build
 PYTHON   ?= python3
@@ -70,3 +70,27 @@ reset-x-check: netcheck-tools
 	  +trace=$(RESET_X_DIR)/netlist.txt > $(RESET_X_DIR)/netlist.log 2>&1 \
 	  || { tail -n 20 $(RESET_X_DIR)/netlist.log; echo "reset-x-check FAIL: netlist simulation, log $(RESET_X_DIR)/netlist.log"; exit 1; }
 	@$(PYTHON) scripts/reset_x_check.py --trace rtl=$(RESET_X_DIR)/rtl.txt --trace netlist=$(RESET_X_DIR)/netlist.txt
+
+# One capture edge of each clock in test mode, between a full load and a full
+# unload of the chains. Every flop behind a clock gate whose enable is 0 at
+# that edge must keep its bit. SCAN_NETLIST and SCAN_CHAINS as for scan-check.
+CAPTURE_DIR       := $(NETCHECK_DIR)/capture
+CAPTURE_APB_DELAY ?= 5
+
+.PHONY: scan-capture-check
+
+scan-capture-check: netcheck-tools
+	@rm -rf $(CAPTURE_DIR) && mkdir -p $(CAPTURE_DIR)
+	@test -f $(SCAN_NETLIST) || { echo "scan-capture-check FAIL: no $(SCAN_NETLIST), run make place"; exit 1; }
+	@$(PYTHON) scripts/scan_capture_check.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --cells $(NETCHECK_CELLS)/sg13g2_stdcell.v --out $(CAPTURE_DIR)
+	@$(PYTHON) scripts/clock_to_q_sdf.py $(SCAN_NETLIST) $(NETCHECK_CELLS)/sg13g2_stdcell.v -o $(CAPTURE_DIR)/clock_to_q.sdf \
+	  > /dev/null || { echo "scan-capture-check FAIL: no SDF"; exit 1; }
+	@read load unload < $(CAPTURE_DIR)/cycles; \
+	timeout 600 $(NETCHECK_SIM) --top scan_capture_tb $(call NETCHECK_TIMED,scan_capture_tb,$(CAPTURE_DIR)/clock_to_q.sdf) \
+	  +incdir+$(CAPTURE_DIR) $(NETCHECK_MODELS) $(SCAN_NETLIST) tb/netlist/scan_capture_tb.sv \
+	  +cycles=$$load +unload=$$unload +apb_delay_ns=$(CAPTURE_APB_DELAY) +trace=$(CAPTURE_DIR)/capture.txt \
+	  > $(CAPTURE_DIR)/capture.log 2>&1 \
+	  || { tail -n 20 $(CAPTURE_DIR)/capture.log; echo "scan-capture-check FAIL: simulation, log $(CAPTURE_DIR)/capture.log"; exit 1; }
+	@$(PYTHON) scripts/scan_capture_check.py judge --chains $(SCAN_CHAINS) --map $(CAPTURE_DIR)/clock_gates.json \
+	  --trace $(CAPTURE_DIR)/capture.txt

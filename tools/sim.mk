@@ -4,7 +4,7 @@
 BUILD ?= build
 
 SIM_DIR       := $(BUILD)/tb
-SIM_RUNS      ?= workload latency backpressure duty cross0 core_reset config random regs apb_reset apb_core_reset
+SIM_RUNS      ?= workload latency backpressure duty cross0 core_reset config random sync regs apb_reset apb_core_reset
 SIM_PERIOD_NS ?= 7.142
 SIM_SEED      ?= 1
 SIM_ARGS      ?=
@@ -76,3 +76,40 @@ POPPY_FLAGS := --top lodos_fex_tb --seed $(SIM_SEED) --timescale 1ns/1ps --threa
 
 bench-poppy: $(SIM_SOURCES)
 	$(call sim_runs,$(or $(TEST),$(SIM_RUNS)),poppy sim $(POPPY_FLAGS) -f $(SIM_SOURCES),$(SIM_DIR)/poppy)
+
+# Windows that wait 2^20 samples behind a full FIFO (make bench-stale). The run
+# takes about 4.2 million cycles and stays out of make bench. STALE_RTL_FILES
+# can name the file list of another copy of the RTL, with paths from the top
+# folder of the repository.
+STALE_DIR       := $(BUILD)/tb_stale
+STALE_RTL_FILES ?= rtl/files.f
+STALE_BENCH     := tb/lodos_fex_tb_pkg.sv tb/lodos_fex_apb_master.sv tb/lodos_fex_stale_tb.sv
+STALE_BINARY    := $(STALE_DIR)/verilator/Vlodos_fex_stale_tb
+STALE_SOURCES   := $(STALE_DIR)/sources.f
+STALE_TIMEOUT   ?= 1800
+
+.PHONY: bench-stale stale-force
+
+stale-force:
+
+# rewritten only when its content changes, so a new STALE_RTL_FILES rebuilds
+$(STALE_SOURCES): stale-force
+	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
+	@test -f $(STALE_RTL_FILES) || { echo "bench-stale FAIL: no $(STALE_RTL_FILES)"; exit 1; }
+	@mkdir -p $(STALE_DIR)
+	@{ echo -DFUNCTIONAL; \
+	   for file in $(SIM_MODELS); do echo $$file; done; \
+	   echo -f $(STALE_RTL_FILES); \
+	   for file in $(STALE_BENCH); do echo $$file; done; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(STALE_BINARY): $(STALE_SOURCES) $(shell cat $(STALE_RTL_FILES) 2> /dev/null) $(STALE_BENCH) tb/cells/sg13g2_slgcp_1.sv
+	@mkdir -p $(STALE_DIR)/verilator
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --output-split 20000 -MAKEFLAGS OPT_FAST=-O1 \
+	  --top-module lodos_fex_stale_tb -Mdir $(STALE_DIR)/verilator -o Vlodos_fex_stale_tb \
+	  -f $(STALE_SOURCES) > $(STALE_DIR)/verilator.log 2>&1 \
+	  || { tail -n 30 $(STALE_DIR)/verilator.log; exit 1; }
+
+bench-stale: $(STALE_BINARY)
+	$(call sim_runs,stale,timeout $(STALE_TIMEOUT) $(STALE_BINARY),$(STALE_DIR)/logs)
