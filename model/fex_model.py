@@ -105,7 +105,7 @@ class Window:
         'baseline', 'peak', 'level', 'charge', 'last_pre',
         'samples', 'crossing', 'has_crossing', 'fine', 'coarse', 'record',
         'port_cycle', 'pop_cycle', 'threshold_cycle', 'select_cycle',
-        'pack_cycle')
+        'pack_cycle', 'strobes')
 
     def __init__(self, serial, channel, start, length, pileup, offer_cycle):
         self.serial = serial
@@ -160,6 +160,7 @@ class FexModel:
         self.sample_strobe = False
         self.sample_data = 0
         self.sample_index = INDEX_MASK
+        self.strobes = -1
         self.slot_phase = 4
         self.ts_register = False
         self.ts_base = 0
@@ -317,7 +318,8 @@ class FexModel:
                     nxt.slot_waits += 1
                     self.stats['slot_waits'] += 1
             if cur is not None:
-                age = (index - cur.sample) & INDEX_MASK
+                # the age is counted in strobes and never wraps
+                age = self.strobes - cur.strobes
                 if age <= RING_LIMIT:
                     if self.max_allowed_age is None or age > self.max_allowed_age:
                         self.max_allowed_age = age
@@ -335,6 +337,7 @@ class FexModel:
                         cur.first_read = cycle
                     cur.word = (cur.word + 1) & 63
                     cur.sample = (cur.sample + 4) & INDEX_MASK
+                    cur.strobes += 4
                     cur.left -= 1
                     if cur.left == 0:
                         cur.last_read = cycle
@@ -401,6 +404,7 @@ class FexModel:
                 self.stats['offers'] += 1
                 if queue_count < QUEUE_DEPTH:
                     window = Window(len(self.windows), offered, start, length, pileup, cycle)
+                    window.strobes = self.strobes - ((index - window.sample) & INDEX_MASK)
                     self.windows.append(window)
                     self.queue.append(window)
                 else:
@@ -427,6 +431,7 @@ class FexModel:
             self.sample_strobe = True
             self.sample_data = data
             self.sample_index = (index + 1) & INDEX_MASK
+            self.strobes += 1
         else:
             self.sample_strobe = False
             if valid:
