@@ -55,17 +55,12 @@ set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # Resets are asserted asynchronously and released through their synchronizers,
-# so the pins carry no budget. Each is bounded to one core period from the pin,
-# which also covers the scan_mode bypass of the synchronizers.
+# so the pins carry no budget. rst_n also clears the bridge's core-in-reset
+# flag, which the bridge reads through two more apb_pclk flops. Each pin is
+# bounded to one core period, which also covers the scan_mode bypass of the
+# synchronizers.
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
-
-# The bridge's core-in-reset flag, cleared by rst_n without a clock, gates
-# the APB read data and error outputs, so rst_n reaches them through logic. An
-# asynchronous input has no edge to meet the 8 ns output budget against, so
-# these paths are bounded instead: the outputs settle within one APB period
-# less that budget after rst_n falls.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {apb_prdata[*] apb_pslverr}]
 
 # scan_mode selects the mode and is set by the tester with the clocks stopped;
 # sign-off holds it by case analysis in each mode. Here it is left free so that

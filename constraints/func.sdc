@@ -56,13 +56,8 @@ set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # Resets are asserted asynchronously and released through their synchronizers,
-# so the pins carry no budget. Each is bounded to one core period from the pin.
+# so the pins carry no budget. rst_n also clears the bridge's core-in-reset
+# flag, which the bridge reads through two more apb_pclk flops. Each pin is
+# bounded to one core period.
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
-
-# The bridge's core-in-reset flag, cleared by rst_n without a clock, gates
-# the APB read data and error outputs, so rst_n reaches them through logic. An
-# asynchronous input has no edge to meet the 8 ns output budget against, so
-# these paths are bounded instead: the outputs settle within one APB period
-# less that budget after rst_n falls.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {apb_prdata[*] apb_pslverr}]

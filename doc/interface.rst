@@ -33,8 +33,8 @@ port               dir    width  clock       use
 ``apb_prdata``     out    32     apb_pclk    read data, valid with ``apb_pready``
 ``apb_pready``     out    1      apb_pclk    access completes in this cycle
 ``apb_pslverr``    out    1      apb_pclk    access completes with an error
-``scan_en``        in     1                  scan shift enable
-``scan_mode``      in     1                  test mode: clock gates open, resets bypassed
+``scan_en``        in     1                  scan shift enable, opens every clock gate
+``scan_mode``      in     1                  test mode: reset synchronizers bypassed    
 ``scan_in``        in     8                  scan chain inputs
 ``scan_out``       out    8                  scan chain outputs
 =================  =====  =====  ==========  ============================================
@@ -97,8 +97,11 @@ APB
 The slave follows APB (AMBA 3 with ``pready`` and ``pslverr``). ``apb_pready``
 is low from the first access-phase cycle until the core has performed the
 access and returned its acknowledge, five to nine ``apb_pclk`` cycles at the
-nominal clocks, and high for exactly the completing cycle. ``apb_prdata`` and ``apb_pslverr`` are 0 in every other
-cycle.
+nominal clocks, and high for exactly the completing cycle. ``apb_prdata`` and
+``apb_pslverr`` are 0 in every other cycle. All three come straight from
+registers on ``apb_pclk`` and change only at its rising edge, apart from the
+clear when ``apb_presetn`` falls. A core reset never changes them between
+edges. ``apb_prdata`` is 0 in a completion with ``apb_pslverr``.
 
 Registers
 ---------
@@ -161,21 +164,40 @@ Resets
 counters, discriminators, queue, extractor, FIFO pointers and output stage.
 Records not yet taken at the port are lost, and the SRAM contents are not
 used again until rewritten. ``hit_valid`` is 0 from the assertion of
-``rst_n`` until after its release, samples are ignored, and every APB access
-in that time completes with ``apb_pslverr`` and no effect. The core leaves
+``rst_n`` until after its release, and samples are ignored. The core leaves
 reset two ``clk`` cycles after ``rst_n`` rises, and its channels then blank
-12 samples before they can trigger. The bridge sees the core out of reset two
-``apb_pclk`` edges after ``rst_n`` rises, so an access that starts within
-those two cycles can still complete with ``apb_pslverr``. A core reset that
-falls after the core performed an access but before the access completes on
-APB also turns the completion into an error.
+12 samples before they can trigger.
+
+The bridge sees a core reset two to three ``apb_pclk`` edges after ``rst_n``
+falls, however short the pulse, and sees the core out of reset three to four
+edges after ``rst_n`` rises. The outcome of an APB access that meets a core
+reset is:
+
+=========================================================  ============================================
+case                                                       outcome
+=========================================================  ============================================
+access starts while ``rst_n`` is low                       ``apb_pslverr``, read data 0, no effect
+``rst_n`` falls before the core has performed the access   ``apb_pslverr``, read data 0, no effect
+``rst_n`` falls after the core performed the access, but   either a normal completion or
+before the access completes on APB                         ``apb_pslverr`` with read data 0
+access starts within four ``apb_pclk`` cycles after        waits, then completes normally, or
+``rst_n`` rises                                            completes with ``apb_pslverr``
+=========================================================  ============================================
+
+So an access that completes without ``apb_pslverr`` was always performed by
+the core, and a read then returns the register as it was at that time. The
+effect of a write performed just before a core reset is lost with the rest of
+the configuration.
 
 ``apb_presetn`` alone resets only the bridge. The core keeps its
 configuration, counters and traffic. While ``apb_presetn`` is low,
 ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 and no access is
-taken. An access that was in progress is abandoned, and a write that the core
-had already performed stays done. The first access after release works
-normally.
+taken. An access that was in progress is abandoned. A write that it carried
+takes effect completely or not at all: the bridge holds the request's
+address, data and direction in registers that the APB reset does not clear,
+and loads them only while both the request and the acknowledge are low, so
+the core never samples them while they change. The first access after release
+works normally.
 
 A reset of one side never lets a request or acknowledge of the other through
 stale: the core takes a request only after seeing it low since its own reset,

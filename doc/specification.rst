@@ -47,10 +47,11 @@ module                        contents
 ``fex_registers``             configuration, counters and status in the core domain
 ``fex_sram_256x48``,          SRAM wrappers (BIST pins inactive, ``A_DLY`` tied to 1)
 ``fex_sram_256x64``
-``fex_clock_gate``            ``sg13g2_slgcp_1`` with its test pin on ``scan_mode``
+``fex_clock_gate``            ``sg13g2_slgcp_1`` with its test pin on ``scan_en``  
 ``fex_sync``                  two-flop synchronizer
 ``fex_reset_sync``            asynchronous assert, synchronous release, bypassed by
-                              ``scan_mode``
+                              ``scan_mode``; its first stage is brought out for the
+                              bridge's core-in-reset synchronizer
 ``lodos_fex``                 top level
 ============================  ==============================================================
 
@@ -62,7 +63,22 @@ runs on ``apb_pclk`` (50 MHz, asynchronous to ``clk``). ``rst_n`` resets the
 core and ``apb_presetn`` the bridge. Each is asserted asynchronously and
 released through its own ``fex_reset_sync``, two flops on the clock of its
 domain. While ``scan_mode`` is 1 the synchronizers pass the reset pin straight
-through and every clock gate is open.
+through. The test pin of every clock gate is driven by ``scan_en``, so all
+gates are open while the chains shift. In scan capture (``scan_mode`` 1,
+``scan_en`` 0) each gate passes the clock only when its own enable is 1, so a
+scan test observes the enables of the sample strobe, the stall and the
+register writes like any other logic.
+
+The bridge keeps its own ``fex_reset_sync`` on ``rst_n`` (``u_core_reset_flag``),
+which clears at once when ``rst_n`` falls, so even a pulse between two
+``apb_pclk`` edges is caught. Its first stage is read by the access decisions
+only through two more ``apb_pclk`` flops (``u_core_reset_sync_apb``), and its
+output clears the request to the core at once. The bridge therefore sees the
+core reset two to three ``apb_pclk`` edges after ``rst_n`` falls, and every
+APB output changes only at a rising edge of ``apb_pclk``. The request to the
+core opens again only after the bridge has seen the flag low with no request
+up, so a request raised in the cycles before the flag arrives ends with an
+error and never reaches a core that has already left a short reset.
 
 Sample capture and time base
 ----------------------------
@@ -171,8 +187,10 @@ Window queue
 bank b's completing channel in bank b's write slot, the same cycle in which
 the bank writes the last word. Only one lane per bank completes a word per
 sample, so the slots form a fixed round robin over the four banks and two
-offers never meet in one cycle. An entry holds the channel (4 bits), ``s0``
-(20 bits), ``n`` (6 bits) and the pileup flag.
+offers never meet in one cycle. An entry holds the channel (4 bits), the
+first word's first sample ``a0`` (bits 19:2, since bits 1:0 are the lane),
+the offset ``o`` (2 bits, so that ``s0 = a0 + o``), ``n`` (6 bits), the pileup
+flag and a stale bit (see `Scheduler`_).
 
 In a cycle with an offer, the offer is pushed if the registered queue count
 is below 16, and otherwise dropped and counted on its channel's drop counter.
@@ -205,10 +223,11 @@ In every cycle without a stall, in this order:
    and attempt its first read in this same cycle; ``nxt`` is then consumed.
    A window whose first read would fall on its own bank's slot waits, without
    a stall, so the tail of the window ahead keeps moving.
-2. An attempt checks the ring: the read is allowed if
-   ``(sample_index - a) mod 2^20 <= 258``. A word counts as overwritten from
-   the strobe that completes its successor in the ring, whether or not the
-   bank has written that successor yet.
+2. An attempt checks the ring: the read is allowed if the age of word
+   ``a``, the number of accepted strobes since sample ``a``, is at most 258.
+   The age is counted in full and never wraps with the 20-bit sample index.
+   A word counts as overwritten from the strobe that completes its successor
+   in the ring, whether or not the bank has written that successor yet.
 
    - Allowed: the bank is read at ``{j, word}``, and a beat enters the
      pipeline with its beat number k and ``last = (left == 1)``. Then
@@ -234,10 +253,23 @@ only while a following window is busy.
 
 Reads of a window that sits in the queue or in ``nxt`` under back-pressure are
 checked when they are issued, so a window whose ring has moved on is
-discarded whole and no record is ever built from newer samples. The check
-uses the 20-bit index, so it aliases only after a window has waited 2^20 - 259
-samples (about 30 ms); such a window is not recognized as stale. This is a
-known limit of the block.
+discarded whole and no record is ever built from newer samples, however long
+the wait.
+
+The 20-bit sample index alone can't tell an age of 100 from one of
+2^20 + 100, which a window reaches after about 30 ms behind a stopped output
+port. We therefore keep a sticky stale bit with every holder of a window: each
+queue entry (for its ``a0``), ``nxt`` (for its first word) and ``cur`` (for
+its next word). Because ``sample_index`` grows by exactly one per strobe and a
+window enters the queue at most ``MAX_WINDOW + 11`` samples after ``a0``, a
+holder's word turns 259 samples old in exactly one strobe period, the one in
+which ``a[8:0] == (sample_index - 259) mod 512``. The bit is set from the
+cycle after that comparison first holds and stays set, and the check reads
+``stale = bit or comparison``. The bits run on the free clock, so they keep
+ageing while the stall holds everything else. An entry's bit clears when the
+entry is written, ``nxt`` takes the head entry's ``stale`` when it loads, and
+``cur``'s bit clears with every allowed read, because the next word is four
+samples younger and can't be stale yet.
 
 Extractor pipeline
 ------------------

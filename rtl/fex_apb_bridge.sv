@@ -1,12 +1,13 @@
 // APB slave on apb_pclk. Each access is latched and handed to the register
 // file in the core domain by a four-phase request/acknowledge handshake, and
 // apb_pready stays low until the acknowledge comes back. While the core is in
-// reset, accesses complete with an error and no request is raised.
+// reset, accesses complete with an error and no request reaches the core.
 module fex_apb_bridge (
   input  logic        apb_pclk,
   input  logic        apb_rst_n,
   input  logic        core_rst_n_raw,
   input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -25,22 +26,35 @@ module fex_apb_bridge (
 );
 
   logic       ack_sync;
+  // verilator lint_off SYNCASYNCNET
+  logic       core_held_n;
+  // verilator lint_on SYNCASYNCNET
+  logic       core_early_n;
   logic       core_ready;
   logic [1:0] sync_filled;
   logic       ack_low;
+  logic       core_down;
+  logic       request;
+  logic       request_next;
   logic       req_delayed;
   logic       refused;
-  logic       error;
+  logic       reset_seen;
+  logic       flag_seen;
+  logic       forward;
+  logic       forward_next;
+  logic       req_clear_n;
   logic       idle;
+  logic       access;
   logic       take;
   logic       start;
   logic       refuse;
   logic       keep_waiting;
   logic       answered;
+  logic       failed;
   logic       complete;
   logic       request_clk;
 
-  // Acknowledge and core reset state
+  // Acknowledge
   fex_sync #(.WIDTH(1)) u_ack_sync (
     .clk   (apb_pclk),
     .rst_n (apb_rst_n),
@@ -48,19 +62,30 @@ module fex_apb_bridge (
     .q     (ack_sync)
   );
 
+  // Core reset state
+  // u_core_reset_flag clears as soon as rst_n falls, so a pulse that falls
+  // between two pclk edges is still seen. Its first stage rises again on the
+  // first pclk edge after rst_n, and the decisions read it only through
+  // u_core_reset_sync_apb. The second stage, a pclk edge later, clears the
+  // request path to the core below.
   fex_reset_sync u_core_reset_flag (
-    .clk       (apb_pclk),
-    .rst_n_in  (core_rst_n_raw),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_ready)
+    .clk         (apb_pclk),
+    .rst_n_in    (core_rst_n_raw),
+    .scan_mode   (scan_mode),
+    .rst_n_out   (core_held_n),
+    .rst_n_early (core_early_n)
   );
 
-  // The synchronizer shows its reset value for two cycles after apb_rst_n
-  // rises, so a low acknowledge counts only once the first real sample is out.
-  // The core holds its acknowledge high from its own reset until it has seen
-  // the request low. The core-in-reset flag is released two pclk edges after
-  // rst_n rises, and by then ack_sync already shows that high level, so no
-  // request is raised into a core that has not yet seen the old one fall.
+  fex_sync #(.WIDTH(1)) u_core_reset_sync_apb (
+    .clk   (apb_pclk),
+    .rst_n (apb_rst_n),
+    .d     (core_early_n),
+    .q     (core_ready)
+  );
+
+  // Both synchronizers show their reset value for two cycles after apb_rst_n
+  // rises, so neither a low acknowledge nor a core in reset counts before the
+  // first real sample is out. An access waits for it.
   always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       sync_filled <= 2'b00;
@@ -70,31 +95,69 @@ module fex_apb_bridge (
   end
 
   assign ack_low = sync_filled[1] && !ack_sync;
+  assign core_down = sync_filled[1] && !core_ready;
 
   // Access decisions
-  // core_ready falls asynchronously with rst_n. Every decision that reads it
-  // lands in exactly one flop (req or refused), and the completion is made a
-  // cycle later from registered state alone, so a flag that changes at a
-  // clock edge can never leave a request raised and the access completed.
-  assign idle = !req && !req_delayed && !refused && !apb_pready;
-  assign take = idle && apb_psel && apb_penable && ack_low;
+  assign idle = !request && !req_delayed && !refused && !apb_pready;
+  assign access = idle && apb_psel && apb_penable;
+  assign take = access && ack_low;
   assign start = take && core_ready;
-  assign refuse = idle && apb_psel && apb_penable && !core_ready;
-  assign keep_waiting = req && core_ready && !ack_sync;
-  assign answered = req_delayed && !req;
-  assign complete = answered || (refused && !req);
+  assign refuse = access && core_down;
+  assign keep_waiting = request && core_ready && !ack_sync;
+  assign answered = req_delayed && !request;
+  assign request_next = start || keep_waiting;
+
+  // A core reset sets the core's acknowledge, so a request that the core has
+  // not answered can end on it, and only the flag tells the two apart. The
+  // flag and u_ack_sync see the same rst_n edge, and either can come out a
+  // cycle after the other. However short the pulse, the flag is low in the
+  // second or third cycle after that edge, no later than the cycle after the
+  // acknowledge shows, and a low flag ends the request too. reset_seen keeps
+  // any low flag since the request was raised, so with the flag of the
+  // deciding cycle it catches every reset that met an unanswered request.
+  assign failed = reset_seen || !core_ready || ack_slverr;
+  assign complete = answered || refused;
 
   always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-      req <= 1'b0;
+      request <= 1'b0;
       req_delayed <= 1'b0;
       refused <= 1'b0;
-      error <= 1'b0;
+      reset_seen <= 1'b0;
     end else begin
-      req <= start || keep_waiting;
-      req_delayed <= req;
+      request <= request_next;
+      req_delayed <= request;
       refused <= refuse;
-      error <= !core_ready || !ack_sync;
+      reset_seen <= !start && (reset_seen || !core_ready);
+    end
+  end
+
+  // Request to the core
+  // Until the flag shows a core reset here, the bridge can still raise a
+  // request, and a core that has already left a short reset would take it.
+  // rst_n therefore cuts the request to the core at once, through
+  // u_core_reset_flag, and forward lets it through again only after the flag
+  // has been seen low with no request up. Such a request ends with an error
+  // and never reaches the core. The flag is always low in the cycle after
+  // core_held_n releases flag_seen, so forward cannot stay closed.
+  assign forward_next = forward || (flag_seen && !request);
+  assign req_clear_n = apb_rst_n && core_held_n;
+
+  always_ff @(posedge apb_pclk or negedge core_held_n) begin
+    if (!core_held_n) begin
+      flag_seen <= 1'b0;
+      forward <= 1'b0;
+    end else begin
+      flag_seen <= flag_seen || !core_ready;
+      forward <= forward_next;
+    end
+  end
+
+  always_ff @(posedge apb_pclk or negedge req_clear_n) begin
+    if (!req_clear_n) begin
+      req <= 1'b0;
+    end else begin
+      req <= request_next && forward_next;
     end
   end
 
@@ -102,25 +165,17 @@ module fex_apb_bridge (
   // The core keeps ack_rdata and ack_slverr until the next request, and its
   // reset leaves them alone, so they are taken here behind the registered
   // qualifier without a synchronizer of their own.
-  logic        slverr_q;
-  logic [31:0] rdata_q;
-
   always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       apb_pready <= 1'b0;
-      slverr_q <= 1'b0;
-      rdata_q <= '0;
+      apb_pslverr <= 1'b0;
+      apb_prdata <= '0;
     end else begin
       apb_pready <= complete;
-      slverr_q <= (answered && (error || ack_slverr)) || (refused && !req);
-      rdata_q <= ack_rdata & {32{answered && !error}};
+      apb_pslverr <= (answered && failed) || refused;
+      apb_prdata <= ack_rdata & {32{answered && !failed}};
     end
   end
-
-  // A core reset that falls after the decision still turns the completion
-  // into an error, because the flag takes priority over the acknowledge.
-  assign apb_pslverr = slverr_q || (apb_pready && !core_ready);
-  assign apb_prdata = rdata_q & {32{core_ready}};
 
   // Request registers
   // These hold through an APB reset, because the core may still be reading
@@ -128,7 +183,7 @@ module fex_apb_bridge (
   fex_clock_gate u_request_gate (
     .clk       (apb_pclk),
     .enable    (take),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (request_clk)
   );
 
@@ -146,7 +201,12 @@ module fex_apb_bridge (
 
   request_stable: assert property (
     @(posedge apb_pclk) disable iff (!apb_rst_n)
-    req |=> $stable(req_addr) && $stable(req_write) && $stable(req_wdata)
+    request |=> $stable(req_addr) && $stable(req_write) && $stable(req_wdata)
+  );
+
+  forwarded_request_raised: assert property (
+    @(posedge apb_pclk) disable iff (!apb_rst_n)
+    req |-> request
   );
 
   quiet_outside_completion: assert property (
@@ -154,9 +214,14 @@ module fex_apb_bridge (
     !apb_pready |-> !apb_pslverr && apb_prdata == '0
   );
 
+  no_data_with_error: assert property (
+    @(posedge apb_pclk) disable iff (!apb_rst_n)
+    apb_pslverr |-> apb_prdata == '0
+  );
+
   no_request_while_completing: assert property (
     @(posedge apb_pclk) disable iff (!apb_rst_n)
-    apb_pready |-> !req
+    apb_pready |-> !request
   );
 
 endmodule

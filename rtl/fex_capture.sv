@@ -6,7 +6,7 @@
 module fex_capture (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_mode,
+  input  logic         scan_en,
   input  logic [191:0] smp_data,
   input  logic         smp_valid,
   input  logic         ts_sync,
@@ -52,7 +52,7 @@ module fex_capture (
   fex_clock_gate u_cg_sample (
     .clk       (clk),
     .enable    (accept),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (sample_clk)
   );
 
@@ -84,7 +84,7 @@ module fex_capture (
   fex_clock_gate u_cg_base (
     .clk       (clk),
     .enable    (ts_sync_q),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (base_clk)
   );
 

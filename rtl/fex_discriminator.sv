@@ -10,7 +10,7 @@ module fex_discriminator #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_mode,
+  input  logic             scan_en,
   input  logic             sample_strobe,
   input  logic [11:0]      sample,
   input  logic [19:0]      sample_index,
@@ -36,7 +36,7 @@ module fex_discriminator #(
   fex_clock_gate u_cg_strobe (
     .clk       (clk),
     .enable    (sample_strobe),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (strobe_clk)
   );
 

@@ -15,7 +15,7 @@ module fex_extractor #(
   // verilator lint_off SYNCASYNCNET
   input  logic              rst_n,
   // verilator lint_on SYNCASYNCNET
-  input  logic              scan_mode,
+  input  logic              scan_en,
   input  logic              stall,
   input  logic              beat_valid,
   input  logic              beat_first,
@@ -63,14 +63,14 @@ module fex_extractor #(
   fex_clock_gate u_cg_step (
     .clk       (clk),
     .enable    (~stall),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (step_clk)
   );
 
   fex_clock_gate u_cg_sel_window (
     .clk       (clk),
     .enable    (~stall & beat_valid & beat_first),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (sel_window_clk)
   );
 
@@ -156,14 +156,14 @@ module fex_extractor #(
   fex_clock_gate u_cg_sel_data (
     .clk       (clk),
     .enable    (~stall & sel_valid),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (sel_data_clk)
   );
 
   fex_clock_gate u_cg_acc_window (
     .clk       (clk),
     .enable    (~stall & sel_valid & sel_first),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (acc_window_clk)
   );
 
@@ -260,14 +260,14 @@ module fex_extractor #(
   fex_clock_gate u_cg_acc_data (
     .clk       (clk),
     .enable    (~stall & acc_valid),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (acc_data_clk)
   );
 
   fex_clock_gate u_cg_thr_window (
     .clk       (clk),
     .enable    (~stall & acc_valid & acc_first),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (thr_window_clk)
   );
 
@@ -321,7 +321,7 @@ module fex_extractor #(
     fex_clock_gate u_cg_entry (
       .clk       (clk),
       .enable    (~stall & window_write[m]),
-      .scan_mode (scan_mode),
+      .scan_en   (scan_en),
       .gated_clk (window_clk[m])
     );
 
@@ -387,7 +387,7 @@ module fex_extractor #(
   fex_clock_gate u_cg_thr (
     .clk       (clk),
     .enable    (~stall & thr_record),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (thr_clk)
   );
 
@@ -447,7 +447,7 @@ module fex_extractor #(
   fex_clock_gate u_cg_cmp (
     .clk       (clk),
     .enable    (~stall & cmp_record),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (cmp_clk)
   );
 
@@ -544,7 +544,7 @@ module fex_extractor #(
   fex_clock_gate u_cg_crs (
     .clk       (clk),
     .enable    (~stall & crs_record),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (crs_clk)
   );
 
@@ -623,7 +623,7 @@ module fex_extractor #(
   fex_clock_gate u_cg_div1 (
     .clk       (clk),
     .enable    (~stall & div1_record),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (div1_clk)
   );
 
@@ -684,7 +684,7 @@ module fex_extractor #(
   fex_clock_gate u_cg_div2 (
     .clk       (clk),
     .enable    (~stall & div2_record),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (div2_clk)
   );
 

@@ -7,7 +7,7 @@ module fex_lookback_bank #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic [2:0]  slot_phase,
   input  logic [47:0] wdata,
   input  logic [7:0]  waddr,
@@ -48,7 +48,7 @@ module fex_lookback_bank #(
   fex_clock_gate u_cg_capture (
     .clk       (clk),
     .enable    (pending & ~stall),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (capture_clk)
   );
 

@@ -6,7 +6,7 @@
 module fex_output_fifo (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        pack_valid,
   input  logic [63:0] pack_data,
   input  logic        hit_ready,
@@ -95,14 +95,14 @@ module fex_output_fifo (
   fex_clock_gate u_cg_head (
     .clk       (clk),
     .enable    (head_load),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
 
   fex_clock_gate u_cg_tail (
     .clk       (clk),
     .enable    (tail_load),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (tail_clk)
   );
 

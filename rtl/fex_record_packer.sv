@@ -5,7 +5,7 @@ module fex_record_packer (
   // verilator lint_off SYNCASYNCNET
   input  logic        rst_n,
   // verilator lint_on SYNCASYNCNET
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        stall,
   input  logic        rec_valid,
   input  logic [3:0]  rec_channel,
@@ -26,14 +26,14 @@ module fex_record_packer (
   fex_clock_gate u_cg_step (
     .clk       (clk),
     .enable    (~stall),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (step_clk)
   );
 
   fex_clock_gate u_cg_load (
     .clk       (clk),
     .enable    (~stall & rec_valid),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (load_clk)
   );
 

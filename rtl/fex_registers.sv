@@ -8,7 +8,7 @@ module fex_registers #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              scan_mode,
+  input  logic              scan_en,
   input  logic              req_async,
   input  logic [7:0]        req_addr,
   input  logic              req_write,
@@ -143,7 +143,7 @@ module fex_registers #(
   fex_clock_gate u_answer_gate (
     .clk       (clk),
     .enable    (access),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (answer_clk)
   );
 
@@ -169,7 +169,7 @@ module fex_registers #(
   fex_clock_gate u_config_gate (
     .clk       (clk),
     .enable    (config_write),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (config_clk)
   );
 
@@ -186,7 +186,7 @@ module fex_registers #(
   fex_clock_gate u_enable_gate (
     .clk       (clk),
     .enable    (enable_write),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (enable_clk)
   );
 
@@ -206,7 +206,7 @@ module fex_registers #(
     fex_clock_gate u_threshold_gate (
       .clk       (clk),
       .enable    (threshold_write[c]),
-      .scan_mode (scan_mode),
+      .scan_en   (scan_en),
       .gated_clk (threshold_clk)
     );
 

@@ -5,7 +5,7 @@
 module fex_sample_packer (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_mode,
+  input  logic         scan_en,
   input  logic         sample_strobe,
   input  logic [191:0] sample_data,
   input  logic [19:0]  sample_index,
@@ -18,7 +18,7 @@ module fex_sample_packer (
   fex_clock_gate u_cg_strobe (
     .clk       (clk),
     .enable    (sample_strobe),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (strobe_clk)
   );
 

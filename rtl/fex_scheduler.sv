@@ -2,8 +2,8 @@
 // hands each read to the extractor as a beat. The queue head is taken into a
 // next-window register with its bank, offset, first word and read count worked
 // out, so a new window can start in the cycle after the last read of the one
-// ahead. Every read is checked against the sample index at issue, and a window
-// whose ring has moved on ends with a terminal beat and a discard event.
+// ahead. Every read is checked at issue against the age of its word, and a
+// window whose ring has moved on ends with a terminal beat and a discard event.
 module fex_scheduler #(
   parameter  int MAX_WINDOW = 36,
   localparam int LEN_W      = $clog2(MAX_WINDOW + 1),
@@ -14,15 +14,19 @@ module fex_scheduler #(
   // verilator lint_off SYNCASYNCNET
   input  logic              rst_n,
   // verilator lint_on SYNCASYNCNET
-  input  logic              scan_mode,
+  input  logic              scan_en,
   input  logic [2:0]        slot_phase,
   input  logic [19:0]       sample_index,
   input  logic              fifo_full,
   input  logic              head_valid,
   input  logic [3:0]        head_channel,
   input  logic [19:0]       head_start,
+  input  logic [8:0]        head_first,
+  input  logic [1:0]        head_offset,
   input  logic [LEN_W-1:0]  head_length,
   input  logic              head_pileup,
+  input  logic              head_stale,
+  output logic [8:0]        ring_probe,
   output logic              pop,
   output logic              stall,
   output logic [3:0]        rd_en,
@@ -41,10 +45,6 @@ module fex_scheduler #(
   output logic              beat_pileup
 );
 
-  // A word counts as overwritten from the strobe of the last sample of its
-  // successor in the ring, 259 samples after its own first sample.
-  localparam logic [19:0] RING_LIMIT = 20'd258;
-
   // next window
   logic              next_valid;
   logic [3:0]        next_channel;
@@ -52,7 +52,7 @@ module fex_scheduler #(
   logic [LEN_W-1:0]  next_length;
   logic              next_pileup;
   logic [1:0]        next_offset;
-  logic [19:0]       next_first;
+  logic [8:0]        next_first;
   logic [BEAT_W-1:0] next_reads;
 
   // current window
@@ -62,24 +62,17 @@ module fex_scheduler #(
   logic [LEN_W-1:0]  cur_length;
   logic              cur_pileup;
   logic [1:0]        cur_offset;
-  logic [19:0]       cur_first;
+  logic [8:0]        cur_first;
   logic [BEAT_W-1:0] cur_index;
   logic [BEAT_W-1:0] cur_left;
 
   // stall, from registers only
   assign stall = fifo_full | (cur_busy & (slot_phase == {1'b0, cur_channel[3:2]}));
 
-  // queue head, prepared for the next-window register
-  logic [1:0]        head_offset;
-  logic              head_borrow;
-  logic [19:0]       head_first;
+  // read count of the queue head
   logic [LEN_W+1:0]  head_span;
   logic [BEAT_W-1:0] head_reads;
 
-  // The first word starts on the lane's own phase, at or below s0.
-  assign head_offset = head_start[1:0] - head_channel[1:0];
-  assign head_borrow = (head_start[1:0] < head_channel[1:0]);
-  assign head_first = {head_start[19:2] - 18'(head_borrow), head_channel[1:0]};
   assign head_span = {2'b00, head_length} + {{LEN_W{1'b0}}, head_offset} + (LEN_W + 2)'(7);
   assign head_reads = BEAT_W'(head_span >> 2) + BEAT_W'(1);
 
@@ -91,7 +84,7 @@ module fex_scheduler #(
   assign attempt = cur_busy | start;
 
   logic [3:0]        try_channel;
-  logic [19:0]       try_first;
+  logic [8:0]        try_first;
   logic [BEAT_W-1:0] try_index;
   logic [BEAT_W-1:0] try_left;
 
@@ -100,14 +93,22 @@ module fex_scheduler #(
   assign try_index = cur_busy ? cur_index : '0;
   assign try_left = cur_busy ? cur_left : next_reads;
 
-  // ring check, both candidates side by side so cur_busy selects late
-  logic [19:0] cur_age;
-  logic [19:0] next_age;
-  logic        allowed;
+  // ring check
+  // A word is overwritten from the strobe that completes its successor in the
+  // ring, when it is 259 samples old. Each holder of a word (queue entry, nxt,
+  // cur) sets a stale bit in the cycle in which ring_probe equals the word's
+  // first sample, and keeps it however long it waits, so the check never wraps
+  // with the sample index. cur_busy selects between the two candidates last.
+  logic next_stale;
+  logic cur_stale;
+  logic next_expiring;
+  logic cur_expiring;
+  logic allowed;
 
-  assign cur_age = sample_index - cur_first;
-  assign next_age = sample_index - next_first;
-  assign allowed = cur_busy ? (cur_age <= RING_LIMIT) : (next_age <= RING_LIMIT);
+  assign ring_probe = sample_index[8:0] - 9'd259;
+  assign next_expiring = (next_first == ring_probe);
+  assign cur_expiring = (cur_first == ring_probe);
+  assign allowed = cur_busy ? !(cur_stale || cur_expiring) : !(next_stale || next_expiring);
 
   logic read;
   logic refuse;
@@ -143,35 +144,35 @@ module fex_scheduler #(
   fex_clock_gate u_cg_step (
     .clk       (clk),
     .enable    (~stall),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (step_clk)
   );
 
   fex_clock_gate u_cg_attempt (
     .clk       (clk),
     .enable    (~stall & attempt),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (attempt_clk)
   );
 
   fex_clock_gate u_cg_start (
     .clk       (clk),
     .enable    (~stall & start),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (start_clk)
   );
 
   fex_clock_gate u_cg_load (
     .clk       (clk),
     .enable    (pop),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (load_clk)
   );
 
   fex_clock_gate u_cg_refuse (
     .clk       (clk),
     .enable    (refuse),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gated_clk (refuse_clk)
   );
 
@@ -213,9 +214,23 @@ module fex_scheduler #(
       cur_left <= '0;
     end else begin
       cur_busy <= allowed & ~final_read;
-      cur_first <= try_first + 20'd4;
+      cur_first <= try_first + 9'd4;
       cur_index <= try_index + BEAT_W'(1);
       cur_left <= try_left - BEAT_W'(1);
+    end
+  end
+
+  // Stale bits run on the free clock, because a word goes on ageing while the
+  // stall holds its window. nxt takes the bit of the entry that it loads. An
+  // allowed read moves cur to a word four samples younger, which cannot be
+  // stale yet.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_stale <= 1'b0;
+      cur_stale <= 1'b0;
+    end else begin
+      next_stale <= pop ? head_stale : (next_stale || next_expiring);
+      cur_stale <= !read && (cur_stale || cur_expiring);
     end
   end
 
@@ -286,6 +301,20 @@ module fex_scheduler #(
   // checks
   stall_not_twice: assert property (@(posedge clk) disable iff (!rst_n)
     (stall && !fifo_full) |=> (!stall || fifo_full));
+
+  // The age check is only stricter than the 20-bit difference of the sample
+  // index, which is exact until a window has waited 2^20 samples. The word's
+  // full first sample is rebuilt from the descriptor for these checks only.
+  logic [19:0] try_sample;
+
+  assign try_sample = cur_busy ? (cur_start - 20'(cur_offset) + 20'(4 * cur_index))
+                               : (next_start - 20'(next_offset));
+
+  first_matches_descriptor: assert property (@(posedge clk) disable iff (!rst_n)
+    attempt |-> (try_sample[8:0] == try_first));
+
+  read_within_ring: assert property (@(posedge clk) disable iff (!rst_n)
+    read |-> (20'(sample_index - try_sample) <= 20'd258));
 
   read_one_bank: assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0(rd_en));

@@ -52,8 +52,12 @@ module lodos_fex #(
   logic               head_valid;
   logic [3:0]         head_channel;
   logic [19:0]        head_start;
+  logic [8:0]         head_first;
+  logic [1:0]         head_offset;
   logic [LEN_W-1:0]   head_length;
   logic               head_pileup;
+  logic               head_stale;
+  logic [8:0]         ring_probe;
   logic [4:0]         queue_count;
   logic               drop;
   logic [3:0]         drop_channel;
@@ -107,24 +111,26 @@ module lodos_fex #(
   assign scan_out = 8'b0;
 
   fex_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_rst_n)
+    .clk         (clk),
+    .rst_n_in    (rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n_out   (core_rst_n),
+    .rst_n_early ()
   );
 
   fex_reset_sync u_apb_reset_sync (
-    .clk       (apb_pclk),
-    .rst_n_in  (apb_presetn),
-    .scan_mode (scan_mode),
-    .rst_n_out (apb_rst_n)
+    .clk         (apb_pclk),
+    .rst_n_in    (apb_presetn),
+    .scan_mode   (scan_mode),
+    .rst_n_out   (apb_rst_n),
+    .rst_n_early ()
   );
 
   // Sample path
   fex_capture u_capture (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
     .smp_data      (smp_data),
     .smp_valid     (smp_valid),
     .ts_sync       (ts_sync),
@@ -139,7 +145,7 @@ module lodos_fex #(
   fex_sample_packer u_sample_packer (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
     .sample_strobe (sample_strobe),
     .sample_data   (sample_data),
     .sample_index  (sample_index),
@@ -153,7 +159,7 @@ module lodos_fex #(
     ) u_bank (
       .clk        (clk),
       .rst_n      (core_rst_n),
-      .scan_mode  (scan_mode),
+      .scan_en    (scan_en),
       .slot_phase (slot_phase),
       .wdata      (bank_wdata[48*b +: 48]),
       .waddr      (bank_waddr[8*b +: 8]),
@@ -172,7 +178,7 @@ module lodos_fex #(
     ) u_disc (
       .clk           (clk),
       .rst_n         (core_rst_n),
-      .scan_mode     (scan_mode),
+      .scan_en       (scan_en),
       .sample_strobe (sample_strobe),
       .sample        (sample_data[12*c +: 12]),
       .sample_index  (sample_index),
@@ -191,9 +197,10 @@ module lodos_fex #(
   ) u_window_queue (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
     .slot_phase   (slot_phase),
     .sample_index (sample_index),
+    .ring_probe   (ring_probe),
     .win_done     (win_done),
     .win_start    (win_start),
     .win_length   (win_length),
@@ -202,8 +209,11 @@ module lodos_fex #(
     .head_valid   (head_valid),
     .head_channel (head_channel),
     .head_start   (head_start),
+    .head_first   (head_first),
+    .head_offset  (head_offset),
     .head_length  (head_length),
     .head_pileup  (head_pileup),
+    .head_stale   (head_stale),
     .count        (queue_count),
     .drop         (drop),
     .drop_channel (drop_channel)
@@ -215,15 +225,19 @@ module lodos_fex #(
   ) u_scheduler (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .slot_phase      (slot_phase),
     .sample_index    (sample_index),
     .fifo_full       (fifo_full),
     .head_valid      (head_valid),
     .head_channel    (head_channel),
     .head_start      (head_start),
+    .head_first      (head_first),
+    .head_offset     (head_offset),
     .head_length     (head_length),
     .head_pileup     (head_pileup),
+    .head_stale      (head_stale),
+    .ring_probe      (ring_probe),
     .pop             (pop),
     .stall           (stall),
     .rd_en           (rd_en),
@@ -247,7 +261,7 @@ module lodos_fex #(
   ) u_extractor (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
     .stall        (stall),
     .beat_valid   (beat_valid),
     .beat_first   (beat_first),
@@ -274,7 +288,7 @@ module lodos_fex #(
   fex_record_packer u_record_packer (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
     .stall        (stall),
     .rec_valid    (rec_valid),
     .rec_channel  (rec_channel),
@@ -291,7 +305,7 @@ module lodos_fex #(
   fex_output_fifo u_output_fifo (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
     .pack_valid  (pack_valid),
     .pack_data   (pack_data),
     .hit_ready   (hit_ready),
@@ -308,7 +322,7 @@ module lodos_fex #(
   ) u_registers (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .req_async       (req),
     .req_addr        (req_addr),
     .req_write       (req_write),
@@ -335,6 +349,7 @@ module lodos_fex #(
     .apb_rst_n      (apb_rst_n),
     .core_rst_n_raw (rst_n),
     .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),

@@ -57,16 +57,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_apb_bridge.u_core_reset_flag.*"]
 modes = ["func"]
-reason = "core-in-reset flag of the bridge, set asynchronously by rst_n and released on apb_pclk"
+reason = "core-in-reset flag of the bridge, cleared asynchronously by rst_n so that a short pulse is caught, and released on apb_pclk"
 
-# The flag above gates the bridge's access decisions, so rst_n reaches them
-# without a clock when it falls.
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_apb_bridge.req", "u_apb_bridge.refused", "u_apb_bridge.error"]
+scheme = "synchroniser"
+from = ["u_apb_bridge.u_core_reset_flag.meta"]
+to = ["u_apb_bridge.u_core_reset_sync_apb.*"]
 modes = ["func"]
-reason = "core-in-reset flag, cleared by rst_n without a clock: each access decision that reads it lands in one flop (req, refused or error), and the completion follows a cycle later from registered state alone"
+reason = "the flag falls without a clock, so the access decisions read it only through two more apb_pclk flops"
 
 [[crossing]]
 scheme = "reset"
