@@ -169,7 +169,7 @@ reset two ``clk`` cycles after ``rst_n`` rises, and its channels then blank
 12 samples before they can trigger.
 
 The bridge sees a core reset two to three ``apb_pclk`` edges after ``rst_n``
-falls, however short the pulse, and sees the core out of reset three to four
+falls, however short the pulse, and sees the core out of reset four to five
 edges after ``rst_n`` rises. The outcome of an APB access that meets a core
 reset is:
 
@@ -180,7 +180,7 @@ access starts while ``rst_n`` is low                       ``apb_pslverr``, read
 ``rst_n`` falls before the core has performed the access   ``apb_pslverr``, read data 0, no effect
 ``rst_n`` falls after the core performed the access, but   either a normal completion or
 before the access completes on APB                         ``apb_pslverr`` with read data 0
-access starts within four ``apb_pclk`` cycles after        waits, then completes normally, or
+access starts within five ``apb_pclk`` cycles after        waits, then completes normally, or
 ``rst_n`` rises                                            completes with ``apb_pslverr``
 =========================================================  ============================================
 

@@ -29,7 +29,6 @@ module fex_apb_bridge (
   // verilator lint_off SYNCASYNCNET
   logic       core_held_n;
   // verilator lint_on SYNCASYNCNET
-  logic       core_early_n;
   logic       core_ready;
   logic [1:0] sync_filled;
   logic       ack_low;
@@ -64,22 +63,20 @@ module fex_apb_bridge (
 
   // Core reset state
   // u_core_reset_flag clears as soon as rst_n falls, so a pulse that falls
-  // between two pclk edges is still seen. Its first stage rises again on the
-  // first pclk edge after rst_n, and the decisions read it only through
-  // u_core_reset_sync_apb. The second stage, a pclk edge later, clears the
-  // request path to the core below.
+  // between two pclk edges is still seen, and its output clears the request
+  // path to the core below at once. It changes without a clock when it
+  // falls, so the decisions read it only through u_core_reset_sync_apb.
   fex_reset_sync u_core_reset_flag (
-    .clk         (apb_pclk),
-    .rst_n_in    (core_rst_n_raw),
-    .scan_mode   (scan_mode),
-    .rst_n_out   (core_held_n),
-    .rst_n_early (core_early_n)
+    .clk       (apb_pclk),
+    .rst_n_in  (core_rst_n_raw),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_held_n)
   );
 
   fex_sync #(.WIDTH(1)) u_core_reset_sync_apb (
     .clk   (apb_pclk),
     .rst_n (apb_rst_n),
-    .d     (core_early_n),
+    .d     (core_held_n),
     .q     (core_ready)
   );
 

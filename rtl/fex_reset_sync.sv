@@ -3,8 +3,7 @@ module fex_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic scan_mode,
-  output logic rst_n_out,
-  output logic rst_n_early
+  output logic rst_n_out
 );
 
   logic meta;
@@ -22,9 +21,5 @@ module fex_reset_sync (
 
   // scan shift needs the reset under direct control of the pin
   assign rst_n_out = scan_mode ? rst_n_in : release_n;
-
-  // The first stage rises one edge earlier and may be metastable when it
-  // does, so it may only feed a synchronizer.
-  assign rst_n_early = meta;
 
 endmodule

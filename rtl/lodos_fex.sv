@@ -111,19 +111,17 @@ module lodos_fex #(
   assign scan_out = 8'b0;
 
   fex_reset_sync u_core_reset_sync (
-    .clk         (clk),
-    .rst_n_in    (rst_n),
-    .scan_mode   (scan_mode),
-    .rst_n_out   (core_rst_n),
-    .rst_n_early ()
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_rst_n)
   );
 
   fex_reset_sync u_apb_reset_sync (
-    .clk         (apb_pclk),
-    .rst_n_in    (apb_presetn),
-    .scan_mode   (scan_mode),
-    .rst_n_out   (apb_rst_n),
-    .rst_n_early ()
+    .clk       (apb_pclk),
+    .rst_n_in  (apb_presetn),
+    .scan_mode (scan_mode),
+    .rst_n_out (apb_rst_n)
   );
 
   // Sample path

@@ -59,12 +59,10 @@ to = ["u_apb_bridge.u_core_reset_flag.*"]
 modes = ["func"]
 reason = "core-in-reset flag of the bridge, cleared asynchronously by rst_n so that a short pulse is caught, and released on apb_pclk"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_bridge.u_core_reset_flag.meta"]
-to = ["u_apb_bridge.u_core_reset_sync_apb.*"]
-modes = ["func"]
-reason = "the flag falls without a clock, so the access decisions read it only through two more apb_pclk flops"
+# The flag's output falls without a clock. Both sit on apb_pclk, so no crossing
+# is searched there: the access decisions read the flag only through the two
+# flops of u_apb_bridge.u_core_reset_sync_apb, which the bench's pin monitor
+# and reset sweep exercise.
 
 [[crossing]]
 scheme = "reset"
