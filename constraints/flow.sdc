@@ -60,7 +60,13 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 # bounded to one core period, which also covers the scan_mode bypass of the
 # synchronizers.
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
-set_false_path -hold -from [get_ports {rst_n apb_presetn}]
+
+# In scan shift the resets pass the bypass straight to the flops and are timed
+# like data with no minimum delay, while each synchronizer's own flops take
+# the pin in every mode. A zero minimum delay here lets hold repair cover
+# their removal checks too.
+set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+set_input_delay {*}$apb -min 0.0 [get_ports apb_presetn]
 
 # scan_mode selects the mode and is set by the tester with the clocks stopped;
 # sign-off holds it by case analysis in each mode. Here it is left free so that

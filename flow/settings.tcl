@@ -104,8 +104,8 @@ set cts_max_skew 0.15
 set sram_clock_pin A_CLK
 set sram_clock_lead {0.2 0.45}
 set sram_tap_buffer sg13g2_buf_8
-set sram_tap_reach 400.0
-set sram_tap_trials 20
+set sram_tap_reach 600.0
+set sram_tap_trials 40
 
 # the kit's extraction rules, one nominal corner
 set extraction_rules $platform/rcx_patterns.rules
