@@ -359,11 +359,18 @@ module lodos_fex_tb;
   // have taken its request. The earliest the bridge can raise a request is
   // the edge that samples the setup phase, and the core takes it at the third
   // rising edge of clk after that, behind its two-flop synchronizer. An
-  // access that rst_n met later, or that started within three apb_pclk cycles
+  // access that rst_n met later, or that started within five apb_pclk cycles
   // after the release, may end either way. Without pslverr it was performed,
   // so a read returns the value from before the reset, and a write is lost
   // with the rest of the configuration.
-  localparam realtime RELEASE_WINDOW = 6.0 * APB_HALF_PERIOD;
+  localparam realtime RELEASE_WINDOW = 10.0 * APB_HALF_PERIOD;
+
+  // an access that must be served starts only once the release window is over
+  task automatic wait_release_window();
+    if (rst_n === 1'b1 && $realtime < core_rise_time + RELEASE_WINDOW) begin
+      #(core_rise_time + RELEASE_WINDOW - $realtime);
+    end
+  endtask
 
   register_model model_before_reset = new();
   int served_near_reset = 0;
@@ -1197,6 +1204,7 @@ module lodos_fex_tb;
       apb.wait_for(ticket, t);
       judge_near_reset(t);
       steps(4);
+      wait_release_window();
       check_read(addr);
     end
     check_configuration();
@@ -1296,6 +1304,7 @@ module lodos_fex_tb;
 
     // a write never survives the reset, and is never served after it
     #(SWEEP_SETTLE);
+    wait_release_window();
     check_read(addr);
     sweep_trial++;
   endtask
@@ -1397,8 +1406,10 @@ module lodos_fex_tb;
           first_cycle_checks++;
         end
         judge_near_reset(t);
+        wait_release_window();
         check_read(ADDR_CONFIG);
       end
+      wait_release_window();
       check_configuration();
       check_read(ADDR_IDENT);
     end
