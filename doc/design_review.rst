@@ -155,10 +155,86 @@ Changes after the review
      - high
      - The sample index never jumps. ``ts_sync`` loads a separate time base,
        which is subtracted at the crossing-select stage.
-     - run ``config`` (``ts_sync`` alone and with a strobe)
+     - runs ``config`` (``ts_sync`` alone and with a strobe) and ``sync``
+       (syncs while windows wait)
    * - A4
      - A window held in the queue for 2^20 - 259 samples (about 30 ms) aliases
        in the 20-bit age check and would be read as fresh.
-     - low
-     - None. The limit is stated in the specification, section Scheduler.
-     - not tested: the wait is beyond any simulation that the testbench runs
+     - high
+     - First taken as a stated limit of the block, then fixed as S3 below.
+     - ``make bench-stale``
+
+Second review of the plan
+-------------------------
+
+A second review worked five more cases through the plan. Each held for the
+plan as written. The table gives what the design does and the check that now
+shows it, run on the design before and after the changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The plan leaves ``ts_sync`` open. If it cleared the count that ring
+       addresses, word phase and the age check use, a window of samples
+       1,000 to 1,039 still queued at a sync at sample 1,045 would read as
+       about 2^20 samples old and be discarded, and word assembly would
+       break in every bank.
+     - high
+     - Already handled by A3: ``ts_sync`` loads only ``ts_base``. The
+       sample index, the ring and the age check never see it.
+     - run ``sync``: syncs while windows wait in the queue, ``nxt`` and
+       ``cur`` under back-pressure, every record and counter against the
+       model (passed before and after)
+   * - S2
+     - An APB reset falls after the bridge raised a request to write a
+       threshold. If it cleared the request's address and data, the core
+       could still take the request from its synchronizer and write zeros
+       or mixed bits to another register.
+     - high
+     - Already handled: the request's address, data and direction sit in
+       registers without reset, loaded only while request and acknowledge
+       are both low. A write cut by an APB reset takes effect whole or not
+       at all.
+     - run ``apb_reset``: the reset's fall swept over a write's whole life,
+       short and long pulses (passed before and after)
+   * - S3
+     - A window waits under a stalled output for 2^20 + 100 samples. The
+       20-bit age of its words reads 100, so every read passes and the
+       record is built from samples 30 ms newer, with nothing counted.
+     - high
+     - Fixed (replaces the known limit of A4): every holder of a window has
+       a sticky stale bit, set when its word turns 259 samples old and kept
+       on the free clock through stalls. The age check no longer wraps.
+     - ``make bench-stale`` (4.2 million cycles, outside the sign-off
+       bench): failed before with 17 records built from the hold and 0
+       discards, passes after with 18 discards
+   * - S4
+     - ``rst_n`` falls just before an ``apb_pclk`` edge while an access
+       waits. The core-in-reset flag was cleared without a clock and drove
+       ``apb_pslverr`` and ``apb_prdata`` through logic, so they could
+       change inside the master's setup window and bridge flops could
+       disagree.
+     - high
+     - Fixed: the flag passes two more ``apb_pclk`` flops, every APB output
+       is a plain register, and the completion decides the error from the
+       synchronized flag and the core's acknowledge.
+     - run ``apb_core_reset``: a monitor of APB output changes off the
+       ``apb_pclk`` edge, and a sweep of the reset's fall over a read and a
+       write (failed before, passes after)
+   * - S5
+     - In scan capture every clock gate was held open by ``scan_mode``, so
+       no pattern observed a gate's enable. A stuck strobe branch to one
+       discriminator would pass test and leave the channel dead.
+     - high
+     - Fixed: the gates' test pin follows ``scan_en``, open in shift and
+       following the enable in capture. ``scan_mode`` stays on the reset
+       synchronizers.
+     - ``make scan-capture-check`` on the final netlist (failed before with
+       1,509 flops clocked behind closed gates)

@@ -74,8 +74,11 @@ reset may be applied alone (see the interface, section Resets).
 Test
 ----
 
-With ``scan_mode`` at 1 every clock gate is open and both reset synchronizers
-pass their pins straight through. ``scan_en`` selects shift. Eight chains run
+With ``scan_mode`` at 1 the reset synchronizers pass their pins straight
+through. ``scan_en`` selects shift and opens every clock gate. In capture
+(``scan_en`` 0) each gate follows its functional enable, so patterns for the
+enables of the strobe, stall and register writes must load those enables
+through the chains like any other logic. Eight chains run
 from ``scan_in[k]`` to ``scan_out[k]``, each of about 700 flops (within 10%
 of each other), in the order that the flow writes with the netlist. The chain that holds the ``apb_pclk`` registers enters and
 leaves them through lockup latches, so the two clocks may shift together at
