@@ -29,8 +29,13 @@ help:
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff
 
+# scan capture on the netlist that ci-flow stitched
+.PHONY: ci-scan-capture
+ci-scan-capture:
+	$(MAKE) --no-print-directory scan-capture-check SCAN_STAGE=global_place
+
 # Every step runs; CI fails if any did.
-CI_STEPS := ci-signoff model-check ci-flow equivalence early check-floorplan
+CI_STEPS := ci-signoff model-check bench-stale ci-flow equivalence early check-floorplan ci-scan-capture
 ci:
 	@failed=""; \
 	for step in $(CI_STEPS); do \
