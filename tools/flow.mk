@@ -153,6 +153,7 @@ signoff: views
 	$(FLOW_MAKE) broadcast-report BROADCAST_STAGE=final || status=1; \
 	$(FLOW_MAKE) check-floorplan PLACED_DEF=$(LAYOUT_DIR)/final.def || status=1; \
 	$(FLOW_MAKE) scan-check SCAN_STAGE=final || status=1; \
+	$(FLOW_MAKE) scan-capture-check SCAN_STAGE=final || status=1; \
 	$(FLOW_MAKE) reset-x-check || status=1; \
 	signoff run signoff/lodos_fex.toml -D run=$(FLOW_RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
