@@ -75,11 +75,16 @@ def read_netlist(path):
     if not re.search(r"^\s*module\s+\w+", text, re.M):
         stop(f"{path}: no module")
     inputs = set()
+    outputs = set()
     instances = {}
     for statement in text.split(";"):
-        declaration = re.match(r"\s*input\s+(?:\[\d+:\d+\]\s*)?(\w+)\s*$", statement)
+        declaration = re.match(r"\s*(input|output)\s+(?:\[\d+:\d+\]\s*)?(\w+)\s*$", statement)
         if declaration:
-            inputs.add(declaration.group(1))
+            (inputs if declaration.group(1) == "input" else outputs).add(declaration.group(2))
+            continue
+        # An assign that drives an output port is never on a clock path.
+        assignment = re.match(r"\s*assign\s+(\w+)\s*(?:\[\d+\])?\s*=", statement)
+        if assignment and assignment.group(1) in outputs:
             continue
         if re.match(r"\s*assign\b", statement):
             stop(f"{path}: assign statements are not followed: {statement.strip()[:80]}")
