@@ -113,3 +113,84 @@ $(STALE_BINARY): $(STALE_SOURCES) $(shell cat $(STALE_RTL_FILES) 2> /dev/null) $
 
 bench-stale: $(STALE_BINARY)
 	$(call sim_runs,stale,timeout $(STALE_TIMEOUT) $(STALE_BINARY),$(STALE_DIR)/logs)
+
+# The core-reset and APB-reset runs with every fex_sync replaced by a model
+# whose first stage takes a change one clk edge late at random (make
+# bench-jitter), and clear_burst of lodos_fex_jitter_tb on the same model.
+# Each seed in JITTER_SEEDS draws other late edges, and every seed runs, even
+# after a failing one. JITTER_RTL_FILES works like STALE_RTL_FILES and must
+# list a fex_sync.sv, which the model replaces.
+JITTER_DIR          := $(BUILD)/tb_jitter
+JITTER_RTL_FILES    ?= rtl/files.f
+JITTER_MODEL        := tb/models/fex_sync_jitter.sv
+JITTER_RUNS         ?= apb_core_reset apb_reset
+JITTER_SEEDS        ?= 1 2 3 4 5 6 7 8 9 10
+JITTER_TIMEOUT      ?= 120
+JITTER_BINARY       := $(JITTER_DIR)/verilator/Vlodos_fex_tb
+JITTER_SOURCES      := $(JITTER_DIR)/sources.f
+JITTER_CLEAR_RUNS   ?= clear_burst
+JITTER_CLEAR_BENCH  := tb/lodos_fex_tb_pkg.sv tb/lodos_fex_apb_master.sv tb/lodos_fex_jitter_tb.sv
+JITTER_CLEAR_BINARY := $(JITTER_DIR)/verilator_clear/Vlodos_fex_jitter_tb
+JITTER_CLEAR_SOURCES := $(JITTER_DIR)/sources_clear.f
+JITTER_DEPENDS      := $(shell cat $(JITTER_RTL_FILES) 2> /dev/null) $(JITTER_MODEL) tb/cells/sg13g2_slgcp_1.sv
+
+.PHONY: bench-jitter jitter-seed jitter-clear-seed jitter-force
+
+jitter-force:
+
+# source list for the bench files in $(1), rewritten only when it changes
+define jitter_sources
+@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
+@test -f $(JITTER_RTL_FILES) || { echo "bench-jitter FAIL: no $(JITTER_RTL_FILES)"; exit 1; }
+@grep -qE '(^|/)fex_sync\.sv$$' $(JITTER_RTL_FILES) \
+  || { echo "bench-jitter FAIL: no fex_sync.sv in $(JITTER_RTL_FILES)"; exit 1; }
+@mkdir -p $(JITTER_DIR)
+@{ echo -DFUNCTIONAL; \
+   for file in $(SIM_MODELS); do echo $$file; done; \
+   echo $(JITTER_MODEL); \
+   grep -vE '(^|/)fex_sync\.sv$$' $(JITTER_RTL_FILES); \
+   for file in $(1); do echo $$file; done; } > $@.new
+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+# builds top $(1) from the source list $(2) into the folder $(3)
+define jitter_build
+@mkdir -p $(3)
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --output-split 20000 -MAKEFLAGS OPT_FAST=-O1 \
+  --top-module $(1) -Mdir $(3) -o V$(1) \
+  -f $(2) > $(3).log 2>&1 \
+  || { tail -n 30 $(3).log; exit 1; }
+endef
+
+$(JITTER_SOURCES): jitter-force
+	$(call jitter_sources,$(SIM_BENCH))
+
+$(JITTER_CLEAR_SOURCES): jitter-force
+	$(call jitter_sources,$(JITTER_CLEAR_BENCH))
+
+$(JITTER_BINARY): $(JITTER_SOURCES) $(JITTER_DEPENDS) $(SIM_BENCH)
+	$(call jitter_build,lodos_fex_tb,$(JITTER_SOURCES),$(JITTER_DIR)/verilator)
+
+$(JITTER_CLEAR_BINARY): $(JITTER_CLEAR_SOURCES) $(JITTER_DEPENDS) $(JITTER_CLEAR_BENCH)
+	$(call jitter_build,lodos_fex_jitter_tb,$(JITTER_CLEAR_SOURCES),$(JITTER_DIR)/verilator_clear)
+
+# one seed, SIM_SEED, with its logs in a folder of its own
+jitter-seed: $(JITTER_BINARY)
+	$(call sim_runs,$(JITTER_RUNS),timeout $(JITTER_TIMEOUT) $(JITTER_BINARY),$(JITTER_DIR)/logs/seed$(SIM_SEED))
+
+jitter-clear-seed: $(JITTER_CLEAR_BINARY)
+	$(call sim_runs,$(JITTER_CLEAR_RUNS),timeout $(JITTER_TIMEOUT) $(JITTER_CLEAR_BINARY),$(JITTER_DIR)/logs/seed$(SIM_SEED))
+
+bench-jitter: $(JITTER_BINARY) $(JITTER_CLEAR_BINARY)
+	@failed=""; \
+	for seed in $(JITTER_SEEDS); do \
+	  echo "== seed $$seed"; \
+	  passed=1; \
+	  $(MAKE) --no-print-directory jitter-seed SIM_SEED=$$seed || passed=0; \
+	  $(MAKE) --no-print-directory jitter-clear-seed SIM_SEED=$$seed || passed=0; \
+	  [ $$passed -eq 1 ] || failed="$$failed $$seed"; \
+	done; \
+	total=$(words $(JITTER_SEEDS)); bad=$$(echo $$failed | wc -w); \
+	echo "$$((total - bad)) seeds passed, $$bad failed"; \
+	if [ -n "$$failed" ]; then echo "failed seeds:$$failed"; exit 1; fi
