@@ -35,7 +35,7 @@ ci-scan-capture:
 	$(MAKE) --no-print-directory scan-capture-check SCAN_STAGE=global_place
 
 # Every step runs; CI fails if any did.
-CI_STEPS := ci-signoff model-check bench-stale ci-flow equivalence early check-floorplan ci-scan-capture
+CI_STEPS := ci-signoff model-check bench-stale bench-jitter ci-flow equivalence early check-floorplan ci-scan-capture
 ci:
 	@failed=""; \
 	for step in $(CI_STEPS); do \
