@@ -20,6 +20,11 @@ signoff-1      36           sign-off            +0.565  0       +0.034  0       
 signoff-2      36           sign-off            +0.578  0       +0.034  0         0      36,258  ``release-1.rst``
 release-1      36           sign-off, PASS      +0.578  0       +0.034  0         0      36,258  ``release-1.rst``
 release-2      36           sign-off, PASS      +0.578  0       +0.034  0         0      36,258  ``release-1.rst``
+trial-2        36           sign-off checks     +0.592  0       -0.026  0         n/a    n/a     ``second-review.rst``
+trial-3        36           sign-off checks     n/a     n/a     n/a     0         n/a    n/a     ``second-review.rst``
+trial-4        36           clock tree, failed  n/a     n/a     n/a     n/a       n/a    n/a     ``second-review.rst``
+trial-5        36           sign-off checks     +0.197  0       +0.086  0         n/a    n/a     ``second-review.rst``
+release-3      36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``second-review.rst``
 =============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
 
 WNS and TNS are in ns. Placement rows use ideal clocks and placement
@@ -27,4 +32,6 @@ parasitics. The trial rows were made before the bank channel was widened.
 Sign-off rows give the sign-off command's worst setup and hold over both
 modes and all corners with extracted parasitics, and its placed cell count
 (clock tree, hold and repair buffers included). ``signoff.csv`` holds the
-figures of release run 1, which later whole runs are held to.
+figures of release run 3, which later whole runs are held to. The trial and
+release-3 rows are of the RTL after the second review; trial rows give
+sign-off's crossings, slack and electrical checks only.

@@ -17,43 +17,52 @@ columns facing the bank channel, the output FIFO under the north edge.
 
 ## Status
 
-The RTL is frozen at `MAX_WINDOW` 36. A clean checkout of commit f787651
-builds from synthesis to GDS and the hand-off views and gives **SIGNOFF PASS**
-with all 30 applicable checks passing, lock and record included (release run
-2, `runs/release-1.rst`), and every project check passes on the same layout.
-Release run 1, on a clean checkout of ad54793, gave the same figures and
-recorded `runs/signoff.csv`. `signoff/pending` is empty. The figures below
-come from these runs, whose layouts are identical.
+The RTL was frozen at `MAX_WINDOW` 36 and then changed once, for three faults
+that a second review of the plan found and a failing check confirmed: a
+window that waits 2^20 samples behind a stopped port was read as fresh, the
+bridge's core-in-reset flag reached the APB outputs without a clock, and the
+clock gates' test pins kept every gate open in scan capture
+(`runs/second-review.rst`, `doc/design_review.rst`). A clean checkout of
+commit b961a06, which holds those changes, builds from synthesis to GDS and
+the hand-off views and gives **SIGNOFF PASS** with all 29 applicable checks
+passing, lock included (release run 3, `runs/second-review.rst`), and every
+project check passes on the same layout. That run recorded
+`runs/signoff.csv` again, since the design had changed. `signoff/pending` is
+empty. The figures below come from release run 3.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
-| core clock, slow corner (1.08 V, 125 C) | 140 MHz, setup slack >= 0 with 210 ps uncertainty and 5% OCV | +0.578 ns worst setup slack over both modes and all corners | release runs 1 and 2 |
-| hold, both corners | >= 0 with 50 ps uncertainty | +0.034 ns (shift, fast); +0.072 ns in func | release runs 1 and 2 |
-| APB clock | 50 MHz, asynchronous | met (slack above), crossings listed and checked | release runs 1 and 2 |
+| core clock, slow corner (1.08 V, 125 C) | 140 MHz, setup slack >= 0 with 210 ps uncertainty and 5% OCV | +0.197 ns worst setup slack over both modes and all corners | release run 3 |
+| hold, both corners | >= 0 with 50 ps uncertainty | +0.086 ns (both modes, fast) | release run 3 |
+| APB clock | 50 MHz, asynchronous | met (slack above), crossings listed and checked | release run 3 |
 | sustained rate, 32-sample windows | one window per 15 cycles | 14.45 cycles per window | testbench run `workload` |
 | drops below the queue's capacity | none | none | testbench run `workload` |
 | latency, first read to port | <= 32 cycles | 30 cycles worst | reference model sweep; the testbench checks every record's arrival cycle against the model |
-| stall, strobe and threshold paths | positive slack at both corners | setup slow / fast: stall +1.28 / +4.60 ns (1,699 registers), strobe +1.45 / +4.64 ns (2,517), threshold +1.09 / +4.57 ns (60) | broadcast report on the final layout at b7f26ea, nominal extracted parasitics |
-| static IR drop | <= 3% per rail | 0.045% (0.53 mV), fed at the assumed TopMetal2 crossings | release runs 1 and 2 |
+| stall, strobe and threshold paths | positive slack at both corners | setup slow / fast: stall +1.10 / +4.52 ns (1,618 registers), strobe +1.40 / +4.66 ns (2,518), threshold +1.34 / +4.65 ns (60) | broadcast report on the final layout of release run 3, nominal extracted parasitics |
+| static IR drop | <= 3% per rail | 0.048% (0.58 mV), fed at the assumed TopMetal2 crossings | release run 3 |
 | outline | width 1.5 x height, 56% starting utilization | 1,580.64 x 1,058.40 um core (1.49), 55.99%; die 1,600.80 x 1,081.08 um | floorplan report |
-| size | about 31,000 cells plus five SRAMs | 31,277 cells at placement; 36,258 in the final layout with clock tree, hold and repair buffers | trial placement; release runs 1 and 2 |
-| utilization of the final layout | | 62.1% (cells and macros over the core), 53.4% (cells over the core outside macros and halos) | floorplan check |
-| power, workload | | 24.4 mW at the typical corner | release runs 1 and 2 |
-| scan | eight chains, balanced within 10% | 698 to 704 flops (0.9%), two lockup latches | floorplan check, scan shift check |
-| DRC and LVS | clean, no waiver | clean | release runs 1 and 2 |
-| slew, capacitance, fanout | Liberty and SDC limits | met | release runs 1 and 2 |
-| coverage | 90% of lines and branches | 100% lines, 99.5% branches | release runs 1 and 2 |
-| mutants | 85% over all modules, 70% in control | 90%, 95% | release runs 1 and 2 |
+| size | about 31,000 cells plus five SRAMs | 31,364 cells at placement; 34,000 in the final layout with clock tree, hold and repair buffers | release run 3 |
+| utilization of the final layout | | 60.8% (cells and macros over the core), 51.6% (cells over the core outside macros and halos) | floorplan check, release run 3 |
+| power, workload | | 23.4 mW at the typical corner | release run 3 |
+| scan | eight chains, balanced within 10%; capture observes every clock-gate enable | 701 to 702 flops (0.1%), two lockup latches; 4,556 flops behind 106 closed gates hold in capture | floorplan check, scan shift and capture checks, release run 3 |
+| DRC and LVS | clean, no waiver | clean | release run 3 |
+| slew, capacitance, fanout | Liberty and SDC limits | met | release run 3 |
+| coverage | 90% of lines and branches | 100% lines, 99.5% branches | release run 3 |
+| mutants | 85% over all modules, 70% in control | 90%, 95% (survivors in `runs/second-review.rst`) | release run 3 |
 
-The stall reaches 1,699 registers rather than the 2,500 that the plan
-estimated, because the held set of the RTL is smaller. Open weaknesses, none of which fails a
-check: a window that waits more than 2^20 - 259 samples in the queue aliases
-in the ring check and is not recognized as stale; the scan bypass of the
-reset synchronizers is the one branch that the functional testbench does not
-reach (the scan shift check covers it on the netlist); the saturation of the
-per-channel counters and a clear in the cycle of an increment are not tested
-by the top-level testbench (a unit bench exercised them during design, and
-the repository does not keep it).
+The stall reaches 1,618 registers rather than the 2,500 that the plan
+estimated, because the held set of the RTL is smaller. Open weaknesses, none
+of which fails a check: the scan bypass of the reset synchronizers is the one
+branch that the functional testbench does not reach (the scan shift check
+covers it on the netlist); the saturation of the per-channel counters and a
+clear in the cycle of an increment are not tested by the top-level testbench
+(a unit bench exercised them during design, and the repository does not keep
+it); two of the four surviving mutants (the bridge's request gate and a
+register file that serves a request twice) are caught only by `make
+bench-jitter`, which the sign-off mutation run does not use; the jitter model
+also delays the rise of the flag's own output into its synchronizer, which
+cannot be late in silicon, and it does not model late resolution inside the
+reset synchronizers.
 
 ## Building and testing
 
@@ -62,11 +71,13 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's source checks (lock, design, the testbench's
-eleven runs, coverage and mutants), checks that the reference model still
-gives the committed test cases, runs synthesis, floorplan and global placement
-with their checks, proves the placed netlist equal to the RTL, runs the
-sign-off command's early checks on the placed design, and holds it to the
-floorplan and scan targets. It takes about five minutes.
+twelve runs, coverage and mutants), checks that the reference model still
+gives the committed test cases, runs the long stale-window bench and the
+synchronizer jitter runs, runs synthesis, floorplan and global placement with
+their checks, proves the placed netlist equal to the RTL, runs the sign-off
+command's early checks on the placed design, holds it to the floorplan and
+scan targets, and runs the scan capture check on its stitched netlist. It
+takes about fifteen minutes.
 
 Other targets:
 
@@ -78,6 +89,9 @@ Other targets:
 | `make signoff` | the whole build to GDS and views, then the sign-off run and the project's own checks |
 | `make views` | GDS, LEF, Liberty (slow and fast), netlist, SPEF and SDC in `build/views` |
 | `make scan-check`, `make reset-x-check` | scan shift through every chain, and the four-state reset check |
+| `make scan-capture-check` | one scan capture edge: flops behind closed clock gates must hold |
+| `make bench-stale` | a window held 2^20 samples and more behind a full FIFO (4.2 million cycles) |
+| `make bench-jitter` | the APB reset runs with synchronizers that may resolve a cycle late, ten seeds |
 
 `build/` may be a link to a cache folder; every stage reruns when the
 content of its inputs changes.
@@ -98,6 +112,9 @@ command does not measure. Each was seen to fail once on a bad input.
 | `make scan-check` | shift through all eight chains on the netlist | a cut chain, swapped flops, a bypassed lockup latch |
 | `make reset-x-check` | no control output unknown after reset, RTL and netlist | a removed reset in the RTL and in the netlist |
 | `make equivalence` | placed netlist equal to the RTL in functional mode | an XOR of the scheduler turned into an AND in a copy of the placed netlist |
+| `make scan-capture-check` | flops behind a clock gate whose enable is 0 hold through a capture edge | the layout before the test-pin change (1,509 flops clocked), a missing chain file, a truncated trace, an assign on a clock path |
+| `make bench-stale` | no record built from samples newer than its window after a 2^20-sample wait; every waiting window counted as discarded | the RTL before the stale bits (17 records from the hold), a missing file list, a 1 ms watchdog |
+| `make bench-jitter` | APB outcomes under core and APB resets when synchronizers resolve late; one clear per request | a bridge with its request gate held open, a register file that serves a request twice, a file list without `fex_sync` |
 
 The block is flat, so the check of flat timing across levels has nothing to
 do here.
