@@ -227,7 +227,8 @@ shows it, run on the design before and after the changes.
        synchronized flag and the core's acknowledge.
      - run ``apb_core_reset``: a monitor of APB output changes off the
        ``apb_pclk`` edge, and a sweep of the reset's fall over a read and a
-       write (failed before, passes after)
+       write (failed before with 133 changes off the edge, passes after);
+       ``make bench-jitter`` for synchronizers that resolve late
    * - S5
      - In scan capture every clock gate was held open by ``scan_mode``, so
        no pattern observed a gate's enable. A stuck strobe branch to one
@@ -236,5 +237,6 @@ shows it, run on the design before and after the changes.
      - Fixed: the gates' test pin follows ``scan_en``, open in shift and
        following the enable in capture. ``scan_mode`` stays on the reset
        synchronizers.
-     - ``make scan-capture-check`` on the final netlist (failed before with
-       1,509 flops clocked behind closed gates)
+     - ``make scan-capture-check`` on the final netlist: failed before with
+       1,509 flops clocked behind closed gates, passes after with 4,556
+       flops behind 106 closed gates held
