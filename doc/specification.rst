@@ -50,8 +50,7 @@ module                        contents
 ``fex_clock_gate``            ``sg13g2_slgcp_1`` with its test pin on ``scan_en``  
 ``fex_sync``                  two-flop synchronizer
 ``fex_reset_sync``            asynchronous assert, synchronous release, bypassed by
-                              ``scan_mode``; its first stage is brought out for the
-                              bridge's core-in-reset synchronizer
+                              ``scan_mode``
 ``lodos_fex``                 top level
 ============================  ==============================================================
 
@@ -71,9 +70,9 @@ register writes like any other logic.
 
 The bridge keeps its own ``fex_reset_sync`` on ``rst_n`` (``u_core_reset_flag``),
 which clears at once when ``rst_n`` falls, so even a pulse between two
-``apb_pclk`` edges is caught. Its first stage is read by the access decisions
-only through two more ``apb_pclk`` flops (``u_core_reset_sync_apb``), and its
-output clears the request to the core at once. The bridge therefore sees the
+``apb_pclk`` edges is caught. Its output clears the request to the core at
+once, and the access decisions read it only through two more ``apb_pclk``
+flops (``u_core_reset_sync_apb``). The bridge therefore sees the
 core reset two to three ``apb_pclk`` edges after ``rst_n`` falls, and every
 APB output changes only at a rising edge of ``apb_pclk``. The request to the
 core opens again only after the bridge has seen the flag low with no request

@@ -13,7 +13,6 @@ in 48 minutes. It is the first run that signs the design off::
     PASS  ir           2 of 2 items passed, 685 s
     PASS  lvs          11 of 11 items passed, 892 s
     PASS  drc          3 of 3 items passed, 2695 s
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     figures: bench_window_cycles=14.45 synth_cells=26490 cell_area_um2=6.6305e+05
              wire_length_um=2.1081e+06 power_mw=24.396 setup_slack_ns=0.57819
