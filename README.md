@@ -77,7 +77,7 @@ synchronizer jitter runs, runs synthesis, floorplan and global placement with
 their checks, proves the placed netlist equal to the RTL, runs the sign-off
 command's early checks on the placed design, holds it to the floorplan and
 scan targets, and runs the scan capture check on its stitched netlist. It
-takes about fifteen minutes.
+takes about ten minutes.
 
 Other targets:
 
