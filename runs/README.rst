@@ -25,6 +25,7 @@ trial-3        36           sign-off checks     n/a     n/a     n/a     0       
 trial-4        36           clock tree, failed  n/a     n/a     n/a     n/a       n/a    n/a     ``second-review.rst``
 trial-5        36           sign-off checks     +0.197  0       +0.086  0         n/a    n/a     ``second-review.rst``
 release-3      36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``second-review.rst``
+release-4      36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``second-review.rst``
 =============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
 
 WNS and TNS are in ns. Placement rows use ideal clocks and placement

@@ -135,3 +135,14 @@ power                  24.40 mW          23.36 mW
 IR drop                0.045%            0.048%
 stall registers        1,699             1,618
 =====================  ================  ================
+
+Release run 4
+-------------
+
+``make signoff`` then ran on a clean checkout of commit 51fcd24, which adds
+only tests, documents and the recorded figures to b961a06, in 42 minutes. The
+layout figures equal those of release run 3, and the record check, which had
+nothing to compare in run 3, now passes::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lodos_fex: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -27,8 +27,11 @@ commit b961a06, which holds those changes, builds from synthesis to GDS and
 the hand-off views and gives **SIGNOFF PASS** with all 29 applicable checks
 passing, lock included (release run 3, `runs/second-review.rst`), and every
 project check passes on the same layout. That run recorded
-`runs/signoff.csv` again, since the design had changed. `signoff/pending` is
-empty. The figures below come from release run 3.
+`runs/signoff.csv` again, since the design had changed. Release run 4, on a
+clean checkout of 51fcd24 (the same design with the new tests and records),
+gave the same figures and SIGNOFF PASS with all 30 applicable checks, record
+included. `signoff/pending` is empty. The figures below come from release
+run 3.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
