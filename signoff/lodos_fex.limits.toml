@@ -88,3 +88,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_window_cycles"
 max = 15.0
+
+# outline fixed at RTL freeze: 56% starting utilization, width 1.5 x height,
+# die 1,600.80 x 1,081.08 um
+[[goal]]
+figure = "die_area_um2"
+max = 1730600
