@@ -121,36 +121,49 @@ gds-run:
 	  --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map $(addprefix --lef ,$(LEF_FILES)) \
 	  $(addprefix --gds ,$(GDS_FILES)) --allow-empty RM_IHPSG13_1P_BITKIT_ -o $(LAYOUT_DIR)/final.gds,$(LAYOUT_DIR)/gds.log)
 
+# The clock-tree and broadcast reports time the final layout at each corner on
+# sign-off's own extraction of that corner, so they need a sign-off run of
+# this layout. REPORT_OUT and REPORT_LOGS send their files elsewhere.
+FINAL_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+FINAL_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+REPORT_OUT      ?= $(REPORT_DIR)
+REPORT_LOGS     ?= $(LAYOUT_DIR)
+REPORT_ENV       = $(LAYOUT_ENV) REPORTS_DIR=$(abspath $(REPORT_OUT))
+
 # insertion delay and skew over every register, at each corner
 TREE_STAGE ?= final
 clock-tree-report:
-	$(call logged,env $(LAYOUT_ENV) STAGE=$(TREE_STAGE) CORNER=slow SPEF=$(if $(filter final,$(TREE_STAGE)),$(abspath $(LAYOUT_DIR))/final.spef) \
-	  $(LAYPNR) scripts/report_clock_tree.tcl,$(LAYOUT_DIR)/clock_tree_report_slow.log)
-	$(call logged,env $(LAYOUT_ENV) STAGE=$(TREE_STAGE) CORNER=fast SPEF=$(if $(filter final,$(TREE_STAGE)),$(abspath $(LAYOUT_DIR))/final.spef) \
-	  $(LAYPNR) scripts/report_clock_tree.tcl,$(LAYOUT_DIR)/clock_tree_report_fast.log)
-	@cat $(REPORT_DIR)/clock_tree_$(TREE_STAGE)_slow.txt $(REPORT_DIR)/clock_tree_$(TREE_STAGE)_fast.txt
+	$(call logged,env $(REPORT_ENV) STAGE=$(TREE_STAGE) CORNER=slow SPEF=$(if $(filter final,$(TREE_STAGE)),$(abspath $(FINAL_SPEF_SLOW))) \
+	  $(LAYPNR) scripts/report_clock_tree.tcl,$(REPORT_LOGS)/clock_tree_report_slow.log)
+	$(call logged,env $(REPORT_ENV) STAGE=$(TREE_STAGE) CORNER=fast SPEF=$(if $(filter final,$(TREE_STAGE)),$(abspath $(FINAL_SPEF_FAST))) \
+	  $(LAYPNR) scripts/report_clock_tree.tcl,$(REPORT_LOGS)/clock_tree_report_fast.log)
+	@cat $(REPORT_OUT)/clock_tree_$(TREE_STAGE)_slow.txt $(REPORT_OUT)/clock_tree_$(TREE_STAGE)_fast.txt
 
-# Hand-off views, each corner's timing model in a session of its own
+# Hand-off views in both modes, each mode and corner's timing model in a
+# session of its own
 VIEWS_DIR      := $(BUILD)/views
-VIEW_SDC_FILES := constraints/func.sdc constraints/crossings.sdc constraints/lockup.sdc
-VIEW_ENV        = $(LAYOUT_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_SDC_FILES="$(abspath $(VIEW_SDC_FILES))"
+VIEW_SDC_func  := constraints/func.sdc constraints/crossings.sdc constraints/lockup.sdc
+VIEW_SDC_shift := constraints/shift.sdc constraints/crossings.sdc
+VIEW_ENV        = $(LAYOUT_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR))
+VIEW_SESSION    = env $(VIEW_ENV) MODE=$(1) CORNER=$(2) VIEW_SDC_FILES="$(abspath $(VIEW_SDC_$(1)))" $(LAYPNR) flow/views.tcl
 views: gds
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
-	$(call logged,env $(VIEW_ENV) CORNER=slow $(LAYPNR) flow/views.tcl,$(LAYOUT_DIR)/views_slow.log)
-	$(call logged,env $(VIEW_ENV) CORNER=fast $(LAYPNR) flow/views.tcl,$(LAYOUT_DIR)/views_fast.log)
+	$(call logged,$(call VIEW_SESSION,func,slow),$(LAYOUT_DIR)/views_func_slow.log)
+	$(call logged,$(call VIEW_SESSION,func,fast),$(LAYOUT_DIR)/views_func_fast.log)
+	$(call logged,$(call VIEW_SESSION,shift,slow),$(LAYOUT_DIR)/views_shift_slow.log)
+	$(call logged,$(call VIEW_SESSION,shift,fast),$(LAYOUT_DIR)/views_shift_fast.log)
 	@cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/lodos_fex.gds
 	@ls $(VIEWS_DIR)
 
 # The whole build from synthesis to views, then the sign-off command and the
 # project's own checks on the final layout. Every part runs; the target fails
 # if any of them did. The views take each corner's SPEF from sign-off's own
-# extraction, whose slow and fast corners scale the kit's nominal rules.
+# extraction, whose slow and fast corners scale the kit's nominal rules. The
+# clock-tree and broadcast reports read that extraction too, so they run last.
 SIGNOFF_OUT   := $(BUILD)/signoff/lodos_fex
 SIGNOFF_FLAGS ?=
 signoff: views
 	@status=0; \
-	$(FLOW_MAKE) clock-tree-report TREE_STAGE=final || status=1; \
-	$(FLOW_MAKE) broadcast-report BROADCAST_STAGE=final || status=1; \
 	$(FLOW_MAKE) check-floorplan PLACED_DEF=$(LAYOUT_DIR)/final.def || status=1; \
 	$(FLOW_MAKE) scan-check SCAN_STAGE=final || status=1; \
 	$(FLOW_MAKE) scan-capture-check SCAN_STAGE=final || status=1; \
@@ -159,6 +172,8 @@ signoff: views
 	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
 	  cp $(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef $(VIEWS_DIR)/lodos_fex_$${corner%%:*}.spef || status=1; \
 	done; \
+	$(FLOW_MAKE) clock-tree-report TREE_STAGE=final || status=1; \
+	$(FLOW_MAKE) broadcast-report BROADCAST_STAGE=final || status=1; \
 	exit $$status
 
 .PHONY: layout-step
@@ -199,8 +214,11 @@ check-floorplan:
 
 BROADCAST_STAGE ?= placed
 broadcast-report:
-	$(call logged,env $(LAYOUT_ENV) STAGE=$(BROADCAST_STAGE) SPEF=$(if $(filter final,$(BROADCAST_STAGE)),$(abspath $(LAYOUT_DIR))/final.spef) $(LAYPNR) scripts/report_broadcast.tcl,$(LAYOUT_DIR)/broadcast.log)
-	@cat $(REPORT_DIR)/broadcast_$(BROADCAST_STAGE).txt
+	$(call logged,env $(REPORT_ENV) STAGE=$(BROADCAST_STAGE) CORNER=slow SPEF=$(if $(filter final,$(BROADCAST_STAGE)),$(abspath $(FINAL_SPEF_SLOW))) \
+	  $(LAYPNR) scripts/report_broadcast.tcl,$(REPORT_LOGS)/broadcast_slow.log)
+	$(call logged,env $(REPORT_ENV) STAGE=$(BROADCAST_STAGE) CORNER=fast SPEF=$(if $(filter final,$(BROADCAST_STAGE)),$(abspath $(FINAL_SPEF_FAST))) \
+	  $(LAYPNR) scripts/report_broadcast.tcl,$(REPORT_LOGS)/broadcast_fast.log)
+	@cat $(addprefix $(REPORT_OUT)/broadcast_$(BROADCAST_STAGE)_,slow.txt fast.txt units.txt)
 
 PICTURE_STAGE ?= placed
 picture:
