@@ -1,5 +1,5 @@
 # Insertion delay and skew over every register of each clock, and the lead of
-# the SRAM clock pins, at one corner (CORNER slow or fast)
+# the SRAM clock pins, at one corner (CORNER slow or fast) on its own SPEF
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 set_thread_count $threads
@@ -21,17 +21,92 @@ foreach lib $libs {
   read_liberty $lib
 }
 set stage $::env(STAGE)
-read_db $results/$stage.odb
+set odb $results/$stage.odb
+read_db $odb
 set ::clock_tree_built 1
 read_constraints [concat $::env(SDC_FILES) $::env(SCAN_SDC_FILES)]
 set_propagated_clock [all_clocks]
 set_wire_values
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
+
+set block [ord::get_db_block]
+
+# loads on the net of a driver, an input port or an instance pin; -1 if the
+# name is unknown
+proc driver_loads {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL"} {
+    set net [$bterm getNet]
+  } else {
+    set slash [string last / $name]
+    if {$slash < 0} {
+      return -1
+    }
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      return -1
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+      return -1
+    }
+    set net [$iterm getNet]
+  }
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set loads [llength [lsearch -all [lmap iterm [$net getITerms] { $iterm isInputSignal }] 1]]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+if {$spef ne ""} {
+  if {![file isfile $spef]} {
+    error "clock tree report: no parasitics file $spef for the $corner corner"
+  }
+  if {[file mtime $spef] < [file mtime $odb]} {
+    error "clock tree report: $spef is older than $odb, so it belongs to an earlier layout"
+  }
+  read_spef $spef
+
+  # read_spef leaves the nets that the file lacks as they were. Only a driver
+  # without loads may go without parasitics (the unread APB inputs).
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers\.(.*)$} $text \
+          -> unannotated listed partial partly_listed]} {
+    error "clock tree report: unparsed annotation report:\n$text"
+  }
+  set names [regexp -all -inline {\S+} "$listed $partly_listed"]
+  if {[llength $names] != $unannotated + $partial} {
+    error "clock tree report: unparsed annotation report:\n$text"
+  }
+  set unloaded 0
+  set missing {}
+  foreach name $names {
+    if {[driver_loads $block $name] == 0} {
+      incr unloaded
+    } else {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing]} {
+    error "clock tree report: $spef leaves [llength $missing] drivers with loads without parasitics or with part of them: [lrange $missing 0 9]"
+  }
+  set parasitics "extracted parasitics $spef ([file size $spef] bytes), every driver with a load annotated"
+  if {$unloaded} {
+    append parasitics " ($unloaded without a load have none)"
+  }
+} elseif {$stage in {routed final}} {
+  error "clock tree report: the $stage stage needs its extracted parasitics (SPEF)"
 } else {
   estimate_parasitics -placement
+  set parasitics "placement parasitics"
 }
-set block [ord::get_db_block]
+
 set failures {}
 
 # midway between early and late arrival, ns
@@ -45,6 +120,9 @@ proc arrival {pin} {
 }
 
 set report [open $reports/clock_tree_${stage}_$corner.txt w]
+puts $report "stage $stage, $corner corner, [join [lmap lib $libs { file tail $lib }] {, }]"
+puts $report "parasitics: $parasitics"
+puts $report ""
 puts $report [format "%-10s %8s %8s %8s %8s %8s" clock registers min_ns mean_ns max_ns skew_ns]
 set clock_means {}
 foreach clock [all_clocks] {
