@@ -55,7 +55,10 @@ def main():
     if errors:
         sys.exit("stream_gds: " + "; ".join(errors[:20]))
 
-    merged.write(args.output)
+    # No time stamps in BGNLIB and BGNSTR, so that equal layouts give equal files
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    merged.write(args.output, save)
     print(f"stream_gds: {args.output}, {merged.cells()} cells")
 
 

@@ -129,3 +129,32 @@ sources.VSS = [
   ["TopMetal1", 22.58, 900.0], ["TopMetal1", 72.58, 900.0], ["TopMetal1", 122.58, 900.0], ["TopMetal1", 172.58, 900.0], ["TopMetal1", 222.58, 900.0], ["TopMetal1", 272.58, 900.0], ["TopMetal1", 322.58, 900.0], ["TopMetal1", 372.58, 900.0], ["TopMetal1", 422.58, 900.0], ["TopMetal1", 472.58, 900.0], ["TopMetal1", 522.58, 900.0], ["TopMetal1", 572.58, 900.0], ["TopMetal1", 622.58, 900.0], ["TopMetal1", 672.58, 900.0], ["TopMetal1", 722.58, 900.0], ["TopMetal1", 772.58, 900.0], ["TopMetal1", 822.58, 900.0], ["TopMetal1", 872.58, 900.0], ["TopMetal1", 922.58, 900.0], ["TopMetal1", 972.58, 900.0], ["TopMetal1", 1022.58, 900.0], ["TopMetal1", 1072.58, 900.0], ["TopMetal1", 1122.58, 900.0], ["TopMetal1", 1172.58, 900.0], ["TopMetal1", 1222.58, 900.0], ["TopMetal1", 1272.58, 900.0], ["TopMetal1", 1322.58, 900.0], ["TopMetal1", 1372.58, 900.0], ["TopMetal1", 1422.58, 900.0], ["TopMetal1", 1472.58, 900.0], ["TopMetal1", 1522.58, 900.0], ["TopMetal1", 1572.58, 900.0],
   ["TopMetal1", 22.58, 1000.0], ["TopMetal1", 72.58, 1000.0], ["TopMetal1", 122.58, 1000.0], ["TopMetal1", 172.58, 1000.0], ["TopMetal1", 222.58, 1000.0], ["TopMetal1", 272.58, 1000.0], ["TopMetal1", 322.58, 1000.0], ["TopMetal1", 372.58, 1000.0], ["TopMetal1", 422.58, 1000.0], ["TopMetal1", 472.58, 1000.0], ["TopMetal1", 522.58, 1000.0], ["TopMetal1", 572.58, 1000.0], ["TopMetal1", 622.58, 1000.0], ["TopMetal1", 672.58, 1000.0], ["TopMetal1", 722.58, 1000.0], ["TopMetal1", 772.58, 1000.0], ["TopMetal1", 822.58, 1000.0], ["TopMetal1", 872.58, 1000.0], ["TopMetal1", 922.58, 1000.0], ["TopMetal1", 972.58, 1000.0], ["TopMetal1", 1022.58, 1000.0], ["TopMetal1", 1072.58, 1000.0], ["TopMetal1", 1122.58, 1000.0], ["TopMetal1", 1172.58, 1000.0], ["TopMetal1", 1222.58, 1000.0], ["TopMetal1", 1272.58, 1000.0], ["TopMetal1", 1322.58, 1000.0], ["TopMetal1", 1372.58, 1000.0], ["TopMetal1", 1422.58, 1000.0], ["TopMetal1", 1472.58, 1000.0], ["TopMetal1", 1522.58, 1000.0], ["TopMetal1", 1572.58, 1000.0],
 ]
+
+# Hand-off views, committed as make views writes them
+[[rebuilt]]
+committed = "views/lodos_fex.lef"
+built = "build/views/lodos_fex.lef"
+
+[[rebuilt]]
+committed = "views/lodos_fex_func_slow.lib"
+built = "build/views/lodos_fex_func_slow.lib"
+
+[[rebuilt]]
+committed = "views/lodos_fex_func_fast.lib"
+built = "build/views/lodos_fex_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/lodos_fex_shift_slow.lib"
+built = "build/views/lodos_fex_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/lodos_fex_shift_fast.lib"
+built = "build/views/lodos_fex_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/lodos_fex_func.sdc"
+built = "build/views/lodos_fex_func.sdc"
+
+[[rebuilt]]
+committed = "views/lodos_fex_shift.sdc"
+built = "build/views/lodos_fex_shift.sdc"
