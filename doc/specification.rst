@@ -244,6 +244,32 @@ is held low in the same cycle. The stall is raised only by registers outside
 the held set: ``slot_phase``, the FIFO occupancy and full flag, their copies,
 and the bank write side. A held ``slot_phase`` would freeze the stall forever.
 
+The stall must reach every register of the scheduler, the extractor and the
+record packer. The requirement's figure of some 2,500 flops was the plan's
+estimate for these units; synthesis gives them 1,316, and the broadcast
+report finds every one of them reached. Three of them are reached at their
+data input only and keep running during a stall, because holding them would
+be wrong:
+
+============================  ====================================================
+register                      why it runs on the free clock
+============================  ====================================================
+``u_scheduler.next_stale``    its word can turn 259 samples old during a stall,
+                              in exactly one strobe period, which must not be
+                              missed
+``u_scheduler.cur_stale``     the same for the next word of ``cur``, so that a
+                              window held by the stall is still discarded once
+                              its ring has moved on
+``u_scheduler.discard``       a one-cycle event for the discard counter, which a
+                              stall in the next cycle must not stretch into a
+                              second count
+============================  ====================================================
+
+All other registers of the three units sit behind clock gates whose enable
+contains ``not stall``. The stall also reaches the bank ports, the output
+stage and FIFO control, and the window queue's count and read pointer
+(through ``pop``), 1,679 registers in all.
+
 The active bank is the bank of ``cur`` while ``cur.busy``; between windows
 there is none. The next window's first read comes in the first free cycle
 after the last read of the window ahead, or one cycle later if that cycle is
@@ -501,10 +527,10 @@ Clocking
 
 ``clk`` has one tree with a fanout of at most 8 at every buffer, with gated
 branches below the clock gates of the strobe, stall and register groups.
-The SRAM clock pins take an earlier tap. In the last layout the registers
-see an insertion delay of 2.52 to 2.73 ns at the slow corner (skew 0.20 ns),
-and the SRAM clock pins lead their mean by 0.29 to 0.49 ns. ``apb_pclk``
-clocks 69 registers with a skew of 0.04 ns.
+The SRAM clock pins take an earlier tap. In the last layout, timed on the
+slow corner's sign-off extraction, the registers see an insertion delay of
+2.70 to 2.95 ns (skew 0.25 ns), and the SRAM clock pins lead their mean by
+0.24 to 0.38 ns. ``apb_pclk`` clocks 74 registers with a skew of 0.04 ns.
 
 SRAM timing
 ~~~~~~~~~~~
