@@ -174,6 +174,7 @@ signoff: views
 	done; \
 	$(FLOW_MAKE) clock-tree-report TREE_STAGE=final || status=1; \
 	$(FLOW_MAKE) broadcast-report BROADCAST_STAGE=final || status=1; \
+	$(FLOW_MAKE) worst-paths || status=1; \
 	exit $$status
 
 .PHONY: layout-step
@@ -219,6 +220,25 @@ broadcast-report:
 	$(call logged,env $(REPORT_ENV) STAGE=$(BROADCAST_STAGE) CORNER=fast SPEF=$(if $(filter final,$(BROADCAST_STAGE)),$(abspath $(FINAL_SPEF_FAST))) \
 	  $(LAYPNR) scripts/report_broadcast.tcl,$(REPORT_LOGS)/broadcast_fast.log)
 	@cat $(addprefix $(REPORT_OUT)/broadcast_$(BROADCAST_STAGE)_,slow.txt fast.txt units.txt)
+
+# The worst setup and hold paths of the final layout and the worst path of
+# each class, in each mode and corner, on sign-off's extraction of the corner
+PATHS_DIR := $(REPORT_OUT)/paths
+PATHS_SDC_func  := $(VIEW_SDC_func)
+PATHS_SDC_shift := $(VIEW_SDC_shift)
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(PATHS_DIR)
+	@for run in func:slow func:fast shift:slow shift:fast; do \
+	  mode=$${run%%:*}; corner=$${run#*:}; \
+	  if [ $$corner = slow ]; then spef=$(abspath $(FINAL_SPEF_SLOW)); else spef=$(abspath $(FINAL_SPEF_FAST)); fi; \
+	  if [ $$mode = func ]; then sdc="$(abspath $(PATHS_SDC_func))"; else sdc="$(abspath $(PATHS_SDC_shift))"; fi; \
+	  echo "worst paths $$mode $$corner -> $(PATHS_DIR)"; \
+	  env $(LAYOUT_ENV) MODE=$$mode CORNER=$$corner SPEF=$$spef MODE_SDC_FILES="$$sdc" PATHS_DIR=$(abspath $(PATHS_DIR)) \
+	    $(LAYPNR) flow/report_paths.tcl > $(REPORT_LOGS)/paths_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(REPORT_LOGS)/paths_$${mode}_$$corner.log; echo "failed: worst paths $$mode $$corner"; exit 1; }; \
+	done
+	@cat $(PATHS_DIR)/paths_*_classes.txt
 
 PICTURE_STAGE ?= placed
 picture:
