@@ -4,7 +4,10 @@
 BUILD ?= build
 
 SIM_DIR       := $(BUILD)/tb
-SIM_RUNS      ?= workload latency backpressure duty cross0 core_reset config random sync regs apb_reset apb_core_reset
+SIM_RUNS      ?= workload latency backpressure duty cross0 core_reset+scan_reset config+counters random sync \
+                 regs+clear_burst apb_start+apb_reset apb_core_reset
+# apb_start needs random start values; the sign-off command adds the seed
+SIM_RANDOM_START := +verilator+rand+reset+2 +verilator+seed+1
 SIM_PERIOD_NS ?= 7.142
 SIM_SEED      ?= 1
 SIM_ARGS      ?=
@@ -30,12 +33,13 @@ define sim_runs
 for run in $(1); do \
   log=$(3)/$$run.log; \
   start=$$(date +%s%N); \
-  $(2) +test=$$run +seed=$(SIM_SEED) $(SIM_ARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; rc=$$?; \
+  case $$run in apb_start*) random="$(SIM_RANDOM_START)";; *) random="";; esac; \
+  $(2) +test=$$run $$random +seed=$(SIM_SEED) $(SIM_ARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; rc=$$?; \
   ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
   if $(call sim_judge,$$log); then verdict=PASS; passed=$$((passed + 1)); \
   else verdict=FAIL; failed=$$((failed + 1)); fi; \
   cycles=$$(sed -n 's/^run .*: \([0-9]*\) clk cycles.*/\1/p' $$log); \
-  printf '%-15s %s %8s cycles %7d ms  %s\n' $$run $$verdict "$${cycles:-?}" $$ms $$log; \
+  printf '%-22s %s %8s cycles %7d ms  %s\n' $$run $$verdict "$${cycles:-?}" $$ms $$log; \
   if [ $$verdict = FAIL ]; then grep -m 3 -E 'ERROR|%Error' $$log | sed 's/^/    /'; fi; \
 done; \
 echo "$$passed passed, $$failed failed"; \
