@@ -62,12 +62,12 @@
    "+test=backpressure",
    "+test=duty",
    "+test=cross0",
-   "+test=core_reset",
-   "+test=config",
+   "+test=core_reset+scan_reset",
+   "+test=config+counters",
    "+test=random",
    "+test=sync",
-   "+test=regs",
-   "+test=apb_reset",
+   "+test=regs+clear_burst",
+   "+test=apb_start+apb_reset +verilator+rand+reset+2",
    "+test=apb_core_reset"
   ],
   "timescale": "1ns/1ps"

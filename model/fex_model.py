@@ -21,6 +21,8 @@ PRE_TRIGGER = 8
 COUNTER_MAX = 0xFFFF
 RESET_SYNC_CYCLES = 2
 APB_DELAY = 16
+# an apbx write is performed exactly this many cycles after its line
+APB_EXACT_DELAY = 16
 
 # extractor stages, in advancing cycles after the read issue
 STAGE_THRESHOLD = 4
@@ -150,6 +152,8 @@ class FexModel:
         self.max_allowed_age = None
         self.min_refused_age = None
         self.drop_log = []
+        self.counter_log = []
+        self.lost_at_port = []
         self.trace = None
         self._reset_core()
         self.reset_left = 0
@@ -198,8 +202,16 @@ class FexModel:
         self.drops = [0] * CHANNELS
         self.discards = [0] * CHANNELS
         self.strobe_errors = 0
+        # counter events of this cycle, counted in the next one
+        self.events = []
 
     def core_reset(self, cycles):
+        # hit_valid falls with rst_n, so a record in its first port cycle is never shown
+        while self.records and self.records[-1].port_cycle >= self.cycle:
+            lost = self.records.pop()
+            lost.port_cycle = None
+            self.lost_at_port.append((self.cycle, lost.channel, lost.record))
+            self.stats['records_lost_at_port'] += 1
         self.epoch += 1
         self._reset_core()
         self.reset_left = cycles + RESET_SYNC_CYCLES
@@ -214,7 +226,33 @@ class FexModel:
     def idle(self):
         return (not self.queue and self.nxt is None and self.cur is None
                 and not self.pipe and not self.fifo and self.inflight is None
-                and not self.output)
+                and not self.output and not self.events)
+
+    def increments_now(self, addr):
+        """Whether the counter at addr increments in the current cycle."""
+        word = addr & 0xFC
+        for kind, channel in self.events:
+            if ((kind == 'strobe_errors' and word == REG_STROBE_ERRORS)
+                    or (kind == 'drops' and word == REG_DROPS + 4 * channel)
+                    or (kind == 'discards' and word == REG_DISCARDS + 4 * channel)):
+                return True
+        return False
+
+    def _count(self):
+        """Counts the events of the previous cycle. A clear performed earlier
+        in this cycle keeps them."""
+        for kind, channel in self.events:
+            if kind == 'strobe_errors':
+                self.strobe_errors = min(self.strobe_errors + 1, COUNTER_MAX)
+                value = self.strobe_errors
+            elif kind == 'drops':
+                self.drops[channel] = min(self.drops[channel] + 1, COUNTER_MAX)
+                value = self.drops[channel]
+            else:
+                self.discards[channel] = min(self.discards[channel] + 1, COUNTER_MAX)
+                value = self.discards[channel]
+            self.counter_log.append((self.cycle, kind, channel, value))
+        self.events = []
 
     # register file
     def apb_write(self, addr, data):
@@ -276,6 +314,7 @@ class FexModel:
             return
         if valid and cycle < self.quiet_until:
             raise ModelError("smp_valid within 8 cycles of a reset release at cycle %d" % cycle)
+        self._count()
 
         slot = self.slot_phase
         index = self.sample_index
@@ -350,7 +389,7 @@ class FexModel:
                     cur.discarded = True
                     cur.last_read = cycle
                     channel = cur.channel
-                    self.discards[channel] = min(self.discards[channel] + 1, COUNTER_MAX)
+                    self.events.append(('discards', channel))
                     self.stats['discards'] += 1
                     if cur.words:
                         self.stats['discards_mid_window'] += 1
@@ -408,7 +447,7 @@ class FexModel:
                     self.windows.append(window)
                     self.queue.append(window)
                 else:
-                    self.drops[offered] = min(self.drops[offered] + 1, COUNTER_MAX)
+                    self.events.append(('drops', offered))
                     self.stats['drops'] += 1
                     self.drop_log.append((cycle, offered, start, length, queue_count))
 
@@ -435,7 +474,7 @@ class FexModel:
         else:
             self.sample_strobe = False
             if valid:
-                self.strobe_errors = min(self.strobe_errors + 1, COUNTER_MAX)
+                self.events.append(('strobe_errors', 0))
                 self.stats['strobe_errors'] += 1
         self.slot_phase = next_slot
 
@@ -552,6 +591,7 @@ class Stimulus:
 
 def parse_stimulus(text, name="<stimulus>"):
     stim = Stimulus()
+    repeat = 1
     for number, raw in enumerate(text.splitlines(), 1):
         line = raw.strip()
         if not line or line.startswith('#'):
@@ -564,27 +604,34 @@ def parse_stimulus(text, name="<stimulus>"):
                 stim.config.append((int(fields[1], 16), int(fields[2], 16)))
             elif fields[0] == 'apbw' and len(fields) == 3:
                 stim.events[len(stim.cycles)].append(('apbw', int(fields[1], 16), int(fields[2], 16)))
+            elif fields[0] == 'apbx' and len(fields) == 3:
+                stim.events[len(stim.cycles)].append(('apbx', int(fields[1], 16), int(fields[2], 16)))
             elif fields[0] == 'apbr' and len(fields) == 4:
                 stim.events[len(stim.cycles)].append(
                     ('apbr', int(fields[1], 16), int(fields[2], 16), int(fields[3], 16)))
             elif fields[0] == 'rst' and len(fields) == 2:
                 stim.events[len(stim.cycles)].append(('rst', int(fields[1])))
+            elif fields[0] == 'rep' and len(fields) == 2:
+                repeat = int(fields[1])
+                if repeat < 1:
+                    raise ValueError
             elif len(fields) == 4 and len(fields[3]) == 48:
                 valid, ready, ts_sync = (int(field) for field in fields[:3])
                 if valid not in (0, 1) or ready not in (0, 1) or ts_sync not in (0, 1):
                     raise ValueError
-                stim.cycles.append((valid, ready, ts_sync, int(fields[3], 16)))
+                stim.cycles.extend([(valid, ready, ts_sync, int(fields[3], 16))] * repeat)
+                repeat = 1
             else:
                 raise ValueError
         except ValueError:
             raise ModelError("%s:%d: cannot parse '%s'" % (name, number, line)) from None
-    if len(stim.events.get(len(stim.cycles), ())):
+    if len(stim.events.get(len(stim.cycles), ())) or repeat != 1:
         raise ModelError("%s: events after the last cycle line" % name)
     return stim
 
 
 class Result:
-    def __init__(self, model, reads):
+    def __init__(self, model, reads, exact):
         self.model = model
         self.records = model.records
         self.reads = reads
@@ -593,6 +640,7 @@ class Result:
         self.drops = list(model.drops)
         self.discards = list(model.discards)
         self.strobe_errors = model.strobe_errors
+        self.exact = exact
 
 
 def simulate(stim, apb_delay=APB_DELAY, max_window=MAX_WINDOW, trace=None):
@@ -602,6 +650,7 @@ def simulate(stim, apb_delay=APB_DELAY, max_window=MAX_WINDOW, trace=None):
         model.apb_write(addr, data)
     pending = collections.defaultdict(list)
     reads = []
+    exact = []
     release = None
     for cycle, (valid, ready, ts_sync, data) in enumerate(stim.cycles):
         for event in stim.events.get(cycle, ()):
@@ -615,9 +664,13 @@ def simulate(stim, apb_delay=APB_DELAY, max_window=MAX_WINDOW, trace=None):
             else:
                 if release is not None and cycle < release + 16:
                     raise ModelError("APB access at cycle %d too close to a core reset" % cycle)
-                pending[cycle + apb_delay].append(event + (cycle,))
+                delay = APB_EXACT_DELAY if kind == 'apbx' else apb_delay
+                pending[cycle + delay].append(event + (cycle,))
         for event in pending.pop(cycle, ()):
-            if event[0] == 'apbw':
+            if event[0] == 'apbx':
+                exact.append((cycle, event[1], model.increments_now(event[1])))
+                model.apb_write(event[1], event[2])
+            elif event[0] == 'apbw':
                 model.apb_write(event[1], event[2])
             else:
                 data_read, error = model.apb_read(event[1])
@@ -627,7 +680,7 @@ def simulate(stim, apb_delay=APB_DELAY, max_window=MAX_WINDOW, trace=None):
         raise ModelError("APB access still pending after the last cycle")
     if not model.idle or model.in_reset:
         raise ModelError("the block is not idle after the last cycle (%d)" % model.cycle)
-    return Result(model, reads)
+    return Result(model, reads, exact)
 
 
 def format_expected(name, result, figure=None, notes=()):
@@ -636,6 +689,8 @@ def format_expected(name, result, figure=None, notes=()):
         lines.append("# " + note)
     for window in result.records:
         lines.append("rec %d %016x" % (window.port_cycle, window.record))
+    for cycle, addr, meets in result.exact:
+        lines.append("apbx %d %02x %d" % (cycle, addr, meets))
     lines.append("lat %d" % result.max_latency)
     for channel in range(CHANNELS):
         lines.append("cnt drops %d %d" % (channel, result.drops[channel]))
@@ -712,6 +767,21 @@ def _selftest():
             assert model.ts_base == 2 and model.slot_phase == 0
     # sync between strobes: the next sample gets coarse time 0
     assert model.ts_base == 3 and model.slot_phase == 4
+
+    # a counter takes its event in the next cycle, a clear in that cycle keeps
+    # it, and it stops at 0xFFFF
+    model = FexModel()
+    for cycle, valid in enumerate((1, 1, 0, 0)):
+        if cycle == 2:
+            assert model.increments_now(REG_STROBE_ERRORS)
+            assert model.apb_read(REG_STROBE_ERRORS) == (0, False)
+            model.apb_write(REG_STROBE_ERRORS, 0)
+        model.step(valid, 1, 0, 0)
+    assert model.strobe_errors == 1
+    model.strobe_errors = COUNTER_MAX - 1
+    for valid in (1, 1, 1, 1, 0):
+        model.step(valid, 1, 0, 0)
+    assert model.strobe_errors == COUNTER_MAX
 
     # one pulse on channel 5 (bank 1, lane 1) through the whole block
     stim = Stimulus()

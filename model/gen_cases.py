@@ -22,6 +22,8 @@ APB_SPACING = 40
 # The testbench's APB latency is not known to the cycle, so every case that
 # carries APB events is also run with these delays and must not change.
 APB_DELAYS = (8, 12, 16, 20, 24)
+# runs of identical cycle lines written as one rep line, where a case asks
+COMPRESS_MIN = 8
 
 
 def config_word(length, fraction):
@@ -56,6 +58,9 @@ class Case:
         self.data = 0
         self.last_apb = None
         self.apb_pending = collections.defaultdict(list)
+        self.exact_plan = {}
+        self.exact_meets = []
+        self.compress = False
         self.model = fm.FexModel(max_window)
         self.max_window = max_window
 
@@ -78,6 +83,12 @@ class Case:
         cycle = self._apb_slot()
         self.events[cycle].append("apbw %02x %08x" % (addr, data))
         self.apb_pending[cycle + fm.APB_DELAY].append(('w', addr, data))
+
+    def apb_exact(self, addr, data):
+        """A write that the core performs exactly APB_EXACT_DELAY cycles on."""
+        cycle = self._apb_slot()
+        self.events[cycle].append("apbx %02x %08x" % (addr, data))
+        self.apb_pending[cycle + fm.APB_EXACT_DELAY].append(('x', addr, data))
 
     def apb_read(self, addr, expect=None, mask=0xFFFFFFFF):
         """Reads back what the model holds when the access lands."""
@@ -132,8 +143,12 @@ class Case:
     # cycle lines
     def emit(self, valid, data=None, ts_sync=0):
         cycle = len(self.lines)
+        for addr in self.exact_plan.pop(cycle, ()):
+            self.apb_exact(addr, 0)
         for action in self.apb_pending.pop(cycle, ()):
-            if action[0] == 'w':
+            if action[0] == 'x':
+                self.exact_meets.append((cycle, action[1], self.model.increments_now(action[1])))
+            if action[0] in 'wx':
                 self.model.apb_write(action[1], action[2])
                 continue
             addr, expect, mask, line = action[1:]
@@ -190,10 +205,22 @@ class Case:
                "# %s: %s" % (self.name, self.title)]
         for addr, data in self.config:
             out.append("cfg %02x %08x" % (addr, data))
-        for cycle, (valid, ready, ts_sync, data) in enumerate(self.lines):
+        cycle = 0
+        while cycle < len(self.lines):
             for event in self.events.get(cycle, ()):
                 out.append(event[0] if isinstance(event, list) else event)
-            out.append("%d %d %d %048x" % (valid, ready, ts_sync, data))
+            line = self.lines[cycle]
+            count = 1
+            if self.compress:
+                while (cycle + count < len(self.lines) and self.lines[cycle + count] == line
+                       and not self.events.get(cycle + count)):
+                    count += 1
+            if count >= COMPRESS_MIN:
+                out.append("rep %d" % count)
+            else:
+                count = 1
+            out.append("%d %d %d %048x" % line)
+            cycle += count
         return "\n".join(out) + "\n"
 
 
@@ -885,10 +912,12 @@ def case_core_reset():
     case.samples(40)
     case.drain()
 
-    covered = reset_sweep(case, range(1, 21))
+    covered, at_port = reset_sweep(case, range(1, 21), PORT_RECORDS)
     case.drain()
+    case.expect(at_port >= len(PORT_RECORDS), "only %d resets fall in the first port cycle of a record" % at_port)
     case.note("windows or records in flight at the resets: %s" % " and ".join(str(n) for n in lost))
     case.note("stages holding a record at the resets of the sweep: %s" % " ".join(covered))
+    case.note("resets in the first port cycle of a record, which is lost: %d" % at_port)
     return case
 
 
@@ -909,33 +938,40 @@ def sample_period_until(case, due):
 
 
 RESET_SWEEP_ONSETS = {0: 12, 5: 13, 10: 14, 15: 15, 3: 17, 6: 18, 9: 20, 12: 23}
+# bursts cut in the first port cycle of their first, second, ... record
+PORT_RECORDS = (1, 1, 2, 3, 4, 6, 8)
 
 
-def reset_sweep(case, offsets):
+def reset_sweep(case, offsets, port_records=()):
     """Short bursts, each cut by a core reset at its own cycle offset after the
     last read of the burst's first window, so that over the sweep a reset meets
-    a record in every extractor stage. A reset never falls in the first cycle
-    of a record on the port, because the record would then be listed without
-    ever being sampled."""
+    a record in every extractor stage. Then one burst for each number in
+    port_records, cut in the first cycle in which that record of the burst is
+    on the port. Such a record is lost without ever being sampled."""
     model = case.model
     occupied = collections.Counter()
-    for number, offset in enumerate(offsets):
+    at_port = 0
+    for number, offset in enumerate(list(offsets) + [None] * len(port_records)):
         first = len(model.windows)
         base = case.sample
         for channel, onset in RESET_SWEEP_ONSETS.items():
             case.put(channel, base + onset, decay_pulse(2000, 1, 3.0))
         target = [None]
+        lost = len(model.lost_at_port)
 
         def due():
             cycle = len(case.lines)
+            if offset is None:
+                # the wanted record became the port's head in the previous cycle
+                wanted = port_records[number - len(offsets)]
+                shown = [w for w in model.records if w.serial >= first]
+                return len(shown) == wanted and shown[-1].port_cycle == cycle
             if target[0] is None:
                 done = [w for w in model.windows[first:] if w.last_read is not None]
                 if not done:
                     return False
                 target[0] = done[0].last_read + offset
-            if cycle < target[0]:
-                return False
-            return not any(w.port_cycle == cycle for w in model.records[-2:])
+            return cycle >= target[0]
 
         limit = case.sample + 200
         while not sample_period_until(case, due):
@@ -947,10 +983,14 @@ def reset_sweep(case, offsets):
         if model.cur is not None or model.nxt is not None:
             occupied["reads"] += 1
         case.reset(1 + number % 3)
+        if offset is None:
+            case.expect(len(model.lost_at_port) == lost + 1,
+                        "reset %d misses the first port cycle of its record" % (number + 1))
+        at_port += len(model.lost_at_port) - lost
     names = ["reads"] + ["stage %d" % stage for stage in range(fm.STAGE_PACK)]
     missing = [name for name in names if not occupied[name]]
     case.expect(not missing, "no reset of the sweep meets a record at %s" % ", ".join(missing))
-    return ["%s (%d)" % (name, occupied[name]) for name in names]
+    return ["%s (%d)" % (name, occupied[name]) for name in names], at_port
 
 
 # configuration changes, time base and strobe faults
@@ -1343,6 +1383,164 @@ def queued_sweep(max_window, count):
     return worst, histogram
 
 
+# counters
+PULSE_SPACING = 8
+HOLD_SAMPLES = (560, 560, 560)
+DROP_OFFSETS = (0, -1, 1, 0, -2, 2, 0, -1, 1, 0, 0, -1, 1, 0, 2, -2)
+DISCARD_OFFSETS = (0, -1, 1)
+
+
+def pulse_grid(case, first, last):
+    """One sample of 2000 on channel c at every sample s with
+    s mod PULSE_SPACING == c mod PULSE_SPACING, from first to last."""
+    for channel in range(CHANNELS):
+        for sample in range(first, last + 1):
+            if sample % PULSE_SPACING == channel % PULSE_SPACING:
+                case.add(channel, sample, 2000)
+
+
+def build_counters(plan, reads):
+    """The counters case, with the exact clears of DROPS and DISCARDS in plan
+    ({cycle line: [address]}) and the register read after each hold in reads.
+    The strobe-error part places its own clears."""
+    case = Case('counters', 909, "counter clears in the cycle of an increment, STROBE_ERRORS to saturation")
+    case.cfg(fm.REG_CONFIG, config_word(4, 4))
+    for channel in range(CHANNELS):
+        case.cfg(fm.REG_THRESHOLD + 4 * channel, 100)
+    case.baseline = [0] * CHANNELS
+    case.exact_plan = {cycle: list(addrs) for cycle, addrs in plan.items()}
+    case.compress = True
+    model = case.model
+    case.samples(16)
+
+    # Pulses on every channel with hit_ready low: the FIFO fills, the queue
+    # fills and drops, and after each hold its windows are discarded.
+    holds = []
+    for number, hold in enumerate(HOLD_SAMPLES):
+        pulse_grid(case, case.sample + 4, case.sample + hold)
+        case.ready_value = 0
+        start = len(case.lines)
+        case.samples(hold)
+        release = len(case.lines)
+        case.ready_value = 1
+        case.samples(110)
+        case.apb_read(reads[number])
+        case.samples(10)
+        holds.append((start, release, len(case.lines)))
+    case.samples(PULSE_SPACING + 8)
+    case.drain()
+
+    # STROBE_ERRORS: an exact clear swept over one isolated increment and
+    # over a run of three, each followed by a read of the counter
+    case.idle(40)
+    sweeps = (((1,), range(-3, 4)), ((1, 2, 3), range(-1, 5)))
+    for errors, offsets in sweeps:
+        for offset in offsets:
+            case.strobe(errors=(1, 2))
+            case.idle(40)
+            case.apb_exact(fm.REG_STROBE_ERRORS, 0)
+            # the strobe at line s counts its first error in cycle s + 2
+            case.idle(fm.APB_EXACT_DELAY - 2 - offset)
+            case.strobe(errors=errors)
+            case.idle(40)
+            case.apb_read(fm.REG_STROBE_ERRORS)
+            case.idle(32)
+
+    # smp_valid in every cycle rejects three strobes in four, so the counter
+    # stops at 0xFFFF after about 87,400 cycles. It is read while it stays
+    # there, and then cleared in a cycle in which it increments.
+    case.idle(40)
+    before = len(case.lines)
+    while model.strobe_errors < fm.COUNTER_MAX:
+        case.emit(1, 0)
+    saturated = len(case.lines)
+    for _ in range(20):
+        case.emit(1, 0)
+    case.apb_read(fm.REG_STROBE_ERRORS, fm.COUNTER_MAX)
+    for _ in range(44):
+        case.emit(1, 0)
+    while (len(case.lines) + fm.APB_EXACT_DELAY) % 4 not in train_increment_phases(model, before):
+        case.emit(1, 0)
+    case.apb_exact(fm.REG_STROBE_ERRORS, 0)
+    for _ in range(60):
+        case.emit(1, 0)
+    case.idle(40)
+    case.apb_read(fm.REG_STROBE_ERRORS)
+    case.idle(40)
+    case.drain()
+    case.note("STROBE_ERRORS reaches 0xFFFF in cycle %d, %d cycles into the train"
+              % (saturated, saturated - before))
+    return case, holds
+
+
+def train_increment_phases(model, since):
+    """Cycle phases, modulo 4, in which STROBE_ERRORS increments during a
+    train of smp_valid."""
+    cycles = [cycle for cycle, kind, _, _ in model.counter_log[-12:]
+              if kind == 'strobe_errors' and cycle > since]
+    return {cycle % 4 for cycle in cycles}
+
+
+def counter_targets(case, holds):
+    """Exact clears for the second build: DROPS of every channel during the
+    first hold, and DISCARDS of a new channel in the burst after each hold, at
+    the given offsets from an increment of that counter. Each DISCARDS
+    register cleared is read after its burst."""
+    log = case.model.counter_log
+    plan = {}
+    last = None
+
+    def place(cycle, addr):
+        nonlocal last
+        line = cycle - fm.APB_EXACT_DELAY
+        if last is not None and line - last < APB_SPACING + 4:
+            return False
+        plan[line] = [addr]
+        last = line
+        return True
+
+    start, release, _ = holds[0]
+    used = []
+    for cycle, kind, channel, _ in log:
+        if kind != 'drops' or channel in used or not start < cycle < release - 60:
+            continue
+        if place(cycle + DROP_OFFSETS[len(used)], fm.REG_DROPS + 4 * channel):
+            used.append(channel)
+        if len(used) == CHANNELS:
+            break
+    case.expect(len(used) == CHANNELS, "the first hold drops on %d channels only" % len(used))
+
+    reads = []
+    cleared = []
+    for number, (_, release, end) in enumerate(holds):
+        burst = [(cycle, channel) for cycle, kind, channel, _ in log
+                 if kind == 'discards' and release < cycle < end]
+        case.expect(len(burst) >= 8, "hold %d ends with %d discards" % (number + 1, len(burst)))
+        fresh = [(cycle, channel) for cycle, channel in burst[4:] if channel not in cleared]
+        if fresh and place(fresh[0][0] + DISCARD_OFFSETS[number], fm.REG_DISCARDS + 4 * fresh[0][1]):
+            cleared.append(fresh[0][1])
+        reads.append(fm.REG_DISCARDS + 4 * (cleared[-1] if cleared else 0))
+    case.expect(len(cleared) == len(holds), "DISCARDS cleared on %d channels only" % len(cleared))
+    return plan, reads
+
+
+def case_counters():
+    first, holds = build_counters({}, [fm.REG_DISCARDS] * len(HOLD_SAMPLES))
+    plan, reads = counter_targets(first, holds)
+    case, _ = build_counters(plan, reads)
+    case.misses += first.misses
+    events = [entry[:3] for entry in first.model.counter_log if entry[1] != 'strobe_errors']
+    again = [entry[:3] for entry in case.model.counter_log if entry[1] != 'strobe_errors']
+    case.expect(events == again, "the clears moved the drops or discards")
+    for kind, word in (('DROPS', fm.REG_DROPS), ('DISCARDS', fm.REG_DISCARDS),
+                       ('STROBE_ERRORS', fm.REG_STROBE_ERRORS)):
+        mine = [meets for _, addr, meets in case.exact_meets
+                if (addr & 0xC0 if word != fm.REG_STROBE_ERRORS else addr) == word]
+        case.expect(any(mine), "no clear of %s meets an increment" % kind)
+        case.note("exact clears of %s: %d, in the cycle of an increment: %d" % (kind, len(mine), sum(mine)))
+    return case
+
+
 CASES = (
     ('workload', case_workload),
     ('latency', case_latency),
@@ -1353,6 +1551,7 @@ CASES = (
     ('config', case_config),
     ('random', case_random),
     ('sync', case_sync),
+    ('counters', case_counters),
 )
 
 

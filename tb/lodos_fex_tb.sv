@@ -118,6 +118,24 @@ module lodos_fex_tb;
     return clk_count - cycle_origin;
   endfunction
 
+  // A rising edge of apb_pclk can be asked for at a given time, at least a
+  // period ahead. The low phase before it is stretched by up to one period,
+  // as an asynchronous clock may be.
+  realtime apb_edge_wanted = -1.0;
+
+  function automatic realtime apb_stretch();
+    realtime lead = apb_edge_wanted - $realtime;
+    if (apb_edge_wanted < 0.0 || lead >= 3.0 * APB_HALF_PERIOD) begin
+      return 0.0;
+    end
+    apb_edge_wanted = -1.0;
+    if (lead < APB_HALF_PERIOD) begin
+      fail($sformatf("apb_pclk edge wanted %0.3f ns after a falling edge", lead));
+      return 0.0;
+    end
+    return lead - APB_HALF_PERIOD;
+  endfunction
+
   // inputs change a little after the rising edge
   task automatic step();
     @(posedge clk);
@@ -498,9 +516,25 @@ module lodos_fex_tb;
     logic [31:0] data;
     logic [31:0] mask;
     int line;
+    realtime setup_wanted;
   } case_access_t;
 
   case_access_t case_accesses[$];
+
+  // apbx writes: the cycle in which the core performs each, and whether the
+  // model has the cleared counter increment in that cycle
+  localparam int EXACT_DELAY = 16;
+  longint expected_exact_cycle[$];
+  logic [7:0] expected_exact_addr[$];
+  bit expected_exact_meets[$];
+  case_access_t exact_pending[$];
+  longint exact_pending_cycle[$];
+  int exact_writes = 0;
+  int exact_meets = 0;
+  realtime origin_time = 0.0;
+  int line_repeat = 1;
+  int resets_at_first_port_cycle = 0;
+  int case_resets = 0;
 
   function automatic bit blank_line(string line);
     for (int i = 0; i < line.len(); i++) begin
@@ -540,6 +574,9 @@ module lodos_fex_tb;
 
     expected_cycle.delete();
     expected_data.delete();
+    expected_exact_cycle.delete();
+    expected_exact_addr.delete();
+    expected_exact_meets.delete();
     for (int c = 0; c < CHANNELS; c++) begin
       expected_drops_given[c] = 1'b0;
       expected_discards_given[c] = 1'b0;
@@ -564,6 +601,15 @@ module lodos_fex_tb;
         end else begin
           expected_cycle.push_back(cycle);
           expected_data.push_back(data);
+        end
+      end else if (keyword == "apbx") begin
+        if ($sscanf(line, "apbx %d %h %d", cycle, data, value) != 3 || data > 64'hFF || value > 1
+            || value < 0) begin
+          fail($sformatf("%s line %0d not understood: %s", name, number, line));
+        end else begin
+          expected_exact_cycle.push_back(cycle);
+          expected_exact_addr.push_back(data[7:0]);
+          expected_exact_meets.push_back(value[0]);
         end
       end else if (keyword == "lat") begin
         if ($sscanf(line, "lat %d", expected_latency) != 1) begin
@@ -640,6 +686,41 @@ module lodos_fex_tb;
     case_access_t access;
 
     void'($sscanf(line, "%s", keyword));
+    if (keyword == "apbx") begin
+      if ($sscanf(line, "apbx %h %h", addr, data) != 2 || addr > 32'hFF) begin
+        fail($sformatf("%s line %0d not understood: %s", stim_name, stim_line_number, line));
+        return 1'b0;
+      end
+      access.write = 1'b1;
+      access.line = stim_line_number;
+      access.addr = addr[7:0];
+      access.data = data;
+      access.mask = '0;
+      if (expected_exact_cycle.size() == 0) begin
+        fail($sformatf("%s line %0d: the expected file lists no more apbx writes", stim_name, stim_line_number));
+      end else begin
+        if (expected_exact_cycle[0] != case_cycle() + EXACT_DELAY || expected_exact_addr[0] !== access.addr) begin
+          fail($sformatf("%s line %0d: apbx of %s for cycle %0d, the expected file has %s in cycle %0d",
+                         stim_name, stim_line_number, register_name(access.addr), case_cycle() + EXACT_DELAY,
+                         register_name(expected_exact_addr[0]), expected_exact_cycle[0]));
+        end
+        exact_meets += expected_exact_meets[0];
+        void'(expected_exact_cycle.pop_front());
+        void'(expected_exact_addr.pop_front());
+        void'(expected_exact_meets.pop_front());
+      end
+      exact_pending.push_back(access);
+      exact_pending_cycle.push_back(case_cycle() + EXACT_DELAY);
+      return 1'b0;
+    end
+    if (keyword == "rep") begin
+      if ($sscanf(line, "rep %d", length) != 1 || length < 1) begin
+        fail($sformatf("%s line %0d not understood: %s", stim_name, stim_line_number, line));
+        return 1'b0;
+      end
+      line_repeat = length;
+      return 1'b0;
+    end
     if (keyword == "apbw" || keyword == "apbr") begin
       access.write = keyword == "apbw";
       access.line = stim_line_number;
@@ -655,6 +736,7 @@ module lodos_fex_tb;
         fail($sformatf("%s line %0d not understood: %s", stim_name, stim_line_number, line));
         return 1'b0;
       end
+      access.setup_wanted = -1.0;
       access.ticket = apb.post(access.write, access.addr, access.write ? access.data : '0);
       case_accesses.push_back(access);
       return 1'b0;
@@ -664,6 +746,11 @@ module lodos_fex_tb;
         fail($sformatf("%s line %0d not understood: %s", stim_name, stim_line_number, line));
         return 1'b0;
       end
+      // a record that shows for the first time in this cycle is never sampled
+      if (hit_valid === 1'b1 && !(previous_valid && !previous_ready)) begin
+        resets_at_first_port_cycle++;
+      end
+      case_resets++;
       rst_n = 1'b0;
       reset_release_cycle = case_cycle() + longint'(length);
       return 1'b0;
@@ -681,10 +768,50 @@ module lodos_fex_tb;
     return 1'b1;
   endfunction
 
+  // An apbx write is performed by the core exactly EXACT_DELAY cycles after
+  // its line. The core takes a request in the cycle that starts with the
+  // second clk edge after the request rises, and the bridge raises it at the
+  // apb_pclk edge that samples the access phase, two edges after the write is
+  // posted. So the write is posted just after an apb_pclk edge that is moved
+  // into place by stretching the clock's low phase, and the request rises in
+  // the middle of the clk cycle two before the wanted one.
+  task automatic post_exact_writes();
+    case_access_t access;
+    longint cycle;
+    realtime post_edge;
+    while (exact_pending.size() > 0) begin
+      access = exact_pending.pop_front();
+      cycle = exact_pending_cycle.pop_front();
+      post_edge = origin_time + (real'(cycle - 2) + 0.5) * period_ns - 4.0 * APB_HALF_PERIOD;
+      if (post_edge - $realtime < 2.0 * APB_HALF_PERIOD || apb_edge_wanted >= 0.0) begin
+        fail($sformatf("%s line %0d: no time to align the apbx write", stim_name, access.line));
+        continue;
+      end
+      apb_edge_wanted = post_edge;
+      access.setup_wanted = post_edge + 2.0 * APB_HALF_PERIOD;
+      fork
+        begin
+          #(post_edge + 1.0 - $realtime);
+          if (apb.completed != apb.posted) begin
+            fail($sformatf("%s line %0d: APB busy when the apbx write is due", stim_name, access.line));
+          end
+          access.ticket = apb.post(1'b1, access.addr, access.data);
+          case_accesses.push_back(access);
+          exact_writes++;
+        end
+      join_none
+    end
+  endtask
+
   task automatic check_case_accesses();
     apb_transfer_t t;
     foreach (case_accesses[i]) begin
       apb.wait_for(case_accesses[i].ticket, t);
+      if (case_accesses[i].setup_wanted >= 0.0 && (t.setup_time > case_accesses[i].setup_wanted + 0.01
+                                                   || t.setup_time < case_accesses[i].setup_wanted - 0.01)) begin
+        fail($sformatf("%s line %0d: apbx setup phase sampled at %t, wanted at %t", stim_name,
+                       case_accesses[i].line, t.setup_time, case_accesses[i].setup_wanted));
+      end
       if (!t.done) begin
         fail($sformatf("%s line %0d: access did not complete", stim_name, case_accesses[i].line));
       end else if (t.slverr) begin
@@ -820,6 +947,7 @@ module lodos_fex_tb;
       if (first) begin
         step();
         cycle_origin = clk_count;
+        origin_time = $realtime - drive_delay;
         first = 1'b0;
       end
       while (!cycle_line) begin
@@ -830,7 +958,16 @@ module lodos_fex_tb;
           break;
         end
       end
-      lines++;
+      post_exact_writes();
+      lines += line_repeat;
+      if (line_repeat > 1) begin
+        if (reset_release_cycle >= 0) begin
+          fail($sformatf("%s line %0d: rep while rst_n is low", stim_name, stim_line_number));
+        end
+        // the line holds for its repeats; one wait keeps a long train cheap
+        #(real'(line_repeat - 1) * period_ns);
+        line_repeat = 1;
+      end
       found = next_line(stim_file, stim_line_number, line);
       if (found) begin
         step();
@@ -855,6 +992,19 @@ module lodos_fex_tb;
       fail_summary($sformatf("%0d records expected, %0d observed; first missing: cycle %0d %s", expected_data.size(),
                      record_count, expected_cycle[record_count], record_text(expected_data[record_count])));
     end
+    if (expected_exact_cycle.size() > 0) begin
+      fail_summary($sformatf("%0d apbx writes of the expected file never came", expected_exact_cycle.size()));
+    end
+    if (exact_writes > 0) begin
+      $display("%0d apbx writes, each set up at its wanted apb_pclk edge", exact_writes);
+      $display("%0d apbx writes clear a counter in a cycle in which it increments", exact_meets);
+    end
+    if (case_resets > 0) begin
+      $display("%0d core resets, %0d of them in the first cycle of a record on the port", case_resets,
+               resets_at_first_port_cycle);
+    end
+    $display("%s: records: %0d expected, %0d observed, %0d wrong", name, expected_data.size(), record_count,
+             record_mismatches);
     check_latency();
     report_window_cycles();
   endtask
@@ -1683,6 +1833,268 @@ module lodos_fex_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // run clear_burst
+
+  // Run clear_burst. A STROBE_ERRORS write posted just after an apb_pclk
+  // edge raises its request two edges later at the soonest. The core takes
+  // it at the third clk edge after that, so a burst driven after the fourth
+  // edge reaches the counter only after the clear. Sixteen valid cycles from
+  // rest are four accepted strobes and twelve errors, and a register file
+  // that served the held request a second time would clear part of them.
+  localparam int CLEAR_TRIALS = 48;
+  localparam int BURST_CYCLES = 16;
+  localparam int BURST_ERRORS = 12;
+
+  task automatic strobe_burst();
+    smp_valid = 1'b1;
+    steps(BURST_CYCLES);
+    smp_valid = 1'b0;
+  endtask
+
+  task automatic test_clear_burst();
+    apb_transfer_t t;
+    int unsigned ticket;
+    realtime request_edge;
+    realtime latest_service;
+
+    power_up_reset();
+    model.reset();
+    strobe_burst();
+    steps(10);
+    model.strobe_errors = 16'(BURST_ERRORS);
+    check_read(ADDR_STROBE_ERRORS);
+
+    for (int trial = 0; trial < CLEAR_TRIALS; trial++) begin
+      steps(4 + $urandom % 7);
+      @(posedge apb_pclk);
+      request_edge = $realtime + 4.0 * APB_HALF_PERIOD;
+      latest_service = next_clk_edge(request_edge) + 3.0 * period_ns;
+      #(1.0);
+      ticket = apb.post(1'b1, ADDR_STROBE_ERRORS, $urandom);
+      #(latest_service + drive_delay - $realtime);
+      strobe_burst();
+      apb.wait_for(ticket, t);
+      if (!t.done || t.slverr) begin
+        fail($sformatf("clear of STROBE_ERRORS in trial %0d: done %b pslverr %b", trial, t.done, t.slverr));
+      end
+      if (t.setup_time + 2.0 * APB_HALF_PERIOD > request_edge + 0.01
+          || t.setup_time + 2.0 * APB_HALF_PERIOD < request_edge - 0.01) begin
+        fail($sformatf("trial %0d: setup phase sampled at %t, request edge taken as %t", trial, t.setup_time,
+                       request_edge));
+      end
+      steps(10);
+      check_read(ADDR_STROBE_ERRORS);
+    end
+    $display("%0d trials of a STROBE_ERRORS clear against a %0d-cycle burst", CLEAR_TRIALS, BURST_CYCLES);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // run scan_reset
+
+  // smp_valid in the two cycles after rst_n rises. Through the synchronizer
+  // the core is still in reset at both edges and counts nothing. With
+  // scan_mode high the pin reaches the flops directly, so the first strobe
+  // is accepted and the second rejected.
+  task automatic release_into_strobes(bit bypass);
+    logic [31:0] data;
+    scan_mode = bypass;
+    step();
+    core_reset_pulse(3.0 * period_ns);
+    smp_valid = 1'b1;
+    steps(2);
+    smp_valid = 1'b0;
+    steps(4);
+    wait_release_window();
+    model.strobe_errors = bypass ? 16'd1 : 16'd0;
+    read_register(ADDR_STROBE_ERRORS, data);
+    if (data !== {16'b0, model.strobe_errors}) begin
+      fail($sformatf("scan_mode %b: STROBE_ERRORS %0d after smp_valid in the two cycles after rst_n rose, expected %0d",
+                     bypass, data, model.strobe_errors));
+    end
+  endtask
+
+  task automatic test_scan_reset();
+    logic [31:0] data;
+    power_up_reset();
+    model.reset();
+    release_into_strobes(1'b0);
+    release_into_strobes(1'b1);
+
+    // A pulse of three periods from the middle of a cycle clears the counter,
+    // and without the synchronizer the core runs again from the first edge
+    // after it. The pulse spans an apb_pclk edge, see scan_short_reset.
+    repeat (3) begin
+      smp_valid = 1'b1;
+      steps(8);
+      smp_valid = 1'b0;
+      steps(4);
+    end
+    read_register(ADDR_STROBE_ERRORS, data);
+    if (data !== 32'd19) begin
+      fail($sformatf("scan_mode 1: STROBE_ERRORS %0d after three 8-cycle bursts, expected 19", data));
+    end
+    @(posedge clk);
+    #(0.3 * period_ns);
+    core_reset_pulse(3.0 * period_ns);
+    smp_valid = 1'b1;
+    steps(2);
+    smp_valid = 1'b0;
+    steps(4);
+    wait_release_window();
+    model.strobe_errors = 16'd1;
+    check_read(ADDR_STROBE_ERRORS);
+    check_configuration();
+    scan_mode = 1'b0;
+    steps(4);
+    check_read(ADDR_IDENT);
+  endtask
+
+  // Run scan_short_reset, which fails on the design as it stands and is not
+  // in the sign-off list. With scan_mode high the bridge's core-in-reset flag
+  // is rst_n itself. A pulse between two apb_pclk edges clears flag_seen and
+  // forward, but no edge samples the low flag, so forward never opens again
+  // and every later access waits for an acknowledge. A pulse between two clk
+  // edges sets ack without a request, which trips the register file's
+  // ack_after_request assertion.
+  task automatic test_scan_short_reset();
+    apb_transfer_t t;
+    power_up_reset();
+    model.reset();
+    scan_mode = 1'b1;
+    steps(4);
+    check_read(ADDR_IDENT);
+
+    @(posedge apb_pclk);
+    #(2.0);
+    core_reset_pulse(1.05 * period_ns);
+    wait_release_window();
+    apb.transfer(1'b0, ADDR_IDENT, '0, t);
+    if (!t.done) begin
+      fail("scan_mode 1: read after a core reset pulse between two apb_pclk edges never completed");
+    end
+
+    // an APB reset opens the bridge again
+    apb_presetn = 1'b0;
+    #(3.0 * APB_HALF_PERIOD);
+    apb_presetn = 1'b1;
+    steps(20);
+    check_read(ADDR_IDENT);
+
+    @(posedge clk);
+    #(0.3 * period_ns);
+    core_reset_pulse(1.0);
+    steps(4);
+    wait_release_window();
+    check_read(ADDR_IDENT);
+    scan_mode = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // run apb_start
+
+  // The bridge's refused flag is set at the apb_pclk edge that samples an
+  // access phase while the core is in reset, and completes the access with
+  // pslverr at the next edge. An apb_presetn pulse in between must clear it.
+  // In functional mode the reset synchronizer holds the bridge in reset for
+  // two more edges, which clears the flag even without its reset. With
+  // scan_mode high only the reset itself clears it. The access posted as
+  // apb_presetn rises must see apb_pready only in its own completion.
+  task automatic refused_reset_trial(realtime offset, realtime pulse, bit write);
+    apb_transfer_t t;
+    apb_transfer_t next;
+    int unsigned ticket;
+    int unsigned next_ticket;
+    @(posedge apb_pclk);
+    #(1.0);
+    ticket = apb.post(write, ADDR_CONFIG, 32'h0000_0310);
+    // setup sampled at the next edge, access phase at the one after
+    repeat (2) @(posedge apb_pclk);
+    #(offset);
+    apb_presetn = 1'b0;
+    #(pulse);
+    apb_presetn = 1'b1;
+    next_ticket = apb.post(1'b0, ADDR_CONFIG, '0);
+    apb.wait_for(ticket, t);
+    apb.wait_for(next_ticket, next);
+    if (!t.aborted) begin
+      fail($sformatf("%s of CONFIG refused at %t: not abandoned by the apb_presetn pulse at %0.1f ns",
+                     access_kind(write), t.setup_time, offset));
+    end
+    if (!next.done || !next.slverr || next.rdata !== '0) begin
+      fail($sformatf("read after an apb_presetn pulse %0.1f ns into a refusal: done %b pslverr %b rdata %h",
+                     offset, next.done, next.slverr, next.rdata));
+    end
+  endtask
+
+  task automatic test_apb_start();
+    apb_transfer_t t;
+    int unsigned ticket;
+    logic [98:0] start_state;
+    realtime offsets[6] = '{0.2, 2.5, 6.0, 11.0, 15.5, 18.8};
+    realtime pulses[2] = '{0.5, 1.0};
+    int trials = 0;
+
+    if ($realtime > 0.0) begin
+      fail_summary("apb_start must be the first part of its run");
+    end
+    smp_valid = 1'b0;
+    smp_data = '0;
+    ts_sync = 1'b0;
+    hit_ready = 1'b0;
+    scan_mode = 1'b1;
+    rst_n = 1'b1;
+    apb_presetn = 1'b1;
+
+    // The registers hold their start values until the resets fall, so a
+    // start from all zeros would hide a register that misses its reset.
+    #(0.001);
+    start_state = {apb_prdata, apb_pready, apb_pslverr, hit_valid, hit_data};
+    if (start_state === '0) begin
+      fail_summary("every output is 0 before the first reset: the run needs random start values");
+    end else begin
+      $display("start state before the first reset: apb_prdata %h hit_data %h", apb_prdata, hit_data);
+    end
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    #(0.001);
+    apb.check_enable = 1'b1;
+
+    // apb_presetn ends before the first apb_pclk edge, and the first access
+    // starts in the first cycle after it
+    #(APB_PHASE / 2.0);
+    apb_presetn = 1'b1;
+    ticket = apb.post(1'b0, ADDR_IDENT, '0);
+    apb.wait_for(ticket, t);
+    if (!t.done || !t.slverr || t.rdata !== '0) begin
+      fail($sformatf("first read after power-up, core in reset: done %b pslverr %b rdata %h", t.done, t.slverr,
+                     t.rdata));
+    end
+
+    // apb_presetn pulses between the refusal and its completion, with the
+    // synchronizers bypassed and then in functional mode
+    for (int bypass = 1; bypass >= 0; bypass--) begin
+      scan_mode = 1'(bypass);
+      repeat (4) @(posedge apb_pclk);
+      foreach (offsets[i]) begin
+        foreach (pulses[j]) begin
+          refused_reset_trial(offsets[i], pulses[j], 1'(trials % 2));
+          trials++;
+        end
+      end
+    end
+    $display("%0d apb_presetn pulses between a refusal and its completion", trials);
+
+    // the core comes out of reset and serves accesses
+    step();
+    rst_n = 1'b1;
+    steps(10);
+    wait_release_window();
+    model.reset();
+    check_read(ADDR_IDENT);
+    check_configuration();
+  endtask
+
+  // ---------------------------------------------------------------------
   // verdict
 
   // Failures are printed and counted rather than raised with $error, which
@@ -1691,10 +2103,7 @@ module lodos_fex_tb;
   task automatic finish_run();
     int total;
     total = errors + apb.errors;
-    if (records_compared) begin
-      $display("records: %0d expected, %0d observed, %0d wrong", expected_data.size(), record_count,
-               record_mismatches);
-    end else begin
+    if (!records_compared) begin
       $display("records: %0d observed", record_count);
     end
     if (apb.pin_faults > 0) begin
@@ -1714,6 +2123,59 @@ module lodos_fex_tb;
   // run selection and watchdog
 
   real watchdog_us = 2000.0;
+  typedef string part_list_t[$];
+  part_list_t parts;
+
+  function automatic part_list_t split_parts(string name);
+    part_list_t names;
+    int first = 0;
+    for (int i = 0; i <= name.len(); i++) begin
+      if (i == name.len() || name[i] == "+") begin
+        names.push_back(name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    return names;
+  endfunction
+
+  // state that a part leaves behind, cleared before the next one
+  task automatic start_part();
+    compare_records = 1'b0;
+    check_pulse_records = 1'b0;
+    record_count = 0;
+    record_mismatches = 0;
+    observed_cycle.delete();
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel_records[c] = 0;
+      pulse_offers[c] = 0;
+      pulse_seen[c].delete();
+    end
+    pulse_spacing = 8;
+    pulse_first = 20;
+    pulse_last = -1;
+    sample_index = 0;
+    expected_latency = -1;
+    expected_figure = -1.0;
+    figure_first = -1;
+    figure_last = -1;
+    all_ready = 1'b1;
+    expected_strobe_errors_given = 1'b0;
+    case_accesses.delete();
+    stim_line_number = 0;
+    exact_writes = 0;
+    exact_meets = 0;
+    case_resets = 0;
+    resets_at_first_port_cycle = 0;
+    status_idle = 1'b1;
+    model.reset();
+    monitor_on = 1'b0;
+    record_shown = 1'b0;
+    previous_valid = 1'b0;
+    smp_valid = 1'b0;
+    scan_mode = 1'b0;
+    apb.wait_idle();
+    steps(4);
+  endtask
 
   initial begin
     $timeformat(-9, 3, " ns", 14);
@@ -1734,7 +2196,12 @@ module lodos_fex_tb;
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #(APB_PHASE);
-        forever #(APB_HALF_PERIOD) apb_pclk = ~apb_pclk;
+        forever begin
+          #(APB_HALF_PERIOD + apb_stretch());
+          apb_pclk = 1'b1;
+          #(APB_HALF_PERIOD);
+          apb_pclk = 1'b0;
+        end
       end
       begin
         #(watchdog_us * 1000.0);
@@ -1743,14 +2210,26 @@ module lodos_fex_tb;
       end
     join_none
 
-    case (test_name)
-      "workload", "latency", "backpressure", "duty", "cross0", "core_reset", "config", "random", "sync":
-        run_case(test_name);
-      "regs": test_regs();
-      "apb_reset": test_apb_reset();
-      "apb_core_reset": test_apb_core_reset();
-      default: fail_summary($sformatf("unknown run '%s'", test_name));
-    endcase
+    // a run may join several parts with +, each from its own power-up reset
+    parts = split_parts(test_name);
+    foreach (parts[i]) begin
+      if (i > 0) begin
+        start_part();
+      end
+      case (parts[i])
+        "workload", "latency", "backpressure", "duty", "cross0", "core_reset", "config", "random", "sync",
+        "counters":
+          run_case(parts[i]);
+        "regs": test_regs();
+        "clear_burst": test_clear_burst();
+        "scan_reset": test_scan_reset();
+        "scan_short_reset": test_scan_short_reset();
+        "apb_start": test_apb_start();
+        "apb_reset": test_apb_reset();
+        "apb_core_reset": test_apb_core_reset();
+        default: fail_summary($sformatf("unknown run '%s'", parts[i]));
+      endcase
+    end
     finish_run();
   end
 
