@@ -205,3 +205,11 @@ and the bridge raises one only after seeing the acknowledge low.
 The core's acknowledge comes out of reset high and falls only on a real low
 sample of the request, so a request raised by the bridge right after a core
 reset is never lost between the two, at any ratio of the clocks.
+
+Everything in this section holds with ``scan_mode`` at 0, which functional
+operation requires. With ``scan_mode`` at 1 both reset pins reach their flops
+directly, and a reset pulse shorter than a clock period can leave the two
+domains disagreeing: a core reset that falls and rises between two
+``apb_pclk`` edges then closes the bridge's request gate until the next APB
+reset, so every access waits. Scan tests load the state through the chains
+and do not depend on this handshake.
