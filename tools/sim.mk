@@ -118,6 +118,43 @@ $(STALE_BINARY): $(STALE_SOURCES) $(shell cat $(STALE_RTL_FILES) 2> /dev/null) $
 bench-stale: $(STALE_BINARY)
 	$(call sim_runs,stale,timeout $(STALE_TIMEOUT) $(STALE_BINARY),$(STALE_DIR)/logs)
 
+# The saturation case (make bench-saturation): DROPS and DISCARDS of channel 0
+# run into 0xFFFF over some 5.6 million cycles, so the case stays out of make
+# bench. SATURATION_RTL_FILES works like STALE_RTL_FILES. The watchdog is
+# raised to fit the run.
+SATURATION_DIR       := $(BUILD)/saturation
+SATURATION_RTL_FILES ?= rtl/files.f
+SATURATION_BINARY    := $(SATURATION_DIR)/verilator/Vlodos_fex_tb
+SATURATION_SOURCES   := $(SATURATION_DIR)/sources.f
+SATURATION_TIMEOUT   ?= 900
+SATURATION_WATCHDOG  := +watchdog_us=60000
+
+.PHONY: bench-saturation saturation-force
+
+saturation-force:
+
+$(SATURATION_SOURCES): saturation-force
+	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
+	@test -f $(SATURATION_RTL_FILES) || { echo "bench-saturation FAIL: no $(SATURATION_RTL_FILES)"; exit 1; }
+	@mkdir -p $(SATURATION_DIR)
+	@{ echo -DFUNCTIONAL; \
+	   for file in $(SIM_MODELS); do echo $$file; done; \
+	   echo -f $(SATURATION_RTL_FILES); \
+	   for file in $(SIM_BENCH); do echo $$file; done; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(SATURATION_BINARY): $(SATURATION_SOURCES) $(shell cat $(SATURATION_RTL_FILES) 2> /dev/null) $(SIM_BENCH) tb/cells/sg13g2_slgcp_1.sv
+	@mkdir -p $(SATURATION_DIR)/verilator
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --output-split 20000 -MAKEFLAGS OPT_FAST=-O1 \
+	  --top-module lodos_fex_tb -Mdir $(SATURATION_DIR)/verilator -o Vlodos_fex_tb \
+	  -f $(SATURATION_SOURCES) > $(SATURATION_DIR)/verilator.log 2>&1 \
+	  || { tail -n 30 $(SATURATION_DIR)/verilator.log; exit 1; }
+
+bench-saturation: $(SATURATION_BINARY)
+	@test -f tests/cases/saturation.stim || { echo "bench-saturation FAIL: no tests/cases/saturation.stim"; exit 1; }
+	$(call sim_runs,saturation,timeout $(SATURATION_TIMEOUT) $(SATURATION_BINARY) $(SATURATION_WATCHDOG),$(SATURATION_DIR)/logs)
+
 # The core-reset and APB-reset runs with every fex_sync replaced by a model
 # whose first stage takes a change one clk edge late at random (make
 # bench-jitter), and clear_burst of lodos_fex_jitter_tb on the same model.
