@@ -61,6 +61,10 @@ class Case:
         self.exact_plan = {}
         self.exact_meets = []
         self.compress = False
+        self.loops = []
+        self.read_delays = None
+        self.read_taps = collections.defaultdict(list)
+        self.sampled_reads = []
         self.model = fm.FexModel(max_window)
         self.max_window = max_window
 
@@ -96,6 +100,11 @@ class Case:
         line = ["apbr %02x" % addr]
         self.events[cycle].append(line)
         self.apb_pending[cycle + fm.APB_DELAY].append(('r', addr, expect, mask, line))
+        if self.read_delays:
+            values = {}
+            self.sampled_reads.append((cycle, addr, line, values))
+            for delay in self.read_delays:
+                self.read_taps[cycle + delay].append((delay, addr, values))
 
     def reset(self, cycles):
         self.events[len(self.lines)].append("rst %d" % cycles)
@@ -158,6 +167,8 @@ class Case:
                 self.expect(value & mask == expect, "read of 0x%02x gives 0x%08x, not 0x%08x"
                             % (addr, value, expect))
             line[0] = "apbr %02x %08x %08x" % (addr, value & mask, mask)
+        for delay, addr, values in self.read_taps.pop(cycle, ()):
+            values[delay] = self.model.apb_read(addr)
         if data is None:
             data = self.junk_data() if self.junk else self.data
         ready = self.ready_hook(cycle) if self.ready_hook else self.ready_value
@@ -189,6 +200,26 @@ class Case:
         for _ in range(cycles):
             self.emit(0)
 
+    def repeat(self, body, until):
+        """Applies the cycle lines in body pass after pass, written as one
+        loop, until until(model) is true after a pass. Returns the number of
+        passes."""
+        if self.apb_pending or self.read_taps or self.exact_plan or self.events.get(len(self.lines)):
+            raise fm.ModelError("%s: APB access or event at a loop" % self.name)
+        start = len(self.lines)
+        model = self.model
+        count = 0
+        while True:
+            for line in body:
+                model.step(*line)
+            # the pass shares its line tuples, so a long loop stays small
+            self.lines.extend(body)
+            count += 1
+            if until(model):
+                break
+        self.loops.append((start, len(body), count))
+        return count
+
     def drain(self, extra=8):
         self.ready_hook = None
         self.ready_value = 1
@@ -205,14 +236,28 @@ class Case:
                "# %s: %s" % (self.name, self.title)]
         for addr, data in self.config:
             out.append("cfg %02x %08x" % (addr, data))
+        loops = {start: (length, count) for start, length, count in self.loops}
         cycle = 0
         while cycle < len(self.lines):
+            if cycle in loops:
+                length, count = loops[cycle]
+                out.append("loop %d" % count)
+                self._write_lines(out, cycle, cycle + length)
+                out.append("end")
+                cycle += length * count
+            else:
+                end = min([start for start in loops if start > cycle] + [len(self.lines)])
+                cycle = self._write_lines(out, cycle, end)
+        return "\n".join(out) + "\n"
+
+    def _write_lines(self, out, cycle, end):
+        while cycle < end:
             for event in self.events.get(cycle, ()):
                 out.append(event[0] if isinstance(event, list) else event)
             line = self.lines[cycle]
             count = 1
             if self.compress:
-                while (cycle + count < len(self.lines) and self.lines[cycle + count] == line
+                while (cycle + count < end and self.lines[cycle + count] == line
                        and not self.events.get(cycle + count)):
                     count += 1
             if count >= COMPRESS_MIN:
@@ -221,7 +266,7 @@ class Case:
                 count = 1
             out.append("%d %d %d %048x" % line)
             cycle += count
-        return "\n".join(out) + "\n"
+        return cycle
 
 
 # pulse shapes
@@ -235,8 +280,94 @@ def decay_pulse(amplitude, rise=1, decay=5.0):
     return values
 
 
+def parse_looped(text, name):
+    """Reads a stimulus with loop blocks. The model's reader takes each
+    stretch between them and each body, and the passes are joined here."""
+    stim = fm.Stimulus()
+    pieces = []
+    plain = []
+    body = None
+    for number, raw in enumerate(text.splitlines(), 1):
+        fields = raw.split()
+        if fields[:1] == ['loop']:
+            if body is not None or len(fields) != 2 or not fields[1].isdigit() or int(fields[1]) < 1:
+                raise fm.ModelError("%s:%d: cannot parse '%s'" % (name, number, raw))
+            pieces.append((plain, 1))
+            plain = []
+            body = (number, int(fields[1]), [])
+        elif fields[:1] == ['end']:
+            if body is None or len(fields) != 1:
+                raise fm.ModelError("%s:%d: cannot parse '%s'" % (name, number, raw))
+            pieces.append((body[2], body[1]))
+            body = None
+        else:
+            (plain if body is None else body[2]).append(raw)
+    if body is not None:
+        raise fm.ModelError("%s: loop from line %d has no end" % (name, body[0]))
+    pieces.append((plain, 1))
+    for lines, count in pieces:
+        if not lines:
+            continue
+        part = fm.parse_stimulus("\n".join(lines), name)
+        if part.config and stim.cycles:
+            raise fm.ModelError("%s: cfg after the first cycle" % name)
+        if count > 1 and part.events:
+            raise fm.ModelError("%s: event inside a loop" % name)
+        stim.config += part.config
+        for cycle, events in part.events.items():
+            stim.events[len(stim.cycles) + cycle] += events
+        stim.cycles += part.cycles * count
+    return stim
+
+
+def event_text(event):
+    if event[0] == 'apbx':
+        return "apbx %02x %08x" % event[1:3]
+    if event[0] == 'apbr':
+        return "apbr %02x %08x %08x" % event[1:4]
+    return " ".join(str(field) for field in event)
+
+
+def run_looped_and_check(case, text):
+    """run_and_check for a case with loop blocks, whose only writes are apbx
+    writes and whose reads the live run took at every delay of the APB range.
+    The model holds no state but what its input gives it, so a file that
+    reads back as exactly the live stimulus has the live results, and one
+    model run does for both. With the writes in fixed cycles the APB delay
+    moves nothing but the reads."""
+    stim = parse_looped(text, case.name)
+    case.expect(stim.config == case.config, "the file has other cfg lines")
+    case.expect(stim.cycles == case.lines, "the file does not read back as the live stimulus")
+    written = {cycle: [event_text(event) for event in events]
+               for cycle, events in stim.events.items() if events}
+    live = {cycle: [event[0] if isinstance(event, list) else event for event in events]
+            for cycle, events in case.events.items() if events}
+    case.expect(written == live, "the file has other events than the live run")
+    case.expect(all(event[0] in ('apbx', 'apbr') for events in stim.events.values() for event in events),
+                "events other than apbx and apbr")
+    case.expect(case.read_delays == range(min(APB_DELAYS), max(APB_DELAYS) + 1),
+                "reads not taken over the APB delay range")
+    reads = []
+    for cycle, addr, line, values in case.sampled_reads:
+        case.expect(len(values) == len(case.read_delays), "read of 0x%02x at cycle %d not taken at every delay"
+                    % (addr, cycle))
+        case.expect(len(set(values.values())) == 1, "read of 0x%02x at cycle %d changes with the APB delay"
+                    % (addr, cycle))
+        data, error = values[fm.APB_DELAY]
+        expect, mask = (int(field, 16) for field in line[0].split()[2:4])
+        reads.append((cycle, addr, data, error, expect, mask))
+    model = case.model
+    case.expect(model.idle and not model.in_reset, "the block is not idle after the last cycle")
+    result = fm.Result(model, reads, case.exact_meets)
+    for miss in fm.check_reads(result):
+        case.expect(False, miss)
+    return result
+
+
 def run_and_check(case, text):
     """Runs the model on the written stimulus and checks it against the live run."""
+    if case.loops:
+        return run_looped_and_check(case, text)
     stim = fm.parse_stimulus(text, case.name)
     result = fm.simulate(stim, max_window=case.max_window)
     live = [(w.port_cycle, w.record) for w in case.model.records]
@@ -1541,6 +1672,128 @@ def case_counters():
     return case
 
 
+# saturation
+# Channel 0 triggers at samples 0 and 5 of every 12, the closest spacing at
+# which each pulse opens a window of its own with window_length 4. hit_ready
+# pulses for SATURATION_READY_WIDTH cycles every SATURATION_READY_PERIOD, a
+# multiple of the 48-cycle pulse pattern, so one period is the loop body.
+# Channel 0 then gets one discard per 86 cycles.
+SATURATION_SPACING = 12
+SATURATION_TRIGGERS = (0, 5)
+SATURATION_READY_PERIOD = 624
+SATURATION_READY_WIDTH = 2
+SATURATION_READY_PHASE = 2
+SATURATION_PRELUDE = 400
+SATURATION_PASSES_AFTER = 2
+
+
+def saturation_body():
+    body = []
+    for sample in range(SATURATION_READY_PERIOD // 4):
+        data = 2000 if sample % SATURATION_SPACING in SATURATION_TRIGGERS else 0
+        for k in range(4):
+            cycle = 4 * sample + k
+            ready = int((cycle - SATURATION_READY_PHASE) % SATURATION_READY_PERIOD < SATURATION_READY_WIDTH)
+            body.append((int(k == 0), ready, 0, data))
+    return body
+
+
+def counter_offsets(model, kind, since):
+    """Offsets from since of the increments of kind on channel 0."""
+    return sorted({cycle - since for cycle, what, channel, _ in model.counter_log
+                   if what == kind and channel == 0 and cycle >= since})
+
+
+def saturate(case, body, kind, addr):
+    """Loops until the counter of kind on channel 0 stops at 0xFFFF and a
+    few passes more, then reads it, clears it and reads it again within two
+    more passes. The clear lands in a cycle of an increment, and the second
+    read where no increment falls within the APB delay range around it."""
+    model = case.model
+    counters = model.drops if kind == 'drops' else model.discards
+    state = {'full': None, 'after': 0}
+
+    def until(model):
+        if state['full'] is None and counters[0] == fm.COUNTER_MAX:
+            state['full'] = model.cycle
+        elif state['full'] is not None:
+            state['after'] += 1
+        return state['after'] > SATURATION_PASSES_AFTER
+
+    passes = case.repeat(body, until)
+    case.sample += passes * len(body) // 4
+    full = min(cycle for cycle, what, channel, value in model.counter_log
+               if what == kind and channel == 0 and value == fm.COUNTER_MAX)
+
+    # the last pass shows where the counter moves in the next two
+    start = len(case.lines)
+    length = len(body)
+    moves = counter_offsets(model, kind, start - length)
+    moves += [move + length for move in moves]
+    span = 2 * length
+    first_read = 0
+    clear = next((move - fm.APB_EXACT_DELAY for move in moves
+                  if move - fm.APB_EXACT_DELAY >= first_read + APB_SPACING), first_read + APB_SPACING)
+    later = [offset for offset in range(clear + APB_SPACING, span - 2 * max(APB_DELAYS))
+             if any(clear + fm.APB_EXACT_DELAY < move < offset for move in moves)
+             and not any(offset + min(APB_DELAYS) - 4 <= move <= offset + max(APB_DELAYS) + 4
+                         for move in moves)]
+    case.expect(bool(later), "no quiet cycle for the read after the %s clear" % kind)
+    actions = {first_read: lambda: case.apb_read(addr, fm.COUNTER_MAX),
+               clear: lambda: case.apb_exact(addr, 0)}
+    if later:
+        actions[later[0]] = lambda: case.apb_read(addr)
+    for offset, line in enumerate(body + body):
+        if offset in actions:
+            actions[offset]()
+        case.ready_value = line[1]
+        case.emit(line[0], line[3])
+    case.sample += span // 4
+    case.expect(case.exact_meets[-1][2], "the %s clear meets no increment" % kind)
+
+    stay = sum(1 for cycle, what, channel, value in model.counter_log
+               if what == kind and channel == 0 and full < cycle < start + first_read + fm.APB_DELAY)
+    case.expect(stay > 0, "%s of channel 0 meets no event at 0xFFFF" % kind)
+    restart = [value for cycle, what, channel, value in model.counter_log
+               if what == kind and channel == 0 and start + clear + fm.APB_EXACT_DELAY <= cycle
+               and (not later or cycle < start + later[0] + fm.APB_DELAY)]
+    case.expect(0 < len(restart) < 100, "%d %s between the clear and the read" % (len(restart), kind))
+    case.note("%s of channel 0 reaches 0xFFFF in cycle %d, after %d passes of the loop, and counts %d "
+              "more events before it is read; %d count from the clear to the next read"
+              % (kind.upper(), full, passes, stay, len(restart)))
+
+
+def case_saturation():
+    case = Case('saturation', 1111, "DROPS and DISCARDS of channel 0 to 0xFFFF, staying there and cleared")
+    case.cfg(fm.REG_CONFIG, config_word(4, 4))
+    for channel in range(CHANNELS):
+        case.cfg(fm.REG_THRESHOLD + 4 * channel, 100)
+    case.baseline = [0] * CHANNELS
+    case.compress = True
+    case.read_delays = range(min(APB_DELAYS), max(APB_DELAYS) + 1)
+    model = case.model
+    case.samples(16)
+
+    # every channel fills the FIFO and the queue and drops
+    pulse_grid(case, case.sample + 4, case.sample + SATURATION_PRELUDE)
+    case.ready_value = 0
+    case.samples(SATURATION_PRELUDE + 8)
+    while case.sample % SATURATION_SPACING:
+        case.strobe()
+    case.expect(model.fifo_full, "the FIFO is not full at the first loop")
+
+    body = saturation_body()
+    saturate(case, body, 'drops', fm.REG_DROPS)
+    saturate(case, body, 'discards', fm.REG_DISCARDS)
+
+    case.ready_value = 1
+    case.samples(SATURATION_SPACING)
+    case.drain()
+    others = [c for c in range(1, CHANNELS) if model.drops[c] and model.discards[c]]
+    case.note("channels other than 0 with drops and discards: %d" % len(others))
+    return case
+
+
 CASES = (
     ('workload', case_workload),
     ('latency', case_latency),
@@ -1552,6 +1805,7 @@ CASES = (
     ('random', case_random),
     ('sync', case_sync),
     ('counters', case_counters),
+    ('saturation', case_saturation),
 )
 
 

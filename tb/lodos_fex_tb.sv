@@ -533,6 +533,20 @@ module lodos_fex_tb;
   int exact_meets = 0;
   realtime origin_time = 0.0;
   int line_repeat = 1;
+
+  // A loop's cycle lines are kept from its first pass, and the other passes
+  // replay them without reading the file.
+  typedef struct {
+    bit valid;
+    bit ready;
+    bit sync;
+    logic [191:0] data;
+    int repeat_count;
+  } loop_line_t;
+
+  loop_line_t loop_lines[$];
+  int loop_left = 0;
+  bit loop_replay = 1'b0;
   int resets_at_first_port_cycle = 0;
   int case_resets = 0;
 
@@ -686,6 +700,11 @@ module lodos_fex_tb;
     case_access_t access;
 
     void'($sscanf(line, "%s", keyword));
+    // loop bodies hold cycle and rep lines only, and do not nest
+    if (loop_left > 0 && keyword != "rep" && keyword != "end" && $sscanf(line, "%d", valid) != 1) begin
+      fail($sformatf("%s line %0d: %s inside a loop", stim_name, stim_line_number, keyword));
+      return 1'b0;
+    end
     if (keyword == "apbx") begin
       if ($sscanf(line, "apbx %h %h", addr, data) != 2 || addr > 32'hFF) begin
         fail($sformatf("%s line %0d not understood: %s", stim_name, stim_line_number, line));
@@ -711,6 +730,26 @@ module lodos_fex_tb;
       end
       exact_pending.push_back(access);
       exact_pending_cycle.push_back(case_cycle() + EXACT_DELAY);
+      return 1'b0;
+    end
+    if (keyword == "loop") begin
+      if ($sscanf(line, "loop %d", length) != 1 || length < 1) begin
+        fail($sformatf("%s line %0d not understood: %s", stim_name, stim_line_number, line));
+        return 1'b0;
+      end
+      loop_left = length;
+      loop_lines.delete();
+      return 1'b0;
+    end
+    if (keyword == "end") begin
+      if (loop_left < 1 || loop_lines.size() == 0) begin
+        fail($sformatf("%s line %0d: end without a loop body", stim_name, stim_line_number));
+        loop_left = 0;
+      end else if (loop_left == 1) begin
+        loop_left = 0;
+      end else begin
+        loop_replay = 1'b1;
+      end
       return 1'b0;
     end
     if (keyword == "rep") begin
@@ -765,8 +804,47 @@ module lodos_fex_tb;
     hit_ready = ready[0];
     all_ready &= ready[0];
     ts_sync = sync[0];
+    if (loop_left > 0) begin
+      loop_lines.push_back('{valid[0], ready[0], sync[0], smp_data, line_repeat});
+    end
     return 1'b1;
   endfunction
+
+  // the next cycle, and the end of a rst line's pulse when it is due
+  task automatic next_cycle();
+    step();
+    if (reset_release_cycle >= 0 && case_cycle() >= reset_release_cycle) begin
+      rst_n = 1'b1;
+      reset_release_cycle = -1;
+    end
+  endtask
+
+  // Replays the passes after the first, the first line in this cycle. The
+  // last line is left in force, with its repeats in line_repeat.
+  task automatic replay_loop(inout longint lines);
+    int size = loop_lines.size();
+    longint total = longint'(loop_left - 1) * size;
+    loop_line_t entry;
+    for (longint k = 0; k < total; k++) begin
+      if (k > 0) begin
+        lines += line_repeat;
+        if (line_repeat > 1) begin
+          #(real'(line_repeat - 1) * period_ns);
+        end
+        next_cycle();
+      end
+      entry = loop_lines[k % size];
+      smp_valid = entry.valid;
+      hit_ready = entry.ready;
+      all_ready &= entry.ready;
+      ts_sync = entry.sync;
+      smp_data = entry.data;
+      line_repeat = entry.repeat_count;
+    end
+    loop_left = 0;
+    loop_replay = 1'b0;
+    loop_lines.delete();
+  endtask
 
   // An apbx write is performed by the core exactly EXACT_DELAY cycles after
   // its line. The core takes a request in the cycle that starts with the
@@ -952,7 +1030,10 @@ module lodos_fex_tb;
       end
       while (!cycle_line) begin
         cycle_line = apply_line(line);
-        if (!cycle_line && !next_line(stim_file, stim_line_number, line)) begin
+        if (loop_replay) begin
+          replay_loop(lines);
+          cycle_line = 1'b1;
+        end else if (!cycle_line && !next_line(stim_file, stim_line_number, line)) begin
           fail($sformatf("%s ends with an event line", stim_name));
           found = 1'b0;
           break;
@@ -970,14 +1051,14 @@ module lodos_fex_tb;
       end
       found = next_line(stim_file, stim_line_number, line);
       if (found) begin
-        step();
-        if (reset_release_cycle >= 0 && case_cycle() >= reset_release_cycle) begin
-          rst_n = 1'b1;
-          reset_release_cycle = -1;
-        end
+        next_cycle();
       end
     end
     $fclose(stim_file);
+    if (loop_left > 0) begin
+      fail($sformatf("%s ends inside a loop", stim_name));
+      loop_left = 0;
+    end
     $display("%s: %0d cycle lines", stim_name, lines);
 
     drain();
@@ -2218,7 +2299,7 @@ module lodos_fex_tb;
       end
       case (parts[i])
         "workload", "latency", "backpressure", "duty", "cross0", "core_reset", "config", "random", "sync",
-        "counters":
+        "counters", "saturation":
           run_case(parts[i]);
         "regs": test_regs();
         "clear_burst": test_clear_burst();
