@@ -34,14 +34,32 @@ ci-signoff:
 ci-scan-capture:
 	$(MAKE) --no-print-directory scan-capture-check SCAN_STAGE=global_place
 
-# Every step runs; CI fails if any did.
-CI_STEPS := ci-signoff model-check bench-stale bench-jitter ci-flow equivalence early check-floorplan ci-scan-capture
+# Every step runs; CI fails if any did. The long benches run one after the
+# other beside the main steps, each into its own log, which is printed once
+# the main steps are done. A long step that never reports counts as failed.
+CI_STEPS      := ci-signoff model-check ci-flow equivalence early check-floorplan ci-scan-capture
+CI_LONG_STEPS := bench-saturation bench-stale bench-jitter
+CI_LOGS       := $(BUILD)/ci/logs
 ci:
-	@failed=""; \
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); \
+	echo "$(CI_LONG_STEPS)" > $(CI_LOGS)/long_failed; \
+	( long_failed=""; \
+	  for step in $(CI_LONG_STEPS); do \
+	    $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1 || long_failed="$$long_failed $$step"; \
+	  done; \
+	  echo "$$long_failed" > $(CI_LOGS)/long_failed ) & \
+	long=$$!; \
+	failed=""; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	total=$(words $(CI_STEPS)); bad=$$(echo $$failed | wc -w); \
+	wait $$long; \
+	for step in $(CI_LONG_STEPS); do \
+	  echo "== $$step"; \
+	  cat $(CI_LOGS)/$$step.log 2> /dev/null || echo "no log of $$step"; \
+	done; \
+	failed="$$failed $$(cat $(CI_LOGS)/long_failed)"; \
+	total=$$(( $(words $(CI_STEPS)) + $(words $(CI_LONG_STEPS)) )); bad=$$(echo $$failed | wc -w); \
 	echo "$$((total - bad)) passed, $$bad failed"; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	if [ -n "$$(echo $$failed)" ]; then echo "failed:$$failed"; exit 1; fi
