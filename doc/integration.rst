@@ -239,6 +239,10 @@ The LEF's obstructions cover Metal1 to TopMetal1 over the whole core. Nothing
 of the chip may be placed inside the outline, and the block needs no halo
 beyond its own die edge, since its pins stand on it.
 
+The block carries filler cells but no metal fill, and the kit's density rules
+were not run on it. Metal fill inside the outline must be added at chip
+level, with the block's wires kept out of it, before the chip's own DRC.
+
 Views
 -----
 

@@ -26,6 +26,8 @@ trial-4        36           clock tree, failed  n/a     n/a     n/a     n/a     
 trial-5        36           sign-off checks     +0.197  0       +0.086  0         n/a    n/a     ``second-review.rst``
 release-3      36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``second-review.rst``
 release-4      36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``second-review.rst``
+closure-0      36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``closure.rst``
+release-5      36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``closure.rst``
 =============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
 
 WNS and TNS are in ns. Placement rows use ideal clocks and placement
@@ -33,6 +35,8 @@ parasitics. The trial rows were made before the bank channel was widened.
 Sign-off rows give the sign-off command's worst setup and hold over both
 modes and all corners with extracted parasitics, and its placed cell count
 (clock tree, hold and repair buffers included). ``signoff.csv`` holds the
-figures of release run 3, which later whole runs are held to. The trial and
+figures of release run 3, which later whole runs are held to; the runs after
+it gave the same figures. Release run 5 ran with the release bars
+(``--release``). The trial and
 release-3 rows are of the RTL after the second review; trial rows give
 sign-off's crossings, slack and electrical checks only.

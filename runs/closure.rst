@@ -148,6 +148,25 @@ APB reset, and one shorter than a ``clk`` period trips the register file's
 cases and fails; it is outside the sign-off list and ``make bench`` and is
 listed in the README.
 
+Counter saturation
+------------------
+
+65,535 events on one channel need at least 1.57 million cycles for
+``DROPS`` and about 3.6 million for ``DISCARDS``, far beyond the sign-off
+bench's 40 s. ``make bench-saturation`` runs a model-generated case of
+5.65 million cycles instead, in CI beside the main steps. Channel 0 alone
+pulses while ``hit_ready`` opens for 2 cycles in every 624, so its windows
+are dropped at a full queue or wait until they turn stale. ``DROPS[0]``
+reaches 0xFFFF in cycle 2,441,151 and ``DISCARDS[0]`` in cycle 5,643,946.
+Each is read there after further events, cleared in a cycle in which it
+increments and read again; all 18,362 records, every read and every counter
+match the model. A drop counter that wraps fails it (``read of DROPS[0]:
+expected 0000ffff ..., observed 0000003d``), and so does a discard counter
+that wraps. The case file uses a new ``loop N ... end`` form, which keeps it
+at 304 kB; the generator checks the file by reading it back as the stimulus
+that it simulated. The run simulates for about 170 s after a build of about
+140 s.
+
 Worst paths
 -----------
 
@@ -179,3 +198,37 @@ A second clean build from synthesis at the flow's eight threads gave byte-equal
 netlists, DEFs, SPEF, database and views. The GDS differed only in the time
 stamps of its BGNLIB and BGNSTR records; the GDS is now written without them,
 and two merges then give the same SHA-256.
+
+Release run 5
+-------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
+90ef6b7, beside the locked limits, took 18 minutes and gave::
+
+    PASS  rebuilt      7 of 7 items passed, 5 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lodos_fex: 31 passed; not applicable: frozen, levels, faults
+
+with the figures of closure-0, and every project check passed on its layout
+(clock tree, broadcast, floorplan, scan shift and capture, four-state reset,
+worst paths). Under the release bars the command leaves out the kit's extra
+DRC rules for a block of over 10,000 cells (the drc check took 15 minutes
+against 44 in closure-0, which ran them on the same layout and passed). Its
+GDS, netlists, nominal SPEF and views are byte for byte those of the second
+clean build above; sign-off's own corner SPEFs differ from closure-0's only
+in their ``*DATE`` line, which the sign-off command writes.
+
+Weaknesses left
+---------------
+
+- Only channel 0's counters are saturated; the other channels share the
+  code and are checked at small counts.
+- The reference model's own command line does not read the stimulus loop
+  form; only the generator and the testbench do.
+- The testbench does not apply its check against a repeat line while
+  ``rst_n`` is low to replayed loop lines; resets inside loops are refused.
+- The broadcast report finds a copy of the stall's driving gate only if it is
+  the same cell on the same nets.
+- The reports' check that a SPEF is not older than the layout reads file
+  times, so a build folder copied without them would fail it falsely.

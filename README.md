@@ -15,57 +15,91 @@ with five SRAM macros, and the chip carries four copies.
 The routed block, 1,600.8 by 1,081.1 um: the four lookback banks in two
 columns facing the bank channel, the output FIFO under the north edge.
 
-## Status
+## Release 1.0
 
-The RTL was frozen at `MAX_WINDOW` 36 and then changed once, for three faults
-that a second review of the plan found and a failing check confirmed: a
-window that waits 2^20 samples behind a stopped port was read as fresh, the
-bridge's core-in-reset flag reached the APB outputs without a clock, and the
-clock gates' test pins kept every gate open in scan capture
-(`runs/second-review.rst`, `doc/design_review.rst`). A clean checkout of
-commit b961a06, which holds those changes, builds from synthesis to GDS and
-the hand-off views and gives **SIGNOFF PASS** with all 29 applicable checks
-passing, lock included (release run 3, `runs/second-review.rst`), and every
-project check passes on the same layout. That run recorded
-`runs/signoff.csv` again, since the design had changed. Release run 4, on a
-clean checkout of 51fcd24 (the same design with the new tests and records),
-gave the same figures and SIGNOFF PASS with all 30 applicable checks, record
-included. `signoff/pending` is empty. The figures below come from release
-run 3.
+Release 1.0 hands the block to chip integration.
+The RTL, frozen at `MAX_WINDOW` 36 and changed once after the second review
+of the plan (`runs/second-review.rst`), did not change for it. A clean
+checkout of that commit builds from synthesis to GDS and the hand-off views
+of both modes and gives **SIGNOFF PASS** under the release bars
+(`--release`, nothing open), with the die area inside the locked outline goal
+and the committed views equal to the ones just built (release run 6,
+`runs/release-1.0.rst`). `signoff/pending` is empty, and every project check
+passes on the same layout. The figures below come from that run.
+
+To rebuild from a clean checkout:
+
+    make views      # synthesis to GDS, then every view into build/views
+    make signoff    # the same, then the sign-off command and the project's checks
+
+`make signoff SIGNOFF_FLAGS=--release` applies the release bars. `make views`
+followed by `cp build/views/*.lef build/views/*.lib build/views/*.sdc views/`
+renews the committed views.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
-| core clock, slow corner (1.08 V, 125 C) | 140 MHz, setup slack >= 0 with 210 ps uncertainty and 5% OCV | +0.197 ns worst setup slack over both modes and all corners | release run 3 |
-| hold, both corners | >= 0 with 50 ps uncertainty | +0.086 ns (both modes, fast) | release run 3 |
-| APB clock | 50 MHz, asynchronous | met (slack above), crossings listed and checked | release run 3 |
+| core clock, slow corner (1.08 V, 125 C) | 140 MHz, setup slack >= 0 with 210 ps uncertainty and 5% OCV | +0.197 ns worst setup slack over both modes and all corners | release run 6 |
+| hold, both corners | >= 0 with 50 ps uncertainty | +0.086 ns (both modes, fast) | release run 6 |
+| APB clock | 50 MHz, asynchronous | met (slack above), crossings listed and checked | release run 6 |
 | sustained rate, 32-sample windows | one window per 15 cycles | 14.45 cycles per window | testbench run `workload` |
 | drops below the queue's capacity | none | none | testbench run `workload` |
 | latency, first read to port | <= 32 cycles | 30 cycles worst | reference model sweep; the testbench checks every record's arrival cycle against the model |
-| stall, strobe and threshold paths | positive slack at both corners | setup slow / fast: stall +1.10 / +4.52 ns (1,618 registers), strobe +1.40 / +4.66 ns (2,518), threshold +1.34 / +4.65 ns (60) | broadcast report on the final layout of release run 3, nominal extracted parasitics |
-| static IR drop | <= 3% per rail | 0.048% (0.58 mV), fed at the assumed TopMetal2 crossings | release run 3 |
-| outline | width 1.5 x height, 56% starting utilization | 1,580.64 x 1,058.40 um core (1.49), 55.99%; die 1,600.80 x 1,081.08 um | floorplan report |
-| size | about 31,000 cells plus five SRAMs | 31,364 cells at placement; 34,000 in the final layout with clock tree, hold and repair buffers | release run 3 |
-| utilization of the final layout | | 60.8% (cells and macros over the core), 51.6% (cells over the core outside macros and halos) | floorplan check, release run 3 |
-| power, workload | | 23.4 mW at the typical corner | release run 3 |
-| scan | eight chains, balanced within 10%; capture observes every clock-gate enable | 701 to 702 flops (0.1%), two lockup latches; 4,556 flops behind 106 closed gates hold in capture | floorplan check, scan shift and capture checks, release run 3 |
-| DRC and LVS | clean, no waiver | clean | release run 3 |
-| slew, capacitance, fanout | Liberty and SDC limits | met | release run 3 |
-| coverage | 90% of lines and branches | 100% lines, 99.5% branches | release run 3 |
-| mutants | 85% over all modules, 70% in control | 90%, 95% (survivors in `runs/second-review.rst`) | release run 3 |
+| stall, strobe and threshold paths | positive slack at both corners | setup slow / fast: stall +1.02 / +4.60 ns, strobe +1.30 / +4.74 ns, threshold +1.23 / +4.71 ns; hold fast: +0.37, +0.44, +0.14 ns | broadcast report on the final layout, each corner on sign-off's extraction of it, release run 6 |
+| stall reach | every scheduler, extractor and packer register (estimated at 2,500) | all 1,316 of them, 1,679 registers in all; three run through a stall by design (specification, section Scheduler) | broadcast report, release run 6 |
+| static IR drop | <= 3% per rail | 0.048% (0.58 mV) at the assumed TopMetal2 crossings; 0.057% with straps four times coarser | release run 6; integration notes |
+| outline | width 1.5 x height, 56% starting utilization | 1,580.64 x 1,058.40 um core (1.49), 55.99%; die 1,600.80 x 1,081.08 um = 1.7306 mm2, inside the locked goal of 1,730,600 um2 | floorplan report; sign-off goal, release run 6 |
+| size | about 31,000 cells plus five SRAMs | 31,364 cells at placement; 34,000 in the final layout with clock tree, hold and repair buffers | release run 6 |
+| utilization of the final layout | | 60.8% (cells and macros over the core), 51.6% (cells over the core outside macros and halos) | floorplan check, release run 6 |
+| power, workload | | 23.4 mW at the typical corner | release run 6 |
+| scan | eight chains, balanced within 10%; capture observes every clock-gate enable | 701 to 702 flops (0.1%), two lockup latches; 4,556 flops behind 106 closed gates hold in capture | floorplan check, scan shift and capture checks, release run 6 |
+| DRC and LVS | clean, no waiver | clean | release run 6 |
+| slew, capacitance, fanout | Liberty and SDC limits | met | release run 6 |
+| hand-off views | GDS, LEF, scan netlist, Liberty at slow and fast, reproducible | both modes; LEF, Liberty and SDC committed in `views/` and equal to a fresh build; two clean builds give the same bytes | release run 6, `runs/closure.rst` |
+| coverage | 90% of lines and branches | 100% lines, 100% branches | release run 6 |
+| mutants | 85% over all modules, 70% in control | 93.3%, 100% (survivors 13 and 26, `runs/closure.rst`) | release run 6 |
 
-The stall reaches 1,618 registers rather than the 2,500 that the plan
-estimated, because the held set of the RTL is smaller. Open weaknesses, none
-of which fails a check: the scan bypass of the reset synchronizers is the one
-branch that the functional testbench does not reach (the scan shift check
-covers it on the netlist); the saturation of the per-channel counters and a
-clear in the cycle of an increment are not tested by the top-level testbench
-(a unit bench exercised them during design, and the repository does not keep
-it); two of the four surviving mutants (the bridge's request gate and a
-register file that serves a request twice) are caught only by `make
-bench-jitter`, which the sign-off mutation run does not use; the jitter model
-also delays the rise of the flag's own output into its synchronizer, which
-cannot be late in silicon, and it does not model late resolution inside the
-reset synchronizers.
+The worst setup path runs from the sample index to the sample packer's bank
+write data and loses its time in wire, not logic (`runs/worst-paths.rst`).
+
+### Open weaknesses
+
+None of these fails a check.
+
+- Mutant 26 (the bridge's request gate held open) shows only when a
+  synchronizer resolves a cycle late, so only `make bench-jitter` catches it,
+  and the sign-off mutation run does not use that bench. Mutant 13 is argued
+  as equivalent (`runs/second-review.rst`).
+- The jitter model delays the rise of the flag's own output into its
+  synchronizer, which cannot be late in silicon, and does not model late
+  resolution inside the reset synchronizers.
+- `DROPS` and `DISCARDS` saturation is tested on channel 0 only, in `make
+  bench-saturation` (5.65 million cycles, in CI but not among the sign-off
+  runs), so the sign-off mutation run does not see a counter that wraps
+  instead of stopping. `STROBE_ERRORS` saturation is in the sign-off runs.
+- The exact counter clears of the `counters` case rely on the zero-delay
+  synchronizer timing, so that case runs only in the plain bench.
+- With `scan_mode` high, a core reset shorter than an `apb_pclk` period closes
+  the bridge's request gate until an APB reset, and one shorter than a `clk`
+  period trips the register file's acknowledge assertion. Functional
+  operation requires `scan_mode` 0 (interface, section Resets). The run
+  `scan_short_reset` keeps both cases and fails; it stays outside the
+  sign-off list and `make bench` (`make bench-one TEST=scan_short_reset`).
+- The apb_core_reset sweep cannot see when the core takes a request, so it
+  assumes the earliest possible point.
+- The scan capture check judges one random load, and `make bench-stale`
+  covers one configuration and one hold length.
+- The sign-off rebuilt check compares Liberty by its entries, so a changed
+  comment or library name in a committed model would pass.
+- The timing models leave out the block's maximum-delay bounds on its
+  internal crossings, which the block's own sign-off checks.
+- Under the release bars the sign-off command leaves the kit's extra DRC
+  rules out for a block of over 10,000 cells. They passed on the same layout
+  in run closure-0, without the release bars. The density rules are not run,
+  since the block carries no metal fill; the chip adds it (integration
+  notes, section Routing over the block).
+- The sign-off check of the final netlist against the RTL rests 31 of its
+  18,080 compare points (bits of the extractor's charge comparison) on 20,000
+  random cycles instead of a proof.
 
 ## Building and testing
 
@@ -75,12 +109,13 @@ The test command, which CI runs, is
 
 It runs the sign-off command's source checks (lock, design, the testbench's
 twelve runs, coverage and mutants), checks that the reference model still
-gives the committed test cases, runs the long stale-window bench and the
-synchronizer jitter runs, runs synthesis, floorplan and global placement with
-their checks, proves the placed netlist equal to the RTL, runs the sign-off
-command's early checks on the placed design, holds it to the floorplan and
-scan targets, and runs the scan capture check on its stitched netlist. It
-takes about ten minutes.
+gives the committed test cases, runs synthesis, floorplan and global
+placement with their checks, proves the placed netlist equal to the RTL, runs
+the sign-off command's early checks on the placed design, holds it to the
+floorplan and scan targets, and runs the scan capture check on its stitched
+netlist. Beside these steps it runs the long benches: counter saturation,
+the stale-window bench and the synchronizer jitter runs. It takes about
+twelve minutes.
 
 Other targets:
 
@@ -90,11 +125,13 @@ Other targets:
 | `make bench` | every testbench run in the simulator |
 | `make place` | synthesis through detailed placement, with the placed timing report |
 | `make signoff` | the whole build to GDS and views, then the sign-off run and the project's own checks |
-| `make views` | GDS, LEF, Liberty (slow and fast), netlist, SPEF and SDC in `build/views` |
+| `make views` | GDS, LEF, netlist, nominal SPEF, Liberty of both modes at slow and fast, and SDC of both modes in `build/views` (LEF, Liberty and SDC are also committed in `views/`) |
+| `make worst-paths` | the 20 worst setup and hold paths of each group and the worst path of each class, per mode and corner (part of `make signoff`) |
 | `make scan-check`, `make reset-x-check` | scan shift through every chain, and the four-state reset check |
 | `make scan-capture-check` | one scan capture edge: flops behind closed clock gates must hold |
 | `make bench-stale` | a window held 2^20 samples and more behind a full FIFO (4.2 million cycles) |
 | `make bench-jitter` | the APB reset runs with synchronizers that may resolve a cycle late, ten seeds |
+| `make bench-saturation` | `DROPS` and `DISCARDS` of channel 0 driven to 0xFFFF and cleared (5.65 million cycles) |
 
 `build/` may be a link to a cache folder; every stage reruns when the
 content of its inputs changes.
@@ -106,18 +143,22 @@ command does not measure. Each was seen to fail once on a bad input.
 
 | check | what it holds | seen to fail on |
 | --- | --- | --- |
-| testbench (`make bench`) | every record, its order and the cycle it reaches the port against the reference model; counters; register map; resets | a corrupted expected record, a garbled stimulus line, a missing case file, a port-only stub (watchdog) |
+| testbench (`make bench`) | every record, its order and the cycle it reaches the port against the reference model; counters, their clears and `STROBE_ERRORS` saturation; register map; resets, the scan bypass and random start values | a corrupted expected record, a garbled stimulus line, a missing case file, a port-only stub (watchdog), counter clears that beat the event, a counter without its stop, the old rule for a record cut at the port, mutants 5 and 96, the reset bypass removed |
 | `make model-check` | the committed cases are what the model generates | an edited `.exp`, a deleted `.stim` |
 | `make ci-flow` checks | no unconstrained endpoint, no constraint that matches nothing, legal macros, every supply pin connected | a constraint naming a missing instance |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, routing layers, eight balanced scan chains | a bank turned to FS, a truncated DEF, chains cut at delay cells |
-| `make broadcast-report` | slack of the stall, strobe and threshold paths at both corners and the registers each reaches | a netlist without the `stall` net |
-| `make clock-tree-report` | insertion delay and skew over every register, SRAM tap lead | a design without a clock tree |
+| `make broadcast-report` | slack of the stall, strobe and threshold paths at each corner on that corner's sign-off SPEF, the registers each reaches, by unit | a netlist without the `stall` net, a missing SPEF, a SPEF older than the layout, a SPEF with half its nets removed |
+| `make clock-tree-report` | insertion delay and skew over every register, SRAM tap lead, on each corner's sign-off SPEF | a design without a clock tree, a missing SPEF |
+| `make worst-paths` | worst paths by class on each corner's sign-off SPEF | a missing SPEF |
+| `scripts/ir_sources.py --check` | the IR feed points of the main configuration are the assumed strap crossings | factor 2 against the main configuration |
+| `scripts/port_timing.py` | the port timing tables of the integration notes, from the functional models | a truncated model, a wrong mode or corner, a missing pin or setup check |
 | `make scan-check` | shift through all eight chains on the netlist | a cut chain, swapped flops, a bypassed lockup latch |
 | `make reset-x-check` | no control output unknown after reset, RTL and netlist | a removed reset in the RTL and in the netlist |
 | `make equivalence` | placed netlist equal to the RTL in functional mode | an XOR of the scheduler turned into an AND in a copy of the placed netlist |
 | `make scan-capture-check` | flops behind a clock gate whose enable is 0 hold through a capture edge | the layout before the test-pin change (1,509 flops clocked), a missing chain file, a truncated trace, an assign on a clock path |
 | `make bench-stale` | no record built from samples newer than its window after a 2^20-sample wait; every waiting window counted as discarded | the RTL before the stale bits (17 records from the hold), a missing file list, a 1 ms watchdog |
 | `make bench-jitter` | APB outcomes under core and APB resets when synchronizers resolve late; one clear per request | a bridge with its request gate held open, a register file that serves a request twice, a file list without `fex_sync` |
+| `make bench-saturation` | `DROPS` and `DISCARDS` stop at 0xFFFF, and a clear in the cycle of an increment, against the reference model | a drop counter and a discard counter that wrap |
 
 The block is flat, so the check of flat timing across levels has nothing to
 do here.
