@@ -28,6 +28,7 @@ release-3      36           sign-off, PASS      +0.197  0       +0.086  0       
 release-4      36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``second-review.rst``
 closure-0      36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``closure.rst``
 release-5      36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``closure.rst``
+release-6      36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``release-1.0.rst``
 =============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
 
 WNS and TNS are in ns. Placement rows use ideal clocks and placement
@@ -36,7 +37,7 @@ Sign-off rows give the sign-off command's worst setup and hold over both
 modes and all corners with extracted parasitics, and its placed cell count
 (clock tree, hold and repair buffers included). ``signoff.csv`` holds the
 figures of release run 3, which later whole runs are held to; the runs after
-it gave the same figures. Release run 5 ran with the release bars
-(``--release``). The trial and
+it gave the same figures. Release runs 5 and 6 ran with the release bars
+(``--release``), and release run 6 is release 1.0 (commit b4b9efb). The trial and
 release-3 rows are of the RTL after the second review; trial rows give
 sign-off's crossings, slack and electrical checks only.

@@ -17,8 +17,8 @@ columns facing the bank channel, the output FIFO under the north edge.
 
 ## Release 1.0
 
-Release 1.0 hands the block to chip integration.
-The RTL, frozen at `MAX_WINDOW` 36 and changed once after the second review
+Release 1.0 hands the block to chip integration; it is commit b4b9efb
+(tag `v1.0`). The RTL, frozen at `MAX_WINDOW` 36 and changed once after the second review
 of the plan (`runs/second-review.rst`), did not change for it. A clean
 checkout of that commit builds from synthesis to GDS and the hand-off views
 of both modes and gives **SIGNOFF PASS** under the release bars
@@ -46,7 +46,7 @@ renews the committed views.
 | latency, first read to port | <= 32 cycles | 30 cycles worst | reference model sweep; the testbench checks every record's arrival cycle against the model |
 | stall, strobe and threshold paths | positive slack at both corners | setup slow / fast: stall +1.02 / +4.60 ns, strobe +1.30 / +4.74 ns, threshold +1.23 / +4.71 ns; hold fast: +0.37, +0.44, +0.14 ns | broadcast report on the final layout, each corner on sign-off's extraction of it, release run 6 |
 | stall reach | every scheduler, extractor and packer register (estimated at 2,500) | all 1,316 of them, 1,679 registers in all; three run through a stall by design (specification, section Scheduler) | broadcast report, release run 6 |
-| static IR drop | <= 3% per rail | 0.048% (0.58 mV) at the assumed TopMetal2 crossings; 0.057% with straps four times coarser | release run 6; integration notes |
+| static IR drop | <= 3% per rail | 0.048% (0.58 mV) at the assumed TopMetal2 crossings; 0.057% with straps four times coarser | release run 6; the coarser pitch from the power and IR checks alone on the same layout (integration notes) |
 | outline | width 1.5 x height, 56% starting utilization | 1,580.64 x 1,058.40 um core (1.49), 55.99%; die 1,600.80 x 1,081.08 um = 1.7306 mm2, inside the locked goal of 1,730,600 um2 | floorplan report; sign-off goal, release run 6 |
 | size | about 31,000 cells plus five SRAMs | 31,364 cells at placement; 34,000 in the final layout with clock tree, hold and repair buffers | release run 6 |
 | utilization of the final layout | | 60.8% (cells and macros over the core), 51.6% (cells over the core outside macros and halos) | floorplan check, release run 6 |
