@@ -147,6 +147,10 @@ VIEW_SDC_shift := constraints/shift.sdc constraints/crossings.sdc
 VIEW_ENV        = $(LAYOUT_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR))
 VIEW_SESSION    = env $(VIEW_ENV) MODE=$(1) CORNER=$(2) VIEW_SDC_FILES="$(abspath $(VIEW_SDC_$(1)))" $(LAYPNR) flow/views.tcl
 views: gds
+	@$(FLOW_MAKE) views-run
+
+.PHONY: views-run
+views-run:
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	$(call logged,$(call VIEW_SESSION,func,slow),$(LAYOUT_DIR)/views_func_slow.log)
 	$(call logged,$(call VIEW_SESSION,func,fast),$(LAYOUT_DIR)/views_func_fast.log)
@@ -155,14 +159,22 @@ views: gds
 	@cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/lodos_fex.gds
 	@ls $(VIEWS_DIR)
 
-# The whole build from synthesis to views, then the sign-off command and the
-# project's own checks on the final layout. Every part runs; the target fails
+# Both releases: the whole build of release 1.0 from synthesis to views, then
+# the sign-off command and the project's own checks on its final layout, and
+# the same for the ECO of release 1.1 (tools/eco.mk). Every part runs; the target fails
 # if any of them did. The views take each corner's SPEF from sign-off's own
 # extraction, whose slow and fast corners scale the kit's nominal rules. The
 # clock-tree and broadcast reports read that extraction too, so they run last.
 SIGNOFF_OUT   := $(BUILD)/signoff/lodos_fex
 SIGNOFF_FLAGS ?=
-signoff: views
+.PHONY: released-signoff
+signoff:
+	@status=0; \
+	$(FLOW_MAKE) released-signoff || status=1; \
+	$(FLOW_MAKE) eco-signoff || status=1; \
+	exit $$status
+
+released-signoff: views
 	@status=0; \
 	$(FLOW_MAKE) check-floorplan PLACED_DEF=$(LAYOUT_DIR)/final.def || status=1; \
 	$(FLOW_MAKE) scan-check SCAN_STAGE=final || status=1; \

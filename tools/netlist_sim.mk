@@ -5,7 +5,7 @@ PYTHON   ?= python3
 FLOW_RUN ?= main
 
 NETCHECK_FLOW   := $(BUILD)/flow/$(FLOW_RUN)
-NETCHECK_DIR    := $(BUILD)/netcheck
+NETCHECK_DIR    := $(BUILD)/netcheck/$(FLOW_RUN)
 NETCHECK_CELLS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 NETCHECK_SRAMS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 NETCHECK_MODELS  = $(NETCHECK_CELLS)/sg13g2_udp.v $(NETCHECK_CELLS)/sg13g2_stdcell.v \
