@@ -13,6 +13,7 @@ include model/model.mk
 include tools/sim.mk
 include tools/flow.mk
 -include tools/netlist_sim.mk
+include tools/eco.mk
 
 SIGNOFF_CONFIG := signoff/lodos_fex.toml
 
@@ -22,7 +23,8 @@ help:
 	@echo "make bench        every testbench run in the simulator"
 	@echo "make ci-flow      synthesis, floorplan and global placement with their checks"
 	@echo "make place        on to detailed placement and the placed timing report"
-	@echo "make signoff      the whole build to GDS and views, then the sign-off run"
+	@echo "make signoff      both releases to GDS and views, then their sign-off runs"
+	@echo "make eco-views    release 1.1: the ECO on the release 1.0 layout, to GDS and views"
 	@echo "make ci           what CI runs"
 
 # sign-off's source checks: lock, design, testbench runs, coverage and mutants

@@ -164,14 +164,27 @@ Resets
 counters, discriminators, queue, extractor, FIFO pointers and output stage.
 Records not yet taken at the port are lost, and the SRAM contents are not
 used again until rewritten. ``hit_valid`` is 0 from the assertion of
-``rst_n`` until after its release, and samples are ignored. The core leaves
-reset two ``clk`` cycles after ``rst_n`` rises, and its channels then blank
-12 samples before they can trigger.
+``rst_n`` until after its release, and samples are ignored. With
+``scan_mode`` at 0 the core leaves reset two ``clk`` cycles after ``rst_n``
+rises, and its channels then blank 12 samples before they can trigger. With
+``scan_mode`` at 1 the pin reaches the core's flops directly, so the core is
+in reset exactly while ``rst_n`` is low and runs from the first ``clk`` edge
+after it rises.
+
+A reset pulse must be at least 1 ns long at the pin, which covers the
+flops' minimum reset pulse width at the slow corner. A shorter pulse can clear
+some flops and not others, and is outside this specification. Resets may
+fall at any time. With ``scan_mode`` at 1 the release reaches the flops
+without a synchronizer, so ``rst_n`` and ``apb_presetn`` must then rise clear
+of the recovery and removal window of their clock, as in a scan test.
 
 The bridge sees a core reset two to three ``apb_pclk`` edges after ``rst_n``
 falls, however short the pulse, and sees the core out of reset four to five
-edges after ``rst_n`` rises. The outcome of an APB access that meets a core
-reset is:
+edges after ``rst_n`` rises. Both figures hold at either level of
+``scan_mode``. The request to the core falls at once when ``rst_n`` falls,
+and the core's request synchronizer clears with the rest of the core. The
+bridge forwards no new request until it has seen the reset with no request
+up. The outcome of an APB access that meets a core reset of any length is:
 
 =========================================================  ============================================
 case                                                       outcome
@@ -181,13 +194,17 @@ access starts while ``rst_n`` is low                       ``apb_pslverr``, read
 ``rst_n`` falls after the core performed the access, but   either a normal completion or
 before the access completes on APB                         ``apb_pslverr`` with read data 0
 access starts within five ``apb_pclk`` cycles after        waits, then completes normally, or
-``rst_n`` rises                                            completes with ``apb_pslverr``
+``rst_n`` rises                                            with ``apb_pslverr``, read data 0, no effect
+access starts later                                        normal
 =========================================================  ============================================
 
 So an access that completes without ``apb_pslverr`` was always performed by
 the core, and a read then returns the register as it was at that time. The
+core's read data and error flag have no reset, so a core reset after the
+access does not change what the bridge returns. The
 effect of a write performed just before a core reset is lost with the rest of
-the configuration.
+the configuration. An access never waits for longer than the core takes to
+answer, whatever the length of the pulse.
 
 ``apb_presetn`` alone resets only the bridge. The core keeps its
 configuration, counters and traffic. While ``apb_presetn`` is low,
@@ -197,19 +214,40 @@ takes effect completely or not at all: the bridge holds the request's
 address, data and direction in registers that the APB reset does not clear,
 and loads them only while both the request and the acknowledge are low, so
 the core never samples them while they change. The first access after release
-works normally.
+waits until the bridge has seen the acknowledge low, and then works normally.
+An access phase that the master holds across the reset is taken as a new
+access once the bridge is out of reset. With ``scan_mode`` at 0 the bridge
+leaves reset two ``apb_pclk`` edges after ``apb_presetn`` rises, and with
+``scan_mode`` at 1 at the first edge.
 
-A reset of one side never lets a request or acknowledge of the other through
-stale: the core takes a request only after seeing it low since its own reset,
-and the bridge raises one only after seeing the acknowledge low.
-The core's acknowledge comes out of reset high and falls only on a real low
-sample of the request, so a request raised by the bridge right after a core
-reset is never lost between the two, at any ratio of the clocks.
+An APB reset cuts the request, but the core may already have taken it: it can
+still perform that access and raise its acknowledge up to two ``clk`` periods
+after ``apb_presetn`` falls. The bridge must not look at the acknowledge
+before then, or the next access can complete with the abandoned access's
+answer. With ``scan_mode`` at 0 its reset synchronizer gives this wait
+whenever ``apb_pclk`` runs no faster than ``clk``. With ``scan_mode`` at 1,
+``apb_presetn`` must stay low for at least two ``clk`` periods (14.3 ns) if it
+can fall during an access.
 
-Everything in this section holds with ``scan_mode`` at 0, which functional
-operation requires. With ``scan_mode`` at 1 both reset pins reach their flops
-directly, and a reset pulse shorter than a clock period can leave the two
-domains disagreeing: a core reset that falls and rises between two
-``apb_pclk`` edges then closes the bridge's request gate until the next APB
-reset, so every access waits. Scan tests load the state through the chains
-and do not depend on this handshake.
+The handshake keeps these rules for resets of any length, at any ratio of the
+clocks and at either level of ``scan_mode``:
+
+- The core's acknowledge is low in reset and rises only in the cycle after
+  the core has performed an access, so no acknowledge rises without a
+  request. It falls once the core sees the request low.
+- The bridge raises a request only after seeing the acknowledge low, and the
+  request is cleared by either reset. A request seen by the core after a core
+  reset was therefore raised after that reset. If the bridge raises it while
+  the core is still in reset (a slow ``clk``), it waits at the input of the
+  core's synchronizer and is performed once the core leaves reset.
+- ``scan_mode`` may change while a reset is held. It selects between the pin
+  and its synchronized copy, and both are low while the pin is low. A change
+  within two clock edges after a release can end the reset of that side early
+  or assert it once more, which the rules above cover like any other pulse.
+
+Release 1.0 differs here. With ``scan_mode`` at 1, its bridge takes the core
+reset from the pin, so a pulse that falls and rises between two ``apb_pclk``
+edges closes the request path until the next APB reset, and every access
+then waits. Its core sets the acknowledge in reset, so a pulse shorter than a
+``clk`` period raises the acknowledge without a request. Release 1.0 therefore
+requires ``scan_mode`` at 0 for functional operation.

@@ -70,14 +70,19 @@ register writes like any other logic.
 
 The bridge keeps its own ``fex_reset_sync`` on ``rst_n`` (``u_core_reset_flag``),
 which clears at once when ``rst_n`` falls, so even a pulse between two
-``apb_pclk`` edges is caught. Its output clears the request to the core at
-once, and the access decisions read it only through two more ``apb_pclk``
-flops (``u_core_reset_sync_apb``). The bridge therefore sees the
-core reset two to three ``apb_pclk`` edges after ``rst_n`` falls, and every
-APB output changes only at a rising edge of ``apb_pclk``. The request to the
-core opens again only after the bridge has seen the flag low with no request
-up, so a request raised in the cycles before the flag arrives ends with an
-error and never reaches a core that has already left a short reset.
+``apb_pclk`` edges is caught. Its bypassed output (``core_held_n``) clears the
+request to the core at once, and with it the bridge's record of having seen
+the reset. The access decisions read the synchronized output (``rst_n_sync``,
+the second flop, which ``scan_mode`` does not bypass) through two more
+``apb_pclk`` flops (``u_core_reset_sync_apb``). The bridge therefore sees the
+core reset two to three ``apb_pclk`` edges after ``rst_n`` falls at either
+level of ``scan_mode``, and every APB output changes only at a rising edge of
+``apb_pclk``. The request to the core opens again only after the bridge has
+seen the flag low with no request up, so a request raised in the cycles
+before the flag arrives ends with an error and never reaches a core that has
+already left a short reset. Release 1.0 fed ``u_core_reset_sync_apb`` from the
+bypassed output, so with ``scan_mode`` at 1 a pulse between two ``apb_pclk``
+edges was never seen and left the request path closed.
 
 Sample capture and time base
 ----------------------------
@@ -400,12 +405,33 @@ synchronized request high, and raises the acknowledge. A register written in
 cycle n acts from cycle n+1, and a read returns the value of cycle n.
 
 While the core is in reset the bridge completes every access with
-``apb_pslverr`` and no effect. Its core-in-reset flag is set asynchronously by
-``rst_n`` and released through a synchronizer on ``apb_pclk``, and it takes
-priority over the acknowledge. The core accepts a request only after seeing it
-low since its own reset, and the bridge raises a request only after seeing the
-acknowledge low. A reset of one side alone therefore never lets a stale
-request or acknowledge through.
+``apb_pslverr`` and no effect. Its core-in-reset flag, as seen through
+``u_core_reset_sync_apb``, takes priority over the acknowledge from the edge
+at which it arrives. The core's acknowledge is low in reset (it was
+set in reset up to release 1.0), and the bridge raises a request only after
+seeing the acknowledge low. Either reset clears the request at once, so the
+core never sees a request from before its own reset, and a reset of one side
+alone never lets a stale request or acknowledge through. The one exception is
+an acknowledge for a request that an APB reset cut after the core had taken
+it; the interface gives the reset length that keeps it out.
+
+Each reset reaches these flops of the handshake:
+
+=========================================================  ==========================================
+flops                                                      cleared by
+=========================================================  ==========================================
+bridge ``request``, ``req_delayed``, ``refused``,          ``apb_presetn``, through ``u_apb_reset_sync``
+``reset_seen``, ``sync_filled``, ``u_ack_sync``,
+``u_core_reset_sync_apb``, ``apb_pready``,
+``apb_pslverr``, ``apb_prdata``
+bridge ``req``                                             ``apb_presetn`` or ``core_held_n``
+bridge ``flag_seen``, ``forward``                          ``core_held_n`` (``rst_n``, bypassed by
+                                                           ``scan_mode``)
+bridge ``u_core_reset_flag``                               ``rst_n`` directly
+bridge ``req_addr``, ``req_write``, ``req_wdata``          none
+core ``u_req_sync``, ``sync_filled``, ``ack``              ``rst_n``, through ``u_core_reset_sync``
+core ``ack_rdata``, ``ack_slverr``                         none
+=========================================================  ==========================================
 
 Latency and throughput
 ----------------------
