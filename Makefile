@@ -31,6 +31,11 @@ help:
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff
 
+# the release 1.1 ECO's source checks, on the patched copy of RTL and bench
+.PHONY: ci-eco-signoff
+ci-eco-signoff: eco-sources
+	signoff run signoff/lodos_fex_eco.toml --only lock,design,bench --out $(BUILD)/ci/signoff-eco
+
 # scan capture on the netlist that ci-flow stitched
 .PHONY: ci-scan-capture
 ci-scan-capture:
@@ -39,7 +44,7 @@ ci-scan-capture:
 # Every step runs; CI fails if any did. The long benches run one after the
 # other beside the main steps, each into its own log, which is printed once
 # the main steps are done. A long step that never reports counts as failed.
-CI_STEPS      := ci-signoff model-check ci-flow equivalence early check-floorplan ci-scan-capture
+CI_STEPS      := ci-signoff ci-eco-signoff model-check ci-flow equivalence early check-floorplan ci-scan-capture
 CI_LONG_STEPS := bench-saturation bench-stale bench-jitter
 CI_LOGS       := $(BUILD)/ci/logs
 ci:

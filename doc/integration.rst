@@ -9,6 +9,37 @@ budgets and clocking in the *lodos-fex specification*, section Physical
 plan. Figures marked with a run come from that run's final layout; the
 runs are listed in the run table (``runs/README.rst``).
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0. It
+changes what the block does when a reset pulse meets ``scan_mode`` at 1, and
+nothing at the boundary:
+
+- With ``scan_mode`` at 1, a core reset pulse that falls and rises between
+  two ``apb_pclk`` edges no longer leaves every later APB access waiting, and
+  a core reset shorter than a ``clk`` period no longer raises the core's
+  acknowledge without a request. Both resets now behave as the *lodos-fex
+  interface*, section Resets, describes at either level of ``scan_mode``,
+  for pulses of 1 ns and longer.
+- With ``scan_mode`` at 1, ``apb_presetn`` must stay low for at least two
+  ``clk`` periods if it can fall during an APB access, and both resets must
+  rise clear of their clocks' recovery and removal windows. With
+  ``scan_mode`` at 0 nothing changes for the chip.
+- Outline, pins, supply pins, routing blockages and the LEF are those of
+  release 1.0, byte for byte, and so are the clock tree and every wire on
+  Metal5 and above. Four cells were added and two removed, and 14 nets run
+  differently below Metal5.
+- The Liberty models and SDCs of release 1.1 are in ``views/1.1/``, and
+  replace those of release 1.0 in a chip run. The port timing table below
+  comes from the release 1.0 models. From the release 1.1 models it differs
+  in one row: the ``apb_*`` inputs need 1.08 ns of setup at the slow corner
+  in place of 1.05 ns, and 0.42 ns in place of 0.41 ns at the fast corner,
+  which leaves margins of 9.32 and 10.30 ns in place of 9.35 and 10.31 ns.
+- The scan chains keep their order and length. Patterns generated for
+  release 1.0 expect other captured values in the APB bridge and register
+  file, so test patterns are generated again from the release 1.1 netlist.
+
 Outline and pins
 ----------------
 
@@ -98,7 +129,7 @@ Resets
 Either reset may be asserted at any time, without a clock, and may be applied
 alone. Each is released inside the block through its own two-flop
 synchronizer. The *lodos-fex interface*, section Resets, gives every outcome
-in full. In short:
+in full, for release 1.1 at either level of ``scan_mode``. In short:
 
 =================  =============================================  ==============================================
 reset              during the reset                               after its release
@@ -215,7 +246,10 @@ clock gates                      all open    each gate passes the clock only whe
 while the chains shift. In capture each gate follows its own enable, which
 the chains load like any other logic, so the enables of the sample strobe,
 the stall and the register writes are observed. In functional use
-``scan_mode`` and ``scan_en`` must be tied to 0. Scan shift is timed in the
+``scan_mode`` and ``scan_en`` are tied to 0. Release 1.1 also keeps the
+reset handshake between the two clock domains correct with ``scan_mode`` at
+1, under the rules of the interface's Resets section; release 1.0 requires
+``scan_mode`` at 0 for it. Scan shift is timed in the
 block at 25 MHz with every port at 10 ns in and out
 (``views/lodos_fex_shift.sdc``).
 

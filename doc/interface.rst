@@ -229,8 +229,9 @@ whenever ``apb_pclk`` runs no faster than ``clk``. With ``scan_mode`` at 1,
 ``apb_presetn`` must stay low for at least two ``clk`` periods (14.3 ns) if it
 can fall during an access.
 
-The handshake keeps these rules for resets of any length, at any ratio of the
-clocks and at either level of ``scan_mode``:
+The handshake keeps these rules for resets of any length from 1 ns, at any
+ratio of the clocks and at either level of ``scan_mode``, within the APB
+reset length given above:
 
 - The core's acknowledge is low in reset and rises only in the cycle after
   the core has performed an access, so no acknowledge rises without a

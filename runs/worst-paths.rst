@@ -35,8 +35,21 @@ output ports                    +0.512      +2.807      +0.425     +0.108
 reset recovery and removal      +1.340      +4.739      +0.480     +0.168
 ==============================  ==========  ==========  =========  =========
 
-In shift mode (25 MHz) every setup slack is above 16 ns, and hold is the
-same as in functional mode, since the shift paths are the same wires.
+In shift mode (25 MHz) the shift paths themselves have more than 16 ns of
+setup slack, and hold is the same as in functional mode, since they are the
+same wires. The two crossing classes are the exception: sign-off gives
++4.404 ns at the slow corner for ``apb_pclk`` to ``clk``
+(``setup_slack_shift_slow_1p08V_125C_ns``). That figure is the functional
+bound of 7.142 ns on the request, which ``constraints/crossings.sdc`` sets and
+the shift mode reads too.
+
+Shift keeps the crossing bounds on purpose. In shift both clocks come from
+the tester in phase and are timed as one related pair, so without the bounds
+every crossing path would be timed as an ordinary path between them, with a
+hold check, although its capturing flop takes the scan input while the
+chains shift. With the bounds, those paths carry in shift exactly the limit
+and the missing hold check that they carry in functional mode, and the shift
+analysis reports on the chains alone.
 
 Setup at the slow corner
 ------------------------

@@ -17,8 +17,8 @@ columns facing the bank channel, the output FIFO under the north edge.
 
 ## Release 1.0
 
-Release 1.0 hands the block to chip integration; it is commit b4b9efb
-(tag `v1.0`). The RTL, frozen at `MAX_WINDOW` 36 and changed once after the second review
+Release 1.0 hands the block to chip integration; it is commit b4b9efb.
+Releases are named by commit, and the repository carries no tags. The RTL, frozen at `MAX_WINDOW` 36 and changed once after the second review
 of the plan (`runs/second-review.rst`), did not change for it. A clean
 checkout of that commit builds from synthesis to GDS and the hand-off views
 of both modes and gives **SIGNOFF PASS** under the release bars
