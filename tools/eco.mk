@@ -90,6 +90,12 @@ eco-gds: eco-route
 eco-views: eco-gds
 	@$(ECO_MAKE) views-run VIEWS_DIR=$(ECO_VIEWS_DIR)
 
+# close-up of the new cells for the ECO's record
+.PHONY: eco-picture
+eco-picture: eco-gds
+	$(call logged,timeout 600 $(PYTHON_EXE) flow/picture_eco.py --gds $(ECO_LAYOUT)/final.gds \
+	  --def $(ECO_LAYOUT)/final.def --lyp $(PLATFORM)/sg13g2.lyp -o $(ECO_REPORTS)/eco_area.png,$(ECO_LAYOUT)/picture_eco.log)
+
 # Sign-off of the ECO layout under its own configuration, then the project's
 # checks and reports on it, as for release 1.0
 eco-signoff: eco-views
@@ -105,4 +111,5 @@ eco-signoff: eco-views
 	$(ECO_MAKE) clock-tree-report TREE_STAGE=final SIGNOFF_OUT=$(ECO_SIGNOFF) || status=1; \
 	$(ECO_MAKE) broadcast-report BROADCAST_STAGE=final SIGNOFF_OUT=$(ECO_SIGNOFF) || status=1; \
 	$(ECO_MAKE) worst-paths SIGNOFF_OUT=$(ECO_SIGNOFF) || status=1; \
+	$(FLOW_MAKE) eco-picture || status=1; \
 	exit $$status
