@@ -240,3 +240,130 @@ shows it, run on the design before and after the changes.
      - ``make scan-capture-check`` on the final netlist: failed before with
        1,509 flops clocked behind closed gates, passes after with 4,556
        flops behind 106 closed gates held
+
+Review of the release 1.1 reset change
+--------------------------------------
+
+Release 1.1 changes the reset handshake between the APB bridge and the core
+so that resets of any length behave the same at either level of
+``scan_mode``. The change was reviewed from the requirements, the
+specification and the interface alone, by working pulses between two edges
+of either clock, ``scan_mode`` changes while a reset is held and resets in
+each phase of an access through the documents, at the nominal clocks and far
+from them. The review found three faults in the change as first proposed
+and eight gaps in the documents. Every row is covered by the run
+``scan_short_reset``, which is in the sign-off list of release 1.1 and fails
+on release 1.0, unless the row names another check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With ``scan_mode`` at 1, a core reset pulse that holds no ``clk`` edge
+       while a request waits: the documents did not say that the core's
+       request synchronizer is reset, and a core that kept it would perform
+       the request after the reset, with the acknowledge now reset to 0.
+     - high
+     - No RTL change: the synchronizer is cleared by the core's reset, the
+       same bypassed reset that clears the acknowledge. The specification's
+       reset table and the interface now say so.
+     - 231 trials with ``rst_n`` falling during an access, pulses of 0.45 to
+       152 ns, each register read back after the core is out of reset
+   * - E2
+     - An APB reset cuts a request that the core has already taken. With
+       ``scan_mode`` at 1 and ``clk`` slower than about 71 MHz, or with
+       ``scan_mode`` at 0 and ``apb_pclk`` faster than ``clk``, the bridge
+       samples the acknowledge low before the core raises it for the cut
+       request, and the next access completes with the cut access's answer.
+     - high
+     - Not changed in the RTL, which would need a handshake that an APB
+       reset lets run to its end. The interface states the condition:
+       ``apb_presetn`` must stay low for two ``clk`` periods if it can meet
+       an access with ``scan_mode`` at 1, and with ``scan_mode`` at 0 the
+       bridge's reset synchronizer gives that wait while ``apb_pclk`` is no
+       faster than ``clk``.
+     - 94 trials with an APB reset, 2.35 and 47.3 ns pulses at the nominal
+       clocks, pass; the case above was reproduced with ``clk`` at 21 ns and
+       is outside the stated condition, so no run in the list holds it
+   * - E3
+     - Two core pulses close together with ``scan_mode`` at 1: the second
+       clears ``flag_seen``, which the first pulse's low flag, still in the
+       synchronizer, sets again at once. The request path opens before the
+       second reset is seen, a write reaches a core that has left the second
+       reset, and the access ends with ``apb_pslverr`` although the write took
+       effect.
+     - high
+     - Fixed in the RTL: ``flag_seen`` counts a low flag only while the
+       synchronized flag copy (``rst_n_sync``) is released, which is what
+       ``scan_mode`` 0 already gave.
+     - 102 trials with two pulses; fault ``flag_seen_any_low`` of the ECO's
+       sign-off configuration (the change reverted) fails them
+   * - E4
+     - A core reset after the core performed a read but before the bridge
+       takes the answer: the documents did not say whether the read data and
+       error flag are reset.
+     - medium
+     - No RTL change: they have no reset. The interface and the
+       specification's reset table now say so.
+     - trials with ``rst_n`` falling after service, whose normal
+       completions must return the old value
+   * - E5
+     - The reach of ``apb_presetn`` inside the bridge was not stated, and
+       some readings hang every later access or refuse the first one.
+     - medium
+     - The specification gives a table of the flops of the handshake and the
+       reset that clears each.
+     - 94 trials with an APB reset, and 28 with an APB reset followed by a
+       short core reset
+   * - E6
+     - The interface said the request path reopens when no access is left
+       waiting, the specification when no request is up. Under the first
+       reading back-to-back accesses would never reopen it.
+     - medium
+     - Both now say: once the reset has been seen with no request up.
+     - trials with accesses posted during and after a reset
+   * - E7
+     - The row for an access that starts within five ``apb_pclk`` cycles
+       after ``rst_n`` rises did not say whether its ``apb_pslverr`` means no
+       effect.
+     - medium
+     - The row now says read data 0 and no effect, which E3's fix makes
+       true.
+     - 108 trials with the access starting 0.15 to 138 ns after the release;
+       every ``apb_pslverr`` is checked for no effect
+   * - E8
+     - An access phase that the master holds across an APB reset, or across
+       a ``scan_mode`` change that asserts the bridge's reset again: the
+       outcome was not stated.
+     - medium
+     - No RTL change: the bridge takes any access phase found while idle as
+       a new access. The interface says so.
+     - 16 trials of ``scan_mode`` changes around held resets and releases
+   * - E9
+     - "However short the pulse" ignored the flops' minimum reset pulse
+       width; a runt could clear ``forward`` but not the flag.
+     - medium
+     - The interface gives a minimum of 1 ns at the pin.
+     - not simulated: the simulation has no pulse width; the flops' limit is
+       from the kit's slow-corner Liberty
+   * - E10
+     - With ``scan_mode`` at 1 the release of a reset reaches the flops
+       without a synchronizer, so its edge against the clock was undefined.
+     - medium
+     - The interface requires the release to clear the recovery and removal
+       window, as in a scan test.
+     - sign-off times recovery and removal in functional mode; with
+       ``scan_mode`` at 1 the condition is the tester's
+   * - E11
+     - The specification still described the release 1.0 flag, which took
+       priority over the acknowledge at once.
+     - low
+     - Reworded: the flag takes priority from the edge at which it arrives
+       through its synchronizer.
+     - trials with ``rst_n`` falling after service

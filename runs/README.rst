@@ -29,6 +29,8 @@ release-4      36           sign-off, PASS      +0.197  0       +0.086  0       
 closure-0      36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``closure.rst``
 release-5      36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``closure.rst``
 release-6      36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``release-1.0.rst``
+eco-1          36           ECO sign-off        +0.197  0       +0.086  0         0      34,002  ``eco-1.1.rst``
+eco-2          36           ECO sign-off        +0.197  0       +0.086  0         0      34,002  ``eco-1.1.rst``
 =============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
 
 WNS and TNS are in ns. Placement rows use ideal clocks and placement
@@ -41,3 +43,14 @@ it gave the same figures. Release runs 5 and 6 ran with the release bars
 (``--release``), and release run 6 is release 1.0 (commit b4b9efb). The trial and
 release-3 rows are of the RTL after the second review; trial rows give
 sign-off's crossings, slack and electrical checks only.
+
+The eco rows are sign-off runs of the release 1.1 ECO
+(``signoff/lodos_fex_eco.toml``, ``--release``) on layouts that the ECO stage
+made from release 1.0's. Run eco-1 was on the first patch's layout, whose
+router put new Metal5 vias on four nets; it failed the frozen check and the
+record, and passed every other check. Run eco-2 was on the final layout. It
+passed the frozen check and the goals and failed three items of its own
+making: the rebuilt check, since ``views/1.1/`` was written while it ran, the
+fault ``flag_seen_any_low``, which the bench did not yet catch, and the
+record, which had no row for the ECO. ``signoff.csv`` holds the ECO's figures
+from a recording run of the figure checks alone on the same layout.

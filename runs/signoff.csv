@@ -13,3 +13,17 @@ lodos_fex,setup_slack_ns,0.19654
 lodos_fex,synth_cells,26592
 lodos_fex,timed_endpoints,30165
 lodos_fex,wire_length_um,2.04968e+06
+lodos_fex_eco,bench_window_cycles,14.45
+lodos_fex_eco,cell_area_um2,639872
+lodos_fex_eco,core_area_um2,1.67295e+06
+lodos_fex_eco,die_area_um2,1.73059e+06
+lodos_fex_eco,excepted_endpoints,3458
+lodos_fex_eco,exceptions,16
+lodos_fex_eco,hold_slack_ns,0.085731
+lodos_fex_eco,max_delays_ns,21.426
+lodos_fex_eco,period_ns,7.142
+lodos_fex_eco,power_mw,23.3599
+lodos_fex_eco,setup_slack_ns,0.19654
+lodos_fex_eco,synth_cells,26680
+lodos_fex_eco,timed_endpoints,30165
+lodos_fex_eco,wire_length_um,2.04973e+06

@@ -15,11 +15,58 @@ with five SRAM macros, and the chip carries four copies.
 The routed block, 1,600.8 by 1,081.1 um: the four lookback banks in two
 columns facing the bank channel, the output FIFO under the north edge.
 
+## Release 1.1
+
+Release 1.1 is the commit that `runs/release-1.1.rst` names. It is a functional ECO on the routed
+database of release 1.0: with `scan_mode` at 1, a core reset shorter than an
+`apb_pclk` period no longer closes the bridge's request path, and one shorter
+than a `clk` period no longer raises the core's acknowledge without a request.
+Both resets now do what the interface's Resets section gives at either level
+of `scan_mode` (`runs/eco-1.1.rst`). For the chip:
+
+- Outline, pins, LEF, clock tree and every shape from Metal5 up are release
+  1.0's; four cells were added and two removed, and 14 nets run differently
+  below Metal5.
+- The Liberty models and SDCs are in `views/1.1/`. Port timing changes in one
+  row, the APB inputs' setup, by 30 ps.
+- With `scan_mode` at 1, reset pulses must last 1 ns, their release must clear
+  recovery and removal, and `apb_presetn` must stay low for two `clk` periods
+  if it can meet an access (integration notes, section Release 1.1).
+- Scan test patterns are generated again from the release 1.1 netlist.
+
+The RTL and scripts of release 1.0 stay as they were. `make signoff` builds
+release 1.0 first, checks that its GDS matches the recorded SHA-256, and then
+builds the ECO from a copy of its database: the patches in `eco/` applied to a
+copy of the RTL and testbench, the copy synthesized, the netlist edits
+computed from the two netlists, and the ECO stage run on the copy. The ECO
+has its own sign-off configuration, `signoff/lodos_fex_eco.toml`, with the
+same locked limits, a frozen table against the release 1.0 layout and goals
+on the size of the change. A clean checkout of the release commit gives
+**SIGNOFF PASS** under the release bars for both configurations, and every
+project check passes on both layouts (release run 7, `runs/release-1.1.rst`).
+The figures below come from that run.
+
+| target | required | measured | from |
+| --- | --- | --- | --- |
+| `scan_short_reset` | passes, in the sign-off list | passes on the patched RTL and on both netlists; fails on release 1.0 | sign-off bench and gate simulation, release run 7 |
+| frozen layout | ports, pins, pin order, outline, placement, clock tree, Metal5, TopVia1, TopMetal1 unchanged | unchanged (two removed gates listed) | sign-off frozen check, release run 7 |
+| size of the ECO, set before its run | at most 4 cells added, 2 removed, none resized or moved, 20 nets re-routed | 4, 2, 0, 0, 14 | sign-off goals, release run 7 |
+| LEF | equal to release 1.0's | equal, byte for byte | rebuilt check, release run 7 |
+| core clock, slow corner | 140 MHz, setup slack >= 0 | +0.197 ns | release run 7 |
+| hold, both corners | >= 0 | +0.086 ns | release run 7 |
+| stall, strobe and threshold paths | positive slack at both corners | as release 1.0 | broadcast report, release run 7 |
+| static IR drop | <= 3% per rail | 0.048% (0.58 mV), as release 1.0 | release run 7 |
+| power, workload | | 23.4 mW at the typical corner, as release 1.0 | release run 7 |
+| DRC and LVS | clean, no waiver | clean | release run 7 |
+| coverage | 90% of lines and branches | 100% lines, 100% branches | release run 7 |
+| mutants | 85% over all modules, 70% in control | 93.3%, 100% | release run 7 |
+
 ## Release 1.0
 
-Release 1.0 hands the block to chip integration; it is commit b4b9efb.
-Releases are named by commit, and the repository carries no tags. The RTL, frozen at `MAX_WINDOW` 36 and changed once after the second review
-of the plan (`runs/second-review.rst`), did not change for it. A clean
+Release 1.0 handed the block to chip integration; it is commit b4b9efb.
+Releases are named by commit, and the repository carries no tags. The RTL,
+frozen at `MAX_WINDOW` 36 and changed once after the second review of the
+plan (`runs/second-review.rst`), did not change for it. A clean
 checkout of that commit builds from synthesis to GDS and the hand-off views
 of both modes and gives **SIGNOFF PASS** under the release bars
 (`--release`, nothing open), with the die area inside the locked outline goal
@@ -29,12 +76,15 @@ passes on the same layout. The figures below come from that run.
 
 To rebuild from a clean checkout:
 
-    make views      # synthesis to GDS, then every view into build/views
-    make signoff    # the same, then the sign-off command and the project's checks
+    make views      # release 1.0: synthesis to GDS, then every view into build/views
+    make eco-views  # release 1.1: the ECO on that layout, views into build/eco/views
+    make signoff    # both, then the sign-off command and the project's checks on each
 
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars. `make views`
 followed by `cp build/views/*.lef build/views/*.lib build/views/*.sdc views/`
-renews the committed views.
+renews the committed views of release 1.0, and `make eco-views` followed by
+`cp build/eco/views/*.lib build/eco/views/*.sdc views/1.1/` those of release
+1.1.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
@@ -78,12 +128,25 @@ None of these fails a check.
   instead of stopping. `STROBE_ERRORS` saturation is in the sign-off runs.
 - The exact counter clears of the `counters` case rely on the zero-delay
   synchronizer timing, so that case runs only in the plain bench.
-- With `scan_mode` high, a core reset shorter than an `apb_pclk` period closes
-  the bridge's request gate until an APB reset, and one shorter than a `clk`
-  period trips the register file's acknowledge assertion. Functional
-  operation requires `scan_mode` 0 (interface, section Resets). The run
-  `scan_short_reset` keeps both cases and fails; it stays outside the
-  sign-off list and `make bench` (`make bench-one TEST=scan_short_reset`).
+- Closed in release 1.1, still standing in release 1.0: with `scan_mode`
+  high, a core reset shorter than an `apb_pclk` period closes the bridge's
+  request gate until an APB reset, and one shorter than a `clk` period trips
+  the register file's acknowledge assertion. Release 1.0 requires
+  `scan_mode` 0 for functional operation. On release 1.0 the run
+  `scan_short_reset` keeps both cases and fails; it stays outside its
+  sign-off list and `make bench` (`make bench-one TEST=scan_short_reset`). In
+  release 1.1 it is in the sign-off list and passes.
+- An APB reset that cuts a request the core has already taken can let the
+  next access complete with the cut access's answer, if the bridge samples
+  the acknowledge before the core raises it. The interface states the
+  condition that prevents it (with `scan_mode` at 1, `apb_presetn` low for
+  two `clk` periods; with `scan_mode` at 0, `apb_pclk` no faster than
+  `clk`), and the RTL does not enforce it. Seen with `clk` at 21 ns; the
+  sign-off runs stay inside the condition (design review, finding E2).
+- The release 1.1 bench exists only as the patch `eco/tb.patch` on the
+  release 1.0 bench; `make eco-sources` writes it to `build/eco/src`. Its
+  `scan_short_reset` judges its trials at the nominal clocks, and takes
+  Verilator about four minutes to build.
 - The apb_core_reset sweep cannot see when the core takes a request, so it
   assumes the earliest possible point.
 - The scan capture check judges one random load, and `make bench-stale`
@@ -108,7 +171,8 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's source checks (lock, design, the testbench's
-twelve runs, coverage and mutants), checks that the reference model still
+twelve runs, coverage and mutants), the same command's lock, design and
+bench checks of the release 1.1 ECO on the patched copy, checks that the reference model still
 gives the committed test cases, runs synthesis, floorplan and global
 placement with their checks, proves the placed netlist equal to the RTL, runs
 the sign-off command's early checks on the placed design, holds it to the
@@ -124,7 +188,9 @@ Other targets:
 | `make model` | regenerates `tests/cases` from the reference model |
 | `make bench` | every testbench run in the simulator |
 | `make place` | synthesis through detailed placement, with the placed timing report |
-| `make signoff` | the whole build to GDS and views, then the sign-off run and the project's own checks |
+| `make signoff` | both releases: release 1.0 to GDS and views, its sign-off run and the project's own checks, then the same for the release 1.1 ECO |
+| `make eco-views` | release 1.1: the patched copy, its synthesis, the netlist edits, the ECO stage on a copy of the release 1.0 database, GDS and views in `build/eco/views` |
+| `make eco-signoff` | the sign-off run of the ECO and the project's checks on its layout (part of `make signoff`) |
 | `make views` | GDS, LEF, netlist, nominal SPEF, Liberty of both modes at slow and fast, and SDC of both modes in `build/views` (LEF, Liberty and SDC are also committed in `views/`) |
 | `make worst-paths` | the 20 worst setup and hold paths of each group and the worst path of each class, per mode and corner (part of `make signoff`) |
 | `make scan-check`, `make reset-x-check` | scan shift through every chain, and the four-state reset check |
@@ -159,6 +225,8 @@ command does not measure. Each was seen to fail once on a bad input.
 | `make bench-stale` | no record built from samples newer than its window after a 2^20-sample wait; every waiting window counted as discarded | the RTL before the stale bits (17 records from the hold), a missing file list, a 1 ms watchdog |
 | `make bench-jitter` | APB outcomes under core and APB resets when synchronizers resolve late; one clear per request | a bridge with its request gate held open, a register file that serves a request twice, a file list without `fex_sync` |
 | `make bench-saturation` | `DROPS` and `DISCARDS` stop at 0xFFFF, and a clear in the cycle of an increment, against the reference model | a drop counter and a discard counter that wrap |
+| `make released-gds-check` | the rebuilt release 1.0 GDS, from which the ECO starts, matches its recorded SHA-256 | a changed digit in the record |
+| `scan_short_reset` (release 1.1 bench) | resets of any length with `scan_mode` at 1 against the interface's Resets section | release 1.0, and each half of the patch reverted (the ECO's sign-off faults) |
 
 The block is flat, so the check of flat timing across levels has nothing to
 do here.
@@ -195,5 +263,7 @@ runs the reference model and the project's scripts.
 | `constraints/` | SDC by mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of both releases, the locked limits and the open items |
+| `eco/` | the release 1.1 patches of RTL and testbench, its design description, faults and the release 1.0 GDS digest |
+| `views/` | the hand-off views of release 1.0; `views/1.1/` those of release 1.1 |
 | `tools/` | everything that names a particular tool |
