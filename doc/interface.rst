@@ -201,9 +201,9 @@ access starts later                                        normal
 So an access that completes without ``apb_pslverr`` was always performed by
 the core, and a read then returns the register as it was at that time. The
 core's read data and error flag have no reset, so a core reset after the
-access does not change what the bridge returns. The
-effect of a write performed just before a core reset is lost with the rest of
-the configuration. An access never waits for longer than the core takes to
+access does not change what the bridge returns. The effect of a write
+performed just before a core reset is lost with the rest of the
+configuration. An access never waits for longer than the core takes to
 answer, whatever the length of the pulse.
 
 ``apb_presetn`` alone resets only the bridge. The core keeps its
