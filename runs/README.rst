@@ -31,6 +31,7 @@ release-5      36           sign-off, PASS      +0.197  0       +0.086  0       
 release-6      36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``release-1.0.rst``
 eco-1          36           ECO sign-off        +0.197  0       +0.086  0         0      34,002  ``eco-1.1.rst``
 eco-2          36           ECO sign-off        +0.197  0       +0.086  0         0      34,002  ``eco-1.1.rst``
+release-7      36           sign-off, PASS x2   +0.197  0       +0.086  0         0      34,002  ``release-1.1.rst``
 =============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
 
 WNS and TNS are in ns. Placement rows use ideal clocks and placement
@@ -54,3 +55,6 @@ making: the rebuilt check, since ``views/1.1/`` was written while it ran, the
 fault ``flag_seen_any_low``, which the bench did not yet catch, and the
 record, which had no row for the ECO. ``signoff.csv`` holds the ECO's figures
 from a recording run of the figure checks alone on the same layout.
+Release run 7 is release 1.1 (commit 5b1a98f): from a clean checkout it built
+and signed off release 1.0 (34,000 cells, the same figures as release run 6)
+and then the ECO, both under the release bars, and both passed.

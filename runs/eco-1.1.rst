@@ -141,18 +141,24 @@ Tests and faults
 outside its own sign-off list with its listed reason. The ECO's configuration
 lists four faults, each caught:
 
-=======================  =======================================================  ===========================
-fault                    what it puts back                                        caught by
-=======================  =======================================================  ===========================
-``flag_from_pin``        the flag synchronizer on the bypassed output (1.0)       bench: 522 accesses hang
-``ack_set_in_reset``     the acknowledge set in reset (1.0)                       bench: ``ack_after_request``
-``flag_seen_any_low``    ``flag_seen`` set by any low flag (1.0)                  bench: a write that met
-                                                                                  the second of two pulses
-                                                                                  took effect
-``released_netlist``     release 1.0's netlist in place of the patched one        gate simulation
-=======================  =======================================================  ===========================
+=======================  ==================================================  ===========================================
+fault                    what it puts back                                   caught by, in release run 7
+=======================  ==================================================  ===========================================
+``flag_from_pin``        the flag synchronizer on the bypassed output        bench: ``scan_short_reset`` fails (its
+                                                                             accesses hang)
+``ack_set_in_reset``     the acknowledge set in reset                        bench: ``ack_after_request`` fails
+``flag_seen_any_low``    ``flag_seen`` set by any low flag                   bench: ``scan_short_reset`` fails (a write
+                                                                             that met the second of two pulses took
+                                                                             effect)
+``released_netlist``     release 1.0's netlist in place of the patched one   gate simulation, from every start
+=======================  ==================================================  ===========================================
 
 The ECO configuration's mutation run draws its mutants over the patched RTL.
+In release run 7 it caught 29 of 30 (96.7%) and all 20 in control. The one
+mutant of the changed logic that run eco-2 left alive, ``flag_seen &&
+!request`` stuck at 1 in the bridge's ``forward_next`` (release 1.0's survivor
+26), is caught by the stricter ``scan_short_reset``; survivor 13 remains.
+The faults and the figures above are from release run 7 (``release-1.1.rst``).
 
 What was not checked
 --------------------

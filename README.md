@@ -17,7 +17,7 @@ columns facing the bank channel, the output FIFO under the north edge.
 
 ## Release 1.1
 
-Release 1.1 is the commit that `runs/release-1.1.rst` names. It is a functional ECO on the routed
+Release 1.1 is commit 5b1a98f. It is a functional ECO on the routed
 database of release 1.0: with `scan_mode` at 1, a core reset shorter than an
 `apb_pclk` period no longer closes the bridge's request path, and one shorter
 than a `clk` period no longer raises the core's acknowledge without a request.
@@ -43,8 +43,9 @@ has its own sign-off configuration, `signoff/lodos_fex_eco.toml`, with the
 same locked limits, a frozen table against the release 1.0 layout and goals
 on the size of the change. A clean checkout of the release commit gives
 **SIGNOFF PASS** under the release bars for both configurations, and every
-project check passes on both layouts (release run 7, `runs/release-1.1.rst`).
-The figures below come from that run.
+project check passes on both layouts (release run 7, `runs/release-1.1.rst`,
+56 minutes). The figures below come from that run. The commits after
+5b1a98f change only the run records, this README and tools/README.rst.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
@@ -59,7 +60,7 @@ The figures below come from that run.
 | power, workload | | 23.4 mW at the typical corner, as release 1.0 | release run 7 |
 | DRC and LVS | clean, no waiver | clean | release run 7 |
 | coverage | 90% of lines and branches | 100% lines, 100% branches | release run 7 |
-| mutants | 85% over all modules, 70% in control | 93.3%, 100% | release run 7 |
+| mutants | 85% over all modules, 70% in control | 96.7%, 100% (survivor 13); the ECO's four faults are each caught | release run 7 |
 
 ## Release 1.0
 
@@ -145,8 +146,15 @@ None of these fails a check.
   sign-off runs stay inside the condition (design review, finding E2).
 - The release 1.1 bench exists only as the patch `eco/tb.patch` on the
   release 1.0 bench; `make eco-sources` writes it to `build/eco/src`. Its
-  `scan_short_reset` judges its trials at the nominal clocks, and takes
-  Verilator about four minutes to build.
+  `scan_short_reset` judges its trials at the nominal clocks, takes
+  Verilator about four minutes to build, and brings the twelve sign-off runs
+  to 41 s, one second over the sign-off command's guide of 40 s.
+- Mutant 13 is still a survivor of the ECO's mutation run. Mutant 26 of
+  release 1.0 (the bridge's request gate held open) is caught in release 1.1
+  by the stricter `scan_short_reset`.
+- The ECO's netlist edits are found by random simulation of the two
+  synthesized netlists; the sign-off equivalence check of the final netlist
+  against the patched one is what proves them.
 - The apb_core_reset sweep cannot see when the core takes a request, so it
   assumes the earliest possible point.
 - The scan capture check judges one random load, and `make bench-stale`
