@@ -586,3 +586,161 @@ ports                               ``func``             ``shift`` (40 ns)
 ``apb_*`` outputs                   output 8 ns          10 ns
 ``scan_*``                          25% of the period    10 ns
 ==================================  ===================  ===================
+
+Release 2.0 outline
+-------------------
+
+Release 2.0 builds the release 1.1 RTL (``MAX_WINDOW`` 36) in a smaller die,
+because the chip carries four copies and the block's die sets their cost.
+Release 1.0's final layout holds 639,857 um2 of standard cells in a core of
+1,672,950 um2, so its cell density outside the macros and their halos is only
+51.6%. Release 2.0 also adds spare cells for metal-only ECOs and a block slew
+limit. Clocks, modes, ports, port budgets and every limit of the
+specification stay as they are.
+
+Targets
+~~~~~~~
+
+=====================================  ===================================
+target                                 value
+=====================================  ===================================
+die area                               at most 1,471,000 um2 (85% of
+                                       release 1.0's 1,730,593 um2)
+rectangle                              core width 1.5 times its height
+power at the sign-off workload         at most 23.36 mW (release 1.0)
+slew at the slow corner                1.07 ns on data nets, 0.6 ns on
+                                       clock nets
+spare cells                            every kind within 200 um of any
+                                       point of the rows, grid pitch at
+                                       most 200 um
+=====================================  ===================================
+
+The die area, the rectangle and the power are goals of the release's own
+sign-off configuration. The floorplan check holds the rectangle, the spare
+grid and the spare distance, and sign-off's electrical check holds the slew
+limit.
+
+Area
+~~~~
+
+The budget starts from release 1.0's final cell area, which already holds the
+clock tree and the hold and repair buffers::
+
+    standard cells     639,857 um2 (release 1.0 final) + 9,700 um2 spares = 649,557 um2
+    macros             4 x 596.48 x 118.78 + 784.48 x 118.78              = 376,580 um2
+    halos              4 x 11,623 + 14,443                                 =  60,934 um2
+    core               1,457.28 x 971.46 um (257 rows, 3,036 sites)        = 1,415,689 um2
+    free rows          1,415,689 - 376,580 - 60,934                        = 978,175 um2
+    cell density       649,557 / 978,175                                   = 66.4%
+    die                core plus 10.08 um and 11.34 um margins = 1,477.44 x 994.14 um
+                                                                           = 1,468,782 um2
+
+The die is 84.9% of release 1.0's, so four instances save 1.05 mm2 of the
+chip. At the floorplan the synthesized cells with their scan twins and the
+macros fill 66.2% of the core, against 56% in release 1.0. A density of 66%
+routes on Metal1 to Metal5 as long as no channel concentrates the buses, which
+is what the floorplan below is for.
+
+Floorplan
+~~~~~~~~~
+
+Two banks side by side, as in release 1.0, leave 264 um of core width between
+them, 244 um after the halos, for every south-north net (the sample write
+data, the queue head, the register bus, the selected read data and the
+stall), and the shared channel between the two rows then carries the ports of
+all four banks to that one gap. Release 2.0 therefore stacks the banks in one
+column in the middle of the die, with logic in two full-height columns of
+about 420 um on either side::
+
+     north  hit_* pins
+     +----------------------------------------------------------------+
+     |      output stage (43.8 um band)                               |
+     |      [ FIFO 256x64, MX, pins toward the north pins ]           |
+     |  register file, extractor, record packer (north band, 74 um)   |
+     |            [bank 3, MX, pins up to the north band]             |
+     |  west      [bank 2, R0, pins down]                   east      |
+     |  column    ===== channel (71.6 um): banks 1 and 2 ====  column |
+     |  420 um    [bank 1, MX, pins up]                     420 um    |
+     |            [bank 0, R0, pins down to the south band]           |
+     |  capture, discriminators, sample packer (south band, 116 um)   |
+     +----------------------------------------------------------------+
+     south  smp_* pins in channel order      west: APB, ts_sync, scan, clk, rst_n
+
+Bank 0 faces the south band and bank 3 the north band, so their ports sit in
+bands that span the die. Banks 1 and 2 face each other across one channel
+that opens to both side columns. The outer banks' ports thus need no channel,
+and the one channel serves two banks through two mouths where release 1.0's
+served four. Banks 0 and 1, and 2 and 3, stand back to back 20 um apart, which
+the halos fill. Release 1.0's global route put its overflow at the mouths of
+its channel, about a third over capacity at 49 um and clear at 71.6 um with
+four banks, so 68 um rounded up to whole rows (71.56 um) is ample for two.
+
+The stack column starts at x = 430.56 um in the core, and the banks stand at
+rows 120.96, 260.82, 461.16 and 601.02 um. The FIFO keeps its place under the
+north edge at row 808.92 um, and the pins keep their edges and order, with
+the west edge ranges following the new band heights. The halos stay 5 um on a
+macro's pin edge and 10 um elsewhere. Global routing of this floorplan and of
+two others at the same outline is compared in the run record of the outline.
+
+Power grid
+~~~~~~~~~~
+
+The grid of release 1.0 carries over unchanged in pitch and width: Metal1
+rails, Metal5 straps of 1.8 um at 45.36 um, and TopMetal1 straps of 3 um at
+50 um as the supply pins, with the Metal5 macro grid over each SRAM. The
+narrower die has 29 TopMetal1 pins per net. The cell density rises by about
+a third, so the drop rises in proportion, from 0.048% in release 1.0 to an
+expected 0.1%, far inside the 3% limit. The IR analysis is fed where the
+chip's TopMetal2 straps cross the pins, every 100 um per net, as for release
+1.0.
+
+Spare cells
+~~~~~~~~~~~
+
+A cluster of spare cells stands at each point of a 9 by 6 grid over the core
+(a pitch of 161.9 um), moved to the nearest free place in the rows and
+locked there before global placement. Each cluster holds the kinds that the
+block's likely fixes need:
+
+==================  =====  ==============================================
+cell                count  typical use
+==================  =====  ==============================================
+``sg13g2_inv_2``    2      inverting a control, a polarity fix
+``sg13g2_buf_4``    1      driving a long or added net
+``sg13g2_nand2_1``  2      gating a condition
+``sg13g2_nor2_1``   2      gating a condition
+``sg13g2_a21oi_1``  1      adding a term to a next-state equation
+``sg13g2_o21ai_1``  1      adding a term to a next-state equation
+``sg13g2_mux2_1``   1      selecting a value, a bypass
+``sg13g2_xor2_1``   1      a compare or a parity bit
+``sg13g2_dfrbpq_1`` 1      a register, a pipeline stage
+``sg13g2_tielo``    3      input tie-offs
+==================  =====  ==============================================
+
+A cluster is 47.5 um of one row (180 um2), and the 54 clusters add 9,700 um2.
+Every input of a spare gate is tied low through a ``sg13g2_tielo`` in its own
+cluster, at most eight inputs to a tie cell (the kit's fanout limit), so an
+ECO cuts one tie connection and joins the new net in metal alone. The spare
+flop's ``CLK`` is on ``clk`` from the start, so that the clock tree is built
+and balanced with it and an ECO never needs a new clock branch. Its ``D`` and
+``RESET_B`` are tied low, which holds it in reset with ``Q`` at 0. An ECO that
+needs a reset reconnects ``RESET_B`` to the nearest core reset net. The spare
+flops are plain flops outside the scan chains, so that the chains, their
+balance and the test patterns do not depend on them. The cost is that a spare
+flop taken into use is not scan-tested.
+
+With the stack and the FIFO in the way, the farthest point of the rows lies
+181 um, measured along the routing grid, from the nearest spare of each kind.
+The floorplan check counts the spares of each cluster, checks that they are
+locked and tied, and fails above 200 um.
+
+Slew limit
+~~~~~~~~~~
+
+Release 1.0's worst setup path ended at a ``nand2_1`` that drove 0.235 pF
+with a 2.2 ns slew, within the library's 2.51 ns because the flow set no
+tighter limit. Release 2.0 sets ``set_max_transition`` in its own
+constraints, read by repair and by sign-off in both modes. Data nets are held
+to 15% of the ``clk`` period, 1.07 ns. A figure of 1.2 ns would be 16.8% of
+the period, looser than that cap. Clock nets are held to 0.6 ns. Releases 1.0
+and 1.1 keep their constraints, so that they rebuild as released.

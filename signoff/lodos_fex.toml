@@ -1,4 +1,4 @@
-include = ["signoff/lodos_fex.limits.toml", "signoff/lodos_fex_block.toml"]
+include = ["signoff/lodos_fex.limits.toml", "signoff/lodos_fex_block.toml", "signoff/lodos_fex_block_1.0.toml"]
 design = "design.json"
 
 [vars]

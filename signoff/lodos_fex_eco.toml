@@ -1,5 +1,5 @@
 # Release 1.1: the functional ECO on the routed database of release 1.0
-include = ["signoff/lodos_fex.limits.toml", "signoff/lodos_fex_block.toml"]
+include = ["signoff/lodos_fex.limits.toml", "signoff/lodos_fex_block.toml", "signoff/lodos_fex_block_1.0.toml"]
 design = "eco/lodos_fex_eco.json"
 
 [files]
