@@ -26,7 +26,10 @@ SLOW_LIBS  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 SDC_FILES      := constraints/flow.sdc constraints/crossings.sdc
 SCAN_SDC_FILES := constraints/lockup.sdc
-FLOW_COMMON    := flow/settings.tcl flow/common.tcl
+# A release's own settings file, read after flow/settings.tcl
+RELEASE_SETTINGS ?=
+FLOW_COMMON    := flow/settings.tcl flow/common.tcl $(RELEASE_SETTINGS)
+FLOORPLAN_TCL  ?= flow/floorplan.tcl
 
 PYTHON_EXE ?= python3
 IF_CHANGED := $(PYTHON) scripts/if_changed.py
@@ -35,7 +38,9 @@ LAYPNR     := timeout 3600 laypnr -exit
 LAYOUT_ENV := RESULTS_DIR=$(abspath $(LAYOUT_DIR)) REPORTS_DIR=$(abspath $(REPORT_DIR)) \
               LAYOUT_HOOKS=$(abspath tools/laypnr_hooks.tcl) \
               NETLIST=$(abspath $(SYNTH_DIR))/lodos_fex.v \
-              SDC_FILES="$(abspath $(SDC_FILES))" SCAN_SDC_FILES="$(abspath $(SCAN_SDC_FILES))"
+              SDC_FILES="$(abspath $(SDC_FILES))" SCAN_SDC_FILES="$(abspath $(SCAN_SDC_FILES))" \
+              RELEASE_SETTINGS=$(if $(RELEASE_SETTINGS),$(abspath $(RELEASE_SETTINGS))) \
+              $(if $(FLOORPLAN_STYLE),FLOORPLAN_STYLE=$(FLOORPLAN_STYLE))
 
 # Run one step with its log; on failure show the log's end.
 define logged
@@ -58,11 +63,12 @@ synth:
 synth-run:
 	$(call logged,timeout 1800 gatesyn tools/synth.tcl $(SYNTH_DIR) $(FILE_LIST) $(SYNTH_PARAMETERS),$(SYNTH_DIR)/synth.log)
 
+FLOORPLAN_PARTS ?= flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
 floorplan: synth
 	@$(IF_CHANGED) $(STAMPS)/floorplan --input $(SYNTH_DIR)/lodos_fex.v $(addprefix --input ,$(FLOW_COMMON) $(SDC_FILES)) \
-	  --input flow/floorplan.tcl --input flow/scan_swap.tcl --input flow/pins.tcl --input flow/pdn.tcl \
+	  --input $(FLOORPLAN_TCL) $(addprefix --input ,$(FLOORPLAN_PARTS)) \
 	  --output $(LAYOUT_DIR)/floorplan.odb -- \
-	  $(FLOW_MAKE) layout-step STEP=floorplan
+	  $(FLOW_MAKE) layout-step STEP=floorplan SCRIPT=$(FLOORPLAN_TCL)
 
 global-place: floorplan
 	@$(IF_CHANGED) $(STAMPS)/global_place --input $(LAYOUT_DIR)/floorplan.odb \
@@ -159,10 +165,10 @@ views-run:
 	@cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/lodos_fex.gds
 	@ls $(VIEWS_DIR)
 
-# Both releases: the whole build of release 1.0 from synthesis to views, then
+# Every release: the whole build of release 1.0 from synthesis to views, then
 # the sign-off command and the project's own checks on its final layout, and
-# the same for the ECO of release 1.1 (tools/eco.mk). Every part runs; the target fails
-# if any of them did. The views take each corner's SPEF from sign-off's own
+# the same for the ECO of release 1.1 (tools/eco.mk) and for release 2.0
+# (tools/release2.mk). Every part runs; the target fails if any of them did. The views take each corner's SPEF from sign-off's own
 # extraction, whose slow and fast corners scale the kit's nominal rules. The
 # clock-tree and broadcast reports read that extraction too, so they run last.
 SIGNOFF_OUT   := $(BUILD)/signoff/lodos_fex
@@ -172,7 +178,13 @@ signoff:
 	@status=0; \
 	$(FLOW_MAKE) released-signoff || status=1; \
 	$(FLOW_MAKE) eco-signoff || status=1; \
+	$(FLOW_MAKE) r2-signoff || status=1; \
 	exit $$status
+
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0
+signoff-1.0: released-signoff
+signoff-1.1: eco-signoff
+signoff-2.0: r2-signoff
 
 released-signoff: views
 	@status=0; \
@@ -191,7 +203,7 @@ released-signoff: views
 
 .PHONY: layout-step
 layout-step:
-	$(call logged,env $(LAYOUT_ENV) $(LAYPNR) flow/$(STEP).tcl,$(LAYOUT_DIR)/$(STEP).log)
+	$(call logged,env $(LAYOUT_ENV) $(LAYPNR) $(or $(SCRIPT),flow/$(STEP).tcl),$(LAYOUT_DIR)/$(STEP).log)
 
 # CI: synthesis through global placement, then the placed design's checks
 ci-flow: global-place
@@ -221,9 +233,10 @@ early:
 	signoff run signoff/lodos_fex.toml --early $(EARLY_DEF) --out $(BUILD)/signoff-early
 
 PLACED_DEF ?= $(LAYOUT_DIR)/global_place.def
+CHECK_FLOORPLAN_ARGS ?=
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl \
-	  --floorplan $(REPORT_DIR)/floorplan.txt --chains $(REPORT_DIR)/scan_chains.txt
+	  --floorplan $(REPORT_DIR)/floorplan.txt --chains $(REPORT_DIR)/scan_chains.txt $(CHECK_FLOORPLAN_ARGS)
 
 BROADCAST_STAGE ?= placed
 broadcast-report:
