@@ -14,6 +14,7 @@ include tools/sim.mk
 include tools/flow.mk
 -include tools/netlist_sim.mk
 include tools/eco.mk
+include tools/release2.mk
 
 SIGNOFF_CONFIG := signoff/lodos_fex.toml
 
@@ -23,8 +24,10 @@ help:
 	@echo "make bench        every testbench run in the simulator"
 	@echo "make ci-flow      synthesis, floorplan and global placement with their checks"
 	@echo "make place        on to detailed placement and the placed timing report"
-	@echo "make signoff      both releases to GDS and views, then their sign-off runs"
+	@echo "make signoff      all three releases to GDS and views, then their sign-off runs"
+	@echo "make signoff-1.0  release 1.0 alone (signoff-1.1 and signoff-2.0 likewise)"
 	@echo "make eco-views    release 1.1: the ECO on the release 1.0 layout, to GDS and views"
+	@echo "make r2-views     release 2.0: the smaller outline, to GDS and views"
 	@echo "make ci           what CI runs"
 
 # sign-off's source checks: lock, design, testbench runs, coverage and mutants
@@ -44,7 +47,8 @@ ci-scan-capture:
 # Every step runs; CI fails if any did. The long benches run one after the
 # other beside the main steps, each into its own log, which is printed once
 # the main steps are done. A long step that never reports counts as failed.
-CI_STEPS      := ci-signoff ci-eco-signoff model-check ci-flow equivalence early check-floorplan ci-scan-capture
+CI_STEPS      := ci-signoff ci-eco-signoff ci-r2-signoff model-check ci-flow equivalence early check-floorplan \
+                 ci-scan-capture ci-r2-flow
 CI_LONG_STEPS := bench-saturation bench-stale bench-jitter
 CI_LOGS       := $(BUILD)/ci/logs
 ci:

@@ -1,6 +1,9 @@
 # Common to the layout stages: kit views, parasitics and stage databases
 
 source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(RELEASE_SETTINGS)] && $::env(RELEASE_SETTINGS) ne ""} {
+  source $::env(RELEASE_SETTINGS)
+}
 
 # a layout tool's own options, from its hook file
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {

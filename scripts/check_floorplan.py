@@ -3,6 +3,8 @@
 
     check_floorplan.py --def PLACED.def --settings flow/settings.tcl
                        --floorplan floorplan.txt [--chains scan_chains.txt]
+                       [--release 2.0 --settings flow/settings_2.0.tcl
+                        --spare-list spares.txt]
 
 The scan chains are traced in the DEF itself, from scan_in to scan_out through
 buffers, and compared with the stitching report. Any failed, missing or
@@ -25,6 +27,14 @@ GAP_DENSITY = 40
 BANKS = {0: ("west", 0, "FS"), 1: ("west", 1, "N"), 2: ("east", 0, "FS"), 3: ("east", 1, "N")}
 FIFO_ORIENTATION = "FS"
 
+# Release 2.0: outline, the banks in one column bottom to top, spare cells
+DIE_AREA_MAX = 1471000.0
+STACK_ORIENTATIONS = {0: "N", 1: "FS", 2: "N", 3: "FS"}
+SPARE_PREFIX = "spare_"
+SPARE_PITCH_MAX = 200.0
+SPARE_REACH = 200.0
+SPARE_TIE = "sg13g2_tielo"
+
 failures = []
 notes = []
 
@@ -33,14 +43,28 @@ def fail(message):
     failures.append(message)
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Scalar settings; a later file overrides an earlier one, as in the flow."""
     values = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
-            if match:
-                values[match.group(1)] = match.group(2)
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+                if match:
+                    values[match.group(1)] = match.group(2)
     return values
+
+
+def read_spare_kinds(paths):
+    """The spare_cells list of the last settings file that has one: {cell: count}."""
+    kinds = None
+    for path in paths:
+        with open(path) as handle:
+            match = re.search(r"^set spare_cells \{(.*?)\}", handle.read(), re.S | re.M)
+        if match:
+            words = match.group(1).split()
+            kinds = {words[index]: int(words[index + 1]) for index in range(0, len(words) - 1, 2)}
+    return kinds
 
 
 def setting(values, name):
@@ -152,14 +176,14 @@ def read_def(path):
     return design
 
 
-def check_outline(design, report, values):
+def check_outline(design, report, values, release):
     lines = dict(line.split(None, 1) for line in report if line.strip())
     for key in ("utilization", "core_um", "die_um"):
         if key not in lines:
             fail(f"floorplan report: no {key}")
             return
     utilization = float(lines["utilization"])
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+    if release == "1.0" and abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         fail(f"utilization at floorplan is {utilization:.3f}, target {UTILIZATION}")
     notes.append(f"utilization at floorplan {utilization:.4f}")
     width, height = (float(value) for value in lines["core_um"].split())
@@ -170,9 +194,15 @@ def check_outline(design, report, values):
     if abs(right - left - die_width) > 0.01 or abs(top - bottom - die_height) > 0.01:
         fail(f"DEF die {right - left} x {top - bottom} differs from the floorplan's {die_width} x {die_height}")
     notes.append(f"die {die_width} x {die_height} um, core {width} x {height} um")
-    target = setting(values, "utilization")
-    if target is not None and abs(float(target) - UTILIZATION) > 1e-9:
-        fail(f"settings: utilization {target}, target {UTILIZATION}")
+    if release == "1.0":
+        target = setting(values, "utilization")
+        if target is not None and abs(float(target) - UTILIZATION) > 1e-9:
+            fail(f"settings: utilization {target}, target {UTILIZATION}")
+    else:
+        area = (right - left) * (top - bottom)
+        if area > DIE_AREA_MAX:
+            fail(f"die area {area:.0f} um2, target at most {DIE_AREA_MAX:.0f}")
+        notes.append(f"die area {area:.0f} um2 (at most {DIE_AREA_MAX:.0f})")
 
 
 def macros_of(design):
@@ -196,10 +226,52 @@ def macro_box(component, sizes):
     return [component["x"], component["y"], component["x"] + width, component["y"] + height]
 
 
-def check_macros(design, sizes, values):
+def check_stack(design, sizes, values, banks, fifo):
+    """Release 2.0: banks 0 to 3 bottom to top in one column, FIFO above them."""
+    boxes = {}
+    for bank, orientation in STACK_ORIENTATIONS.items():
+        name, component = banks[bank]
+        if component["orient"] != orientation:
+            fail(f"macro {name} is {component['orient']}, target {orientation}")
+        boxes[bank] = macro_box(component, sizes)
+    if len({round(box[0], 2) for box in boxes.values()}) != 1:
+        fail("banks: not in one column")
+    for lower, upper in ((0, 1), (1, 2), (2, 3)):
+        if not boxes[lower][3] < boxes[upper][1]:
+            fail(f"bank {lower} is not below bank {upper}")
+    left, bottom, right, top = design["die"]
+    middle = (boxes[0][0] + boxes[0][2]) / 2
+    if abs(middle - (left + right) / 2) > 0.02 * (right - left):
+        fail(f"bank column centred at x {middle:.1f}, not in the middle of the die")
+    name, component = fifo
+    if component["orient"] != FIFO_ORIENTATION:
+        fail(f"macro {name} is {component['orient']}, target {FIFO_ORIENTATION}")
+    if not macro_box(component, sizes)[1] > boxes[3][3]:
+        fail("the FIFO is not above the banks")
+    notes.append("macros: banks 0 to 3 in one column (N, FS, N, FS), FIFO FS at the north")
+    check_keepouts(design, sizes, values, list(banks.values()) + [fifo])
+
+
+def check_keepouts(design, sizes, values, macros):
+    halo = min(float(setting(values, "halo_pin_side") or 0), float(setting(values, "halo_other_sides") or 0))
+    left, bottom, right, top = design["core"]
+    hard = [blockage["box"] for blockage in design["blockages"] if blockage["partial"] is None]
+    for name, component in macros:
+        box = macro_box(component, sizes)
+        wanted = [max(box[0] - halo, left), max(box[1] - halo, bottom), min(box[2] + halo, right), min(box[3] + halo, top)]
+        if not any(b[0] <= wanted[0] + 0.01 and b[1] <= wanted[1] + 0.01 and b[2] >= wanted[2] - 0.01
+                   and b[3] >= wanted[3] - 0.01 for b in hard):
+            fail(f"keep-out: no placement blockage covers {name} with a {halo} um halo")
+    notes.append(f"keep-outs: {len(hard)} hard placement blockages")
+
+
+def check_macros(design, sizes, values, release):
     banks, fifo = macros_of(design)
     if sorted(banks) != [0, 1, 2, 3] or fifo is None:
         fail(f"macros: found banks {sorted(banks)} and FIFO {fifo is not None}")
+        return
+    if release != "1.0":
+        check_stack(design, sizes, values, banks, fifo)
         return
     left, bottom, right, top = design["die"]
     middle = (left + right) / 2
@@ -382,7 +454,8 @@ def check_chains(design, values, chain_file):
         if spread > CHAIN_BALANCE:
             fail(f"scan chains of {min(lengths)} to {max(lengths)} flops differ by {100 * spread:.1f}%")
         scan_flops = sum(1 for component in components.values() if is_scan_flop(component["master"]))
-        plain_flops = sum(1 for component in components.values() if re.match(r"sg13g2_dfrbp", component["master"]))
+        plain_flops = sum(1 for name, component in components.items()
+                          if re.match(r"sg13g2_dfrbp", component["master"]) and not name.startswith(SPARE_PREFIX))
         if plain_flops:
             fail(f"scan: {plain_flops} flops are not scan flops")
         if sum(lengths) != scan_flops:
@@ -393,6 +466,99 @@ def check_chains(design, values, chain_file):
             listed = [int(match.group(1)) for match in re.finditer(r"^chain \d+ .* flops (\d+)$", handle.read(), re.M)]
         if listed != lengths:
             fail(f"scan: the chain file lists {listed}, the DEF holds {lengths}")
+
+
+def check_spares(design, sizes, values, kinds, spare_list):
+    """Spare clusters: every kind in each, locked, inputs tied, none far from any row."""
+    if kinds is None:
+        fail("settings: no spare_cells")
+        return
+    pitch = float(setting(values, "spare_pitch") or 0)
+    if not 0 < pitch <= SPARE_PITCH_MAX:
+        fail(f"settings: spare pitch {pitch} um, target at most {SPARE_PITCH_MAX}")
+    components = design["components"]
+    spares = {name: component for name, component in components.items() if name.startswith(SPARE_PREFIX)}
+    clusters = {}
+    for name, component in spares.items():
+        match = re.match(SPARE_PREFIX + r"(\d+_\d+)_", name)
+        if not match:
+            fail(f"spare {name}: name outside the cluster pattern")
+            continue
+        clusters.setdefault(match.group(1), []).append((name, component))
+    if not clusters:
+        fail("spares: none in the DEF")
+        return
+    drivers = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst in components and components[inst]["master"] == SPARE_TIE:
+                drivers[net] = inst
+    inputs = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            inputs.setdefault(inst, {})[pin] = net
+    counts = {kind: 0 for kind in kinds}
+    for cluster, members in sorted(clusters.items()):
+        found = {}
+        for name, component in members:
+            found[component["master"]] = found.get(component["master"], 0) + 1
+            if component["status"] not in ("FIXED", "COVER"):
+                fail(f"spare {name} is {component['status']}, not locked")
+        for kind, count in kinds.items():
+            if found.get(kind, 0) != count:
+                fail(f"spare cluster {cluster}: {found.get(kind, 0)} of {kind}, target {count}")
+            counts[kind] += found.get(kind, 0)
+        for name, component in members:
+            if component["master"] == SPARE_TIE:
+                continue
+            for pin, net in inputs.get(name, {}).items():
+                if pin in ("CLK", "Q", "X", "Y"):
+                    continue
+                if net not in drivers:
+                    fail(f"spare {name}: input {pin} on {net}, not on a spare tie cell")
+            if component["master"].startswith("sg13g2_dfrbp") and "CLK" not in inputs.get(name, {}):
+                fail(f"spare {name}: no clock")
+
+    # Largest distance, along the routing grid, from a free row point to the
+    # nearest spare of each kind, on a 10 um raster of the rows outside the
+    # hard blockages
+    left, bottom, right, top = design["core"]
+    hard = [blockage["box"] for blockage in design["blockages"] if blockage["partial"] is None]
+    places = {kind: [] for kind in kinds}
+    for name, component in spares.items():
+        if component["master"] in places:
+            width, height = sizes[component["master"]]
+            places[component["master"]].append((component["x"] + width / 2, component["y"] + height / 2))
+    worst = {kind: (0.0, None) for kind in kinds}
+    step = 10.0
+    y = bottom + step / 2
+    while y < top:
+        x = left + step / 2
+        while x < right:
+            if not any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in hard):
+                for kind, points in places.items():
+                    nearest = min((abs(x - px) + abs(y - py) for px, py in points), default=float("inf"))
+                    if nearest > worst[kind][0]:
+                        worst[kind] = (nearest, (x, y))
+            x += step
+        y += step
+    for kind, (distance, point) in worst.items():
+        if distance > SPARE_REACH:
+            fail(f"spares: the row point ({point[0]:.0f}, {point[1]:.0f}) lies {distance:.0f} um from the nearest "
+                 f"{kind}, target at most {SPARE_REACH:.0f}")
+    farthest = max(distance for distance, point in worst.values())
+    notes.append(f"spares: {len(clusters)} clusters, {len(spares)} cells "
+                 f"({', '.join(f'{count} {kind}' for kind, count in counts.items())}); "
+                 f"farthest row point {farthest:.0f} um from a spare of its kind (at most {SPARE_REACH:.0f})")
+
+    if spare_list:
+        with open(spare_list, "w") as handle:
+            handle.write("# lodos_fex release 2.0 spare cells, from the final layout by scripts/check_floorplan.py\n")
+            handle.write("# instance cell x_um y_um orientation (lower left corner, die origin)\n")
+            for name in sorted(spares):
+                component = spares[name]
+                handle.write(f"{name} {component['master']} {component['x']:.2f} {component['y']:.2f} "
+                             f"{component['orient']}\n")
 
 
 def read_sizes(values):
@@ -454,9 +620,11 @@ def report_utilization(design, sizes):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append", help="given again, it overrides")
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--chains")
+    parser.add_argument("--release", default="1.0", choices=("1.0", "2.0"))
+    parser.add_argument("--spare-list", help="release 2.0: write the spare cells and their places here")
     args = parser.parse_args()
 
     values = read_settings(args.settings)
@@ -465,12 +633,14 @@ def main():
         report = handle.read().splitlines()
     sizes = read_sizes(values)
 
-    check_outline(design, report, values)
-    check_macros(design, sizes, values)
+    check_outline(design, report, values, args.release)
+    check_macros(design, sizes, values, args.release)
     check_pins(design)
     check_layers(design, values)
     check_chains(design, values, args.chains)
     report_utilization(design, sizes)
+    if args.release == "2.0":
+        check_spares(design, sizes, values, read_spare_kinds(args.settings), args.spare_list)
 
     for note in notes:
         print(f"ok   {note}")
