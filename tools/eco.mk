@@ -90,6 +90,13 @@ eco-gds: eco-route
 eco-views: eco-gds
 	@$(ECO_MAKE) views-run VIEWS_DIR=$(ECO_VIEWS_DIR)
 
+# Release 1.1's GDS must be rebuilt as runs/release-1.1.rst records it.
+.PHONY: eco-gds-check
+eco-gds-check: eco-gds
+	@sha256sum --quiet -c eco/eco_gds.sha256 \
+	  || { echo "eco: the release 1.1 GDS was not rebuilt as recorded in eco/eco_gds.sha256"; exit 1; }
+	@echo "eco: release 1.1 GDS matches its record"
+
 # close-up of the new cells for the ECO's record
 .PHONY: eco-picture
 eco-picture: eco-gds
@@ -100,6 +107,7 @@ eco-picture: eco-gds
 # checks and reports on it, as for release 1.0
 eco-signoff: eco-views
 	@status=0; \
+	$(FLOW_MAKE) eco-gds-check || status=1; \
 	$(ECO_MAKE) check-floorplan PLACED_DEF=$(ECO_LAYOUT)/final.def || status=1; \
 	$(ECO_MAKE) scan-check SCAN_STAGE=final || status=1; \
 	$(ECO_MAKE) scan-capture-check SCAN_STAGE=final || status=1; \
