@@ -27,6 +27,17 @@ if {[llength $sram_clock_pins] != 10} {
   error "clock tree: expected five SRAM clock pins, found [expr {[llength $sram_clock_pins] / 2}]"
 }
 
+# Spare clock gates, where the layout has them, leave the clock net too, so
+# that the tree balances no branch for a flop that does nothing. They are
+# hung on taps with room once the tree stands.
+set spare_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [$inst findITerm GCLK] eq "NULL"} continue
+  set iterm [$inst findITerm CLK]
+  lappend spare_clock_pins $iterm [$iterm getNet]
+  $iterm disconnect
+}
+
 # The tree: clusters of at most eight sinks (the kit's fanout limit), gated
 # branches behind every clock gate balanced against the free ones
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
@@ -126,6 +137,25 @@ foreach {iterm old_net} $sram_clock_pins {
   puts $tap_report "$macro_name tap [$net getName] distance_um [format %.0f $distance] lead_ns [format %.3f $lead]"
 }
 close $tap_report
+
+# each spare clock gate on the nearest tap with room for one more load
+foreach {iterm old_net} $spare_clock_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    set loads [llength [lsearch -all -inline -not [lmap load [$net getITerms] { $load isInputSignal }] 0]]
+    if {$loads >= $cts_cluster_size} continue
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  if {$best eq ""} {
+    error "clock tree: no tap with room for [[$iterm getInst] getName]"
+  }
+  $iterm connect [lindex $best 0]
+}
 
 # Port budgets follow the tree from here on, so the constraints are read again.
 set ::clock_tree_built 1

@@ -62,6 +62,13 @@ repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# Under a tight slew limit a hold buffer can leave a slow edge at an SRAM
+# input, so slew is repaired once more and hold checked again.
+if {[info exists eco_repair_after_hold] && $eco_repair_after_hold} {
+  repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+
 # Only new and resized cells move; every other cell is locked in place.
 set locked {}
 foreach inst [$block getInsts] {

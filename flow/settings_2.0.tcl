@@ -19,12 +19,31 @@ if {[info exists ::env(FLOORPLAN_STYLE)] && $::env(FLOORPLAN_STYLE) ne ""} {
 # both ends, where release 1.0's single channel served four.
 set channel_heights {stack 56.7 open_stack 68.0 columns 68.0}
 
+# Depth of the band along each bank's pin edge that holds the bank's own
+# cells, outside the pin-side halo (8 rows)
+set bank_port_depth 30.24
+set bank_port_banks {0 1 2 3}
+
 # placement
 set place_density 0.70
 
+# Take the buffer trees that placement grows behind tie cells out again
+# before repair (flow/constant_trees.tcl), since the 2.0 slew limit reaches
+# them at sign-off.
+set constant_tree_cleanup 1
+
+# The last repair on the routed layout aims this far above zero setup slack,
+# since sign-off's slow corner reads the capacitance 12% above the flow's
+# extraction. That difference cost a deep discriminator path 0.2 ns in a trial.
+set eco_setup_margin 0.25
+
+# and repairs slew once more after its hold buffers (flow/eco.tcl)
+set eco_repair_after_hold 1
+
 # Spare cells, a cluster of each kind every spare_pitch um in both
 # directions, moved to the nearest free place in the rows. Inputs are tied
-# low, and the flop takes clk from the tree and is held in reset.
+# low. The flop is a scan flop in a chain, with its reset tied high, clocked
+# through the spare clock gate, whose enable is tied low.
 set spare_pitch 180.0
 set spare_prefix spare
 set spare_cells {
@@ -36,7 +55,9 @@ set spare_cells {
   sg13g2_o21ai_1 1
   sg13g2_mux2_1 1
   sg13g2_xor2_1 1
-  sg13g2_dfrbpq_1 1
+  sg13g2_slgcp_1 1
+  sg13g2_sdfrbpq_1 1
 }
-set spare_tie_cell sg13g2_tielo
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
 set spare_tie_fanout 8

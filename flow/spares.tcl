@@ -1,5 +1,9 @@
 # Spare cells: one cluster of every kind on a square grid over the rows,
-# each cluster abutted in one row, locked, inputs on tie cells
+# each cluster abutted in one row, locked, inputs on tie cells. The spare
+# flop is a scan flop, held out of reset, which the stitching puts into a
+# chain like any other. Its clock comes through the cluster's spare clock
+# gate, whose enable is tied low and whose test enable follows scan_en, so
+# that the flop shifts with its chain and draws no clock power otherwise.
 
 set spare_count 0
 set spare_clusters 0
@@ -17,17 +21,38 @@ dict for {kind count} $spare_cells {
     set cluster_width [expr {$cluster_width + [microns [$master getWidth]]}]
   }
 }
-set tie_master [$db findMaster $spare_tie_cell]
-set tie_inputs 0
+# inputs tied low, reset pins tied high, and the pins that clock and scan
+# take over
+proc spare_pin_use {mterm} {
+  set name [$mterm getName]
+  if {[$mterm getSigType] eq "CLOCK" || $name eq "CLK"} {
+    return clock
+  }
+  switch -- $name {
+    SCD { return chain }
+    SCE { return scan_enable }
+    RESET_B { return high }
+    GCLK { return gated_clock }
+  }
+  return low
+}
+set tie_masters [dict create low [$db findMaster $spare_tie_low] high [$db findMaster $spare_tie_high]]
+set tie_inputs {low 0 high 0}
 foreach master $spare_list {
   foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && [$mterm getName] ne "CLK"} {
-      incr tie_inputs
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+    set use [spare_pin_use $mterm]
+    if {$use in {low high}} {
+      dict incr tie_inputs $use
     }
   }
 }
-set tie_count [expr {($tie_inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
-set cluster_width [expr {$cluster_width + $tie_count * [microns [$tie_master getWidth]]}]
+set tie_counts {}
+foreach level {low high} {
+  set count [expr {([dict get $tie_inputs $level] + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+  dict set tie_counts $level $count
+  set cluster_width [expr {$cluster_width + $count * [microns [[dict get $tie_masters $level] getWidth]]}]
+}
 
 # Free stretches of the rows: a row less every placement blockage over it,
 # since the legality check allows no fixed cell under one
@@ -73,6 +98,7 @@ set step_x [expr {[$core_rect dx] / double($columns)}]
 set step_y [expr {[$core_rect dy] / double($rows)}]
 set taken {}
 set clk_net [port_net $block clk]
+set scan_enable [port_net $block scan_en]
 for {set row_index 0} {$row_index < $rows} {incr row_index} {
   for {set column_index 0} {$column_index < $columns} {incr column_index} {
     set want_x [expr {[$core_rect xMin] + ($column_index + 0.5) * $step_x - $width_dbu / 2.0}]
@@ -115,8 +141,15 @@ for {set row_index 0} {$row_index < $rows} {incr row_index} {
       lappend cells [odb::dbInst_create $block $master ${prefix}_${kind}_$number]
     }
     set ties {}
-    for {set index 0} {$index < $tie_count} {incr index} {
-      lappend ties [odb::dbInst_create $block $tie_master ${prefix}_tie_$index]
+    set tie_nets {low {} high {}}
+    dict for {level count} $tie_counts {
+      for {set index 0} {$index < $count} {incr index} {
+        set tie [odb::dbInst_create $block [dict get $tie_masters $level] ${prefix}_tie_${level}_$index]
+        lappend ties $tie
+        set net [odb::dbNet_create $block [$tie getName]_out]
+        [$tie findITerm [expr {$level eq "low" ? "L_LO" : "L_HI"}]] connect $net
+        dict lappend tie_nets $level $net
+      }
     }
     set place_x $x
     foreach inst [concat $cells $ties] {
@@ -126,37 +159,47 @@ for {set row_index 0} {$row_index < $rows} {incr row_index} {
       set place_x [expr {$place_x + [[$inst getMaster] getWidth]}]
     }
 
-    # inputs on the tie cells, the flop's clock on clk
-    set tie_nets {}
-    foreach tie $ties {
-      set net [odb::dbNet_create $block [$tie getName]_lo]
-      [$tie findITerm L_LO] connect $net
-      lappend tie_nets $net
-    }
-    set loads 0
+    # the clock gate's output, if the cluster has one, clocks the flops
+    set flop_clock $clk_net
     foreach inst $cells {
+      set gated [$inst findITerm GCLK]
+      if {$gated ne "NULL"} {
+        set flop_clock [odb::dbNet_create $block [$inst getName]_gclk]
+        $gated connect $flop_clock
+      }
+    }
+
+    # inputs on the tie cells, clocks and scan enable on their nets
+    set loads {low 0 high 0}
+    foreach inst $cells {
+      set is_gate [expr {[$inst findITerm GCLK] ne "NULL"}]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getIoType] ne "INPUT"} continue
-        if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
-          $iterm connect $clk_net
-          continue
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+        set use [spare_pin_use $mterm]
+        switch -- $use {
+          clock { $iterm connect [expr {$is_gate ? $clk_net : $flop_clock}] }
+          scan_enable { $iterm connect $scan_enable }
+          chain {}
+          default {
+            set index [expr {[dict get $loads $use] / $spare_tie_fanout}]
+            $iterm connect [lindex [dict get $tie_nets $use] $index]
+            dict incr loads $use
+          }
         }
-        $iterm connect [lindex $tie_nets [expr {$loads / $spare_tie_fanout}]]
-        incr loads
       }
-      if {[[$inst getMaster] isSequential] == 0} {
+      if {[[$inst getMaster] isSequential] == 0 && !$is_gate} {
         set_dont_touch [get_cells [$inst getName]]
       }
     }
     foreach tie $ties {
       set_dont_touch [get_cells [$tie getName]]
     }
-    foreach net $tie_nets {
+    foreach net [concat {*}[dict values $tie_nets]] {
       set_dont_touch [get_nets [$net getName]]
     }
     incr spare_clusters
     incr spare_count [expr {[llength $cells] + [llength $ties]}]
   }
 }
-puts "spares: $spare_clusters clusters of [llength $spare_list] cells and $tie_count tie cells, $cluster_width um wide"
+puts "spares: $spare_clusters clusters of [llength $spare_list] cells and [tcl::mathop::+ {*}[dict values $tie_counts]] tie cells, $cluster_width um wide"

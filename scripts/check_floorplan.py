@@ -33,7 +33,7 @@ STACK_ORIENTATIONS = {0: "N", 1: "FS", 2: "N", 3: "FS"}
 SPARE_PREFIX = "spare_"
 SPARE_PITCH_MAX = 200.0
 SPARE_REACH = 200.0
-SPARE_TIE = "sg13g2_tielo"
+SPARE_TIES = ("sg13g2_tielo", "sg13g2_tiehi")
 
 failures = []
 notes = []
@@ -491,7 +491,7 @@ def check_spares(design, sizes, values, kinds, spare_list):
     drivers = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
-            if inst in components and components[inst]["master"] == SPARE_TIE:
+            if inst in components and components[inst]["master"] in SPARE_TIES:
                 drivers[net] = inst
     inputs = {}
     for net, connections in design["nets"].items():
@@ -509,14 +509,14 @@ def check_spares(design, sizes, values, kinds, spare_list):
                 fail(f"spare cluster {cluster}: {found.get(kind, 0)} of {kind}, target {count}")
             counts[kind] += found.get(kind, 0)
         for name, component in members:
-            if component["master"] == SPARE_TIE:
+            if component["master"] in SPARE_TIES:
                 continue
             for pin, net in inputs.get(name, {}).items():
-                if pin in ("CLK", "Q", "X", "Y"):
+                if pin in ("CLK", "SCD", "SCE", "Q", "X", "Y"):
                     continue
                 if net not in drivers:
                     fail(f"spare {name}: input {pin} on {net}, not on a spare tie cell")
-            if component["master"].startswith("sg13g2_dfrbp") and "CLK" not in inputs.get(name, {}):
+            if re.match(r"sg13g2_s?dfrbp", component["master"]) and "CLK" not in inputs.get(name, {}):
                 fail(f"spare {name}: no clock")
 
     # Largest distance, along the routing grid, from a free row point to the
