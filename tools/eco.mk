@@ -30,13 +30,20 @@ ECO_TWINS   := sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2
 .PHONY: eco-sources eco-synth eco-edits eco-route eco-gds eco-views eco-signoff released-gds-check
 
 # patched copy of the RTL and testbench; the file list points into the copy
+# The copy is made beside the old one and replaces it only when it differs,
+# so that a run reading the old one meanwhile never sees it half written.
 eco-sources:
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl tb $(ECO_SRC)/
+	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
+	@cp -r rtl tb $(ECO_SRC).new/
 	@for file in $(ECO_PATCHES); do \
-	  patch -s -p1 -d $(ECO_SRC) < $$file || { echo "eco: $$file does not apply"; exit 1; }; \
+	  patch -s -p1 -d $(ECO_SRC).new < $$file || { echo "eco: $$file does not apply"; exit 1; }; \
 	done
-	@sed 's|^rtl/|$(ECO_SRC)/rtl/|' rtl/files.f > $(ECO_SRC)/rtl/files.f
+	@sed 's|^rtl/|$(ECO_SRC)/rtl/|' rtl/files.f > $(ECO_SRC).new/rtl/files.f
+	@if diff -rq $(ECO_SRC) $(ECO_SRC).new > /dev/null 2>&1; then \
+	  rm -rf $(ECO_SRC).new; \
+	else \
+	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); \
+	fi
 	@echo "eco: $(ECO_PATCHES) applied in $(ECO_SRC)"
 
 eco-synth: eco-sources
