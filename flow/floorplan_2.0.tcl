@@ -230,42 +230,6 @@ foreach inst $macros {
   create_blockage -region [list $left $bottom $right $top]
 }
 
-# Each bank's own cells (read capture, address select, clock gate) stay in a
-# band along its pin edge. Placement otherwise pulled bank 0's read capture
-# into the channel, 600 um from its pins, and halved its read-path margin.
-if {$bank_port_depth > 0} {
-  dict for {bank inst} $banks {
-    if {[lsearch -exact $bank_port_banks $bank] < 0} continue
-    set box [$inst getBBox]
-    set left [$box xMin]
-    set right [$box xMax]
-    if {[$inst getOrient] eq "MX"} {
-      set bottom [expr {[$box yMax] + [dbu $halo_pin_side]}]
-      set top [expr {$bottom + [dbu $bank_port_depth]}]
-    } else {
-      set top [expr {[$box yMin] - [dbu $halo_pin_side]}]
-      set bottom [expr {$top - [dbu $bank_port_depth]}]
-    }
-    set region [odb::dbRegion_create $block bank_${bank}_ports]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $left $bottom $right $top
-    set group [odb::dbGroup_create $region bank_${bank}_ports]
-    set members 0
-    foreach cell [$block getInsts] {
-      if {[[$cell getMaster] isBlock]} continue
-      set name [string map {\\ ""} [$cell getName]]
-      if {[regexp "^(u_bank_${bank}|g_bank\\\[${bank}\\\]\\.u_bank)\\." $name]} {
-        $group addInst $cell
-        incr members
-      }
-    }
-    if {!$members} {
-      error "floorplan: no cells of bank $bank for its port region"
-    }
-    puts "floorplan: bank $bank port region holds $members cells"
-  }
-}
-
 # In the column floorplan the gaps between the columns carry every
 # south-north net, so partial blockages keep their vertical tracks free.
 if {$floorplan_style eq "columns"} {

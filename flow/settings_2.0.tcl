@@ -19,11 +19,6 @@ if {[info exists ::env(FLOORPLAN_STYLE)] && $::env(FLOORPLAN_STYLE) ne ""} {
 # both ends, where release 1.0's single channel served four.
 set channel_heights {stack 56.7 open_stack 68.0 columns 68.0}
 
-# Depth of the band along each bank's pin edge that holds the bank's own
-# cells, outside the pin-side halo (8 rows)
-set bank_port_depth 30.24
-set bank_port_banks {0 1 2 3}
-
 # placement
 set place_density 0.70
 

@@ -512,7 +512,7 @@ def check_spares(design, sizes, values, kinds, spare_list):
             if component["master"] in SPARE_TIES:
                 continue
             for pin, net in inputs.get(name, {}).items():
-                if pin in ("CLK", "SCD", "SCE", "Q", "X", "Y"):
+                if pin in ("CLK", "SCD", "SCE", "GCLK", "Q", "X", "Y"):
                     continue
                 if net not in drivers:
                     fail(f"spare {name}: input {pin} on {net}, not on a spare tie cell")

@@ -3,10 +3,13 @@
 include = ["signoff/lodos_fex.limits.toml", "signoff/lodos_fex_block.toml", "signoff/lodos_fex_2.0_power.toml"]
 design = "eco/lodos_fex_eco.json"
 
+[vars]
+run = "r2"                           # the flow's run folder, -D run=NAME for another
+
 [files]
-synth = "build/flow/r2/synth/lodos_fex.v"
-def = "build/flow/r2/layout/final.def"
-gds = "build/flow/r2/layout/final.gds"
+synth = "build/flow/$run/synth/lodos_fex.v"
+def = "build/flow/$run/layout/final.def"
+gds = "build/flow/$run/layout/final.gds"
 
 # The slew limit of release 2.0 stands in both modes.
 [[mode]]
