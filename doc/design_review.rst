@@ -367,3 +367,94 @@ on release 1.0, unless the row names another check.
      - Reworded: the flag takes priority from the edge at which it arrives
        through its synchronizer.
      - trials with ``rst_n`` falling after service
+
+Review of the release 2.0 outline
+---------------------------------
+
+Release 2.0 lays the release 1.1 RTL out again in a die of 85% of release
+1.0's, with the banks stacked in the middle, spare cells and a block slew
+limit. The specification's section *Release 2.0 outline* was reviewed from
+the requirements and the specification alone, with the three floorplan
+trials at global route and a first routed layout of the chosen floorplan at
+hand. The review worked the floorplan's traffic, the longest wires at the
+slow corner, scan balance and hold at the new sizes, the area arithmetic,
+the spare plan and the power goal through the documents and those layouts.
+It found two faults, one loss of margin and three wrong or missing
+statements. The stall and
+strobe broadcasts (+1.22 ns at global route), APB timing, hold into the SRAM
+inputs (+0.11 ns at the fast corner), scan balance and the lockup latches,
+the spare distance, the tie fanout and the die arithmetic held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - Bank 0 faces the south band, yet placement put 45 of its 48
+       read-capture flops in the channel, on the far side of banks 0 and 1.
+       Every ``A_DOUT`` bit ran around the stack through up to three repair
+       buffers, and bank 0's read path kept +0.50 ns at the slow corner
+       against +1.04 ns in release 1.0.
+     - medium
+     - Not fixed. Placement regions that kept each bank's own cells along
+       its pin edge were tried: bank 0 gained only 0.1 ns, banks 1 and 2 lost
+       0.7 ns, and the clock tree grew by some 300 buffers, 1 mW over the
+       power target. Bank 0's read path keeps about +0.4 ns in the flow's
+       timing and a positive sign-off slack. The specification states it.
+     - sign-off slack on the final layout; regions trial in the outline
+       record
+   * - O2
+     - "71.6 um is ample for two banks" was wrong. The channel held 3,060 of
+       the 3,742 tracks over the adjusted capacity, because over the stack's
+       height it is the only east-west passage below Metal5, and bank 0's
+       read nets ran through it.
+     - low
+     - The specification now gives the cause and sizes the channel as 18
+       rows of demand. Global route of the final layout has 1,345 edges and
+       3,136 tracks over the adjusted capacity, nearly all in the channel,
+       and none over the real capacity. Detailed routing ends with no
+       violation.
+     - global and detailed route of the final layout (outline record)
+   * - O3
+     - The power goal of 23.36 mW is release 1.0's own figure. The 54 spare
+       flops on the free-running clock and the repair buffers of the slew
+       limit add power that the plan did not budget. The first routed
+       layout drew 23.51 mW at the sign-off workload, 0.40 mW of it in the
+       spare flops.
+     - high
+     - Each spare flop is clocked through a spare clock gate of its cluster,
+       with the enable tied low and the test enable on ``scan_en``, hung on
+       the finished tree so that the tree balances no branch for it. The
+       gate draws about 2 uW where the free-running flop drew 7.5 uW.
+     - sign-off power goal on the final layout
+   * - O4
+     - The spare flops were plain flops outside the chains, so an ECO that
+       used one would add a register that no chain reaches.
+     - medium
+     - The spare flops are scan flops with the reset tied high, stitched
+       into the chains like the others (8 chains of 707 to 708 flops). The
+       gate of O3 passes the clock while ``scan_en`` is 1.
+     - scan shift check on the final netlist, floorplan check
+   * - O5
+     - The area budget took the free rows as 978,175 um2 and the cells as
+       649,557 um2 (66.4%). The routed layout has 970,416 um2 of free rows,
+       since the strips between back-to-back banks hold no row, and about
+       661,700 um2 of cells (68.2%), mostly more hold buffers and wire.
+     - low
+     - The specification gives the free rows from the floorplan and the
+       final density, 67.3%, from the floorplan check.
+     - floorplan check on the final layout (its utilization line)
+   * - O6
+     - Smaller statements: no run record of the trials, an IR projection of
+       0.1% where the stated basis gives 0.062%, 66.2% for 66.3%, banks
+       back to back 20 um apart for 21.08 um, and a channel of 68 um "on
+       whole rows" that is 71.56 um from rounding both bank rows.
+     - low
+     - Corrected in the specification. The trials are recorded with their
+       pictures and figures.
+     - the outline record

@@ -626,20 +626,22 @@ Area
 The budget starts from release 1.0's final cell area, which already holds the
 clock tree and the hold and repair buffers::
 
-    standard cells     639,857 um2 (release 1.0 final) + 9,700 um2 spares = 649,557 um2
+    standard cells     639,857 um2 (release 1.0 final) + 12,540 um2 spares = 652,397 um2
     macros             4 x 596.48 x 118.78 + 784.48 x 118.78              = 376,580 um2
-    halos              4 x 11,623 + 14,443                                 =  60,934 um2
     core               1,457.28 x 971.46 um (257 rows, 3,036 sites)        = 1,415,689 um2
-    free rows          1,415,689 - 376,580 - 60,934                        = 978,175 um2
-    cell density       649,557 / 978,175                                   = 66.4%
+    free rows          core less macros, halos and the strips between
+                       back-to-back banks (floorplan DEF)                  = 970,416 um2
+    cell density       652,397 / 970,416                                   = 67.2%
     die                core plus 10.08 um and 11.34 um margins = 1,477.44 x 994.14 um
                                                                            = 1,468,782 um2
 
 The die is 84.9% of release 1.0's, so four instances save 1.05 mm2 of the
 chip. At the floorplan the synthesized cells with their scan twins and the
-macros fill 66.2% of the core, against 56% in release 1.0. A density of 66%
-routes on Metal1 to Metal5 as long as no channel concentrates the buses, which
-is what the floorplan below is for.
+macros fill 66.3% of the core, against 56% in release 1.0. The final layout
+has 67.3% (floorplan check), close to the budget, with more hold buffers and
+the slew limit's repair buffers, but fewer clock buffers. A density near 68% routes on Metal1 to Metal5 as long
+as no channel concentrates the buses, which is what the floorplan below is
+for.
 
 Floorplan
 ~~~~~~~~~
@@ -668,19 +670,30 @@ about 420 um on either side::
 
 Bank 0 faces the south band and bank 3 the north band, so their ports sit in
 bands that span the die. Banks 1 and 2 face each other across one channel
-that opens to both side columns. The outer banks' ports thus need no channel,
-and the one channel serves two banks through two mouths where release 1.0's
-served four. Banks 0 and 1, and 2 and 3, stand back to back 20 um apart, which
-the halos fill. Release 1.0's global route put its overflow at the mouths of
-its channel, about a third over capacity at 49 um and clear at 71.6 um with
-four banks, so 68 um rounded up to whole rows (71.56 um) is ample for two.
+that opens to both side columns. Over the stack's height the channel is the
+only east-west passage below Metal5, so it carries more than the ports of
+banks 1 and 2, and it is where global routing finds nearly all its demand
+above the adjusted capacity. Its height is 18 rows (68.04 um) of demand, and
+rounding the bank rows up to whole rows makes it 71.56 um.
+
+Placement puts most of bank 0's read-capture register in the channel rather
+than beside bank 0's pins, so each ``A_DOUT`` bit runs around the stack
+through repair buffers. That read path keeps about 0.4 ns at the slow corner
+in the flow's timing, against 1.2 ns in release 1.0, and sign-off holds it.
+Placement regions that kept each bank's own cells along its pin edge were
+tried and not kept. They cleared most of the channel's demand, but bank 0's
+read path gained only 0.1 ns, banks 1 and 2 lost 0.7 ns, and the clock tree
+grew by some 300 buffers, which put the power 1 mW over its target
+(*Release 2.0 outline: floorplan trials at global route*).
 
 The stack column starts at x = 430.56 um in the core, and the banks stand at
-rows 120.96, 260.82, 461.16 and 601.02 um. The FIFO keeps its place under the
-north edge at row 808.92 um, and the pins keep their edges and order, with
-the west edge ranges following the new band heights. The halos stay 5 um on a
-macro's pin edge and 10 um elsewhere. Global routing of this floorplan and of
-two others at the same outline is compared in the run record of the outline.
+rows 120.96, 260.82, 461.16 and 601.02 um, so banks 0 and 1, and 2 and 3,
+stand back to back 21.08 um apart. The FIFO keeps its place under the north
+edge at row 808.92 um, and the pins keep their edges and order, with the
+west edge ranges following the new band heights. The halos stay 5 um on a
+macro's pin edge and 10 um elsewhere. Global routing of this floorplan and
+of two others at the same outline is compared in the run record of the
+outline.
 
 Power grid
 ~~~~~~~~~~
@@ -688,11 +701,11 @@ Power grid
 The grid of release 1.0 carries over unchanged in pitch and width: Metal1
 rails, Metal5 straps of 1.8 um at 45.36 um, and TopMetal1 straps of 3 um at
 50 um as the supply pins, with the Metal5 macro grid over each SRAM. The
-narrower die has 29 TopMetal1 pins per net. The cell density rises by about
-a third, so the drop rises in proportion, from 0.048% in release 1.0 to an
-expected 0.1%, far inside the 3% limit. The IR analysis is fed where the
-chip's TopMetal2 straps cross the pins, every 100 um per net, as for release
-1.0.
+narrower die has 29 TopMetal1 pins per net. The cell density rises from
+51.6% to about 68%, and the drop rises in proportion, from 0.048% in release
+1.0 to about 0.063%, far inside the 3% limit. The IR analysis is fed where
+the chip's TopMetal2 straps cross the pins, every 100 um per net, as for
+release 1.0.
 
 Spare cells
 ~~~~~~~~~~~
@@ -702,37 +715,50 @@ A cluster of spare cells stands at each point of a 9 by 6 grid over the core
 locked there before global placement. Each cluster holds the kinds that the
 block's likely fixes need:
 
-==================  =====  ==============================================
-cell                count  typical use
-==================  =====  ==============================================
-``sg13g2_inv_2``    2      inverting a control, a polarity fix
-``sg13g2_buf_4``    1      driving a long or added net
-``sg13g2_nand2_1``  2      gating a condition
-``sg13g2_nor2_1``   2      gating a condition
-``sg13g2_a21oi_1``  1      adding a term to a next-state equation
-``sg13g2_o21ai_1``  1      adding a term to a next-state equation
-``sg13g2_mux2_1``   1      selecting a value, a bypass
-``sg13g2_xor2_1``   1      a compare or a parity bit
-``sg13g2_dfrbpq_1`` 1      a register, a pipeline stage
-``sg13g2_tielo``    3      input tie-offs
-==================  =====  ==============================================
+====================  =====  ==============================================
+cell                  count  typical use
+====================  =====  ==============================================
+``sg13g2_inv_2``      2      inverting a control, a polarity fix
+``sg13g2_buf_4``      1      driving a long or added net
+``sg13g2_nand2_1``    2      gating a condition
+``sg13g2_nor2_1``     2      gating a condition
+``sg13g2_a21oi_1``    1      adding a term to a next-state equation
+``sg13g2_o21ai_1``    1      adding a term to a next-state equation
+``sg13g2_mux2_1``     1      selecting a value, a bypass
+``sg13g2_xor2_1``     1      a compare or a parity bit
+``sg13g2_slgcp_1``    1      the spare flop's clock gate, or a new gated
+                             branch
+``sg13g2_sdfrbpq_1``  1      a register, a pipeline stage
+``sg13g2_tielo``      3      input tie-offs
+``sg13g2_tiehi``      1      the spare flop's reset
+====================  =====  ==============================================
 
-A cluster is 47.5 um of one row (180 um2), and the 54 clusters add 9,700 um2.
-Every input of a spare gate is tied low through a ``sg13g2_tielo`` in its own
-cluster, at most eight inputs to a tie cell (the kit's fanout limit), so an
-ECO cuts one tie connection and joins the new net in metal alone. The spare
-flop's ``CLK`` is on ``clk`` from the start, so that the clock tree is built
-and balanced with it and an ECO never needs a new clock branch. Its ``D`` and
-``RESET_B`` are tied low, which holds it in reset with ``Q`` at 0. An ECO that
-needs a reset reconnects ``RESET_B`` to the nearest core reset net. The spare
-flops are plain flops outside the scan chains, so that the chains, their
-balance and the test patterns do not depend on them. The cost is that a spare
-flop taken into use is not scan-tested.
+A cluster with its tie cells is 61.44 um of one row (232 um2), and the 54
+clusters add 12,540 um2. Every input of a spare gate is tied low
+through a ``sg13g2_tielo`` in its own cluster, at most eight inputs to a tie
+cell (the kit's fanout limit), so an ECO cuts one tie connection and joins
+the new net in metal alone.
+
+The spare flop is a scan flop. The chain stitching takes it like any other
+flop, so the chains hold 707 to 708 flops, and a spare flop taken into use
+by an ECO is already scan-tested. Its ``D`` is tied low and its ``RESET_B``
+high. Its clock comes from the cluster's spare clock gate, whose ``CLK`` is
+on ``clk``, whose enable is tied low and whose test enable is ``scan_en``.
+The gate leaves ``clk`` while the tree is built and is then hung on the
+nearest tree net with room for one more load, so the tree balances no branch
+for a flop that does nothing. Built with the gates on it, the tree had 140
+more buffers. The flop shifts with its chain, and the flow's hold repair
+covers its clock, which comes a gate delay late. In functional mode only the
+gate's clock pin draws power (about 2 uW, where a free-running flop draws
+7.5 uW). An ECO that uses the
+flop ties the gate's enable high or drives it from the new logic, and one
+that needs a reset moves ``RESET_B`` to the nearest core reset net.
 
 With the stack and the FIFO in the way, the farthest point of the rows lies
-181 um, measured along the routing grid, from the nearest spare of each kind.
-The floorplan check counts the spares of each cluster, checks that they are
-locked and tied, and fails above 200 um.
+187 um, measured along the routing grid, from the nearest spare of
+each kind. The floorplan check counts the spares of each cluster, checks
+that they are locked and tied, and fails above 200 um. The integrator's list
+of spares and their places is a view of the release.
 
 Slew limit
 ~~~~~~~~~~
@@ -742,5 +768,13 @@ with a 2.2 ns slew, within the library's 2.51 ns because the flow set no
 tighter limit. Release 2.0 sets ``set_max_transition`` in its own
 constraints, read by repair and by sign-off in both modes. Data nets are held
 to 15% of the ``clk`` period, 1.07 ns. A figure of 1.2 ns would be 16.8% of
-the period, looser than that cap. Clock nets are held to 0.6 ns. Releases 1.0
-and 1.1 keep their constraints, so that they rebuild as released.
+the period, looser than that cap. Clock nets are held to 0.6 ns at the slow
+corner. Sign-off's own bar of 150 ps at the registers' clock pins at the
+typical corner is tighter and binds the tree. Releases 1.0 and 1.1 keep
+their constraints, so that they rebuild as released.
+
+The limit reaches nets that the flow does not time. Timing-driven placement
+grows buffer and inverter trees behind tie cells, and the flow, which times
+no constant net, never sizes them, while sign-off checks their slew. The 2.0
+flow takes these trees out before repair and puts every load back on a tie
+cell of its value (618 buffers and inverters in the final layout).

@@ -32,6 +32,15 @@ release-6      36           sign-off, PASS      +0.197  0       +0.086  0       
 eco-1          36           ECO sign-off        +0.197  0       +0.086  0         0      34,002  ``eco-1.1.rst``
 eco-2          36           ECO sign-off        +0.197  0       +0.086  0         0      34,002  ``eco-1.1.rst``
 release-7      36           sign-off, PASS x2   +0.197  0       +0.086  0         0      34,002  ``release-1.1.rst``
+r2-columns     36           global route        +0.077  0       +0.070  50 edges  n/a    n/a     ``outline-2.0.rst``
+r2-stack       36           global route        +0.432  0       +0.099  0         n/a    n/a     ``outline-2.0.rst``
+r2-open_stack  36           global route        +0.169  0       +0.100  0         n/a    n/a     ``outline-2.0.rst``
+r2 (first)     36           sign-off checks     pass    0       pass    0         0      n/a     ``outline-2.0.rst``
+r2-fix         36           sign-off checks     -0.142  n/a     +0.083  0         0      n/a     ``outline-2.0.rst``
+r2-fix2        36           sign-off checks     +0.106  0       +0.080  0         0      n/a     ``outline-2.0.rst``
+r2-fix4        36           sign-off checks     +0.074  0       +0.057  0         0      n/a     ``outline-2.0.rst``
+r2-v2          36           sign-off checks     +0.288  0       +0.094  1 edge    0      n/a     ``outline-2.0.rst``
+r2-v1          36           sign-off checks     +0.116  0       +0.100  0         0      n/a     ``outline-2.0.rst``
 =============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
 
 WNS and TNS are in ns. Placement rows use ideal clocks and placement
@@ -58,3 +67,12 @@ from a recording run of the figure checks alone on the same layout.
 Release run 7 is release 1.1 (commit 5b1a98f): from a clean checkout it built
 and signed off release 1.0 (34,000 cells, the same figures as release run 6)
 and then the ECO, both under the release bars, and both passed.
+
+The r2 rows are release 2.0's layouts in the smaller outline
+(``signoff/lodos_fex_2.0.toml``). The three trial rows stop at global route
+and give the flow's own slack after repair; their overflow column counts
+edges over the real capacity. The later rows give sign-off's setup and hold
+from runs of some checks only, not under the release bars, and "0" in the
+DRC column is the router's count. Run r2-v1 is the final layout of release
+2.0, rebuilt byte for byte as run ``r2``.
+
