@@ -57,7 +57,7 @@ proc clock_root {net} {
 # flops and their clocks
 set flops {}
 foreach inst [$block getInsts] {
-  if {![is_scan_flop $inst]} continue
+  if {![is_scan_flop $inst] || [string match spare_* [$inst getName]]} continue
   lappend flops $inst
   set clock_of($inst) [clock_root [[$inst findITerm CLK] getNet]]
 }

@@ -15,17 +15,28 @@ if {[info exists ::env(FLOORPLAN_STYLE)] && $::env(FLOORPLAN_STYLE) ne ""} {
   set floorplan_style $::env(FLOORPLAN_STYLE)
 }
 
-# Channel heights by style. A stack channel serves two banks and opens at
-# both ends, where release 1.0's single channel served four.
-set channel_heights {stack 56.7 open_stack 68.0 columns 68.0}
+# Channel heights by style. The open stack's channel carries the ports of
+# banks 1 and 2 and every east-west net over the stack's height.
+set channel_heights {stack 56.7 open_stack 86.0 columns 68.0}
 
 # placement
 set place_density 0.70
+
+# Global-route capacity held back per layer. The stack channel is the only
+# east-west passage below Metal5 over the stack's height, and at release
+# 1.0's 0.5 on Metal3 it overflowed at its west mouth.
+set layer_adjustments {Metal1 0.3 Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15}
 
 # Take the buffer trees that placement grows behind tie cells out again
 # before repair (flow/constant_trees.tcl), since the 2.0 slew limit reaches
 # them at sign-off.
 set constant_tree_cleanup 1
+
+# clock tree
+# At 200 um between its cells the tree strung repeaters along its trunks:
+# 1,552 buffers and 3.1 ns of latency. At 500 um it had 1,159 buffers and
+# 1.9 ns with the same slew at the registers, for 15% less clock power.
+set cts_buffer_distance 500.0
 
 # The last repair on the routed layout aims this far above zero setup slack,
 # since sign-off's slow corner reads the capacitance 12% above the flow's
@@ -37,8 +48,8 @@ set eco_repair_after_hold 1
 
 # Spare cells, a cluster of each kind every spare_pitch um in both
 # directions, moved to the nearest free place in the rows. Inputs are tied
-# low. The flop is a scan flop in a chain, with its reset tied high, clocked
-# through the spare clock gate, whose enable is tied low.
+# low. The flop is a scan flop outside the chains, with its reset tied high,
+# clocked through the spare clock gate, whose enable is tied low.
 set spare_pitch 180.0
 set spare_prefix spare
 set spare_cells {

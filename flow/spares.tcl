@@ -1,9 +1,8 @@
 # Spare cells: one cluster of every kind on a square grid over the rows,
 # each cluster abutted in one row, locked, inputs on tie cells. The spare
-# flop is a scan flop, held out of reset, which the stitching puts into a
-# chain like any other. Its clock comes through the cluster's spare clock
-# gate, whose enable is tied low and whose test enable follows scan_en, so
-# that the flop shifts with its chain and draws no clock power otherwise.
+# flop is a scan flop outside the chains, held out of reset. Its clock comes
+# through the cluster's spare clock gate, whose enable is tied low and whose
+# test enable follows scan_en, so that it draws no clock power in use.
 
 set spare_count 0
 set spare_clusters 0
@@ -28,11 +27,12 @@ proc spare_pin_use {mterm} {
   if {[$mterm getSigType] eq "CLOCK" || $name eq "CLK"} {
     return clock
   }
-  switch -- $name {
-    SCD { return chain }
-    SCE { return scan_enable }
-    RESET_B { return high }
-    GCLK { return gated_clock }
+  set is_gate [expr {[[$mterm getMaster] findMTerm GCLK] ne "NULL"}]
+  if {$name eq "SCE" && $is_gate} {
+    return scan_enable
+  }
+  if {$name eq "RESET_B"} {
+    return high
   }
   return low
 }
@@ -180,7 +180,6 @@ for {set row_index 0} {$row_index < $rows} {incr row_index} {
         switch -- $use {
           clock { $iterm connect [expr {$is_gate ? $clk_net : $flop_clock}] }
           scan_enable { $iterm connect $scan_enable }
-          chain {}
           default {
             set index [expr {[dict get $loads $use] / $spare_tie_fanout}]
             $iterm connect [lindex [dict get $tie_nets $use] $index]

@@ -453,7 +453,8 @@ def check_chains(design, values, chain_file):
         spread = (max(lengths) - min(lengths)) / mean
         if spread > CHAIN_BALANCE:
             fail(f"scan chains of {min(lengths)} to {max(lengths)} flops differ by {100 * spread:.1f}%")
-        scan_flops = sum(1 for component in components.values() if is_scan_flop(component["master"]))
+        scan_flops = sum(1 for name, component in components.items()
+                         if is_scan_flop(component["master"]) and not name.startswith(SPARE_PREFIX))
         plain_flops = sum(1 for name, component in components.items()
                           if re.match(r"sg13g2_dfrbp", component["master"]) and not name.startswith(SPARE_PREFIX))
         if plain_flops:

@@ -163,7 +163,8 @@ def prepare(args):
     tracer = ClockTracer(inputs, instances, cells)
 
     # every scan flop of the netlist is on a chain, with its clock traced to a port
-    scan_flops = {name for name, (cell, pins) in instances.items() if "SCD" in pins}
+    # spare flops (release 2.0) stand outside the chains until an ECO uses one
+    scan_flops = {name for name, (cell, pins) in instances.items() if "SCD" in pins and not name.startswith("spare_")}
     listed = [name for flops in chains.values() for name in flops]
     if len(set(listed)) != len(listed):
         stop(f"{args.chains}: a flop is listed twice")

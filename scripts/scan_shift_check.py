@@ -79,7 +79,8 @@ def prepare(args):
     instances, netlist = read_netlist(args.netlist)
     if len(set(listed)) != len(listed):
         stop(f"{args.chains}: a flop is listed twice")
-    missing = sorted(netlist - set(listed))
+    # spare flops (release 2.0) stand outside the chains until an ECO uses one
+    missing = sorted(name for name in netlist - set(listed) if not name.startswith("spare_"))
     unknown = sorted(set(listed) - netlist)
     if missing:
         stop(f"{len(missing)} scan flops of the netlist are in no chain, first {missing[0]}")
