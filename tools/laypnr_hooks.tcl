@@ -6,7 +6,12 @@ proc tool_options {command} {
     clock_tree_synthesis {
       # Without a bound the tree builder spends skew on timing. Copies of
       # plain gates in the clock network are barred for the equivalence checks.
-      return [list -max_skew $::cts_max_skew -no_gate_clones]
+      set options [list -max_skew $::cts_max_skew -no_gate_clones]
+      # a release may bound the slew at the registers' clock pins
+      if {[info exists ::cts_sink_slew]} {
+        lappend options -max_sink_slew $::cts_sink_slew
+      }
+      return $options
     }
   }
   return {}
