@@ -38,6 +38,11 @@ set constant_tree_cleanup 1
 # 1.9 ns with the same slew at the registers, for 15% less clock power.
 set cts_buffer_distance 500.0
 
+# Sign-off holds the slew at the registers' clock pins to 150 ps at the
+# typical corner, and a tree that aimed at 167 ps at the slow corner left
+# seven pins at 155 ps.
+set cts_sink_slew 0.14
+
 # The last repair on the routed layout aims this far above zero setup slack,
 # since sign-off's slow corner reads the capacitance 12% above the flow's
 # extraction. That difference cost a deep discriminator path 0.2 ns in a trial.
