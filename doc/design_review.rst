@@ -414,11 +414,12 @@ the spare distance, the tie fanout and the die arithmetic held.
        height it is the only east-west passage below Metal5, and bank 0's
        read nets ran through it.
      - low
-     - The specification now gives the cause and sizes the channel as 18
-       rows of demand. Global route of the final layout has 1,345 edges and
-       3,136 tracks over the adjusted capacity, nearly all in the channel,
-       and none over the real capacity. Detailed routing ends with no
-       violation.
+     - The specification gives the cause. In a later layout the channel's
+       west mouth went over its real capacity, so the channel is 86.68 um
+       high and global routing holds back less of Metal3. Global route of the
+       final layout has 2,415 edges and 4,695 tracks over the adjusted
+       capacity, most of them in the channel, and none over the real one.
+       Detailed routing ends with no violation.
      - global and detailed route of the final layout (outline record)
    * - O3
      - The power goal of 23.36 mW is release 1.0's own figure. The 54 spare
@@ -436,10 +437,14 @@ the spare distance, the tie fanout and the die arithmetic held.
      - The spare flops were plain flops outside the chains, so an ECO that
        used one would add a register that no chain reaches.
      - medium
-     - The spare flops are scan flops with the reset tied high, stitched
-       into the chains like the others (8 chains of 707 to 708 flops). The
-       gate of O3 passes the clock while ``scan_en`` is 1.
-     - scan shift check on the final netlist, floorplan check
+     - The spare flops are scan flops with the reset tied high. Stitched
+       into the chains they left 53 unconstrained ``SCD`` endpoints behind
+       them in sign-off, because their clock gate is shut in functional
+       mode, so they stay out of the chains. The specification gives the
+       metal-only steps by which an ECO that uses one links it into the
+       nearest chain.
+     - sign-off constrained check (outline record); floorplan check counts
+       the spares and the chains
    * - O5
      - The area budget took the free rows as 978,175 um2 and the cells as
        649,557 um2 (66.4%). The routed layout has 970,416 um2 of free rows,

@@ -626,20 +626,20 @@ Area
 The budget starts from release 1.0's final cell area, which already holds the
 clock tree and the hold and repair buffers::
 
-    standard cells     639,857 um2 (release 1.0 final) + 12,540 um2 spares = 652,397 um2
+    standard cells     639,857 um2 (release 1.0 final) + 12,930 um2 spares = 652,787 um2
     macros             4 x 596.48 x 118.78 + 784.48 x 118.78              = 376,580 um2
     core               1,457.28 x 971.46 um (257 rows, 3,036 sites)        = 1,415,689 um2
     free rows          core less macros, halos and the strips between
-                       back-to-back banks (floorplan DEF)                  = 970,416 um2
-    cell density       652,397 / 970,416                                   = 67.2%
+                       back-to-back banks (floorplan DEF)                  = 970,400 um2
+    cell density       652,787 / 970,400                                   = 67.3%
     die                core plus 10.08 um and 11.34 um margins = 1,477.44 x 994.14 um
                                                                            = 1,468,782 um2
 
 The die is 84.9% of release 1.0's, so four instances save 1.05 mm2 of the
 chip. At the floorplan the synthesized cells with their scan twins and the
 macros fill 66.3% of the core, against 56% in release 1.0. The final layout
-has 67.3% (floorplan check), close to the budget, with more hold buffers and
-the slew limit's repair buffers, but fewer clock buffers. A density near 68% routes on Metal1 to Metal5 as long
+has 66.0% by the floorplan check's measure, close to the budget, with more
+hold buffers and the slew limit's repair buffers but fewer clock buffers. A density near 68% routes on Metal1 to Metal5 as long
 as no channel concentrates the buses, which is what the floorplan below is
 for.
 
@@ -658,13 +658,13 @@ about 420 um on either side::
      +----------------------------------------------------------------+
      |      output stage (43.8 um band)                               |
      |      [ FIFO 256x64, MX, pins toward the north pins ]           |
-     |  register file, extractor, record packer (north band, 74 um)   |
+     |  register file, extractor, record packer (north band, 70 um)   |
      |            [bank 3, MX, pins up to the north band]             |
      |  west      [bank 2, R0, pins down]                   east      |
-     |  column    ===== channel (71.6 um): banks 1 and 2 ====  column |
+     |  column    ===== channel (86.7 um): banks 1 and 2 ====  column |
      |  420 um    [bank 1, MX, pins up]                     420 um    |
      |            [bank 0, R0, pins down to the south band]           |
-     |  capture, discriminators, sample packer (south band, 116 um)   |
+     |  capture, discriminators, sample packer (south band, 105 um)   |
      +----------------------------------------------------------------+
      south  smp_* pins in channel order      west: APB, ts_sync, scan, clk, rst_n
 
@@ -673,8 +673,13 @@ bands that span the die. Banks 1 and 2 face each other across one channel
 that opens to both side columns. Over the stack's height the channel is the
 only east-west passage below Metal5, so it carries more than the ports of
 banks 1 and 2, and it is where global routing finds nearly all its demand
-above the adjusted capacity. Its height is 18 rows (68.04 um) of demand, and
-rounding the bank rows up to whole rows makes it 71.56 um.
+above the adjusted capacity. At 71.56 um, release 1.0's height, global
+routing left 33 edges at its west mouth over their real capacity. It is
+therefore 86.68 um high (86 um, rounded up to whole rows), and global
+routing holds back only 0.35 of Metal3 in place of release 1.0's 0.5, since
+Metal3 and Metal1 carry the channel's east-west nets. A partial placement
+blockage over the channel, as over release 1.0's gaps, was tried and left
+72 cells off the site grid in legalization.
 
 Placement puts most of bank 0's read-capture register in the channel rather
 than beside bank 0's pins, so each ``A_DOUT`` bit runs around the stack
@@ -687,7 +692,7 @@ grew by some 300 buffers, which put the power 1 mW over its target
 (*Release 2.0 outline: floorplan trials at global route*).
 
 The stack column starts at x = 430.56 um in the core, and the banks stand at
-rows 120.96, 260.82, 461.16 and 601.02 um, so banks 0 and 1, and 2 and 3,
+rows 109.62, 249.48, 464.94 and 604.80 um, so banks 0 and 1, and 2 and 3,
 stand back to back 21.08 um apart. The FIFO keeps its place under the north
 edge at row 808.92 um, and the pins keep their edges and order, with the
 west edge ranges following the new band heights. The halos stay 5 um on a
@@ -706,6 +711,18 @@ narrower die has 29 TopMetal1 pins per net. The cell density rises from
 1.0 to about 0.063%, far inside the 3% limit. The IR analysis is fed where
 the chip's TopMetal2 straps cross the pins, every 100 um per net, as for
 release 1.0.
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps the fanout limit of 8 and the early SRAM taps of release 1.0,
+but its cells may stand up to 500 um apart, where release 1.0 held them to
+200 um. At 200 um the tree of the smaller die strung repeaters along its
+trunks, with 1,552 buffers and 3.1 ns of insertion delay. At 500 um it has
+about 1,140 buffers and 1.65 to 1.83 ns, and the clock draws about 15% less
+power. The tree aims at 112 ps at the registers' clock pins at the slow
+corner, since an aim of 167 ps left seven pins just over sign-off's 150 ps
+at the typical corner.
 
 Spare cells
 ~~~~~~~~~~~
@@ -729,33 +746,38 @@ cell                  count  typical use
 ``sg13g2_slgcp_1``    1      the spare flop's clock gate, or a new gated
                              branch
 ``sg13g2_sdfrbpq_1``  1      a register, a pipeline stage
-``sg13g2_tielo``      3      input tie-offs
+``sg13g2_tielo``      4      input tie-offs
 ``sg13g2_tiehi``      1      the spare flop's reset
 ====================  =====  ==============================================
 
-A cluster with its tie cells is 61.44 um of one row (232 um2), and the 54
-clusters add 12,540 um2. Every input of a spare gate is tied low
+A cluster with its tie cells is 63.36 um of one row (240 um2), and the 54
+clusters add 12,930 um2. Every input of a spare gate is tied low
 through a ``sg13g2_tielo`` in its own cluster, at most eight inputs to a tie
 cell (the kit's fanout limit), so an ECO cuts one tie connection and joins
 the new net in metal alone.
 
-The spare flop is a scan flop. The chain stitching takes it like any other
-flop, so the chains hold 707 to 708 flops, and a spare flop taken into use
-by an ECO is already scan-tested. Its ``D`` is tied low and its ``RESET_B``
-high. Its clock comes from the cluster's spare clock gate, whose ``CLK`` is
-on ``clk``, whose enable is tied low and whose test enable is ``scan_en``.
-The gate leaves ``clk`` while the tree is built and is then hung on the
-nearest tree net with room for one more load, so the tree balances no branch
-for a flop that does nothing. Built with the gates on it, the tree had 140
-more buffers. The flop shifts with its chain, and the flow's hold repair
-covers its clock, which comes a gate delay late. In functional mode only the
-gate's clock pin draws power (about 2 uW, where a free-running flop draws
-7.5 uW). An ECO that uses the
-flop ties the gate's enable high or drives it from the new logic, and one
-that needs a reset moves ``RESET_B`` to the nearest core reset net.
+The spare flop is a scan flop held out of the chains, with ``D``, ``SCD``
+and ``SCE`` tied low and ``RESET_B`` tied high. Its clock comes from the
+cluster's spare clock gate, whose enable is tied low and whose test enable
+is ``scan_en``. The gate leaves ``clk`` while the tree is built and is then
+hung on the nearest tree net with room for one more load, so the tree
+balances no branch for a flop that does nothing. Built with the gates on it,
+the tree had 140 more buffers. In functional mode only the gate's clock pin
+draws power (about 2 uW, where a free-running flop draws 7.5 uW).
+
+The spare flop stays out of the chains because a chain may only pass
+through a flop whose clock the functional mode times. With its gate shut in
+functional mode, the next flop's ``SCD`` would be an unconstrained endpoint,
+and sign-off counted 53 of them in a layout that had the spares in the
+chains. An ECO that uses a spare flop therefore does three things in metal:
+it ties the gate's enable high or drives it from the new logic, it moves
+``RESET_B`` to the nearest core reset net if the register needs a reset, and
+it links the flop into the nearest chain (``SCE`` to ``scan_en``, ``SCD``
+from one chain flop's ``Q`` and its own ``Q`` to the next one's ``SCD``), so
+that the block stays full scan. The chains hold 701 to 702 flops.
 
 With the stack and the FIFO in the way, the farthest point of the rows lies
-187 um, measured along the routing grid, from the nearest spare of
+188 um, measured along the routing grid, from the nearest spare of
 each kind. The floorplan check counts the spares of each cluster, checks
 that they are locked and tied, and fails above 200 um. The integrator's list
 of spares and their places is a view of the release.
@@ -777,4 +799,4 @@ The limit reaches nets that the flow does not time. Timing-driven placement
 grows buffer and inverter trees behind tie cells, and the flow, which times
 no constant net, never sizes them, while sign-off checks their slew. The 2.0
 flow takes these trees out before repair and puts every load back on a tie
-cell of its value (618 buffers and inverters in the final layout).
+cell of its value (629 buffers and inverters in the final layout).

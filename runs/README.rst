@@ -41,6 +41,9 @@ r2-fix2        36           sign-off checks     +0.106  0       +0.080  0       
 r2-fix4        36           sign-off checks     +0.074  0       +0.057  0         0      n/a     ``outline-2.0.rst``
 r2-v2          36           sign-off checks     +0.288  0       +0.094  1 edge    0      n/a     ``outline-2.0.rst``
 r2-v1          36           sign-off checks     +0.116  0       +0.100  0         0      n/a     ``outline-2.0.rst``
+r2-ch86m3      36           global route        -0.230  -0.533  +0.101  0         n/a    n/a     ``outline-2.0.rst``
+r2 (record)    36           sign-off, no DRC    +0.297  0       +0.094  0         0      n/a     ``outline-2.0.rst``
+r2-slew        36           routed              +0.481  0       +0.095  0         0      n/a     ``outline-2.0.rst``
 =============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
 
 WNS and TNS are in ns. Placement rows use ideal clocks and placement

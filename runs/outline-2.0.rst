@@ -118,7 +118,7 @@ r2-fix4      spare gates hung on the tree after it is     +0.074     1 SRAM inpu
              built
 r2-v2        regions for bank 0 only, slew repaired       +0.288     pass; pass               23.16     4,089 / 8,105,
              again after hold                                                                           1 edge over
-r2-v1        no regions (the final layout, run ``r2``)    +0.116     pass; pass               23.18     1,345 / 3,136
+r2-v1        no regions                                   +0.116     pass; pass               23.18     1,345 / 3,136
 ===========  ===========================================  =========  =======================  ========  =================
 
 The 23 slew pins of the first run lay on buffer and inverter trees that
@@ -141,8 +141,59 @@ channel's demand to a tenth, but they did not restore the read margins
 clock tree of 1,550 to 1,730 buffers, with more ``buf_8``, against 1,297
 without them. The clock tree then drew 7.4 mW in place of 6.3 mW. Regions
 for bank 0 alone moved the congestion to the north band, with one edge over
-its real capacity. The final layout therefore has no regions. It is the
-layout of ``r2-v1``, byte for byte, built as run ``r2``.
+its real capacity. The layout therefore has no regions. Built as run ``r2``,
+it equalled ``r2-v1`` byte for byte.
+
+The first whole sign-off run of that layout (the recording run, every check
+but DRC) passed 28 checks and failed one. With the spare flops in the
+chains, the constrained check found 53 ``SCD`` pins without a launching
+clock in each mode, each behind a spare flop whose gate is shut::
+
+    fail endpoints/func: 53 endpoints are unconstrained: g_bank[0].u_bank.rd_data[12]$_DFF_P_/SCD, ...
+
+The spare flops therefore left the chains again (the stitching skips them),
+and the specification gives the metal steps that link a used spare into a
+chain. The layout was built again as run ``r2``, with the chains at 701 to
+702 flops; its figures are those of the release run.
+
+That rebuild (spares out of the chains, clusters 1.9 um wider) placed
+differently, and two things moved with it. The clock tree came out at 1,552
+buffers with 3.1 ns of latency, and global routing left 33 edges at the
+channel's west mouth, near (446, 432) um, over their real capacity after
+repair (detailed routing still ended clean). The tree builder had kept its
+cells within 200 um (``cts_buffer_distance``) and strung repeaters along the
+trunks; in ``r2-v1`` it had given up that distance (CTS-0945) and built 1,297
+buffers. Trees built from the same placement at 350 and 500 um:
+
+===========  =======  ===========  ====================  ====================
+distance     buffers  latency, ns  slew at a register    clock power (flow
+                                                         estimate, slow), mW
+===========  =======  ===========  ====================  ====================
+200 um       1,552    3.04 - 3.19  165 ps                7.93
+350 um       1,256    1.86 - 2.03  163 ps                7.07
+500 um       1,159    1.76 - 1.88  165 ps                6.72
+===========  =======  ===========  ====================  ====================
+
+Release 2.0 builds its tree at 500 um. For the channel, heights of 86 and
+100 um with release 1.0's layer adjustments still left one edge over after
+repair or before it, and a partial blockage of the channel at 50% or even
+100% density left 72 cells off the site grid in legalization. A channel of
+86.68 um with 0.35 in place of 0.5 held back on Metal3 (run ``r2-ch86m3``)
+routed with 1,712 edges and 3,710 tracks over the adjusted capacity and none
+over the real one. Setup after repair read -0.23 ns at global route, on a
+path from the sample capture into discriminator 11, and +0.38 ns after
+detailed routing and the routed repair.
+
+Its recording run (every check but DRC) passed 28 checks at 21.88 mW and
++0.297 ns of setup, and failed one: seven registers' clock pins reached
+155 ps at the typical corner, against sign-off's 150 ps
+(``u_output_fifo.read_pointer[7]``). The tree builder had aimed at 167 ps at
+the slow corner, the cap it takes from the 2.0 constraints' clock limit.
+With ``-max_sink_slew`` of 0.14 ns it aims at 112 ps (run ``r2-slew``): 1,138
+buffers, 104 ps at the worst register as the builder estimates it, +0.48 ns
+of setup after the routed repair, and global routing with 2,415 edges and
+4,695 tracks over the adjusted capacity and none over the real one. That is
+the final layout, built as run ``r2``.
 
 The regions trial can be repeated at commit 66bb001, which has the region
 step with ``bank_port_depth`` set for all four banks, and the later repair

@@ -13,6 +13,21 @@ lodos_fex,setup_slack_ns,0.19654
 lodos_fex,synth_cells,26592
 lodos_fex,timed_endpoints,30165
 lodos_fex,wire_length_um,2.04968e+06
+lodos_fex_2.0,bench_window_cycles,14.45
+lodos_fex_2.0,cell_area_um2,645959
+lodos_fex_2.0,core_area_um2,1.41569e+06
+lodos_fex_2.0,core_aspect,1.50009
+lodos_fex_2.0,die_area_um2,1.46878e+06
+lodos_fex_2.0,excepted_endpoints,3458
+lodos_fex_2.0,exceptions,16
+lodos_fex_2.0,hold_slack_ns,0.072895
+lodos_fex_2.0,max_delays_ns,21.426
+lodos_fex_2.0,period_ns,7.142
+lodos_fex_2.0,power_mw,21.743
+lodos_fex_2.0,setup_slack_ns,0.388885
+lodos_fex_2.0,synth_cells,26680
+lodos_fex_2.0,timed_endpoints,30165
+lodos_fex_2.0,wire_length_um,2.10397e+06
 lodos_fex_eco,bench_window_cycles,14.45
 lodos_fex_eco,cell_area_um2,639872
 lodos_fex_eco,core_area_um2,1.67295e+06
