@@ -44,6 +44,7 @@ r2-v1          36           sign-off checks     +0.116  0       +0.100  0       
 r2-ch86m3      36           global route        -0.230  -0.533  +0.101  0         n/a    n/a     ``outline-2.0.rst``
 r2 (record)    36           sign-off, no DRC    +0.297  0       +0.094  0         0      n/a     ``outline-2.0.rst``
 r2-slew        36           routed              +0.481  0       +0.095  0         0      n/a     ``outline-2.0.rst``
+release-8      36           sign-off, PASS x3   +0.389  0       +0.073  0         0      34,687  ``release-2.0.rst``
 =============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
 
 WNS and TNS are in ns. Placement rows use ideal clocks and placement
@@ -76,6 +77,10 @@ The r2 rows are release 2.0's layouts in the smaller outline
 and give the flow's own slack after repair; their overflow column counts
 edges over the real capacity. The later rows give sign-off's setup and hold
 from runs of some checks only, not under the release bars, and "0" in the
-DRC column is the router's count. Run r2-v1 is the final layout of release
-2.0, rebuilt byte for byte as run ``r2``.
+DRC column is the router's count. Run r2-slew is the final layout of
+release 2.0, rebuilt byte for byte as run ``r2``. Release run 8 is release
+2.0 (commit 61281d1): from a clean checkout it built and signed off release
+1.0 and the release 1.1 ECO (the same figures as release run 7, both GDS
+matching their records) and then release 2.0, all three under the release
+bars, and all three passed. The release-8 row gives release 2.0's figures.
 

@@ -15,6 +15,69 @@ with five SRAM macros, and the chip carries four copies.
 The routed block, 1,600.8 by 1,081.1 um: the four lookback banks in two
 columns facing the bank channel, the output FIFO under the north edge.
 
+## Release 2.0
+
+Release 2.0 is commit 61281d1. It is the release 1.1 block, the same
+RTL (`rtl/` with `eco/rtl.patch`, `MAX_WINDOW` 36), clocks, modes, ports and
+port budgets, laid out afresh in a die of 85% of release 1.0's, with spare
+cells for metal-only ECOs and a block slew limit. The plan is in the
+specification's section *Release 2.0 outline*, its review in the design
+review, and the floorplan trials and the runs that closed it in
+`runs/outline-2.0.rst`. For the chip:
+
+- The die is 1,477.44 by 994.14 um (1.4688 mm2). Each instance saves
+  0.2618 mm2, four save 1.047 mm2. Pins keep their edges and order; their
+  places, and the 29 TopMetal1 supply pins of each net, follow the narrower
+  die (integration notes, section Release 2.0).
+- The four banks stand in one column in the middle of the die, the FIFO
+  under the north edge as before.
+- 54 clusters of spare cells stand on a 162 um grid, each with two inverters,
+  a buffer, two NANDs, two NORs, an AOI, an OAI, a MUX, an XOR, a clock gate
+  and a scan flop, inputs on tie cells; every kind lies within 188 um of any
+  point of the rows. `views/2.0/lodos_fex_spares.txt` lists them. The spare
+  flops are scan flops outside the chains; an ECO that uses one links it
+  into a chain in metal. The chains are stitched afresh, so test patterns
+  are generated again.
+- Data nets keep a slew of 1.07 ns and clock nets 0.6 ns at the slow corner,
+  set in `constraints/slew_2.0.sdc` and carried by the release 2.0 SDCs.
+- LEF, Liberty of both modes at slow and fast, SDCs and the spare list are
+  in `views/2.0/`.
+
+`make signoff` builds all three releases, each into its own folders, and
+signs each off under its own configuration: release 1.0, then release 1.1
+from a copy of release 1.0's database, then release 2.0
+(`signoff/lodos_fex_2.0.toml`). It checks release 1.0's and release 1.1's
+GDS against their recorded SHA-256 (`eco/released_gds.sha256`,
+`eco/eco_gds.sha256`). `make signoff-2.0` builds and signs off release 2.0
+alone (`signoff-1.0` and `signoff-1.1` likewise). A clean checkout of 61281d1 gives
+**SIGNOFF PASS** under the release bars for all three configurations, both
+GDS digests match, and every project check passes on the three layouts
+(release run 8, `runs/release-2.0.rst`, 78 minutes). The figures below come
+from that run. The commits after 61281d1 change only the run records, this
+README and the documents' figures from that run.
+
+| target | required | measured | from |
+| --- | --- | --- | --- |
+| die area | at most 1,471,000 um2 (85% of release 1.0) | 1,468,782 um2 (84.9%), 1,477.44 x 994.14 um | sign-off goal, release run 8 |
+| rectangle | core width 1.5 x height | 1,457.28 x 971.46 um (1.500) | sign-off goal and floorplan check, release run 8 |
+| power, workload | at most 23.36 mW (release 1.0) | 21.74 mW at the typical corner | sign-off goal, release run 8 |
+| slew, slow corner | data 1.07 ns, clock 0.6 ns (set in the 2.0 SDCs) | met; registers' clock pins within 150 ps at the typical corner | sign-off electrical and clocks, release run 8 |
+| spare cells | grid pitch at most 200 um, every kind within reach | 54 clusters on a 161.9 um grid, farthest row point 188 um from each kind (at most 200) | floorplan check, release run 8 |
+| core clock, slow corner | 140 MHz, setup slack >= 0 | +0.389 ns | release run 8 |
+| hold, both corners | >= 0 | +0.073 ns | release run 8 |
+| stall, strobe and threshold paths | positive slack at both corners | setup slow: +0.79, +1.94, +1.38 ns; hold fast: +0.42, +0.25, +0.18 ns | broadcast report, release run 8 |
+| static IR drop | <= 3% per rail | 0.058% (0.69 mV) | release run 8 |
+| scan | eight chains, balanced within 10% | 701 to 702 flops (0.1%) | floorplan check, scan shift and capture checks, release run 8 |
+| DRC and LVS | clean, no waiver | clean | release run 8 |
+| coverage | 90% of lines and branches | 100% lines, 100% branches | release run 8 |
+| mutants | 85% over all modules, 70% in control | 96.7%, 100% (survivor 13) | release run 8 |
+| releases 1.0 and 1.1 | rebuilt byte for byte | both GDS match their recorded SHA-256; both SIGNOFF PASS | release run 8 |
+
+![release 2.0](doc/layout-2.0.png)
+
+The routed release 2.0 block, 1,477.4 by 994.1 um: the four banks stacked in
+the middle, the output FIFO under the north edge.
+
 ## Release 1.1
 
 Release 1.1 is commit 5b1a98f. It is a functional ECO on the routed
@@ -79,13 +142,15 @@ To rebuild from a clean checkout:
 
     make views      # release 1.0: synthesis to GDS, then every view into build/views
     make eco-views  # release 1.1: the ECO on that layout, views into build/eco/views
-    make signoff    # both, then the sign-off command and the project's checks on each
+    make r2-views   # release 2.0: the smaller outline, views into build/r2/views
+    make signoff    # all three, then the sign-off command and the project's checks on each
 
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars. `make views`
 followed by `cp build/views/*.lef build/views/*.lib build/views/*.sdc views/`
 renews the committed views of release 1.0, and `make eco-views` followed by
 `cp build/eco/views/*.lib build/eco/views/*.sdc views/1.1/` those of release
-1.1.
+1.1. For release 2.0, `make r2-views` followed by `cp build/r2/views/*.lef
+build/r2/views/*.lib build/r2/views/*.sdc build/r2/views/*.txt views/2.0/`.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
@@ -171,6 +236,28 @@ None of these fails a check.
 - The sign-off check of the final netlist against the RTL rests 31 of its
   18,080 compare points (bits of the extractor's charge comparison) on 20,000
   random cycles instead of a proof.
+- Release 2.0: bank 0's read path keeps about 0.4 ns at the slow corner in
+  the flow's timing, against 1.2 ns in release 1.0, because placement puts
+  its read-capture register in the channel. Placement regions that would
+  fix it cost 1 mW of clock power and the margins of banks 1 and 2, and
+  were not kept (`runs/outline-2.0.rst`).
+- Release 2.0: `hit_ready` keeps 0.45 ns of input margin at the slow corner,
+  against 1.00 ns in release 1.0 (integration notes, section Release 2.0).
+- Release 2.0: the stack channel is the one east-west passage below Metal5
+  over the stack's height, and global routing puts about 4,700 tracks there
+  above the adjusted capacity (none above the real capacity).
+- Release 2.0: the spare flops stand outside the scan chains, so an ECO that
+  uses one must also link it into a chain in metal (specification, section
+  Spare cells of the release 2.0 outline); until then the spares are not
+  scan-tested. The spare distance is measured to each cell's centre along
+  the routing grid, over the rows outside the hard blockages.
+- Release 2.0: small changes of the placement moved the clock tree between
+  1,130 and 1,730 buffers in the runs that closed the layout, and the power
+  between 21.7 and 24.4 mW, so the power goal's margin rests on the tree
+  settings of `flow/settings_2.0.tcl`.
+- Release 2.0: the kit's extra DRC rules were not run on its final layout;
+  the release bars leave them out for a block of over 10,000 cells, and a
+  run with them on an earlier 2.0 layout was stopped unfinished.
 
 ## Building and testing
 
@@ -180,14 +267,16 @@ The test command, which CI runs, is
 
 It runs the sign-off command's source checks (lock, design, the testbench's
 twelve runs, coverage and mutants), the same command's lock, design and
-bench checks of the release 1.1 ECO on the patched copy, checks that the reference model still
+bench checks of the release 1.1 ECO on the patched copy, its lock and design
+checks of release 2.0, checks that the reference model still
 gives the committed test cases, runs synthesis, floorplan and global
 placement with their checks, proves the placed netlist equal to the RTL, runs
 the sign-off command's early checks on the placed design, holds it to the
 floorplan and scan targets, and runs the scan capture check on its stitched
-netlist. Beside these steps it runs the long benches: counter saturation,
-the stale-window bench and the synchronizer jitter runs. It takes about
-twelve minutes.
+netlist. It then takes release 2.0 through global placement with the same
+checks and its own floorplan targets. Beside these steps it runs the long benches: counter saturation,
+the stale-window bench and the synchronizer jitter runs. It took 17 minutes
+in a dry run from a clean clone with an empty `HOME`, beside a release run.
 
 Other targets:
 
@@ -196,7 +285,10 @@ Other targets:
 | `make model` | regenerates `tests/cases` from the reference model |
 | `make bench` | every testbench run in the simulator |
 | `make place` | synthesis through detailed placement, with the placed timing report |
-| `make signoff` | both releases: release 1.0 to GDS and views, its sign-off run and the project's own checks, then the same for the release 1.1 ECO |
+| `make signoff` | all three releases: release 1.0 to GDS and views, its sign-off run and the project's own checks, then the same for the release 1.1 ECO and for release 2.0 |
+| `make signoff-1.0`, `signoff-1.1`, `signoff-2.0` | one release alone (release 1.1 also builds release 1.0's layout, from which it starts) |
+| `make r2-views` | release 2.0: its own synthesis run of the patched copy, the layout in the smaller outline, GDS and views in `build/r2/views` |
+| `make r2-trials` | the three release 2.0 floorplans to global route, with pictures and congestion maps |
 | `make eco-views` | release 1.1: the patched copy, its synthesis, the netlist edits, the ECO stage on a copy of the release 1.0 database, GDS and views in `build/eco/views` |
 | `make eco-signoff` | the sign-off run of the ECO and the project's checks on its layout (part of `make signoff`) |
 | `make views` | GDS, LEF, netlist, nominal SPEF, Liberty of both modes at slow and fast, and SDC of both modes in `build/views` (LEF, Liberty and SDC are also committed in `views/`) |
@@ -220,7 +312,7 @@ command does not measure. Each was seen to fail once on a bad input.
 | testbench (`make bench`) | every record, its order and the cycle it reaches the port against the reference model; counters, their clears and `STROBE_ERRORS` saturation; register map; resets, the scan bypass and random start values | a corrupted expected record, a garbled stimulus line, a missing case file, a port-only stub (watchdog), counter clears that beat the event, a counter without its stop, the old rule for a record cut at the port, mutants 5 and 96, the reset bypass removed |
 | `make model-check` | the committed cases are what the model generates | an edited `.exp`, a deleted `.stim` |
 | `make ci-flow` checks | no unconstrained endpoint, no constraint that matches nothing, legal macros, every supply pin connected | a constraint naming a missing instance |
-| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, routing layers, eight balanced scan chains | a bank turned to FS, a truncated DEF, chains cut at delay cells |
+| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, routing layers, eight balanced scan chains; for release 2.0 also the die area, the bank stack, and each spare cluster's kinds, locking, tie-offs and reach | a bank turned to FS, a truncated DEF, chains cut at delay cells; release 2.0: two spare clusters taken out (233 to 239 um from a spare) |
 | `make broadcast-report` | slack of the stall, strobe and threshold paths at each corner on that corner's sign-off SPEF, the registers each reaches, by unit | a netlist without the `stall` net, a missing SPEF, a SPEF older than the layout, a SPEF with half its nets removed |
 | `make clock-tree-report` | insertion delay and skew over every register, SRAM tap lead, on each corner's sign-off SPEF | a design without a clock tree, a missing SPEF |
 | `make worst-paths` | worst paths by class on each corner's sign-off SPEF | a missing SPEF |
@@ -234,6 +326,7 @@ command does not measure. Each was seen to fail once on a bad input.
 | `make bench-jitter` | APB outcomes under core and APB resets when synchronizers resolve late; one clear per request | a bridge with its request gate held open, a register file that serves a request twice, a file list without `fex_sync` |
 | `make bench-saturation` | `DROPS` and `DISCARDS` stop at 0xFFFF, and a clear in the cycle of an increment, against the reference model | a drop counter and a discard counter that wrap |
 | `make released-gds-check` | the rebuilt release 1.0 GDS, from which the ECO starts, matches its recorded SHA-256 | a changed digit in the record |
+| `make eco-gds-check` | the rebuilt release 1.1 GDS matches its recorded SHA-256 | a changed digit in the record |
 | `scan_short_reset` (release 1.1 bench) | resets of any length with `scan_mode` at 1 against the interface's Resets section | release 1.0, and each half of the patch reverted (the ECO's sign-off faults) |
 
 The block is flat, so the check of flat timing across levels has nothing to
@@ -271,7 +364,7 @@ runs the reference model and the project's scripts.
 | `constraints/` | SDC by mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | the sign-off configurations of both releases, the locked limits and the open items |
-| `eco/` | the release 1.1 patches of RTL and testbench, its design description, faults and the release 1.0 GDS digest |
-| `views/` | the hand-off views of release 1.0; `views/1.1/` those of release 1.1 |
+| `signoff/` | the sign-off configurations of the three releases, the locked limits and the open items |
+| `eco/` | the release 1.1 patches of RTL and testbench, its design description, faults and the release 1.0 and 1.1 GDS digests |
+| `views/` | the hand-off views of release 1.0; `views/1.1/` and `views/2.0/` those of releases 1.1 and 2.0 |
 | `tools/` | everything that names a particular tool |
