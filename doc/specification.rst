@@ -707,8 +707,8 @@ The grid of release 1.0 carries over unchanged in pitch and width: Metal1
 rails, Metal5 straps of 1.8 um at 45.36 um, and TopMetal1 straps of 3 um at
 50 um as the supply pins, with the Metal5 macro grid over each SRAM. The
 narrower die has 29 TopMetal1 pins per net. The cell density rises from
-51.6% to about 68%, and the drop rises in proportion, from 0.048% in release
-1.0 to about 0.063%, far inside the 3% limit. The IR analysis is fed where
+51.6% to about 66%, and the drop rises in proportion, from 0.048% in release
+1.0 to 0.058% in release 2.0's release run, far inside the 3% limit. The IR analysis is fed where
 the chip's TopMetal2 straps cross the pins, every 100 um per net, as for
 release 1.0.
 
