@@ -16,3 +16,8 @@ proc tool_options {command} {
   }
   return {}
 }
+
+# A net's own range of routing layers, kept by both routers
+proc net_layers {nets range} {
+  set_net_routing -layers $range [get_nets $nets]
+}

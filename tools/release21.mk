@@ -1,0 +1,139 @@
+# Release 2.1: the APB reset fix as a metal-only ECO on the routed database of
+# release 2.0, built from its spare cells. Included by the top Makefile after
+# tools/release2.mk.
+#
+# eco/2.1/rtl.patch and eco/2.1/tb.patch go on top of release 1.1's patches in
+# a copy of their own. The copy is synthesized by the same script, and the
+# ECO is the flow run "r21" ($(BUILD)/flow/r21), so the project's checks and
+# reports run on it with the variables of R21_MAKE.
+
+R21_RUN       := r21
+R21_SRC       := $(BUILD)/eco21/src
+R21_PATCHES   := $(ECO_PATCHES) eco/2.1/rtl.patch eco/2.1/tb.patch
+R21_FLOW      := $(BUILD)/flow/$(R21_RUN)
+R21_LAYOUT    := $(R21_FLOW)/layout
+R21_REPORTS   := $(R21_FLOW)/reports
+R21_STAMPS    := $(R21_FLOW)/stamps
+R21_VIEWS_DIR := $(BUILD)/r21/views
+R21_SIGNOFF   := $(BUILD)/signoff/lodos_fex_2.1
+R21_CHECK     := --release 2.1 --settings flow/settings_2.0.tcl
+R21_MAKE       = $(FLOW_MAKE) FLOW_RUN=$(R21_RUN) FILE_LIST=$(R21_SRC)/rtl/files.f \
+                 RELEASE_SETTINGS=flow/settings_2.0.tcl SDC_FILES="$(R2_SDC)" \
+                 VIEW_SDC_func="$(VIEW_SDC_func) constraints/slew_2.0.sdc" \
+                 VIEW_SDC_shift="$(VIEW_SDC_shift) constraints/slew_2.0.sdc" \
+                 VIEWS_DIR=$(R21_VIEWS_DIR) SIGNOFF_OUT=$(R21_SIGNOFF) \
+                 CHECK_FLOORPLAN_ARGS="$(R21_CHECK)"
+
+.PHONY: r21-sources r21-synth
+
+# patched copy, replaced only when it differs, as for release 1.1
+r21-sources:
+	@rm -rf $(R21_SRC).new && mkdir -p $(R21_SRC).new
+	@cp -r rtl tb $(R21_SRC).new/
+	@for file in $(R21_PATCHES); do \
+	  patch -s -p1 -d $(R21_SRC).new < $$file || { echo "r21: $$file does not apply"; exit 1; }; \
+	done
+	@sed 's|^rtl/|$(R21_SRC)/rtl/|' rtl/files.f > $(R21_SRC).new/rtl/files.f
+	@if diff -rq $(R21_SRC) $(R21_SRC).new > /dev/null 2>&1; then \
+	  rm -rf $(R21_SRC).new; \
+	else \
+	  rm -rf $(R21_SRC) && mv $(R21_SRC).new $(R21_SRC); \
+	fi
+	@echo "r21: $(R21_PATCHES) applied in $(R21_SRC)"
+
+r21-synth: r21-sources
+	@$(R21_MAKE) synth
+
+# The ECO starts from the release 2.0 layout, so that layout must be the one
+# whose GDS runs/release-2.0.rst records.
+.PHONY: r2-gds-check r21-edits r21-route r21-gds r21-views r21-netlist-check
+r2-gds-check: r2-gds
+	@sha256sum --quiet -c eco/2.0_gds.sha256 \
+	  || { echo "r21: the release 2.0 GDS was not rebuilt as recorded in eco/2.0_gds.sha256"; exit 1; }
+	@echo "r21: release 2.0 GDS matches its record"
+
+# the fix in spare kinds, mapped onto named spares of the 2.0 layout
+r21-edits: r21-synth r2-gds-check
+	@mkdir -p $(R21_LAYOUT) $(R21_REPORTS) $(R21_STAMPS)
+	@$(IF_CHANGED) $(R21_STAMPS)/edits --input scripts/spare_eco.py --input eco/2.1/spare_fix.txt \
+	  --input $(R2_FLOW)/layout/final.v --input $(R2_FLOW)/layout/final.def --input views/2.0/lodos_fex_spares.txt \
+	  --output $(R21_LAYOUT)/edits.tcl -- \
+	  $(FLOW_MAKE) r21-edits-run
+	@cat $(R21_REPORTS)/spare_edits.txt
+
+.PHONY: r21-edits-run
+r21-edits-run:
+	$(call logged,$(PYTHON) scripts/spare_eco.py --fix eco/2.1/spare_fix.txt --netlist $(R2_FLOW)/layout/final.v \
+	  --def $(R2_FLOW)/layout/final.def --spares views/2.0/lodos_fex_spares.txt --tcl $(R21_LAYOUT)/edits.tcl \
+	  --report $(R21_REPORTS)/spare_edits.txt --used $(R21_REPORTS)/spares_used.txt,$(R21_LAYOUT)/spare_edits.log)
+
+# The stage works on a copy of the 2.0 database. Its floorplan and chain
+# reports go with it for the floorplan and scan checks.
+r21-route: r21-edits
+	@$(IF_CHANGED) $(R21_STAMPS)/route --input $(R2_FLOW)/layout/final.odb --input $(R21_LAYOUT)/edits.tcl \
+	  $(addprefix --input ,$(FLOW_COMMON) flow/settings_2.0.tcl $(R2_SDC) $(SCAN_SDC_FILES)) --input flow/spare_eco.tcl \
+	  --output $(R21_LAYOUT)/final.odb -- \
+	  $(FLOW_MAKE) r21-route-run
+	@cat $(R21_REPORTS)/eco.txt
+
+.PHONY: r21-route-run
+r21-route-run:
+	@cp $(R2_FLOW)/layout/final.odb $(R21_LAYOUT)/start.odb
+	@cp $(R2_FLOW)/reports/floorplan.txt $(R2_FLOW)/reports/scan_chains.txt $(R21_REPORTS)/
+	@$(R21_MAKE) layout-step STEP=spare_eco \
+	  START_DB=$(abspath $(R21_LAYOUT)/start.odb) ECO_EDITS=$(abspath $(R21_LAYOUT)/edits.tcl)
+
+r21-gds: r21-route
+	@$(IF_CHANGED) $(R21_STAMPS)/gds --input $(R21_LAYOUT)/final.def --input flow/stream_gds.py \
+	  --output $(R21_LAYOUT)/final.gds -- \
+	  $(R21_MAKE) gds-run
+
+# the final netlist against the patched one, by random simulation
+r21-netlist-check: r21-route
+	$(call logged,$(PYTHON) scripts/eco_diff.py --equal --old $(R21_LAYOUT)/final.v \
+	  --old-registers $(R2_FLOW)/synth/registers.tsv --new $(R21_FLOW)/synth/lodos_fex.v \
+	  --new-registers $(R21_FLOW)/synth/registers.tsv $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	  --report $(R21_REPORTS)/netlist_check.txt,$(R21_LAYOUT)/netlist_check.log)
+	@cat $(R21_REPORTS)/netlist_check.txt
+
+# The views, and the spare list with the spares in use marked, and the reach
+# of the rest measured
+r21-views: r21-gds
+	@$(R21_MAKE) views-run
+	@$(R21_MAKE) check-floorplan PLACED_DEF=$(R21_LAYOUT)/final.def \
+	  CHECK_FLOORPLAN_ARGS="$(R21_CHECK) --spare-list $(R21_VIEWS_DIR)/lodos_fex_spares.txt"
+
+# close-up of the spares in use and the cells whose pins changed
+.PHONY: r21-picture
+r21-picture: r21-gds
+	@awk '{print $$1}' $(R21_REPORTS)/spares_used.txt > $(R21_REPORTS)/picture_cells.txt
+	@sed -n 's/^move \([^ ]*\)\/.*/\1/p; s/^free \([^ ]*\)\/.*/\1/p' eco/2.1/spare_fix.txt >> $(R21_REPORTS)/picture_cells.txt
+	$(call logged,timeout 600 $(PYTHON_EXE) flow/picture_eco.py --gds $(R21_LAYOUT)/final.gds \
+	  --def $(R21_LAYOUT)/final.def --lyp $(PLATFORM)/sg13g2.lyp --names $(R21_REPORTS)/picture_cells.txt \
+	  -o $(R21_REPORTS)/eco_area.png,$(R21_LAYOUT)/picture_eco.log)
+
+# Sign-off of release 2.1 under its own configuration, then the project's
+# checks and reports on its final layout, as for the earlier releases
+.PHONY: r21-signoff
+r21-signoff: r21-views
+	@status=0; \
+	$(FLOW_MAKE) r21-netlist-check || status=1; \
+	$(R21_MAKE) check-floorplan PLACED_DEF=$(R21_LAYOUT)/final.def CHECK_FLOORPLAN_ARGS="$(R21_CHECK)" || status=1; \
+	$(R21_MAKE) scan-check SCAN_STAGE=final || status=1; \
+	$(R21_MAKE) scan-capture-check SCAN_STAGE=final || status=1; \
+	$(R21_MAKE) reset-x-check RESET_X_FILES=$(R21_SRC)/rtl/files.f || status=1; \
+	signoff run signoff/lodos_fex_2.1.toml $(SIGNOFF_FLAGS) --out $(R21_SIGNOFF) || status=1; \
+	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  cp $(R21_SIGNOFF)/parasitics/$${corner#*:}.spef $(R21_VIEWS_DIR)/lodos_fex_$${corner%%:*}.spef || status=1; \
+	done; \
+	$(R21_MAKE) clock-tree-report TREE_STAGE=final || status=1; \
+	$(R21_MAKE) broadcast-report BROADCAST_STAGE=final || status=1; \
+	$(R21_MAKE) worst-paths || status=1; \
+	$(FLOW_MAKE) r21-picture || status=1; \
+	exit $$status
+
+# CI: release 2.1's lock and design checks, and its testbench runs, on the
+# patched copy
+.PHONY: ci-r21-signoff
+ci-r21-signoff: r21-sources
+	signoff run signoff/lodos_fex_2.1.toml --only lock,design,bench --out $(BUILD)/ci/signoff-2.1
