@@ -15,6 +15,7 @@ include tools/flow.mk
 -include tools/netlist_sim.mk
 include tools/eco.mk
 include tools/release2.mk
+include tools/release21.mk
 
 SIGNOFF_CONFIG := signoff/lodos_fex.toml
 
@@ -24,10 +25,11 @@ help:
 	@echo "make bench        every testbench run in the simulator"
 	@echo "make ci-flow      synthesis, floorplan and global placement with their checks"
 	@echo "make place        on to detailed placement and the placed timing report"
-	@echo "make signoff      all three releases to GDS and views, then their sign-off runs"
-	@echo "make signoff-1.0  release 1.0 alone (signoff-1.1 and signoff-2.0 likewise)"
+	@echo "make signoff      all four releases to GDS and views, then their sign-off runs"
+	@echo "make signoff-1.0  release 1.0 alone (signoff-1.1, signoff-2.0 and signoff-2.1 likewise)"
 	@echo "make eco-views    release 1.1: the ECO on the release 1.0 layout, to GDS and views"
 	@echo "make r2-views     release 2.0: the smaller outline, to GDS and views"
+	@echo "make r21-views    release 2.1: the reset fix in spare cells on release 2.0, to GDS and views"
 	@echo "make ci           what CI runs"
 
 # sign-off's source checks: lock, design, testbench runs, coverage and mutants

@@ -206,39 +206,56 @@ performed just before a core reset is lost with the rest of the
 configuration. An access never waits for longer than the core takes to
 answer, whatever the length of the pulse.
 
-``apb_presetn`` alone resets only the bridge. The core keeps its
-configuration, counters and traffic. While ``apb_presetn`` is low,
+``apb_presetn`` alone resets only the bridge's side of the bus. The core
+keeps its configuration, counters and traffic. While ``apb_presetn`` is low,
 ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 and no access is
-taken. An access that was in progress is abandoned. A write that it carried
-takes effect completely or not at all: the bridge holds the request's
-address, data and direction in registers that the APB reset does not clear,
-and loads them only while both the request and the acknowledge are low, so
-the core never samples them while they change. The first access after release
-waits until the bridge has seen the acknowledge low, and then works normally.
-An access phase that the master holds across the reset is taken as a new
-access once the bridge is out of reset. With ``scan_mode`` at 0 the bridge
-leaves reset two ``apb_pclk`` edges after ``apb_presetn`` rises, and with
-``scan_mode`` at 1 at the first edge.
+taken. An access that was in progress is abandoned on the bus: it never
+completes, and the master starts it again if it wants it. An access phase
+that the master holds across the reset is taken as a new access once the
+bridge is out of reset. With ``scan_mode`` at 0 the bridge leaves reset two
+``apb_pclk`` edges after ``apb_presetn`` rises, and with ``scan_mode`` at 1 at
+the first edge.
 
-An APB reset cuts the request, but the core may already have taken it: it can
-still perform that access and raise its acknowledge up to two ``clk`` periods
-after ``apb_presetn`` falls. The bridge must not look at the acknowledge
-before then, or the next access can complete with the abandoned access's
-answer. With ``scan_mode`` at 0 its reset synchronizer gives this wait
-whenever ``apb_pclk`` runs no faster than ``clk``. With ``scan_mode`` at 1,
-``apb_presetn`` must stay low for at least two ``clk`` periods (14.3 ns) if it
-can fall during an access.
+The request to the core is cleared by the core's reset only. A request that
+is up when ``apb_presetn`` falls stays up, the core performs it once, and the
+bridge lets its handshake run to the end: it lowers the request once it sees
+the acknowledge, drops the answer, and takes no access until it has seen the
+acknowledge low again. The bridge raises the request at the ``apb_pclk`` edge
+that samples the access phase with the acknowledge seen low, so the outcome
+of an abandoned access is fixed by that edge, for an APB reset of any length
+from 1 ns, at either level of ``scan_mode`` and at any ratio of the clocks:
+
+=========================================================  ============================================
+``apb_presetn`` falls                                      outcome of the abandoned access
+=========================================================  ============================================
+before the edge that samples the access phase, or while    not performed
+the access phase waits for an earlier acknowledge to fall
+at or after that edge, up to the completing edge           performed once by the core; a read's
+                                                           answer is dropped, a write takes effect
+in an access that the bridge refuses because the core is   no effect
+in reset, or holds back after a core reset
+=========================================================  ============================================
+
+A write therefore takes effect completely or not at all: the bridge holds
+the request's address, data and direction in registers that the APB reset
+does not clear, and loads them only while both the request and the
+acknowledge are low, so the core never samples them while they change. The
+first access after the release is taken once the abandoned handshake has
+ended, at most eight ``clk`` periods and six ``apb_pclk`` periods after the
+bridge leaves reset, and gets its own answer. A core reset that meets an APB
+reset clears the request at once, as the core reset table above gives.
 
 The handshake keeps these rules for resets of any length from 1 ns, at any
-ratio of the clocks and at either level of ``scan_mode``, within the APB
-reset length given above:
+ratio of the clocks and at either level of ``scan_mode``:
 
 - The core's acknowledge is low in reset and rises only in the cycle after
   the core has performed an access, so no acknowledge rises without a
   request. It falls once the core sees the request low.
-- The bridge raises a request only after seeing the acknowledge low, and the
-  request is cleared by either reset. A request seen by the core after a core
-  reset was therefore raised after that reset. If the bridge raises it while
+- The bridge raises a request only after seeing the acknowledge low, and only
+  the core's reset clears the request. A request seen by the core after a
+  core reset was therefore raised after that reset. A request that an APB
+  reset meets stays up until the bridge sees the acknowledge, so the core
+  always sees it fall before the next one rises. If the bridge raises it while
   the core is still in reset (a slow ``clk``), it waits at the input of the
   core's synchronizer and is performed once the core leaves reset.
 - ``scan_mode`` may change while a reset is held. It selects between the pin
@@ -252,3 +269,12 @@ edges closes the request path until the next APB reset, and every access
 then waits. Its core sets the acknowledge in reset, so a pulse shorter than a
 ``clk`` period raises the acknowledge without a request. Release 1.0 therefore
 requires ``scan_mode`` at 0 for functional operation.
+
+Releases 1.1 and 2.0 differ here too. Their bridge clears the request with
+either reset, so an APB reset that cuts a request that the core has already
+taken can let the next access complete with the cut access's answer, if the
+bridge samples the acknowledge low before the core raises it. They therefore
+require that ``apb_presetn`` stays low for at least two ``clk`` periods
+(14.3 ns) if it can fall during an access with ``scan_mode`` at 1, and that
+``apb_pclk`` runs no faster than ``clk`` with ``scan_mode`` at 0. Release 2.1
+removes both conditions.

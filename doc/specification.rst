@@ -409,11 +409,14 @@ While the core is in reset the bridge completes every access with
 ``u_core_reset_sync_apb``, takes priority over the acknowledge from the edge
 at which it arrives. The core's acknowledge is low in reset (it was
 set in reset up to release 1.0), and the bridge raises a request only after
-seeing the acknowledge low. Either reset clears the request at once, so the
-core never sees a request from before its own reset, and a reset of one side
-alone never lets a stale request or acknowledge through. The one exception is
-an acknowledge for a request that an APB reset cut after the core had taken
-it; the interface gives the reset length that keeps it out.
+seeing the acknowledge low. The core's reset clears the request at once, so
+the core never sees a request from before its own reset. An APB reset leaves
+the request alone (from release 2.1): a request that is up when it falls
+stays up until the bridge sees the acknowledge, and the bridge takes no new
+access while it is up. The core therefore always sees a request fall before
+the next one rises, and an abandoned access's acknowledge can never complete
+the next access. In releases 1.1 and 2.0 either reset cleared the request,
+and the interface gives the APB reset length that those releases need.
 
 Each reset reaches these flops of the handshake:
 
@@ -424,7 +427,8 @@ bridge ``request``, ``req_delayed``, ``refused``,          ``apb_presetn``, thro
 ``reset_seen``, ``sync_filled``, ``u_ack_sync``,
 ``u_core_reset_sync_apb``, ``apb_pready``,
 ``apb_pslverr``, ``apb_prdata``
-bridge ``req``                                             ``apb_presetn`` or ``core_held_n``
+bridge ``req``                                             ``core_held_n`` (``apb_presetn`` too, up to
+                                                           release 2.0)
 bridge ``flag_seen``, ``forward``                          ``core_held_n`` (``rst_n``, bypassed by
                                                            ``scan_mode``)
 bridge ``u_core_reset_flag``                               ``rst_n`` directly
@@ -800,3 +804,137 @@ grows buffer and inverter trees behind tie cells, and the flow, which times
 no constant net, never sizes them, while sign-off checks their slew. The 2.0
 flow takes these trees out before repair and puts every load back on a tie
 cell of its value (629 buffers and inverters in the final layout).
+
+Release 2.1 reset fix
+---------------------
+
+Release 2.1 removes the APB reset condition of releases 1.1 and 2.0 (design
+review, finding E2). In those releases an APB reset cleared the request to
+the core, and a core that had already taken the request could still raise
+its acknowledge after the bridge had left reset and raised the next request,
+so that the next access ended on the cut access's answer. In release 2.1
+only the core's reset clears ``req``. A request that is up when
+``apb_presetn`` falls stays up until the bridge sees the acknowledge, and the
+bridge takes no access while ``req`` is up. In RTL terms that is three
+changes in ``fex_apb_bridge``: ``req`` leaves the APB reset, its next state
+gains the term ``req && !ack_sync``, and ``idle`` gains ``!req``. The
+interface's Resets section gives the outcomes.
+
+The fix is built in metal from the spare cells of the release 2.0 layout. No
+cell is added, removed, moved or resized, and the database, its fill and the
+clock tree stay as released.
+
+Cells
+~~~~~
+
+``idle`` feeds only the access decision, together with ``apb_psel`` and
+``apb_penable``, so gating ``apb_penable`` with ``!req`` where the bridge
+reads it gives the new ``idle`` exactly. The old next state of ``req``
+(``_21340_``, the output of the AND gate ``_42288_``) is 0 whenever
+``ack_sync`` is high, since both the start of an access and the wait for the
+acknowledge need it low. So ``old || (req && !ack_sync)`` equals a
+multiplexer that passes the old next state while ``req`` is low and
+``!ack_sync`` while it is high. Four spares do it all:
+
+==============  ====================  ==============================================
+cell            kind                  function
+==============  ====================  ==============================================
+penable_n       ``sg13g2_inv_2``      ``apb_penable`` behind its input buffer,
+                                      inverted
+penable_open    ``sg13g2_nor2_1``     ``apb_penable && !req``, into the access
+                                      decision in place of ``apb_penable``
+ack_seen_n      ``sg13g2_inv_2``      ``!ack_sync``
+req_hold        ``sg13g2_mux2_1``     next state of ``req``: the old one with
+                                      ``req`` low, ``!ack_sync`` with it high
+==============  ====================  ==============================================
+
+The reset change needs no cell. ``req``'s ``RESET_B`` moves from
+``_21342_``, the AND of ``core_held_n`` and the APB reset, to
+``core_held_n`` itself (net ``_21341_``). The AND gate ``_42290_`` keeps its
+inputs and is left with its output open.
+
+Two clusters lie within 200 um of ``req``: ``spare_0_5`` (its centre 129 um
+away) and ``spare_0_4`` (163 um). Each holds two ``inv_2``, two ``nor2_1`` and
+a ``mux2_1``, so the fix fits in one cluster and leaves the other whole. The
+mapping step takes the cluster with the least distance to the pins that
+the cells join, ``spare_0_5``. Its cells are at most 191 um from the pins they
+drive or read.
+
+The fix adds no state, so no spare flop, clock gate or reset is used, and
+the scan chains stay as they are.
+
+Nets
+~~~~
+
+======================  ===============================  ==========================================
+net                     driver                           loads after the fix
+======================  ===============================  ==========================================
+eco21_penable_n         penable_n                        penable_open ``A``
+eco21_penable_open      penable_open                     ``_23171_`` ``A`` (the access decision)
+eco21_ack_seen_n        ack_seen_n                       req_hold ``A1``
+eco21_req_hold          req_hold                         ``req`` ``D``
+``net6443``             input buffer of ``apb_penable``  penable_n ``A`` (was ``_23171_`` ``A``)
+``_21340_``             ``_42288_``, old next state      req_hold ``A0`` (was ``req`` ``D``)
+``u_apb_bridge.req``    ``req``                          as before, and penable_open ``B`` and
+                                                         req_hold ``S``
+``u_ack_sync.q``        ``u_ack_sync``                   as before, and ack_seen_n ``A``
+``_21341_``             ``core_held_n`` multiplexer      as before, and ``req`` ``RESET_B``
+``_21342_``             ``_42290_``                      none: the net is removed
+======================  ===============================  ==========================================
+
+Seven tie connections are cut, on three tie nets of the cluster:
+``spare_0_5_tie_low_0_out`` (both inverters and the NOR gate's ``A``),
+``spare_0_5_tie_low_1_out`` (the NOR gate's ``B``) and
+``spare_0_5_tie_low_2_out`` (the multiplexer's three inputs). With the four
+new nets and the six nets of the layout above, 13 nets are routed again.
+
+Layers
+~~~~~~
+
+The new wires are held to Metal1 to Metal3. ``core_held_n`` runs partly on
+Metal4 in release 2.0 and must reach ``req``'s reset pin. The router routes
+a net anew once it gains a pin, so that net's Metal4 wire and its Via3 cuts
+go, and it is routed again on Metal1 to Metal3. Cutting the APB reset's
+branch at the AND gate instead would touch the buffered APB reset net, which
+also runs on Metal4, so no choice leaves Metal4 alone. The masks of Metal1,
+Via1, Metal2, Via2, Metal3, Via3 and Metal4 change. Via4, Metal5, TopVia1 and
+TopMetal1 keep every shape, as do all base layers.
+
+Timing
+~~~~~~
+
+The new paths all lie in the ``apb_pclk`` domain, with 20 ns. The estimate
+below takes release 2.0's slack from its sign-off extraction and adds the
+spare cells' delays from Liberty at about 45 fF and 0.1 ns of input slew,
+and wire of 0.17 fF and 2.1 ohm a micron (up to 190 um, about 7 ps of RC).
+
+===============================  ===============  ===============  =========================
+path                             2.0 setup, ns    2.0 hold, ns     2.1 estimate, ns
+                                 slow / fast      slow / fast      setup, hold (slow / fast)
+===============================  ===============  ===============  =========================
+``apb_penable`` to the access    +9.14 / +10.14   +0.41 / +0.13    +8.5 / +9.8,
+decision                                                           +0.8 / +0.3
+next state of ``req``            +9.10 / +10.13   +0.75 / +0.27    +8.7 / +9.9,
+                                                                   +1.1 / +0.4
+``req`` to the access decision   no path          no path          about +17, over +0.5
+``ack_sync`` to ``req``          through old      through old      about +18, over +0.5
+                                 logic            logic
+reset of ``req`` (recovery,      +5.74 / +6.58    +0.95 / +0.34    within 0.05 of 2.0
+removal)
+===============================  ===============  ===============  =========================
+
+``apb_penable`` gains 0.62 ns at the slow corner and 0.30 ns at the fast
+one, well inside its 9 ns budget, and its setup time in the Liberty views
+grows by that much. No net of the stall, strobe or threshold broadcasts
+changes, so their timing stays as in release 2.0.
+
+Goals
+~~~~~
+
+The sign-off configuration of release 2.1 holds the layout to release
+2.0's final DEF: ports, pins, pin order, outline, base layers (every cell and
+fill cell in its place) and the clock tree, and every shape on Via4,
+Metal5, TopVia1 and TopMetal1. Its goals are no cell added, removed,
+resized or moved, at most 17 nets routed again (the 13 above and up to four
+neighbours that the router may move to clear spacing), release 2.0's die
+area of 1,468,782 um2, and no more power than release 1.0's 23.36 mW.

@@ -12,6 +12,9 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   proc tool_options {command} {
     return {}
   }
+  proc net_layers {nets range} {
+    error "no way to hold nets to layers $range without the layout tool's hooks"
+  }
 }
 
 proc read_kit {} {

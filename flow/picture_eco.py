@@ -1,5 +1,5 @@
-"""Close-up of the cells that the functional ECO added: the final GDS around
-them, with each new cell outlined on a marker layer."""
+"""Close-up of the cells that an ECO added or used: the final GDS around
+them, with each such cell outlined on a marker layer."""
 
 import argparse
 import re
@@ -10,15 +10,18 @@ import klayout.lay as lay
 MARKER = (255, 0)
 
 
-def new_cells(def_path, prefix):
-    """Name -> (x, y) in DEF units of every placed cell whose name starts with the prefix."""
+def new_cells(def_path, prefix, names=None):
+    """Name -> (x, y) in DEF units of every placed cell whose name starts with
+    the prefix, or that the list of names holds."""
     places = {}
-    pattern = re.compile(r"^\s*- (" + re.escape(prefix) + r"\S*) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
+    pattern = re.compile(r"^\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
     with open(def_path) as handle:
         for line in handle:
             match = pattern.match(line)
-            if match:
+            if match and (match.group(1) in names if names else match.group(1).startswith(prefix)):
                 places[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)))
+    if names and set(names) - set(places):
+        raise SystemExit(f"picture: not placed in {def_path}: {sorted(set(names) - set(places))}")
     return places
 
 
@@ -28,12 +31,17 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lyp", required=True)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--names", help="file of the cells to outline, one a line, in place of --prefix")
     parser.add_argument("--margin", type=float, default=12.0, help="um around the new cells")
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
-    places = new_cells(args.def_path, args.prefix)
+    names = None
+    if args.names:
+        with open(args.names) as handle:
+            names = {line.split()[0] for line in handle if line.strip()}
+    places = new_cells(args.def_path, args.prefix, names)
     if not places:
         raise SystemExit(f"picture: no cell named {args.prefix}* in {args.def_path}")
 

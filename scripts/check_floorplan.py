@@ -6,6 +6,9 @@
                        [--release 2.0 --settings flow/settings_2.0.tcl
                         --spare-list spares.txt]
 
+Release 2.1 is release 2.0's layout with some spares in use: a spare whose
+output drives a net is used, and the reach is measured over the rest.
+
 The scan chains are traced in the DEF itself, from scan_in to scan_out through
 buffers, and compared with the stitching report. Any failed, missing or
 unreadable item fails the run.
@@ -469,7 +472,7 @@ def check_chains(design, values, chain_file):
             fail(f"scan: the chain file lists {listed}, the DEF holds {lengths}")
 
 
-def check_spares(design, sizes, values, kinds, spare_list):
+def check_spares(design, sizes, values, kinds, spare_list, release):
     """Spare clusters: every kind in each, locked, inputs tied, none far from any row."""
     if kinds is None:
         fail("settings: no spare_cells")
@@ -498,6 +501,20 @@ def check_spares(design, sizes, values, kinds, spare_list):
     for net, connections in design["nets"].items():
         for inst, pin in connections:
             inputs.setdefault(inst, {})[pin] = net
+    # used: an input off the tie cells, or an output that reaches a cell that
+    # is no spare (a spare clock gate drives its spare flop)
+    used = set()
+    for name in spares:
+        if components[name]["master"] in SPARE_TIES:
+            continue
+        for pin, net in inputs.get(name, {}).items():
+            if pin in ("GCLK", "Q", "X", "Y"):
+                if any(not inst.startswith(SPARE_PREFIX) for inst, _ in design["nets"][net]):
+                    used.add(name)
+            elif pin not in ("CLK", "SCD", "SCE") and net not in drivers:
+                used.add(name)
+    if used and release != "2.1":
+        fail(f"spares: {len(used)} drive a net, none may before release 2.1: {sorted(used)[:5]}")
     counts = {kind: 0 for kind in kinds}
     for cluster, members in sorted(clusters.items()):
         found = {}
@@ -510,7 +527,7 @@ def check_spares(design, sizes, values, kinds, spare_list):
                 fail(f"spare cluster {cluster}: {found.get(kind, 0)} of {kind}, target {count}")
             counts[kind] += found.get(kind, 0)
         for name, component in members:
-            if component["master"] in SPARE_TIES:
+            if component["master"] in SPARE_TIES or name in used:
                 continue
             for pin, net in inputs.get(name, {}).items():
                 if pin in ("CLK", "SCD", "SCE", "GCLK", "Q", "X", "Y"):
@@ -527,7 +544,7 @@ def check_spares(design, sizes, values, kinds, spare_list):
     hard = [blockage["box"] for blockage in design["blockages"] if blockage["partial"] is None]
     places = {kind: [] for kind in kinds}
     for name, component in spares.items():
-        if component["master"] in places:
+        if component["master"] in places and name not in used:
             width, height = sizes[component["master"]]
             places[component["master"]].append((component["x"] + width / 2, component["y"] + height / 2))
     worst = {kind: (0.0, None) for kind in kinds}
@@ -544,22 +561,32 @@ def check_spares(design, sizes, values, kinds, spare_list):
             x += step
         y += step
     for kind, (distance, point) in worst.items():
-        if distance > SPARE_REACH:
+        if distance > SPARE_REACH and release == "2.1":
+            notes.append(f"spares: the row point ({point[0]:.0f}, {point[1]:.0f}) lies {distance:.0f} um from the "
+                         f"nearest unused {kind}")
+        elif distance > SPARE_REACH:
             fail(f"spares: the row point ({point[0]:.0f}, {point[1]:.0f}) lies {distance:.0f} um from the nearest "
                  f"{kind}, target at most {SPARE_REACH:.0f}")
     farthest = max(distance for distance, point in worst.values())
     notes.append(f"spares: {len(clusters)} clusters, {len(spares)} cells "
-                 f"({', '.join(f'{count} {kind}' for kind, count in counts.items())}); "
-                 f"farthest row point {farthest:.0f} um from a spare of its kind (at most {SPARE_REACH:.0f})")
+                 f"({', '.join(f'{count} {kind}' for kind, count in counts.items())}), {len(used)} used; "
+                 f"farthest row point {farthest:.0f} um from an unused spare of its kind "
+                 f"({'no target' if release == '2.1' else f'at most {SPARE_REACH:.0f}'})")
 
     if spare_list:
         with open(spare_list, "w") as handle:
-            handle.write("# lodos_fex release 2.0 spare cells, from the final layout by scripts/check_floorplan.py\n")
-            handle.write("# instance cell x_um y_um orientation (lower left corner, die origin)\n")
+            handle.write(f"# lodos_fex release {release} spare cells, from the final layout by "
+                         f"scripts/check_floorplan.py\n")
+            if release == "2.1":
+                handle.write("# instance cell x_um y_um orientation state (lower left corner, die origin; "
+                             "used or free)\n")
+            else:
+                handle.write("# instance cell x_um y_um orientation (lower left corner, die origin)\n")
             for name in sorted(spares):
                 component = spares[name]
+                state = (" used" if name in used else " free") if release == "2.1" else ""
                 handle.write(f"{name} {component['master']} {component['x']:.2f} {component['y']:.2f} "
-                             f"{component['orient']}\n")
+                             f"{component['orient']}{state}\n")
 
 
 def read_sizes(values):
@@ -624,7 +651,7 @@ def main():
     parser.add_argument("--settings", required=True, action="append", help="given again, it overrides")
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--chains")
-    parser.add_argument("--release", default="1.0", choices=("1.0", "2.0"))
+    parser.add_argument("--release", default="1.0", choices=("1.0", "2.0", "2.1"))
     parser.add_argument("--spare-list", help="release 2.0: write the spare cells and their places here")
     args = parser.parse_args()
 
@@ -640,8 +667,8 @@ def main():
     check_layers(design, values)
     check_chains(design, values, args.chains)
     report_utilization(design, sizes)
-    if args.release == "2.0":
-        check_spares(design, sizes, values, read_spare_kinds(args.settings), args.spare_list)
+    if args.release in ("2.0", "2.1"):
+        check_spares(design, sizes, values, read_spare_kinds(args.settings), args.spare_list, args.release)
 
     for note in notes:
         print(f"ok   {note}")
