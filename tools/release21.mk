@@ -129,8 +129,26 @@ r21-signoff: r21-views
 	$(R21_MAKE) clock-tree-report TREE_STAGE=final || status=1; \
 	$(R21_MAKE) broadcast-report BROADCAST_STAGE=final || status=1; \
 	$(R21_MAKE) worst-paths || status=1; \
+	$(FLOW_MAKE) r21-paths || status=1; \
 	$(FLOW_MAKE) r21-picture || status=1; \
 	exit $$status
+
+# The fix's paths before and after, each layout on its own sign-off
+# extraction, one corner a session
+.PHONY: r21-paths
+r21-paths:
+	@for run in r2:$(R2_SIGNOFF) r21:$(R21_SIGNOFF); do \
+	  for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	    flow=$${run%%:*}; out=$${run#*:}; name=$${corner%%:*}; \
+	    env $(LAYOUT_ENV) RESULTS_DIR=$(abspath $(R21_LAYOUT)) REPORTS_DIR=$(abspath $(R21_REPORTS)) \
+	      RELEASE_SETTINGS=$(abspath flow/settings_2.0.tcl) SDC_FILES="$(abspath $(R2_SDC))" \
+	      CORNER=$$name DB=$(BUILD)/flow/$$flow/layout/final.odb SPEF=$$out/parasitics/$${corner#*:}.spef \
+	      REPORT=$(R21_REPORTS)/eco_paths_$${flow}_$$name.txt $(LAYPNR) scripts/report_eco_paths.tcl \
+	      > $(R21_LAYOUT)/eco_paths_$${flow}_$$name.log 2>&1 \
+	      || { tail -5 $(R21_LAYOUT)/eco_paths_$${flow}_$$name.log; echo "r21: paths of $$flow at $$name failed"; exit 1; }; \
+	    cat $(R21_REPORTS)/eco_paths_$${flow}_$$name.txt; \
+	  done; \
+	done
 
 # CI: release 2.1's lock and design checks, and its testbench runs, on the
 # patched copy
