@@ -49,7 +49,7 @@ ci-scan-capture:
 # Every step runs; CI fails if any did. The long benches run one after the
 # other beside the main steps, each into its own log, which is printed once
 # the main steps are done. A long step that never reports counts as failed.
-CI_STEPS      := ci-signoff ci-eco-signoff ci-r2-signoff model-check ci-flow equivalence early check-floorplan \
+CI_STEPS      := ci-signoff ci-eco-signoff ci-r2-signoff ci-r21-signoff model-check ci-flow equivalence early check-floorplan \
                  ci-scan-capture ci-r2-flow
 CI_LONG_STEPS := bench-saturation bench-stale bench-jitter
 CI_LOGS       := $(BUILD)/ci/logs

@@ -81,6 +81,7 @@ fails = "bench"
 [[fault]]
 name = "release_2.0_netlist"
 build = "cp build/flow/r2/synth/lodos_fex.v build/flow/r21/synth/lodos_fex.v"
+needs = ["build/flow/r2/synth/lodos_fex.v"]
 fails = "gatesim"
 
 # Hand-off views of release 2.1, committed as make r21-views writes them.
