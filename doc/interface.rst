@@ -97,7 +97,9 @@ APB
 The slave follows APB (AMBA 3 with ``pready`` and ``pslverr``). ``apb_pready``
 is low from the first access-phase cycle until the core has performed the
 access and returned its acknowledge, five to nine ``apb_pclk`` cycles at the
-nominal clocks, and high for exactly the completing cycle. ``apb_prdata`` and
+nominal clocks, and high for exactly the completing cycle. The first access
+after an APB reset that met a request waits longer, as the section Resets
+gives. ``apb_prdata`` and
 ``apb_pslverr`` are 0 in every other cycle. All three come straight from
 registers on ``apb_pclk`` and change only at its rising edge, apart from the
 clear when ``apb_presetn`` falls. A core reset never changes them between
@@ -212,18 +214,26 @@ keeps its configuration, counters and traffic. While ``apb_presetn`` is low,
 taken. An access that was in progress is abandoned on the bus: it never
 completes, and the master starts it again if it wants it. An access phase
 that the master holds across the reset is taken as a new access once the
-bridge is out of reset. With ``scan_mode`` at 0 the bridge leaves reset two
+bridge is out of reset. If the reset fell after the request of that access
+had risen, the access is then performed twice. That is harmless for every
+register but the clears of ``DROPS``, ``DISCARDS`` and ``STROBE_ERRORS``, where
+the second write clears what was counted in between. With ``scan_mode`` at 0 the bridge leaves reset two
 ``apb_pclk`` edges after ``apb_presetn`` rises, and with ``scan_mode`` at 1 at
 the first edge.
 
-The request to the core is cleared by the core's reset only. A request that
+The request to the core is cleared by the core's reset only, so ``rst_n``
+must be asserted at power-up before the first APB access. A request that
 is up when ``apb_presetn`` falls stays up, the core performs it once, and the
 bridge lets its handshake run to the end: it lowers the request once it sees
 the acknowledge, drops the answer, and takes no access until it has seen the
 acknowledge low again. The bridge raises the request at the ``apb_pclk`` edge
 that samples the access phase with the acknowledge seen low, so the outcome
 of an abandoned access is fixed by that edge, for an APB reset of any length
-from 1 ns, at either level of ``scan_mode`` and at any ratio of the clocks:
+from 1 ns, at either level of ``scan_mode`` and at any ratio of the clocks. A
+reset that falls less than 2.5 ns ahead of the edge can still meet the
+request rising, since it reaches the request's logic through the bridge's
+reset tree; the access is then performed once, as if the reset had fallen
+after the edge.
 
 =========================================================  ============================================
 ``apb_presetn`` falls                                      outcome of the abandoned access
@@ -231,15 +241,18 @@ from 1 ns, at either level of ``scan_mode`` and at any ratio of the clocks:
 before the edge that samples the access phase, or while    not performed
 the access phase waits for an earlier acknowledge to fall
 at or after that edge, up to the completing edge           performed once by the core; a read's
-                                                           answer is dropped, a write takes effect
+                                                           answer is dropped, and a write takes
+                                                           effect unless its address refuses it
 in an access that the bridge refuses because the core is   no effect
 in reset, or holds back after a core reset
 =========================================================  ============================================
 
 A write therefore takes effect completely or not at all: the bridge holds
 the request's address, data and direction in registers that the APB reset
-does not clear, and loads them only while both the request and the
-acknowledge are low, so the core never samples them while they change. The
+does not clear. They load at every ``apb_pclk`` edge at which neither the
+request to the core nor an access in the bridge is up, so the edge that
+raises the request always loads them, and they hold while the request is
+up. The core never samples them while they change. The
 first access after the release is taken once the abandoned handshake has
 ended, at most eight ``clk`` periods and six ``apb_pclk`` periods after the
 bridge leaves reset, and gets its own answer. A core reset that meets an APB
@@ -275,6 +288,6 @@ either reset, so an APB reset that cuts a request that the core has already
 taken can let the next access complete with the cut access's answer, if the
 bridge samples the acknowledge low before the core raises it. They therefore
 require that ``apb_presetn`` stays low for at least two ``clk`` periods
-(14.3 ns) if it can fall during an access with ``scan_mode`` at 1, and that
+(14.3 ns at 140 MHz) if it can fall during an access with ``scan_mode`` at 1, and that
 ``apb_pclk`` runs no faster than ``clk`` with ``scan_mode`` at 0. Release 2.1
 removes both conditions.

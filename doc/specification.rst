@@ -815,10 +815,24 @@ its acknowledge after the bridge had left reset and raised the next request,
 so that the next access ended on the cut access's answer. In release 2.1
 only the core's reset clears ``req``. A request that is up when
 ``apb_presetn`` falls stays up until the bridge sees the acknowledge, and the
-bridge takes no access while ``req`` is up. In RTL terms that is three
+bridge takes no access while ``req`` is up. In RTL terms that is four
 changes in ``fex_apb_bridge``: ``req`` leaves the APB reset, its next state
-gains the term ``req && !ack_sync``, and ``idle`` gains ``!req``. The
-interface's Resets section gives the outcomes.
+gains the term ``req && !ack_sync``, ``idle`` gains ``!req``, and the request
+registers load at every edge with neither ``req`` nor ``request`` up, in
+place of the edges of ``take``. The interface's Resets section gives the
+outcomes.
+
+The last change comes from the review of the fix (design review, finding
+R1). With the registers enabled by ``take``, an APB reset that falls about
+2 ns before the edge that takes an access clears ``take`` through the
+bridge's reset tree in time to close the registers' clock gate, but too late
+to stop ``req`` rising, so the core performed the previous access again. The
+new enable comes from two flops that the APB reset leaves alone in that
+cycle, so every edge that can raise ``req`` also loads the registers. The
+registers still change only at edges at which ``req`` is low, and the core
+reads them only while its synchronized request is high and its acknowledge
+low, so the bound of two core periods in the crossing constraints still
+holds.
 
 The fix is built in metal from the spare cells of the release 2.0 layout. No
 cell is added, removed, moved or resized, and the database, its fill and the
@@ -834,7 +848,8 @@ reads it gives the new ``idle`` exactly. The old next state of ``req``
 ``ack_sync`` is high, since both the start of an access and the wait for the
 acknowledge need it low. So ``old || (req && !ack_sync)`` equals a
 multiplexer that passes the old next state while ``req`` is low and
-``!ack_sync`` while it is high. Four spares do it all:
+``!ack_sync`` while it is high. The registers' enable is a NOR of ``req``
+and ``request``. Five spares do it all:
 
 ==============  ====================  ==============================================
 cell            kind                  function
@@ -846,6 +861,8 @@ penable_open    ``sg13g2_nor2_1``     ``apb_penable && !req``, into the access
 ack_seen_n      ``sg13g2_inv_2``      ``!ack_sync``
 req_hold        ``sg13g2_mux2_1``     next state of ``req``: the old one with
                                       ``req`` low, ``!ack_sync`` with it high
+request_free    ``sg13g2_nor2_1``     ``!req && !request``, the enable of the
+                                      request registers' clock gate
 ==============  ====================  ==============================================
 
 The reset change needs no cell. ``req``'s ``RESET_B`` moves from
@@ -855,7 +872,8 @@ inputs and is left with its output open.
 
 Two clusters lie within 200 um of ``req``: ``spare_0_5`` (its centre 129 um
 away) and ``spare_0_4`` (163 um). Each holds two ``inv_2``, two ``nor2_1`` and
-a ``mux2_1``, so the fix fits in one cluster and leaves the other whole. The
+a ``mux2_1``, so the fix fits in one cluster and leaves the other whole, with
+no ``inv_2``, ``nor2_1`` or ``mux2_1`` left in ``spare_0_5``. The
 mapping step takes the cluster with the least distance to the pins that
 the cells join, ``spare_0_5``. Its cells are at most 191 um from the pins they
 drive or read.
@@ -873,20 +891,25 @@ eco21_penable_n         penable_n                        penable_open ``A``
 eco21_penable_open      penable_open                     ``_23171_`` ``A`` (the access decision)
 eco21_ack_seen_n        ack_seen_n                       req_hold ``A1``
 eco21_req_hold          req_hold                         ``req`` ``D``
+eco21_request_free      request_free                     ``u_request_gate`` ``GATE``
 ``net6443``             input buffer of ``apb_penable``  penable_n ``A`` (was ``_23171_`` ``A``)
 ``_21340_``             ``_42288_``, old next state      req_hold ``A0`` (was ``req`` ``D``)
-``u_apb_bridge.req``    ``req``                          as before, and penable_open ``B`` and
-                                                         req_hold ``S``
+``u_apb_bridge.req``    ``req``                          as before, and penable_open ``B``,
+                                                         req_hold ``S`` and request_free ``A``
+``request``             ``request``                      as before, and request_free ``B``
+``_02224_``             ``take``                         as before, less ``u_request_gate``
+                                                         ``GATE``
 ``u_ack_sync.q``        ``u_ack_sync``                   as before, and ack_seen_n ``A``
 ``_21341_``             ``core_held_n`` multiplexer      as before, and ``req`` ``RESET_B``
 ``_21342_``             ``_42290_``                      none: the net is removed
 ======================  ===============================  ==========================================
 
-Seven tie connections are cut, on three tie nets of the cluster:
-``spare_0_5_tie_low_0_out`` (both inverters and the NOR gate's ``A``),
-``spare_0_5_tie_low_1_out`` (the NOR gate's ``B``) and
-``spare_0_5_tie_low_2_out`` (the multiplexer's three inputs). With the four
-new nets and the six nets of the layout above, 13 nets are routed again.
+Nine tie connections are cut, on three tie nets of the cluster:
+``spare_0_5_tie_low_0_out`` (both inverters and the first NOR gate's ``A``),
+``spare_0_5_tie_low_1_out`` (the first NOR gate's ``B`` and both inputs of
+the second) and ``spare_0_5_tie_low_2_out`` (the multiplexer's three
+inputs). With the five new nets and the eight nets of the layout above, 16
+nets are routed again.
 
 Layers
 ~~~~~~
@@ -919,6 +942,8 @@ next state of ``req``            +9.10 / +10.13   +0.75 / +0.27    +8.7 / +9.9,
 ``req`` to the access decision   no path          no path          about +17, over +0.5
 ``ack_sync`` to ``req``          through old      through old      about +18, over +0.5
                                  logic            logic
+``req`` and ``request`` to the   through ``take``  through ``take``  about +17, over +0.5
+registers' clock gate
 reset of ``req`` (recovery,      +5.74 / +6.58    +0.95 / +0.34    within 0.05 of 2.0
 removal)
 ===============================  ===============  ===============  =========================
@@ -935,6 +960,8 @@ The sign-off configuration of release 2.1 holds the layout to release
 2.0's final DEF: ports, pins, pin order, outline, base layers (every cell and
 fill cell in its place) and the clock tree, and every shape on Via4,
 Metal5, TopVia1 and TopMetal1. Its goals are no cell added, removed,
-resized or moved, at most 17 nets routed again (the 13 above and up to four
+resized or moved, at most 20 nets routed again (the 16 above and up to four
 neighbours that the router may move to clear spacing), release 2.0's die
-area of 1,468,782 um2, and no more power than release 1.0's 23.36 mW.
+area of 1,468,782 um2, and no more power than release 1.0's 23.36 mW. The
+goals were first set for the four cells of the fix as proposed (13 nets,
+at most 17), and raised with the fifth cell that the review added.

@@ -59,6 +59,7 @@ set rows [list \
   "req to the access decision" [list -from [get_pins $req/CLK] -through [get_pins _23171_/A]] \
   "next state of req" [list -to [get_pins $req/D]] \
   "reset of req" [list -to [get_pins $req/RESET_B]] \
+  "enable of the request registers" [list -to [get_pins u_apb_bridge.u_request_gate.u_icg/GATE]] \
 ]
 
 set out [open $::env(REPORT) w]

@@ -26,10 +26,11 @@ start = "build/flow/r2/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
 
-# Targets of the ECO, set from the plan before its first layout run: no cell
-# added, removed, resized or moved, the 13 nets that the edits touch with up
-# to four neighbours that the router may move to clear spacing, release
-# 2.0's die, and no more power than release 1.0
+# Targets of the ECO, set from the plan: no cell added, removed, resized or
+# moved, the 16 nets that the edits touch with up to four neighbours that the
+# router may move to clear spacing, release 2.0's die, and no more power than
+# release 1.0. The plan's first figure, 13 nets and at most 17, was raised with
+# the fifth spare that the review of the fix added.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -48,7 +49,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 17
+max = 20
 
 [[goal]]
 figure = "die_area_um2"

@@ -11,7 +11,15 @@
  module fex_apb_bridge (
    input  logic        apb_pclk,
    input  logic        apb_rst_n,
-@@ -99,7 +101,9 @@
+@@ -53,6 +55,7 @@
+   logic       failed;
+   logic       complete;
+   logic       request_clk;
++  logic       request_free;
+ 
+   // Acknowledge
+   fex_sync #(.WIDTH(1)) u_ack_sync (
+@@ -99,7 +102,9 @@
    assign core_down = sync_filled[1] && !core_ready;
  
    // Access decisions
@@ -22,7 +30,7 @@
    assign access = idle && apb_psel && apb_penable;
    assign take = access && ack_low;
    assign start = take && core_ready;
-@@ -142,7 +146,15 @@
+@@ -142,7 +147,15 @@
    // counts only while rst_n_sync is high: with scan_mode high, flag_seen is
    // released at once, and the synchronizer may still show an earlier pulse.
    assign forward_next = forward || (flag_seen && !request);
@@ -39,7 +47,7 @@
  
    always_ff @(posedge apb_pclk or negedge core_held_n) begin
      if (!core_held_n) begin
-@@ -158,7 +170,7 @@
+@@ -158,7 +171,7 @@
      if (!req_clear_n) begin
        req <= 1'b0;
      end else begin
@@ -48,24 +56,33 @@
      end
    end
  
-@@ -179,8 +191,9 @@
+@@ -179,11 +192,17 @@
    end
  
    // Request registers
 -  // These hold through an APB reset, because the core may still be reading
 -  // them in the cycles after the request falls.
 +  // These hold through an APB reset, because the core reads them while the
-+  // request is up, and an APB reset does not end a request. They load only
-+  // in idle, with the request down and the acknowledge seen low.
++  // request is up, and an APB reset does not end a request. They load at
++  // every edge with neither request up, from two flops, and so at every edge
++  // that can raise req. An enable from take would race an APB reset that
++  // falls just before the edge: take falls with the reset's clear, and req
++  // can still rise on a request that the registers did not load.
++  assign request_free = !req && !request;
++
    fex_clock_gate u_request_gate (
      .clk       (apb_pclk),
-     .enable    (take),
-@@ -207,7 +220,7 @@
+-    .enable    (take),
++    .enable    (request_free),
+     .scan_en   (scan_en),
+     .gated_clk (request_clk)
+   );
+@@ -207,7 +226,7 @@
  
    forwarded_request_raised: assert property (
      @(posedge apb_pclk) disable iff (!apb_rst_n)
 -    req |-> request
-+    $rose(req) |-> request
++    $rose(req) |-> $past(start && forward_next)
    );
  
    quiet_outside_completion: assert property (

@@ -19,6 +19,11 @@ cell ack_seen_n sg13g2_inv_2 A=u_apb_bridge.u_ack_sync.q$_DFF_PP0_/Q
 cell req_hold sg13g2_mux2_1 A0=_42288_/X A1=ack_seen_n/Y S=u_apb_bridge.req$_DFF_PN0_/Q
 move u_apb_bridge.req$_DFF_PN0_/D req_hold/X
 
+# the request registers load at every edge with neither request up, so the
+# edge that raises req always loads them
+cell request_free sg13g2_nor2_1 A=u_apb_bridge.req$_DFF_PN0_/Q B=u_apb_bridge.request$_DFF_PP0_/Q
+move u_apb_bridge.u_request_gate.u_icg/GATE request_free/Y
+
 # only the core's reset (core_held_n) clears req
 move u_apb_bridge.req$_DFF_PN0_/RESET_B _42290_/A
 free _42290_/X
