@@ -10,6 +10,7 @@
 R21_RUN       := r21
 R21_SRC       := $(BUILD)/eco21/src
 R21_PATCHES   := $(ECO_PATCHES) eco/2.1/rtl.patch eco/2.1/tb.patch
+R21_FIX       := eco/2.1/spare_fix.txt
 R21_FLOW      := $(BUILD)/flow/$(R21_RUN)
 R21_LAYOUT    := $(R21_FLOW)/layout
 R21_REPORTS   := $(R21_FLOW)/reports
@@ -55,7 +56,7 @@ r2-gds-check: r2-gds
 # the fix in spare kinds, mapped onto named spares of the 2.0 layout
 r21-edits: r21-synth r2-gds-check
 	@mkdir -p $(R21_LAYOUT) $(R21_REPORTS) $(R21_STAMPS)
-	@$(IF_CHANGED) $(R21_STAMPS)/edits --input scripts/spare_eco.py --input eco/2.1/spare_fix.txt \
+	@$(IF_CHANGED) $(R21_STAMPS)/edits --input scripts/spare_eco.py --input $(R21_FIX) \
 	  --input $(R2_FLOW)/layout/final.v --input $(R2_FLOW)/layout/final.def --input views/2.0/lodos_fex_spares.txt \
 	  --output $(R21_LAYOUT)/edits.tcl -- \
 	  $(FLOW_MAKE) r21-edits-run
@@ -63,7 +64,7 @@ r21-edits: r21-synth r2-gds-check
 
 .PHONY: r21-edits-run
 r21-edits-run:
-	$(call logged,$(PYTHON) scripts/spare_eco.py --fix eco/2.1/spare_fix.txt --netlist $(R2_FLOW)/layout/final.v \
+	$(call logged,$(PYTHON) scripts/spare_eco.py --fix $(R21_FIX) --netlist $(R2_FLOW)/layout/final.v \
 	  --def $(R2_FLOW)/layout/final.def --spares views/2.0/lodos_fex_spares.txt --tcl $(R21_LAYOUT)/edits.tcl \
 	  --report $(R21_REPORTS)/spare_edits.txt --used $(R21_REPORTS)/spares_used.txt,$(R21_LAYOUT)/spare_edits.log)
 
@@ -107,7 +108,7 @@ r21-views: r21-gds
 .PHONY: r21-picture
 r21-picture: r21-gds
 	@awk '{print $$1}' $(R21_REPORTS)/spares_used.txt > $(R21_REPORTS)/picture_cells.txt
-	@sed -n 's/^move \([^ ]*\)\/.*/\1/p; s/^free \([^ ]*\)\/.*/\1/p' eco/2.1/spare_fix.txt >> $(R21_REPORTS)/picture_cells.txt
+	@sed -n 's/^move \([^ ]*\)\/.*/\1/p; s/^free \([^ ]*\)\/.*/\1/p' $(R21_FIX) >> $(R21_REPORTS)/picture_cells.txt
 	$(call logged,timeout 600 $(PYTHON_EXE) flow/picture_eco.py --gds $(R21_LAYOUT)/final.gds \
 	  --def $(R21_LAYOUT)/final.def --lyp $(PLATFORM)/sg13g2.lyp --names $(R21_REPORTS)/picture_cells.txt \
 	  -o $(R21_REPORTS)/eco_area.png,$(R21_LAYOUT)/picture_eco.log)
@@ -130,6 +131,7 @@ r21-signoff: r21-views
 	$(R21_MAKE) broadcast-report BROADCAST_STAGE=final || status=1; \
 	$(R21_MAKE) worst-paths || status=1; \
 	$(FLOW_MAKE) r21-paths || status=1; \
+	$(FLOW_MAKE) r21-reset-race || status=1; \
 	$(FLOW_MAKE) r21-picture || status=1; \
 	exit $$status
 
@@ -149,6 +151,35 @@ r21-paths:
 	    cat $(R21_REPORTS)/eco_paths_$${flow}_$$name.txt; \
 	  done; \
 	done
+
+# APB resets swept in 10 ps steps across the edge that takes an access, on the
+# final netlist with sign-off's delays, at both corners and both levels of
+# scan_mode; the four simulations run side by side
+RACE_DIR := $(BUILD)/netcheck/$(R21_RUN)/race
+.PHONY: r21-reset-race
+r21-reset-race: netcheck-tools
+	@rm -rf $(RACE_DIR) && mkdir -p $(RACE_DIR)
+	@test -f $(R21_SRC)/tb/netlist/apb_reset_race_tb.sv || { echo "reset race FAIL: no bench, run make r21-sources"; exit 1; }
+	@for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  name=$${corner%%:*}; \
+	  env $(LAYOUT_ENV) RESULTS_DIR=$(abspath $(R21_LAYOUT)) REPORTS_DIR=$(abspath $(R21_REPORTS)) \
+	    RELEASE_SETTINGS=$(abspath flow/settings_2.0.tcl) SDC_FILES="$(abspath $(R2_SDC))" \
+	    CORNER=$$name DB=$(R21_LAYOUT)/final.odb SPEF=$(R21_SIGNOFF)/parasitics/$${corner#*:}.spef \
+	    SDF=$(RACE_DIR)/$$name.sdf $(LAYPNR) scripts/write_sdf.tcl > $(RACE_DIR)/sdf_$$name.log 2>&1 \
+	    || { tail -5 $(RACE_DIR)/sdf_$$name.log; echo "reset race FAIL: no SDF at $$name"; exit 1; }; \
+	done
+	@for run in slow:0 slow:1 fast:0 fast:1; do \
+	  corner=$${run%%:*}; mode=$${run#*:}; \
+	  timeout 1800 poppy sim --timescale 1ns/1ps --seed 1 --threads 1 --build-threads 4 \
+	    --cache $(RACE_DIR)/cache_$${corner}_$$mode --top apb_reset_race_tb -neg_tchk \
+	    -sdf apb_reset_race_tb.dut=$(RACE_DIR)/$$corner.sdf $(NETCHECK_MODELS) $(R21_LAYOUT)/final.v \
+	    $(R21_SRC)/tb/netlist/apb_reset_race_tb.sv +scan_mode=$$mode \
+	    > $(RACE_DIR)/$${corner}_$$mode.log 2>&1 & \
+	done; wait
+	@status=0; for run in slow_0 slow_1 fast_0 fast_1; do \
+	  grep -h "^apb_reset_race" $(RACE_DIR)/$$run.log || echo "$$run: no summary"; \
+	  grep -q "^BENCH PASS" $(RACE_DIR)/$$run.log || { echo "reset race FAIL at $$run, log $(RACE_DIR)/$$run.log"; status=1; }; \
+	done; exit $$status
 
 # CI: release 2.1's lock and design checks, and its testbench runs, on the
 # patched copy
