@@ -282,15 +282,16 @@ on release 1.0, unless the row names another check.
        samples the acknowledge low before the core raises it for the cut
        request, and the next access completes with the cut access's answer.
      - high
-     - Not changed in the RTL, which would need a handshake that an APB
-       reset lets run to its end. The interface states the condition:
-       ``apb_presetn`` must stay low for two ``clk`` periods if it can meet
-       an access with ``scan_mode`` at 1, and with ``scan_mode`` at 0 the
-       bridge's reset synchronizer gives that wait while ``apb_pclk`` is no
-       faster than ``clk``.
-     - 94 trials with an APB reset, 2.35 and 47.3 ns pulses at the nominal
-       clocks, pass; the case above was reproduced with ``clk`` at 21 ns and
-       is outside the stated condition, so no run in the list holds it
+     - Releases 1.1 and 2.0 state a condition on ``apb_presetn`` in the
+       interface and leave the RTL as it is. Fixed in release 2.1: only the
+       core's reset clears the request, which holds until the bridge sees the
+       acknowledge, and no access is taken while it is up (review of the
+       release 2.1 reset fix below).
+     - Run ``apb_reset_taken`` of release 2.1's sign-off list: APB resets in
+       every phase of a taken read and write, with ``scan_mode`` at 1 and
+       ``clk`` at 21 ns and with ``scan_mode`` at 0 and ``apb_pclk`` faster
+       than ``clk``. It fails on release 2.0's netlist (fault
+       ``release_2.0_netlist``) and passes on release 2.1's
    * - E3
      - Two core pulses close together with ``scan_mode`` at 1: the second
        clears ``flag_seen``, which the first pulse's low flag, still in the
@@ -463,3 +464,122 @@ the spare distance, the tie fanout and the die arithmetic held.
      - Corrected in the specification. The trials are recorded with their
        pictures and figures.
      - the outline record
+
+Review of the release 2.1 reset fix
+-----------------------------------
+
+Release 2.1 lets a request that an APB reset meets run to the end of its
+handshake (specification, section Release 2.1 reset fix). The change was
+reviewed from the requirements, the specification, the interface and the
+patch alone, by working APB resets through every phase of an access, at
+both levels of ``scan_mode``, with ``clk`` and ``apb_pclk`` at 7.142 and
+20 ns, 21 and 20 ns, 7.142 and 5 ns, and 21 and 2 ns, against back-to-back
+APB resets, core resets in every order and power-up, in zero-delay runs of
+the bridge and register file and in runs of the routed netlist with
+delays. In the zero-delay runs every cut access was performed at most once,
+on the side of the taking edge that the interface gives, and every next
+access got its own answer. The review found two faults in the fix as first
+proposed, both fixed, and six gaps in the interface. The testbench of
+release 2.1 found one more gap (R9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The request registers were enabled by ``take``. An APB reset that
+       falls about 2 ns ahead of the taking edge (0.7 ns at the fast corner)
+       clears ``take`` through the bridge's reset tree in time to close the
+       registers' clock gate, but ``req`` still rises, so the core performs
+       the previous access again. In the routed layout a ``CONFIG`` write
+       from before a core reset came back in 25 of 221 trials at the slow
+       corner.
+     - high
+     - The registers load at every edge with neither ``req`` nor
+       ``request`` up, both flops that the APB reset leaves alone in that
+       cycle. One more spare (``nor2_1``) in the ECO.
+     - ``make r21-reset-race``: 231 APB resets 0.3 to 2.6 ns ahead of the
+       taking edge at each corner and ``scan_mode`` level. 6 to 17 fail on
+       the layout without the fifth spare, none on release 2.1's
+   * - R2
+     - The assertion ``forwarded_request_raised`` (``$rose(req) |->
+       request``) fires when a short APB reset with ``scan_mode`` at 1 falls
+       between the edge that raises ``req`` and the next one, since the
+       reset clears ``request`` and not ``req``. The design is right there,
+       and the sign-off run ``core_reset+scan_reset+scan_short_reset``
+       stopped on it.
+     - medium
+     - The assertion looks at the edge that raised ``req``:
+       ``$rose(req) |-> $past(start && forward_next)``.
+     - ``core_reset+scan_reset+scan_short_reset`` and ``apb_reset_taken``
+       in release 2.1's sign-off list
+   * - R3
+     - The interface said that the taking edge fixes the outcome of an
+       abandoned access. A reset up to about 2.5 ns ahead of that edge can
+       still let the request rise.
+     - low
+     - The interface says so; such an access is performed once, with its
+       own address and data (R1's fix).
+     - ``make r21-reset-race``
+   * - R4
+     - An access phase that the master holds across the APB reset is taken
+       again after it. If its request had risen, the access is performed
+       twice, and a clear of ``DROPS``, ``DISCARDS`` or ``STROBE_ERRORS``
+       clears the counts in between.
+     - medium
+     - The interface states the outcome. The RTL stays as it is, since the
+       first request has already reached the core.
+     - No run of the sign-off list holds the access phase across a reset
+       after its request rose; the review's zero-delay runs showed it at
+       every clock ratio
+   * - R5
+     - The APB section gave five to nine cycles for an access, which the
+       first access after an APB reset that met a request exceeds by up to
+       seven ``apb_pclk`` cycles.
+     - low
+     - The APB section points to the Resets section, which bounds the wait
+       at eight ``clk`` and six ``apb_pclk`` periods.
+     - ``apb_reset_taken`` (the access after each reset must complete
+       within its wait limit)
+   * - R6
+     - Nothing required ``rst_n`` at power-up. With a random start and
+       ``apb_presetn`` alone, 4 of 12 starts performed a random core access,
+       two of them writes.
+     - medium
+     - The interface requires ``rst_n`` at power-up before the first APB
+       access, because the APB reset no longer clears the request.
+     - A condition on the chip; every run of the bench asserts both resets
+       at its start
+   * - R7
+     - The condition of releases 1.1 and 2.0 gave 14.3 ns as two ``clk``
+       periods, true only at 140 MHz. At 21 ns, 14.3 ns pulses gave 17 wrong
+       answers and 42.1 ns pulses none.
+     - low
+     - Now "14.3 ns at 140 MHz".
+     - A statement on earlier releases; no run
+   * - R8
+     - The outcome table said that a cut write takes effect, which a write
+       to a refused address does not.
+     - low
+     - "unless its address refuses it".
+     - ``regs`` (refused accesses have no effect)
+   * - R9
+     - Found by the release 2.1 testbench, not by the review. With
+       ``apb_pclk`` at 5 ns, an APB reset of 1.3 ns followed by a 3.3 ns core
+       reset: a read posted at the APB release, while ``rst_n`` was still
+       low, completed normally with the register's reset value, where the
+       core reset table gives ``apb_pslverr``. The APB reset clears the
+       bridge's copy of the core's reset flag, so the bridge never saw the
+       short pulse. Release 1.1 does the same.
+     - low
+     - No RTL change: the answer is the core's own after its reset, and the
+       request path still waits for the core to leave reset. The interface
+       states the outcome.
+     - ``apb_reset_taken`` counts such accesses (one in each run) instead of
+       failing them
+

@@ -256,7 +256,12 @@ up. The core never samples them while they change. The
 first access after the release is taken once the abandoned handshake has
 ended, at most eight ``clk`` periods and six ``apb_pclk`` periods after the
 bridge leaves reset, and gets its own answer. A core reset that meets an APB
-reset clears the request at once, as the core reset table above gives.
+reset clears the request at once, as the core reset table above gives. The
+APB reset also clears the bridge's copy of the core's reset flag, so a short
+core reset that ends while the bridge is in reset or filling its
+synchronizers can go unseen there. An access that starts during such a pulse
+then completes normally, and a read returns the register's reset value,
+where the table above gives ``apb_pslverr``.
 
 The handshake keeps these rules for resets of any length from 1 ns, at any
 ratio of the clocks and at either level of ``scan_mode``:

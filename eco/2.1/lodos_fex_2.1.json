@@ -67,7 +67,7 @@
    "+test=random",
    "+test=sync",
    "+test=regs+clear_burst",
-   "+test=apb_start+apb_reset +verilator+rand+reset+2",
+   "+test=apb_start+apb_reset+apb_reset_taken +verilator+rand+reset+2",
    "+test=apb_core_reset"
   ],
   "timescale": "1ns/1ps"
