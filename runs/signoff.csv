@@ -28,6 +28,20 @@ lodos_fex_2.0,setup_slack_ns,0.388885
 lodos_fex_2.0,synth_cells,26680
 lodos_fex_2.0,timed_endpoints,30165
 lodos_fex_2.0,wire_length_um,2.10397e+06
+lodos_fex_2.1,bench_window_cycles,14.45
+lodos_fex_2.1,cell_area_um2,645959
+lodos_fex_2.1,core_area_um2,1.41569e+06
+lodos_fex_2.1,die_area_um2,1.46878e+06
+lodos_fex_2.1,excepted_endpoints,3458
+lodos_fex_2.1,exceptions,16
+lodos_fex_2.1,hold_slack_ns,0.072888
+lodos_fex_2.1,max_delays_ns,21.426
+lodos_fex_2.1,period_ns,7.142
+lodos_fex_2.1,power_mw,21.8196
+lodos_fex_2.1,setup_slack_ns,0.388885
+lodos_fex_2.1,synth_cells,26551
+lodos_fex_2.1,timed_endpoints,30165
+lodos_fex_2.1,wire_length_um,2.10492e+06
 lodos_fex_eco,bench_window_cycles,14.45
 lodos_fex_eco,cell_area_um2,639872
 lodos_fex_eco,core_area_um2,1.67295e+06
