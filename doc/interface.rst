@@ -208,18 +208,18 @@ performed just before a core reset is lost with the rest of the
 configuration. An access never waits for longer than the core takes to
 answer, whatever the length of the pulse.
 
-``apb_presetn`` alone resets only the bridge's side of the bus. The core
-keeps its configuration, counters and traffic. While ``apb_presetn`` is low,
+``apb_presetn`` alone resets only the bridge's side of the bus. The core keeps
+its configuration, counters and traffic. While ``apb_presetn`` is low,
 ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 and no access is
 taken. An access that was in progress is abandoned on the bus: it never
-completes, and the master starts it again if it wants it. An access phase
-that the master holds across the reset is taken as a new access once the
-bridge is out of reset. If the reset fell after the request of that access
-had risen, the access is then performed twice. That is harmless for every
-register but the clears of ``DROPS``, ``DISCARDS`` and ``STROBE_ERRORS``, where
-the second write clears what was counted in between. With ``scan_mode`` at 0 the bridge leaves reset two
-``apb_pclk`` edges after ``apb_presetn`` rises, and with ``scan_mode`` at 1 at
-the first edge.
+completes, and the master starts it again if it wants it. An access phase that
+the master holds across the reset is taken as a new access once the bridge is
+out of reset. If the reset fell after the request of that access had risen,
+the access is then performed twice. That is harmless for every register but
+the clears of ``DROPS``, ``DISCARDS`` and ``STROBE_ERRORS``, where the second
+write clears what was counted in between. With ``scan_mode`` at 0 the bridge
+leaves reset two ``apb_pclk`` edges after ``apb_presetn`` rises, and with
+``scan_mode`` at 1 at the first edge.
 
 The request to the core is cleared by the core's reset only, so ``rst_n``
 must be asserted at power-up before the first APB access. A request that
@@ -247,21 +247,20 @@ in an access that the bridge refuses because the core is   no effect
 in reset, or holds back after a core reset
 =========================================================  ============================================
 
-A write therefore takes effect completely or not at all: the bridge holds
-the request's address, data and direction in registers that the APB reset
-does not clear. They load at every ``apb_pclk`` edge at which neither the
-request to the core nor an access in the bridge is up, so the edge that
-raises the request always loads them, and they hold while the request is
-up. The core never samples them while they change. The
-first access after the release is taken once the abandoned handshake has
-ended, at most eight ``clk`` periods and six ``apb_pclk`` periods after the
-bridge leaves reset, and gets its own answer. A core reset that meets an APB
-reset clears the request at once, as the core reset table above gives. The
-APB reset also clears the bridge's copy of the core's reset flag, so a short
-core reset that ends while the bridge is in reset or filling its
-synchronizers can go unseen there. An access that starts during such a pulse
-then completes normally, and a read returns the register's reset value,
-where the table above gives ``apb_pslverr``.
+A write therefore takes effect completely or not at all: the bridge holds the
+request's address, data and direction in registers that the APB reset does not
+clear. They load at every ``apb_pclk`` edge at which neither the request to
+the core nor an access in the bridge is up, so the edge that raises the
+request always loads them, and they hold while the request is up. The core
+never samples them while they change. The first access after the release is
+taken once the abandoned handshake has ended, at most eight ``clk`` periods
+and six ``apb_pclk`` periods after the bridge leaves reset, and gets its own
+answer. A core reset that meets an APB reset clears the request at once, as
+the core reset table above gives. The APB reset also clears the bridge's copy
+of the core's reset flag, so a short core reset that ends while the bridge is
+in reset or filling its synchronizers can go unseen there. An access that
+starts during such a pulse then completes normally, and a read returns the
+register's reset value, where the table above gives ``apb_pslverr``.
 
 The handshake keeps these rules for resets of any length from 1 ns, at any
 ratio of the clocks and at either level of ``scan_mode``:
