@@ -45,6 +45,14 @@ r2-ch86m3      36           global route        -0.230  -0.533  +0.101  0       
 r2 (record)    36           sign-off, no DRC    +0.297  0       +0.094  0         0      n/a     ``outline-2.0.rst``
 r2-slew        36           routed              +0.481  0       +0.095  0         0      n/a     ``outline-2.0.rst``
 release-8      36           sign-off, PASS x3   +0.389  0       +0.073  0         0      34,687  ``release-2.0.rst``
+r21-trial      36           ECO, routed         +0.481  0       +0.095  0         0      34,687  ``eco-2.1.rst``
+r21-v1         36           sign-off, no DRC    +0.389  0       +0.073  0         0      34,687  ``eco-2.1.rst``
+extra-drc-2.0  36           DRC, extra rules    n/a     n/a     n/a     n/a       0      34,687  ``eco-2.1.rst``
+extra-drc-2.1  36           DRC, extra rules    n/a     n/a     n/a     n/a       0      34,687  ``eco-2.1.rst``
+extra-drc-2.1b 36           DRC, extra rules    n/a     n/a     n/a     n/a       0      34,687  ``eco-2.1.rst``
+r21-take       36           ECO, routed         n/a     n/a     n/a     0         0      34,687  ``eco-2.1.rst``
+r21-record     36           sign-off, no DRC    +0.389  0       +0.073  0         0      34,687  ``eco-2.1.rst``
+release-9      36           sign-off, PASS x4   +0.389  0       +0.073  0         0      34,687  ``release-2.1.rst``
 =============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
 
 WNS and TNS are in ns. Placement rows use ideal clocks and placement
@@ -84,3 +92,24 @@ release 2.0, rebuilt byte for byte as run ``r2``. Release run 8 is release
 matching their records) and then release 2.0, all three under the release
 bars, and all three passed. The release-8 row gives release 2.0's figures.
 
+
+
+The r21 rows are release 2.1, the metal-only ECO on release 2.0's database
+(``signoff/lodos_fex_2.1.toml``); their cell count is release 2.0's, since
+the ECO changes no cell. Run r21-trial is the ECO stage's own timing of the
+fix with four spares, once the stage held the touched nets to Metal1 to
+Metal3; the trials before it put new wires on Metal4 and Metal5. Run r21-v1
+gave sign-off's checks but bench, DRC and LVS on that layout: all passed but
+the goals (no bench figure in a partial run), the faults (the bench did not
+yet catch them) and the record (no row yet). Runs extra-drc-2.0 and
+extra-drc-2.1 are the decks group without the release bars, so with the
+kit's extra rules, on release 2.0's final layout and on the four-spare 2.1
+layout; run extra-drc-2.1b repeats it on the final one. Run r21-take is the
+four-spare fix made again by the stage after the review, on which the APB
+reset sweep failed. Run r21-record is the final layout, with every check but
+DRC and LVS and ``--record``; it passed all but the rebuilt check, which
+still held the four-spare views. Release run 9 is release 2.1 (commit
+4b5fb8e): from a clean checkout it built and signed off releases 1.0, 1.1
+and 2.0 (all three GDS matching their records) and then release 2.1, all
+four under the release bars, and all four passed. The release-9 row gives
+release 2.1's figures.

@@ -15,6 +15,72 @@ with five SRAM macros, and the chip carries four copies.
 The routed block, 1,600.8 by 1,081.1 um: the four lookback banks in two
 columns facing the bank channel, the output FIFO under the north edge.
 
+## Release 2.1
+
+Release 2.1 is commit 4b5fb8e. It is a metal-only ECO on the routed release 2.0
+database that removes the APB reset condition of releases 1.1 and 2.0
+(design review, finding E2). Only the core's reset now clears the request to
+the core, which holds until the bridge sees the acknowledge, and the bridge
+takes no access while it is up, so an APB reset of any length, at either
+level of `scan_mode` and at any ratio of the clocks, never lets the next
+access complete with another access's answer. The fix is the patch
+`eco/2.1/rtl.patch` on release 1.1's sources, its plan in spare cells is the
+specification's section *Release 2.1 reset fix*, its review is in the design
+review, and its run is recorded in `runs/eco-2.1.rst`. For the chip:
+
+- Five spare cells of the cluster `spare_0_5` (two inverters, two NOR gates
+  and a multiplexer) carry the fix. No cell is added, removed, moved or
+  resized, the clock tree is unchanged, and the LEF is release 2.0's byte for
+  byte.
+- The masks of Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 are made
+  again. The base layers, Via4, Metal5, TopVia1 and TopMetal1 keep every
+  shape.
+- `rst_n` must be asserted at power-up before the first APB access. The
+  Resets section of the interface gives the outcome of an APB reset at every
+  point of an access.
+- The `apb_*` inputs need 1.92 ns of setup at the slow corner (1.10 ns in
+  release 2.0) against their 9 ns budget; every other row of the port timing
+  is release 2.0's. Test patterns are generated again.
+- Liberty of both modes at slow and fast, SDCs and the spare list, with the
+  five spares marked as used, are in `views/2.1/`.
+
+`make signoff` builds all four releases, each into its own folders, and
+signs each off under its own configuration: release 1.0, release 1.1 from a
+copy of release 1.0's database, release 2.0, and release 2.1 from a copy of
+release 2.0's database (`signoff/lodos_fex_2.1.toml`). It checks the GDS of
+releases 1.0, 1.1 and 2.0 against their recorded SHA-256
+(`eco/released_gds.sha256`, `eco/eco_gds.sha256`, `eco/2.0_gds.sha256`).
+`make signoff-2.1` builds and signs off release 2.1 alone. A clean checkout
+of 4b5fb8e gives **SIGNOFF PASS** under the release bars for all four
+configurations, all three earlier GDS digests match, and every project check
+passes on the four layouts (release run 9, `runs/release-2.1.rst`, 103
+minutes). The figures below come from that run unless the row names another.
+The commits after 4b5fb8e change only the documents, the run records and
+this README.
+
+| target | required | measured | from |
+| --- | --- | --- | --- |
+| E2 | the next access gets its own answer after any APB reset | `apb_reset_taken` passes on release 2.1's RTL and netlists, and fails on release 2.0's netlist and release 1.1's RTL | sign-off bench, gate simulation and faults, release run 9 |
+| metal only | no cell added, removed, resized or moved | 0, 0, 0, 0; base layers, clock tree, Via4 and above unchanged | sign-off frozen and goals, release run 9 |
+| nets rerouted | at most 20 (the plan's 16 and four neighbours) | 19 | sign-off goal, release run 9 |
+| die area | release 2.0's 1,468,782 um2 | 1,468,782 um2 | sign-off goal, release run 9 |
+| power, workload | at most 23.36 mW | 21.82 mW | sign-off goal, release run 9 |
+| core clock, slow corner | 140 MHz, setup slack >= 0 | +0.389 ns | release run 9 |
+| hold, both corners | >= 0 | +0.073 ns | release run 9 |
+| fix's paths | positive slack at both corners | least +8.24 ns setup (slow) and +0.24 ns hold (fast), `runs/eco-2.1.rst` | `make r21-paths`, release run 9 |
+| APB reset against the taking edge | no access performed again | 0 of 231 resets at each corner and `scan_mode` level | `make r21-reset-race`, release run 9 |
+| spares left | measured, no goal | farthest row point 300 um from an unused `mux2_1` (188 um before) | floorplan check, release run 9 |
+| DRC and LVS | clean, no waiver | clean | release run 9 |
+| extra DRC rules | run to the end on 2.0 and 2.1 | clean on both | runs extra-drc-2.0 and extra-drc-2.1b |
+| coverage | 90% of lines and branches | 100% lines, 100% branches | release run 9 |
+| mutants | 85% over all modules, 70% in control | 93.3%, 100% (survivors 1 and 13) | release run 9 |
+| releases 1.0, 1.1 and 2.0 | rebuilt byte for byte | all three GDS match their recorded SHA-256; all three SIGNOFF PASS | release run 9 |
+
+![release 2.1 ECO area](runs/eco-2.1-area.png)
+
+The north-west corner of the release 2.1 block, about 95 by 134 um: the five
+spares in use (top, outlined) and the bridge cells whose pins the fix moved.
+
 ## Release 2.0
 
 Release 2.0 is commit 61281d1. It is the release 1.1 block, the same
@@ -202,13 +268,14 @@ None of these fails a check.
   `scan_short_reset` keeps both cases and fails; it stays outside its
   sign-off list and `make bench` (`make bench-one TEST=scan_short_reset`). In
   release 1.1 it is in the sign-off list and passes.
-- An APB reset that cuts a request the core has already taken can let the
-  next access complete with the cut access's answer, if the bridge samples
-  the acknowledge before the core raises it. The interface states the
-  condition that prevents it (with `scan_mode` at 1, `apb_presetn` low for
-  two `clk` periods; with `scan_mode` at 0, `apb_pclk` no faster than
-  `clk`), and the RTL does not enforce it. Seen with `clk` at 21 ns; the
-  sign-off runs stay inside the condition (design review, finding E2).
+- Closed in release 2.1, still standing in releases 1.1 and 2.0: an APB
+  reset that cuts a request the core has already taken can let the next
+  access complete with the cut access's answer, if the bridge samples the
+  acknowledge before the core raises it. The interface states the condition
+  that prevents it for those releases (with `scan_mode` at 1, `apb_presetn`
+  low for two `clk` periods; with `scan_mode` at 0, `apb_pclk` no faster
+  than `clk`), and their RTL does not enforce it (design review, finding E2).
+  Release 2.1's `apb_reset_taken` fails on them.
 - The release 1.1 bench exists only as the patch `eco/tb.patch` on the
   release 1.0 bench; `make eco-sources` writes it to `build/eco/src`. Its
   `scan_short_reset` judges its trials at the nominal clocks, takes
@@ -229,10 +296,11 @@ None of these fails a check.
 - The timing models leave out the block's maximum-delay bounds on its
   internal crossings, which the block's own sign-off checks.
 - Under the release bars the sign-off command leaves the kit's extra DRC
-  rules out for a block of over 10,000 cells. They passed on the same layout
-  in run closure-0, without the release bars. The density rules are not run,
-  since the block carries no metal fill; the chip adds it (integration
-  notes, section Routing over the block).
+  rules out for a block of over 10,000 cells. They passed on release 1.0's
+  layout in run closure-0 and on the final layouts of releases 2.0 and 2.1
+  in runs extra-drc-2.0 and extra-drc-2.1b, without the release bars. The
+  density rules are not run, since the block carries no metal fill; the chip
+  adds it (integration notes, section Routing over the block).
 - The sign-off check of the final netlist against the RTL rests 31 of its
   18,080 compare points (bits of the extractor's charge comparison) on 20,000
   random cycles instead of a proof.
@@ -255,9 +323,31 @@ None of these fails a check.
   1,130 and 1,730 buffers in the runs that closed the layout, and the power
   between 21.7 and 24.4 mW, so the power goal's margin rests on the tree
   settings of `flow/settings_2.0.tcl`.
-- Release 2.0: the kit's extra DRC rules were not run on its final layout;
-  the release bars leave them out for a block of over 10,000 cells, and a
-  run with them on an earlier 2.0 layout was stopped unfinished.
+- Release 2.1: an access phase that the master holds across an APB reset
+  after its request rose is performed twice, once as the request that the
+  reset let run and once as a new access. The interface states it; no run of
+  the sign-off list holds the access phase so (design review, finding R4).
+- Release 2.1: a short core reset that ends while the bridge is in APB reset
+  can go unseen by the bridge, so an access started during it completes
+  normally with the register's reset value instead of `apb_pslverr` (finding
+  R9, release 1.1 too).
+- Release 2.1: the fix changes seven masks (Metal1 to Metal4 with Via1 to
+  Via3). The core reset net that must reach `req`'s reset pin ran on Metal4,
+  and the router routes a net anew when it gains a pin.
+- Release 2.1: the spares left are up to 300 um from the die's north-west
+  corner, whose cluster gave up its inverters, NOR gates and multiplexer
+  (188 um in release 2.0).
+- Release 2.1: the APB reset sweep covers one access pattern at nominal
+  clocks on the final netlist with delays; its timing checks are reported
+  and do not fail it.
+- Release 2.1: mutant 1 (the acknowledge synchronizer's first flop without
+  its reset) survives. Release 2.0's run proved it equivalent; in release
+  2.1 it lets a held request fall one `apb_pclk` cycle earlier after an APB
+  reset, within the interface's bound, and no run checks that exact cycle.
+  No better test has been written for it yet.
+- Release 2.1: the sign-off bench list takes 309 s to build and run in the
+  CI dry run beside a release run (198 s alone), and `make bench` still
+  runs release 1.0's list.
 
 ## Building and testing
 
@@ -268,14 +358,15 @@ The test command, which CI runs, is
 It runs the sign-off command's source checks (lock, design, the testbench's
 twelve runs, coverage and mutants), the same command's lock, design and
 bench checks of the release 1.1 ECO on the patched copy, its lock and design
-checks of release 2.0, checks that the reference model still
+checks of release 2.0, its lock, design and bench checks of release 2.1 on
+its own patched copy, checks that the reference model still
 gives the committed test cases, runs synthesis, floorplan and global
 placement with their checks, proves the placed netlist equal to the RTL, runs
 the sign-off command's early checks on the placed design, holds it to the
 floorplan and scan targets, and runs the scan capture check on its stitched
 netlist. It then takes release 2.0 through global placement with the same
 checks and its own floorplan targets. Beside these steps it runs the long benches: counter saturation,
-the stale-window bench and the synchronizer jitter runs. It took 17 minutes
+the stale-window bench and the synchronizer jitter runs. It took 18 minutes
 in a dry run from a clean clone with an empty `HOME`, beside a release run.
 
 Other targets:
@@ -285,8 +376,10 @@ Other targets:
 | `make model` | regenerates `tests/cases` from the reference model |
 | `make bench` | every testbench run in the simulator |
 | `make place` | synthesis through detailed placement, with the placed timing report |
-| `make signoff` | all three releases: release 1.0 to GDS and views, its sign-off run and the project's own checks, then the same for the release 1.1 ECO and for release 2.0 |
-| `make signoff-1.0`, `signoff-1.1`, `signoff-2.0` | one release alone (release 1.1 also builds release 1.0's layout, from which it starts) |
+| `make signoff` | all four releases: release 1.0 to GDS and views, its sign-off run and the project's own checks, then the same for the release 1.1 ECO, for release 2.0 and for the release 2.1 ECO |
+| `make signoff-1.0`, `signoff-1.1`, `signoff-2.0`, `signoff-2.1` | one release alone (release 1.1 also builds release 1.0's layout, and release 2.1 release 2.0's, from which each starts) |
+| `make r21-views` | release 2.1: the patched copy, its synthesis, the spare mapping, the ECO stage on a copy of the release 2.0 database, GDS and views in `build/r21/views` |
+| `make r21-reset-race` | APB resets swept across the taking edge on release 2.1's final netlist with sign-off's delays (part of `make signoff`) |
 | `make r2-views` | release 2.0: its own synthesis run of the patched copy, the layout in the smaller outline, GDS and views in `build/r2/views` |
 | `make r2-trials` | the three release 2.0 floorplans to global route, with pictures and congestion maps |
 | `make eco-views` | release 1.1: the patched copy, its synthesis, the netlist edits, the ECO stage on a copy of the release 1.0 database, GDS and views in `build/eco/views` |
@@ -328,6 +421,12 @@ command does not measure. Each was seen to fail once on a bad input.
 | `make released-gds-check` | the rebuilt release 1.0 GDS, from which the ECO starts, matches its recorded SHA-256 | a changed digit in the record |
 | `make eco-gds-check` | the rebuilt release 1.1 GDS matches its recorded SHA-256 | a changed digit in the record |
 | `scan_short_reset` (release 1.1 bench) | resets of any length with `scan_mode` at 1 against the interface's Resets section | release 1.0, and each half of the patch reverted (the ECO's sign-off faults) |
+| `apb_reset_taken` (release 2.1 bench) | APB resets in every phase of a taken read and write, `scan_mode` 1 with `clk` at 21 ns and `scan_mode` 0 with `apb_pclk` at 5 ns: the next access gets its own answer | release 1.1's RTL, release 2.0's netlists, each planted fault of release 2.1 |
+| `make r2-gds-check` | the rebuilt release 2.0 GDS, from which release 2.1 starts, matches its recorded SHA-256 | a changed digit in the record |
+| `make r21-netlist-check` | release 2.1's final netlist equals the patched synthesis at every register, clock gate and port by random simulation | release 2.0's layout netlist (six changed points) |
+| `make check-floorplan` (release 2.1) | release 2.0's targets with the spares in use marked, and the reach of the rest measured | release 2.0's check on release 2.1's layout (spares in use) |
+| `make r21-reset-race` | no access performed again when an APB reset falls 0.3 to 2.6 ns ahead of the taking edge, final netlist with delays | the layout of the fix with four spares (6 to 17 of 231 trials) |
+| `make r21-paths` | the fix's paths on each layout's sign-off SPEF | a SPEF older than the layout |
 
 The block is flat, so the check of flat timing across levels has nothing to
 do here.
