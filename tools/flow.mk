@@ -25,6 +25,8 @@ SLOW_LIBS  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(SRAM_LIBS)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 SDC_FILES      := constraints/flow.sdc constraints/crossings.sdc
+# synthesis reads constraints/flow.sdc and crossings.sdc unless a release names its own
+SYNTH_SDC_FILES ?=
 SCAN_SDC_FILES := constraints/lockup.sdc
 # A release's own settings file, read after flow/settings.tcl
 RELEASE_SETTINGS ?=
@@ -55,13 +57,13 @@ endef
 synth:
 	@mkdir -p $(SYNTH_DIR) $(REPORT_DIR) $(STAMPS)
 	@$(IF_CHANGED) $(STAMPS)/synth --file-list $(FILE_LIST) --input tools/synth.tcl \
-	  $(addprefix --input ,$(SDC_FILES)) --value "$(SYNTH_PARAMETERS)" --output $(SYNTH_DIR)/lodos_fex.v -- \
+	  $(addprefix --input ,$(SDC_FILES) $(SYNTH_SDC_FILES)) --value "$(SYNTH_PARAMETERS)" --output $(SYNTH_DIR)/lodos_fex.v -- \
 	  $(FLOW_MAKE) synth-run
 	@$(PYTHON) scripts/unit_counts.py $(SYNTH_DIR)/lodos_fex.v $(SLOW_LIBS) -o $(REPORT_DIR)/units.txt > /dev/null
 
 .PHONY: synth-run
 synth-run:
-	$(call logged,timeout 1800 gatesyn tools/synth.tcl $(SYNTH_DIR) $(FILE_LIST) $(SYNTH_PARAMETERS),$(SYNTH_DIR)/synth.log)
+	$(call logged,env SYNTH_SDC_FILES="$(SYNTH_SDC_FILES)" timeout 1800 gatesyn tools/synth.tcl $(SYNTH_DIR) $(FILE_LIST) $(SYNTH_PARAMETERS),$(SYNTH_DIR)/synth.log)
 
 FLOORPLAN_PARTS ?= flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
 floorplan: synth
@@ -277,3 +279,14 @@ picture:
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# A trial's worst paths and classes at the slow corner in functional mode, at
+# an earlier stage on placement estimates
+TRIAL_STAGE ?= global_route
+.PHONY: trial-paths
+trial-paths:
+	@mkdir -p $(REPORT_DIR)/paths_$(TRIAL_STAGE)
+	$(call logged,env $(LAYOUT_ENV) STAGE=$(TRIAL_STAGE) MODE=func CORNER=slow SPEF= \
+	  MODE_SDC_FILES="$(abspath $(PATHS_SDC_func))" PATHS_DIR=$(abspath $(REPORT_DIR)/paths_$(TRIAL_STAGE)) \
+	  $(LAYPNR) flow/report_paths.tcl,$(LAYOUT_DIR)/paths_$(TRIAL_STAGE).log)
+	@cat $(REPORT_DIR)/paths_$(TRIAL_STAGE)/paths_func_slow_classes.txt

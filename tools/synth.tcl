@@ -59,9 +59,17 @@ foreach word $overrides {
 }
 read_rtl -top lodos_fex {*}$parameters $sources
 
-# constraints: the flow SDC with scan_en and scan_mode left free
-read_sdc -read_dir /opt/signoff constraints/flow.sdc
-read_sdc constraints/crossings.sdc
+# constraints: the flow SDC with scan_en and scan_mode left free, and the
+# crossings. A release with constraints of its own lists them in
+# SYNTH_SDC_FILES.
+if {[info exists ::env(SYNTH_SDC_FILES)] && $::env(SYNTH_SDC_FILES) ne ""} {
+  foreach sdc $::env(SYNTH_SDC_FILES) {
+    read_sdc -read_dir /opt/signoff $sdc
+  }
+} else {
+  read_sdc -read_dir /opt/signoff constraints/flow.sdc
+  read_sdc constraints/crossings.sdc
+}
 
 # A net that a constraint names keeps its name. The stall is combinational,
 # and the broadcast report finds it by name, so it gets a load of nothing.
