@@ -16,6 +16,7 @@ include tools/flow.mk
 include tools/eco.mk
 include tools/release2.mk
 include tools/release21.mk
+include tools/release30.mk
 
 SIGNOFF_CONFIG := signoff/lodos_fex.toml
 

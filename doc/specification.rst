@@ -965,3 +965,215 @@ neighbours that the router may move to clear spacing), release 2.0's die
 area of 1,468,782 um2, and no more power than release 1.0's 23.36 mW. The
 goals were first set for the four cells of the fix as proposed (13 nets,
 at most 17), and raised with the fifth cell that the review added.
+
+Release 3.0 speed grade
+-----------------------
+
+Release 3.0 is release 2.1 with ``clk`` at 160 MHz (6.25 ns at the slow
+corner). Function, ports, modes, port budgets in nanoseconds, the power grid
+and release 2.0's outline and pins stay as they are, so the block drops into
+the same place on the chip. Every behaviour at the ports is the same in
+cycles as in release 2.1: no stage is added, so the latency and the window
+rate keep their counts of cycles and only the cycle is shorter.
+
+Targets
+~~~~~~~
+
+=====================================  =============================================
+target                                 value
+=====================================  =============================================
+``clk`` at the slow corner             6.25 ns, uncertainty 0.21 ns setup and
+                                       0.05 ns hold, 5% OCV, setup slack 0 or more
+hold                                   0 or more at the slow and fast corners
+``apb_pclk``, scan shift               20 ns; 40 ns in shift, eight chains
+port budgets                           unchanged in ns (`Port budgets`_)
+die                                    release 2.0's 1,477.44 x 994.14 um, and the
+                                       same pin shapes and supply pins
+power at the sign-off workload         at most 26.70 mW (release 1.0's 23.36 mW
+                                       times 160/140)
+window rate, latency                   at most 15 cycles a window, at most 32
+                                       cycles
+stall, strobe, threshold               positive slack at both corners
+cells                                  at most 62,000
+slew at the slow corner                0.94 ns on data nets, 0.5 ns on clock nets
+=====================================  =============================================
+
+Period budget
+~~~~~~~~~~~~~
+
+The budget starts from the classes of worst paths on release 2.0's final
+layout (release run 9, sign-off's slow extraction). Taking 0.892 ns off the
+period takes it off every class's setup slack, since the uncertainty and the
+derates stay as they are. The table also gives the first trial at 6.25 ns
+(run ``r3-base``): release 2.1's RTL unchanged, synthesized and placed
+against the 6.25 ns constraints in release 2.0's floorplan, with scan flops,
+clock gates, the tree, OCV and uncertainty in, and read after the repair at
+global route on the placement estimates. Slack in ns at the slow corner:
+
+==============================  ==========  ==========  =========  ==================================
+class                           2.0 at      2.0 less    trial at   planned fix
+                                7.142 ns    0.892 ns    6.25 ns
+==============================  ==========  ==========  =========  ==================================
+discriminator sum to trigger    +0.398      -0.494      -0.586     three-sample partial sum, trigger
+                                                                   last in the window update
+SRAM inputs                     +0.921      +0.029      -0.026     ring probe as a register
+input ports (``hit_ready``)     +0.498      -0.394      -0.029     ``hit_ready`` kept off the output
+                                                                   stage's data select
+SRAM read capture               +0.396      -0.496      +0.154     SRAM clock lead of 0.30 to
+                                                                   0.50 ns
+extractor                       +0.536      -0.356      +0.214     crossing select adds k* last
+stall broadcast                 +0.790      -0.102      +0.373     three copies of the stall's
+                                                                   registers
+reset recovery and removal      +1.431      +0.539      +0.327     none
+sample packer bank write data   +0.977      +0.085      +0.647     none
+output ports                    +2.117      +1.225      +1.424     none
+strobe broadcast                +1.937      +1.045      +1.350     none
+threshold broadcast             +1.381      +0.489      +1.022     none
+==============================  ==========  ==========  =========  ==================================
+
+Synthesis and repair against the shorter period recover part of the loss:
+the divider, release 2.0's worst extractor path, no longer shows among the
+extractor's worst, and the SRAM read paths gain from the tree's lead. The
+discriminator does not, because its sum, comparison and window update are
+one chain of logic from ``sample_data``. The flow's timing of the routed
+layout also read about 0.2 ns better than sign-off's slow extraction in
+release 2.0, so every class is fixed that keeps less than about 0.3 ns at
+the trial. None of the fixes adds a cycle or a multicycle path.
+
+Discriminator
+~~~~~~~~~~~~~
+
+The path runs from ``sample_data`` through the four-sample sum, the
+comparison with the level and the trigger into the window registers, about
+35 cells deep. Two changes shorten it:
+
+* ``history_3`` is replaced by ``partial``, the sum of the three previous
+  samples (14 bits), loaded at every strobe with ``sample + history_1 +
+  history_2``. The sum then needs one adder, ``sum4 = sample + partial``.
+  ``partial`` resets to 0 and always equals ``history_1 + history_2 +
+  history_3`` of release 2.1, so the sum is bit for bit the same.
+* The window update forms its next state for both values of ``trigger``
+  (open, length, count, close) from registers alone, and ``trigger``, which
+  arrives last, only selects between the two.
+
+Cost: two more flops a channel (32 in all), about 15 cells a channel, and no
+measurable power.
+
+SRAM read and write paths
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner an SRAM gives ``A_DOUT`` 5.3 to 5.6 ns after its clock,
+derates included, so with 6.25 ns less 0.21 ns of uncertainty and about
+0.25 ns of setup the read-capture register keeps only about 0.3 ns for wire
+unless the SRAM is clocked early. The taps that clock each SRAM ahead of the
+mean register arrival move from a lead of 0.20 to 0.45 ns to a lead of 0.30
+to 0.50 ns. The read-capture registers stay in their units and are placed by
+timing, beside the pin edge in the trial. Placement regions for the banks'
+cells were tried for release 2.0 and grew the clock tree by 300 buffers, so
+the plan uses none.
+
+A larger lead takes the same time from the SRAM's inputs. Their worst path
+ends at ``A_MEN`` and runs from ``sample_index`` through the ring check:
+``ring_probe = sample_index[8:0] - 259`` is subtracted and then compared with
+the first sample of ``nxt`` and ``cur``. Release 3.0 keeps ``ring_probe`` as
+a register of the capture unit, loaded together with ``sample_index`` at
+every accepted strobe (reset value 2^9 - 1 - 259), so the check starts with
+two equality comparisons. Cost: 9 flops.
+
+Hit port and output stage
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``hit_ready`` arrives 3.6 ns after the mean clock arrival and in release 2.1
+it selects the data of all 64 bits of the head register, through the pop
+and the remaining count. The head loads only when the stage is empty, when
+an entry arrives at a stage of one that is popped, or when a stage of two is
+popped, and in each case its data follow from the registered stage count
+alone: the tail entry when two are held, else the arriving entry (``A_DOUT``
+with a read in flight, else the record). The head's data select therefore
+reads ``stage_count`` and ``inflight`` only, and ``hit_ready`` reaches just
+the stage count, ``hit_valid`` and the enables of the head's and tail's clock
+gates. Cost: none.
+
+Extractor
+~~~~~~~~~
+
+The trial's worst extractor path is the crossing select, from ``crs_above``
+through the priority encoder into ``coarse = crs_time + k* - ts_base``.
+The difference ``crs_time - ts_base`` is formed beside the encoder, so that
+``k*`` enters only the last addition. Cost: none. The interpolation divider
+keeps its 2 + 3 + 3 restoring steps.
+
+Stall
+~~~~~
+
+The stall keeps its definition, ``fifo_full or (cur.busy and slot_phase ==
+cur.bank)``, decided from registers in the cycle it takes effect. Its
+registers (``fifo_full``, ``cur_busy``, the bank bits of ``cur_channel`` and
+``slot_phase``) are kept in three copies, each loaded exactly as the
+original: one decides the stall of the scheduler, the window queue and the
+banks, one that of the extractor, and one that of the record packer and the
+output FIFO. Each copy stands beside its own consumers, so each broadcast
+net is a third as large. Every copy is in the scan chains and reset as the
+original. The broadcast report traces the three nets (``stall``,
+``stall_extractor``, ``stall_packer``) together. Cost: 14 flops.
+
+Latency and rate
+~~~~~~~~~~~~~~~~
+
+No change adds a cycle. The worst latency stays 30 cycles at ``MAX_WINDOW``
+36 (187.5 ns at 160 MHz, against 214 ns at 140 MHz), within the bound of 32,
+and a saturated stream of 32-sample windows still needs at most 15 cycles a
+window. The reference model, the case files and their arrival cycles are
+therefore release 2.1's, and every run of release 2.1's list applies.
+
+Clock plan
+~~~~~~~~~~
+
+The tree keeps release 2.0's structure: clusters of at most eight sinks,
+500 um between its cells, a slew aim of 0.14 ns at the registers, gated
+branches below the clock gates, and the SRAM taps. Its skew aim is 0.15 ns
+at the slow corner (the trial's tree has 148 ps, or 0.33 ns by the timer
+with the derates). The insertion delay is about 1.7 to 1.85 ns at the slow
+corner, and the port budgets count from the mean arrival at the registers,
+so a port register keeps the full budget as long as it sits near the mean.
+
+Release 2.0's tree moved between 1,130 and 1,730 buffers. In the runs with
+1,550 to 1,730, either the tree builder kept its cells within 200 um and
+strung repeaters along the trunks, or placement regions around the banks cut
+the leaf clusters at the region edges. Without regions, at 500 um, every run
+gave 1,130 to 1,300 buffers. Release 3.0 keeps both settings, and the clock
+tree stage fails if the tree of ``clk`` has more than 1,300 buffers, so a
+larger tree is looked at before it is routed.
+
+The data slew limit is 15% of the period, 0.94 ns, and the clock net limit
+0.5 ns at the slow corner. Sign-off's own bar of 150 ps at the registers'
+clock pins at the typical corner is tighter and binds the tree.
+
+Power
+~~~~~
+
+Release 2.1 draws 21.82 mW at the sign-off workload. Nearly all of it is
+switching, which scales with the clock, so 160 MHz gives about 24.9 mW. The
+new flops and cells add about 0.1 mW, and the repair of the shorter period
+adds buffers (the trial has as much cell area as release 2.0's final layout
+before routing) worth perhaps 0.4 mW. The estimate is 25.4 mW against the
+limit of 26.70 mW. The clock tree draws about a third of the total, which is
+why its size is bounded.
+
+Layout
+~~~~~~
+
+The floorplan is release 2.0's: the open stack of banks in the middle, the
+bands and columns around it, the same halos, power grid, spare-cell grid
+(a 9 by 6 grid of clusters, every kind) and pins. The LEF's size and every
+pin shape, supply pins included, must equal release 2.0's. Eight scan chains
+of balanced length are stitched by location as in release 2.0, with the
+stall copies among them.
+
+Goals
+~~~~~
+
+The sign-off configuration of release 3.0 reads the locked limits and adds
+its own goals: an aspect ratio of the core between 1.47 and 1.53, release
+2.0's die area, the power limit, and at most 1,300 clock buffers. No
+multicycle path is declared.

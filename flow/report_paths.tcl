@@ -1,5 +1,7 @@
 # Worst setup and hold paths of the final layout at one corner (CORNER slow or
-# fast, MODE func or shift), on that corner's extracted parasitics (SPEF)
+# fast, MODE func or shift), on that corner's extracted parasitics (SPEF). A
+# trial's earlier stage (STAGE global_route, no SPEF) is timed on placement
+# estimates instead.
 
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count $threads
@@ -12,8 +14,12 @@ if {$corner eq "slow"} {
 } else {
   error "report_paths: CORNER must be slow or fast, not '$corner'"
 }
+set stage final
+if {[info exists ::env(STAGE)] && $::env(STAGE) ne ""} {
+  set stage $::env(STAGE)
+}
 set spef $::env(SPEF)
-if {![file exists $spef]} {
+if {$stage eq "final" && ![file exists $spef]} {
   error "report_paths: no parasitics $spef"
 }
 set mode $::env(MODE)
@@ -26,18 +32,22 @@ foreach lef $macro_lefs {
 foreach lib $libs {
   read_liberty $lib
 }
-read_db $results/final.odb
+read_db $results/$stage.odb
 
 set ::clock_tree_built 1
 read_constraints $::env(MODE_SDC_FILES)
 set_propagated_clock [all_clocks]
 set_wire_values
-read_spef $spef
+if {$stage eq "final"} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 set out $::env(PATHS_DIR)
 file mkdir $out
 set prefix $out/paths_${mode}_$corner
-set header "mode $mode, corner $corner, parasitics $spef"
+set header "mode $mode, corner $corner, stage $stage, parasitics [expr {$stage eq "final" ? $spef : "placement estimate"}]"
 
 # Twenty paths with details, and the worst endpoints of each group
 foreach {side name} {max setup min hold} {
