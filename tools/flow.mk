@@ -27,6 +27,8 @@ SLOW_LIBS  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 SDC_FILES      := constraints/flow.sdc constraints/crossings.sdc
 # synthesis reads constraints/flow.sdc and crossings.sdc unless a release names its own
 SYNTH_SDC_FILES ?=
+# the stall's nets, which synthesis keeps by name and the broadcast report traces
+STALL_NETS ?=
 SCAN_SDC_FILES := constraints/lockup.sdc
 # A release's own settings file, read after flow/settings.tcl
 RELEASE_SETTINGS ?=
@@ -42,7 +44,8 @@ LAYOUT_ENV := RESULTS_DIR=$(abspath $(LAYOUT_DIR)) REPORTS_DIR=$(abspath $(REPOR
               NETLIST=$(abspath $(SYNTH_DIR))/lodos_fex.v \
               SDC_FILES="$(abspath $(SDC_FILES))" SCAN_SDC_FILES="$(abspath $(SCAN_SDC_FILES))" \
               RELEASE_SETTINGS=$(if $(RELEASE_SETTINGS),$(abspath $(RELEASE_SETTINGS))) \
-              $(if $(FLOORPLAN_STYLE),FLOORPLAN_STYLE=$(FLOORPLAN_STYLE))
+              $(if $(FLOORPLAN_STYLE),FLOORPLAN_STYLE=$(FLOORPLAN_STYLE)) \
+              $(if $(STALL_NETS),STALL_NETS="$(STALL_NETS)")
 
 # Run one step with its log; on failure show the log's end.
 define logged
@@ -57,13 +60,13 @@ endef
 synth:
 	@mkdir -p $(SYNTH_DIR) $(REPORT_DIR) $(STAMPS)
 	@$(IF_CHANGED) $(STAMPS)/synth --file-list $(FILE_LIST) --input tools/synth.tcl \
-	  $(addprefix --input ,$(SDC_FILES) $(SYNTH_SDC_FILES)) --value "$(SYNTH_PARAMETERS)" --output $(SYNTH_DIR)/lodos_fex.v -- \
+	  $(addprefix --input ,$(SDC_FILES) $(SYNTH_SDC_FILES)) --value "$(SYNTH_PARAMETERS) $(STALL_NETS)" --output $(SYNTH_DIR)/lodos_fex.v -- \
 	  $(FLOW_MAKE) synth-run
 	@$(PYTHON) scripts/unit_counts.py $(SYNTH_DIR)/lodos_fex.v $(SLOW_LIBS) -o $(REPORT_DIR)/units.txt > /dev/null
 
 .PHONY: synth-run
 synth-run:
-	$(call logged,env SYNTH_SDC_FILES="$(SYNTH_SDC_FILES)" timeout 1800 gatesyn tools/synth.tcl $(SYNTH_DIR) $(FILE_LIST) $(SYNTH_PARAMETERS),$(SYNTH_DIR)/synth.log)
+	$(call logged,env SYNTH_SDC_FILES="$(SYNTH_SDC_FILES)" STALL_NETS="$(STALL_NETS)" timeout 1800 gatesyn tools/synth.tcl $(SYNTH_DIR) $(FILE_LIST) $(SYNTH_PARAMETERS),$(SYNTH_DIR)/synth.log)
 
 FLOORPLAN_PARTS ?= flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
 floorplan: synth
@@ -232,9 +235,10 @@ equivalence:
 
 # sign-off's early run on the DEF that ci-flow placed
 EARLY_DEF ?= $(LAYOUT_DIR)/global_place.def
+EARLY_CONFIG ?= signoff/lodos_fex.toml
 early:
 	@test -f $(EARLY_DEF) || { echo "early: no $(EARLY_DEF); run make ci-flow first"; exit 1; }
-	signoff run signoff/lodos_fex.toml --early $(EARLY_DEF) --out $(BUILD)/signoff-early
+	signoff run $(EARLY_CONFIG) --early $(EARLY_DEF) --out $(BUILD)/signoff-early$(if $(filter-out main,$(FLOW_RUN)),-$(FLOW_RUN))
 
 PLACED_DEF ?= $(LAYOUT_DIR)/global_place.def
 CHECK_FLOORPLAN_ARGS ?=

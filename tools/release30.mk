@@ -15,6 +15,7 @@ R3_FILES     := rtl/3.0/files.f
 R3_SETTINGS  := flow/settings_3.0.tcl
 R3_FLOORPLAN := flow/floorplan_2.0.tcl
 R3_CHECK     := --release 3.0 --settings $(R3_SETTINGS)
+R3_STALL_NETS := stall stall_extractor stall_packer
 R3_SDC       := constraints/3.0/flow.sdc constraints/3.0/crossings.sdc constraints/3.0/slew.sdc
 R3_VIEW_SDC_func  := constraints/3.0/func.sdc constraints/3.0/crossings.sdc constraints/3.0/lockup.sdc \
                      constraints/3.0/slew.sdc
@@ -23,7 +24,7 @@ R3_MAKE       = $(FLOW_MAKE) FLOW_RUN=$(R3_RUN) FILE_LIST=$(R3_FILES) \
                 RELEASE_SETTINGS=$(R3_SETTINGS) FLOORPLAN_TCL=$(R3_FLOORPLAN) \
                 FLOORPLAN_PARTS="flow/scan_swap.tcl flow/spares.tcl flow/pins.tcl flow/pdn.tcl" \
                 SDC_FILES="$(R3_SDC)" SYNTH_SDC_FILES="$(R3_SDC)" \
-                SCAN_SDC_FILES=constraints/3.0/lockup.sdc \
+                SCAN_SDC_FILES=constraints/3.0/lockup.sdc STALL_NETS="$(R3_STALL_NETS)" \
                 VIEW_SDC_func="$(R3_VIEW_SDC_func)" VIEW_SDC_shift="$(R3_VIEW_SDC_shift)" \
                 VIEWS_DIR=$(R3_VIEWS_DIR) SIGNOFF_OUT=$(R3_SIGNOFF) FLOORPLAN_STYLE=$(FLOORPLAN_STYLE) \
                 CHECK_FLOORPLAN_ARGS="$(R3_CHECK)"
@@ -61,3 +62,40 @@ r3-picture: r3-gds
 .PHONY: r3-trial-paths
 r3-trial-paths:
 	@$(R3_MAKE) trial-paths
+
+# The 3.0 LEF keeps release 2.0's size and every pin shape, supply pins included
+.PHONY: r3-lef-check
+r3-lef-check:
+	$(PYTHON) scripts/compare_lef.py views/2.0/lodos_fex.lef $(R3_VIEWS_DIR)/lodos_fex.lef
+
+# Sign-off of release 3.0 under its own configuration, then the project's
+# checks and reports on its final layout, as for the earlier releases
+.PHONY: r3-signoff ci-r3-signoff ci-r3-flow
+r3-signoff: r21-sources r3-views
+	@status=0; \
+	$(FLOW_MAKE) r3-lef-check || status=1; \
+	$(R3_MAKE) check-floorplan PLACED_DEF=$(R3_FLOW)/layout/final.def || status=1; \
+	$(R3_MAKE) scan-check SCAN_STAGE=final || status=1; \
+	$(R3_MAKE) scan-capture-check SCAN_STAGE=final || status=1; \
+	$(R3_MAKE) reset-x-check RESET_X_FILES=$(R3_FILES) || status=1; \
+	signoff run signoff/lodos_fex_3.0.toml $(SIGNOFF_FLAGS) --out $(R3_SIGNOFF) || status=1; \
+	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  cp $(R3_SIGNOFF)/parasitics/$${corner#*:}.spef $(R3_VIEWS_DIR)/lodos_fex_$${corner%%:*}.spef || status=1; \
+	done; \
+	$(R3_MAKE) clock-tree-report TREE_STAGE=final || status=1; \
+	$(R3_MAKE) broadcast-report BROADCAST_STAGE=final || status=1; \
+	$(R3_MAKE) worst-paths || status=1; \
+	$(FLOW_MAKE) r3-picture || status=1; \
+	exit $$status
+
+# CI: release 3.0's source checks (lock, design, testbench runs, coverage and
+# mutants), and its flow through global placement with the placed design's
+# checks, the floorplan check, equivalence and sign-off's early run
+ci-r3-signoff: r21-sources
+	signoff run signoff/lodos_fex_3.0.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff-3.0
+
+ci-r3-flow:
+	@$(R3_MAKE) ci-flow
+	@$(R3_MAKE) check-floorplan
+	@$(R3_MAKE) equivalence
+	@$(R3_MAKE) early EARLY_CONFIG=signoff/lodos_fex_3.0.toml

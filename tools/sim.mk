@@ -1,14 +1,21 @@
 # Testbench runs in Verilator (make bench, make bench-one TEST=name) and in
 # Poppy (make bench-poppy). Logs go to build/tb/logs and build/tb/poppy.
+#
+# make bench runs the newest release, 3.0: its RTL with release 2.1's
+# testbench (the bench with the patches of releases 1.1 and 2.1, which make
+# r21-sources writes) and release 2.1's list, at 6.25 ns.
 
 BUILD ?= build
 
+SIM_RELEASE   ?= 3.0
+SIM_FILE_LIST ?= rtl/3.0/files.f
+SIM_TB_DIR    ?= $(BUILD)/eco21/src/tb
 SIM_DIR       := $(BUILD)/tb
-SIM_RUNS      ?= workload latency backpressure duty cross0 core_reset+scan_reset config+counters random sync \
-                 regs+clear_burst apb_start+apb_reset apb_core_reset
+SIM_RUNS      ?= workload latency backpressure duty cross0 core_reset+scan_reset+scan_short_reset config+counters \
+                 random sync regs+clear_burst apb_start+apb_reset+apb_reset_taken apb_core_reset
 # apb_start needs random start values; the sign-off command adds the seed
 SIM_RANDOM_START := +verilator+rand+reset+2 +verilator+seed+1
-SIM_PERIOD_NS ?= 7.142
+SIM_PERIOD_NS ?= 6.25
 SIM_SEED      ?= 1
 SIM_ARGS      ?=
 SIM_SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -17,6 +24,7 @@ SIM_MODELS     = $(SIM_SRAM_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
                  $(SIM_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                  tb/cells/sg13g2_slgcp_1.sv
 SIM_BENCH     := tb/lodos_fex_tb_pkg.sv tb/lodos_fex_apb_master.sv tb/lodos_fex_tb.sv
+MAIN_BENCH    := $(addprefix $(SIM_TB_DIR)/,lodos_fex_tb_pkg.sv lodos_fex_apb_master.sv lodos_fex_tb.sv)
 SIM_BINARY    := $(SIM_DIR)/verilator/Vlodos_fex_tb
 SIM_SOURCES   := $(SIM_DIR)/sources.f
 
@@ -46,19 +54,24 @@ echo "$$passed passed, $$failed failed"; \
 [ $$failed -eq 0 ]
 endef
 
-.PHONY: bench bench-one bench-poppy bench-build
+.PHONY: bench bench-one bench-poppy bench-build bench-run bench-one-run
 
-$(SIM_SOURCES): rtl/files.f tools/sim.mk
+# source list, rewritten only when its content changes
+.PHONY: sim-sources
+sim-sources: r21-sources
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
 	@mkdir -p $(SIM_DIR)
 	@{ echo -DFUNCTIONAL; \
 	   for file in $(SIM_MODELS); do echo $$file; done; \
-	   echo -f rtl/files.f; \
-	   for file in $(SIM_BENCH); do echo $$file; done; } > $@
+	   echo -f $(SIM_FILE_LIST); \
+	   for file in $(MAIN_BENCH); do echo $$file; done; } > $(SIM_SOURCES).new
+	@cmp -s $(SIM_SOURCES).new $(SIM_SOURCES) && rm $(SIM_SOURCES).new || mv $(SIM_SOURCES).new $(SIM_SOURCES)
+	@echo "bench: release $(SIM_RELEASE), $(SIM_FILE_LIST) with the bench in $(SIM_TB_DIR), clk at $(SIM_PERIOD_NS) ns"
+
 
 # One thread at run time keeps every run repeatable; the build takes four.
 # Split output and -O1 cut the C++ build from minutes to under one.
-$(SIM_BINARY): $(SIM_SOURCES) $(wildcard rtl/*.sv) $(SIM_BENCH) tb/cells/sg13g2_slgcp_1.sv
+$(SIM_BINARY): $(SIM_SOURCES) $(shell cat $(SIM_FILE_LIST) 2> /dev/null) $(MAIN_BENCH) tb/cells/sg13g2_slgcp_1.sv
 	@mkdir -p $(SIM_DIR)/verilator
 	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --output-split 20000 -MAKEFLAGS OPT_FAST=-O1 \
@@ -66,19 +79,26 @@ $(SIM_BINARY): $(SIM_SOURCES) $(wildcard rtl/*.sv) $(SIM_BENCH) tb/cells/sg13g2_
 	  -f $(SIM_SOURCES) > $(SIM_DIR)/verilator.log 2>&1 \
 	  || { tail -n 30 $(SIM_DIR)/verilator.log; exit 1; }
 
-bench-build: $(SIM_BINARY)
+bench-build: sim-sources
+	@$(MAKE) --no-print-directory $(SIM_BINARY)
 
-bench: $(SIM_BINARY)
+bench: sim-sources
+	@$(MAKE) --no-print-directory bench-run
+
+bench-run: $(SIM_BINARY)
 	$(call sim_runs,$(SIM_RUNS),$(SIM_BINARY),$(SIM_DIR)/logs)
 
-bench-one: $(SIM_BINARY)
+bench-one: sim-sources
 	@test -n "$(TEST)" || { echo "usage: make bench-one TEST=name"; exit 1; }
+	@$(MAKE) --no-print-directory bench-one-run
+
+bench-one-run: $(SIM_BINARY)
 	$(call sim_runs,$(TEST),$(SIM_BINARY),$(SIM_DIR)/logs)
 
 POPPY_FLAGS := --top lodos_fex_tb --seed $(SIM_SEED) --timescale 1ns/1ps --threads 1 --build-threads 4 \
                --cache $(SIM_DIR)/poppy-cache
 
-bench-poppy: $(SIM_SOURCES)
+bench-poppy: sim-sources
 	$(call sim_runs,$(or $(TEST),$(SIM_RUNS)),poppy sim $(POPPY_FLAGS) -f $(SIM_SOURCES),$(SIM_DIR)/poppy)
 
 # Windows that wait 2^20 samples behind a full FIFO (make bench-stale). The run

@@ -72,8 +72,15 @@ if {[info exists ::env(SYNTH_SDC_FILES)] && $::env(SYNTH_SDC_FILES) ne ""} {
 }
 
 # A net that a constraint names keeps its name. The stall is combinational,
-# and the broadcast report finds it by name, so it gets a load of nothing.
-set_load 0 [get_nets stall]
+# and the broadcast report finds it by name, so it gets a load of nothing. A
+# release whose stall has copies names them all in STALL_NETS.
+set stall_nets stall
+if {[info exists ::env(STALL_NETS)] && $::env(STALL_NETS) ne ""} {
+  set stall_nets $::env(STALL_NETS)
+}
+foreach net $stall_nets {
+  set_load 0 [get_nets $net]
+}
 
 synthesize -stages $out_dir/stages
 
