@@ -974,7 +974,8 @@ corner). Function, ports, modes, port budgets in nanoseconds, the power grid
 and release 2.0's outline and pins stay as they are, so the block drops into
 the same place on the chip. Every behaviour at the ports is the same in
 cycles as in release 2.1: no stage is added, so the latency and the window
-rate keep their counts of cycles and only the cycle is shorter.
+rate keep their counts of cycles and only the cycle is shorter. With a
+sample every fourth cycle, each channel takes 40 MS/s.
 
 Targets
 ~~~~~~~
@@ -1014,16 +1015,19 @@ global route on the placement estimates. Slack in ns at the slow corner:
 class                           2.0 at      2.0 less    trial at   planned fix
                                 7.142 ns    0.892 ns    6.25 ns
 ==============================  ==========  ==========  =========  ==================================
-discriminator sum to trigger    +0.398      -0.494      -0.586     three-sample partial sum, trigger
-                                                                   last in the window update
+discriminator sum to trigger    +0.398      -0.494      -0.586     three-sample partial sum,
+                                                                   comparison with ``level -
+                                                                   partial``, trigger last
 SRAM inputs                     +0.921      +0.029      -0.026     ring probe as a register
-input ports (``hit_ready``)     +0.498      -0.394      -0.029     ``hit_ready`` kept off the output
-                                                                   stage's data select
-SRAM read capture               +0.396      -0.496      +0.154     SRAM clock lead of 0.30 to
-                                                                   0.50 ns
+input ports (``hit_ready``)     +0.498      -0.394      -0.029     ``hit_ready`` off the output
+                                                                   stage's data, head behind
+                                                                   eight clock gates
+SRAM read capture               +0.396      -0.496      +0.154     SRAM clock lead of 0.35 to
+                                                                   0.65 ns
 extractor                       +0.536      -0.356      +0.214     crossing select adds k* last
 stall broadcast                 +0.790      -0.102      +0.373     three copies of the stall's
-                                                                   registers
+                                                                   registers, ``fifo_full``
+                                                                   from constants
 reset recovery and removal      +1.431      +0.539      +0.327     none
 sample packer bank write data   +0.977      +0.085      +0.647     none
 output ports                    +2.117      +1.225      +1.424     none
@@ -1056,8 +1060,16 @@ comparison with the level and the trigger into the window registers, about
   (open, length, count, close) from registers alone, and ``trigger``, which
   arrives last, only selects between the two.
 
-Cost: two more flops a channel (32 in all), about 15 cells a channel, and no
-measurable power.
+The first trial with these two changes (``r3-t1``) still kept only
++0.12 ns here, because hold repair had put delay cells on the register-only
+branches in series with the trigger's select. The comparison ``sum4 >
+level`` is therefore made as ``sample > level - partial``, a signed 17-bit
+comparison whose right side comes from registers alone, so only a
+comparator follows the sample. The three forms are equal for every value,
+since ``sum4`` cannot overflow its 14 bits.
+
+Cost: two more flops a channel (32 in all), a 17-bit subtractor and about
+15 more cells a channel, and no measurable power.
 
 SRAM read and write paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1066,8 +1078,9 @@ At the slow corner an SRAM gives ``A_DOUT`` 5.3 to 5.6 ns after its clock,
 derates included, so with 6.25 ns less 0.21 ns of uncertainty and about
 0.25 ns of setup the read-capture register keeps only about 0.3 ns for wire
 unless the SRAM is clocked early. The taps that clock each SRAM ahead of the
-mean register arrival move from a lead of 0.20 to 0.45 ns to a lead of 0.30
-to 0.50 ns. The read-capture registers stay in their units and are placed by
+mean register arrival move from a lead of 0.20 to 0.45 ns to a lead of 0.35
+to 0.65 ns, and the search tries the 100 nearest taps instead of 40 (with a
+window of 0.40 to 0.60 ns no tap among the nearest 40 suited the FIFO). The read-capture registers stay in their units and are placed by
 timing, beside the pin edge in the trial. Placement regions for the banks'
 cells were tried for release 2.0 and grew the clock tree by 300 buffers, so
 the plan uses none.
@@ -1089,10 +1102,18 @@ and the remaining count. The head loads only when the stage is empty, when
 an entry arrives at a stage of one that is popped, or when a stage of two is
 popped, and in each case its data follow from the registered stage count
 alone: the tail entry when two are held, else the arriving entry (``A_DOUT``
-with a read in flight, else the record). The head's data select therefore
-reads ``stage_count`` and ``inflight`` only, and ``hit_ready`` reaches just
-the stage count, ``hit_valid`` and the enables of the head's and tail's clock
-gates. Cost: none.
+with a read in flight, else the record). A read is in flight only while at
+most one entry is held, so ``A_DOUT`` passes a single multiplexer whose
+select is ``inflight``. The tail loads every arrival while an entry is held.
+When that entry is popped in the same cycle, the head takes the arrival
+too, and the tail's copy is never read. So ``hit_ready`` reaches only the
+stage count, ``hit_valid`` and the head's load enable.
+
+That enable goes to clock gates, which stand about 0.9 ns earlier in the
+tree than the registers (the first trial's gate saw its clock at 1.14 ns
+against a mean of 2.01 ns), while the port budget counts from the mean. The
+head's 64 bits therefore sit behind eight gates of eight bits each, which
+the tree places just above their flops. Cost: seven clock gates.
 
 Extractor
 ~~~~~~~~~
@@ -1112,10 +1133,18 @@ registers (``fifo_full``, ``cur_busy``, the bank bits of ``cur_channel`` and
 ``slot_phase``) are kept in three copies, each loaded exactly as the
 original: one decides the stall of the scheduler, the window queue and the
 banks, one that of the extractor, and one that of the record packer and the
-output FIFO. Each copy stands beside its own consumers, so each broadcast
-net is a third as large. Every copy is in the scan chains and reset as the
-original. The broadcast report traces the three nets (``stall``,
+output FIFO. Each copy stands beside its own consumers. The ``slot_phase``
+copies run on the free clock like the original. Every copy is in the scan
+chains and reset as the original, synthesis keeps them as separate
+registers, and an assertion checks in every cycle of every run that the
+three stalls agree, since a copy that ran a cycle late would show at no
+port. The broadcast report traces the three nets (``stall``,
 ``stall_extractor``, ``stall_packer``) together. Cost: 14 flops.
+
+The stall's own worst path in the first trial was the next state of
+``fifo_full``, from the stall through the FIFO write and the count. The
+flag's next value is found by comparing the registered count with 255 and
+256, with the write and the read coming last (they are never both set).
 
 Latency and rate
 ~~~~~~~~~~~~~~~~
@@ -1142,8 +1171,8 @@ Release 2.0's tree moved between 1,130 and 1,730 buffers. In the runs with
 strung repeaters along the trunks, or placement regions around the banks cut
 the leaf clusters at the region edges. Without regions, at 500 um, every run
 gave 1,130 to 1,300 buffers. Release 3.0 keeps both settings, and the clock
-tree stage fails if the tree of ``clk`` has more than 1,300 buffers, so a
-larger tree is looked at before it is routed.
+tree stage fails if the two trees have more than 1,320 buffers (about 20 of
+them on ``apb_pclk``), so a larger tree is looked at before it is routed.
 
 The data slew limit is 15% of the period, 0.94 ns, and the clock net limit
 0.5 ns at the slow corner. Sign-off's own bar of 150 ps at the registers'
@@ -1155,10 +1184,10 @@ Power
 Release 2.1 draws 21.82 mW at the sign-off workload. Nearly all of it is
 switching, which scales with the clock, so 160 MHz gives about 24.9 mW. The
 new flops and cells add about 0.1 mW, and the repair of the shorter period
-adds buffers (the trial has as much cell area as release 2.0's final layout
-before routing) worth perhaps 0.4 mW. The estimate is 25.4 mW against the
-limit of 26.70 mW. The clock tree draws about a third of the total, which is
-why its size is bounded.
+adds buffers (the first trial had 3.3% more cell area than release 2.0 at
+the same stage) worth perhaps 0.4 mW. The estimate is 25.4 mW against the
+limit of 26.70 mW. The clock tree draws about a quarter of the total (5.4 of
+21.7 mW in release 2.0), which is why its size is bounded.
 
 Layout
 ~~~~~~
@@ -1174,6 +1203,7 @@ Goals
 ~~~~~
 
 The sign-off configuration of release 3.0 reads the locked limits and adds
-its own goals: an aspect ratio of the core between 1.47 and 1.53, release
-2.0's die area, the power limit, and at most 1,300 clock buffers. No
-multicycle path is declared.
+its own goals: an aspect ratio of the core between 1.47 and 1.53 and
+release 2.0's die area of 1,468,782 um2. The clock tree's bound is held by
+the flow, since sign-off reports no buffer count. No multicycle path is
+declared.

@@ -46,6 +46,16 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# A release that bounds its tree stops here when the tree came out larger,
+# which in release 2.0 pointed to placement cutting the leaf clusters.
+if {[info exists cts_max_buffers]} {
+  set tree_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] clkbuf_*]]
+  puts "clock tree: $tree_buffers buffers, at most $cts_max_buffers"
+  if {$tree_buffers > $cts_max_buffers} {
+    error "clock tree: $tree_buffers buffers, more than $cts_max_buffers"
+  }
+}
+
 # mean arrival of the flops on clk
 set flop_arrivals {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {

@@ -38,9 +38,16 @@ foreach inst [$block getInsts] {
 remove_buffers
 
 # The stall's driver stays as it is, so that the net keeps the name by which
-# the broadcast report finds it; repair still buffers the net behind it.
-set stall [get_nets stall]
-set_dont_touch [get_cells -of_objects [get_pins -of_objects $stall -filter "direction == output"]]
+# the broadcast report finds it; repair still buffers the net behind it. A
+# release whose stall has copies names all of them in STALL_NETS.
+set stall_names stall
+if {[info exists ::env(STALL_NETS)] && $::env(STALL_NETS) ne ""} {
+  set stall_names $::env(STALL_NETS)
+}
+foreach name $stall_names {
+  set stall [get_nets $name]
+  set_dont_touch [get_cells -of_objects [get_pins -of_objects $stall -filter "direction == output"]]
+}
 
 # core: width 1.5 times height, on whole rows and sites
 set site_object NULL

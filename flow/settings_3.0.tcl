@@ -43,6 +43,18 @@ set cts_buffer_distance 500.0
 # seven pins at 155 ps.
 set cts_sink_slew 0.14
 
+# Release 2.0's trees had 1,130 to 1,300 buffers at 500 um without placement
+# regions, and up to 1,730 with them. The stage fails above this many buffers
+# in both trees (about 20 of them on apb_pclk).
+set cts_max_buffers 1320
+
+# SRAM clock lead. At 6.25 ns the read capture keeps about 0.3 ns for wire
+# with no lead, so the window moves up from release 2.0's 0.2 to 0.45 ns.
+# The taps are tried further out, since the nearest forty gave the FIFO no
+# lead in the window in a trial.
+set sram_clock_lead {0.35 0.65}
+set sram_tap_trials 100
+
 # The last repair on the routed layout aims this far above zero setup slack,
 # since sign-off's slow corner reads the capacitance 12% above the flow's
 # extraction. That difference cost a deep discriminator path 0.2 ns in a trial.

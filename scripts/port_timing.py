@@ -6,26 +6,28 @@ import bisect
 import re
 import sys
 
-CORE_PERIOD = 7.142
 APB_PERIOD = 20.0
-SCAN_BUDGET = 0.25 * CORE_PERIOD
 
-# name, pins, direction, clock, period, budget (None: none)
-GROUPS = [
-    ("``smp_data``, ``smp_valid``", ["smp_data[*]", "smp_valid"], "input", "clk", CORE_PERIOD, 2.6),
-    ("``ts_sync``", ["ts_sync"], "input", "clk", CORE_PERIOD, 2.5),
-    ("``hit_ready``", ["hit_ready"], "input", "clk", CORE_PERIOD, 3.6),
-    ("``apb_*`` inputs", ["apb_psel", "apb_penable", "apb_pwrite", "apb_paddr[*]", "apb_pwdata[*]"],
-     "input", "apb_pclk", APB_PERIOD, 9.0),
-    ("``scan_in``", ["scan_in[*]"], "input", "clk", CORE_PERIOD, SCAN_BUDGET),
-    ("``scan_en``, ``scan_mode``", ["scan_en", "scan_mode"], "input", "clk", CORE_PERIOD, SCAN_BUDGET),
-    ("``rst_n``", ["rst_n"], "input", "clk", CORE_PERIOD, None),
-    ("``rst_n``", ["rst_n"], "input", "apb_pclk", APB_PERIOD, None),
-    ("``apb_presetn``", ["apb_presetn"], "input", "apb_pclk", APB_PERIOD, None),
-    ("``hit_data``, ``hit_valid``", ["hit_data[*]", "hit_valid"], "output", "clk", CORE_PERIOD, 3.6),
-    ("``apb_*`` outputs", ["apb_prdata[*]", "apb_pready", "apb_pslverr"], "output", "apb_pclk", APB_PERIOD, 8.0),
-    ("``scan_out``", ["scan_out[*]"], "output", "clk", CORE_PERIOD, SCAN_BUDGET),
-]
+
+def port_groups(core_period):
+    """name, pins, direction, clock, period, budget (None: none)"""
+    scan_budget = 0.25 * core_period
+    return [
+        ("``smp_data``, ``smp_valid``", ["smp_data[*]", "smp_valid"], "input", "clk", core_period, 2.6),
+        ("``ts_sync``", ["ts_sync"], "input", "clk", core_period, 2.5),
+        ("``hit_ready``", ["hit_ready"], "input", "clk", core_period, 3.6),
+        ("``apb_*`` inputs", ["apb_psel", "apb_penable", "apb_pwrite", "apb_paddr[*]", "apb_pwdata[*]"],
+         "input", "apb_pclk", APB_PERIOD, 9.0),
+        ("``scan_in``", ["scan_in[*]"], "input", "clk", core_period, scan_budget),
+        ("``scan_en``, ``scan_mode``", ["scan_en", "scan_mode"], "input", "clk", core_period, scan_budget),
+        ("``rst_n``", ["rst_n"], "input", "clk", core_period, None),
+        ("``rst_n``", ["rst_n"], "input", "apb_pclk", APB_PERIOD, None),
+        ("``apb_presetn``", ["apb_presetn"], "input", "apb_pclk", APB_PERIOD, None),
+        ("``hit_data``, ``hit_valid``", ["hit_data[*]", "hit_valid"], "output", "clk", core_period, 3.6),
+        ("``apb_*`` outputs", ["apb_prdata[*]", "apb_pready", "apb_pslverr"], "output", "apb_pclk", APB_PERIOD, 8.0),
+        ("``scan_out``", ["scan_out[*]"], "output", "clk", core_period, scan_budget),
+    ]
+
 
 # held at 0 by case analysis in the functional mode, so without arcs
 HELD = {"scan_en", "scan_mode"}
@@ -215,6 +217,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slow", required=True, help="functional model at the slow corner")
     parser.add_argument("--fast", required=True, help="functional model at the fast corner")
+    parser.add_argument("--period", type=float, default=7.142, help="clk period of the release, ns")
     parser.add_argument("--slew", type=float, default=0.1, help="transition at data and clock pins, ns")
     parser.add_argument("--load", type=float, default=0.02, help="load on each output, pF")
     parser.add_argument("--build", required=True, help="the build that made the models")
@@ -241,7 +244,7 @@ def main():
     # clock, so the insertion delay is put back: the longest against setup
     # budgets, the shortest against hold and output budgets.
     inputs, outputs = [], []
-    for name, patterns, direction, clock, period, budget in GROUPS:
+    for name, patterns, direction, clock, period, budget in port_groups(args.period):
         row = [name, f"``{clock}``", "none" if budget is None else f"{budget:.2f}"]
         if direction == "input":
             setups, holds, margins, hold_margins = [], [], [], []

@@ -228,10 +228,19 @@ proc worst_through {pins side} {
   return [tcl::mathfunc::min {*}$values]
 }
 
-# the three sources, found by name
-set stall_net [$block findNet stall]
-if {$stall_net eq "NULL"} {
-  error "broadcast: no net stall"
+# the three sources, found by name. A release whose stall has copies names
+# every copy's net in STALL_NETS, and the stall is traced from all of them.
+set stall_names stall
+if {[info exists ::env(STALL_NETS)] && $::env(STALL_NETS) ne ""} {
+  set stall_names $::env(STALL_NETS)
+}
+set stall_nets {}
+foreach name $stall_names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "broadcast: no net $name"
+  }
+  lappend stall_nets $net
 }
 
 proc driver_of {net} {
@@ -257,31 +266,38 @@ proc input_nets {inst} {
 # net as well (the scheduler's step and load gates hang there), so the stall
 # is traced from the first driver behind buffers, inverters and delay cells,
 # together with any copy of that gate on the same inputs.
-set stall_root $stall_net
-while 1 {
-  set driver [driver_of $stall_root]
-  if {$driver eq ""} {
-    error "broadcast: no driver behind net [$stall_net getName]"
+set stall {}
+set stall_labels {}
+foreach stall_net $stall_nets {
+  set stall_root $stall_net
+  while 1 {
+    set driver [driver_of $stall_root]
+    if {$driver eq ""} {
+      error "broadcast: no driver behind net [$stall_net getName]"
+    }
+    set root_inst [$driver getInst]
+    set root_inputs [input_nets $root_inst]
+    if {![llength $root_inputs]} {
+      error "broadcast: no logic behind net [$stall_net getName]"
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$root_inst getMaster] getName]]} break
+    set stall_root [lindex $root_inputs 0]
   }
-  set root_inst [$driver getInst]
-  set root_inputs [input_nets $root_inst]
-  if {![llength $root_inputs]} {
-    error "broadcast: no logic behind net [$stall_net getName]"
+  set roots [list $stall_root]
+  foreach iterm [[lindex $root_inputs 0] getITerms] {
+    set other [$iterm getInst]
+    if {$other ne $root_inst && [$other getMaster] eq [$root_inst getMaster] && [input_nets $other] eq $root_inputs} {
+      lappend roots {*}[output_nets $other]
+    }
   }
-  if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$root_inst getMaster] getName]]} break
-  set stall_root [lindex $root_inputs 0]
-}
-set stall [list $stall_root]
-foreach iterm [[lindex $root_inputs 0] getITerms] {
-  set other [$iterm getInst]
-  if {$other ne $root_inst && [$other getMaster] eq [$root_inst getMaster] && [input_nets $other] eq $root_inputs} {
-    lappend stall {*}[output_nets $other]
+  lappend stall {*}$roots
+  set label "net [$stall_net getName] behind [$root_inst getName] ([[$root_inst getMaster] getName])"
+  if {[llength $roots] > 1} {
+    append label " and [expr {[llength $roots] - 1}] copies"
   }
+  lappend stall_labels $label
 }
-set stall_label "net stall behind [$root_inst getName] ([[$root_inst getMaster] getName])"
-if {[llength $stall] > 1} {
-  append stall_label " and [expr {[llength $stall] - 1}] copies"
-}
+set stall_label [join $stall_labels ", "]
 
 set strobe_flops [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] {^u_capture\.sample_strobe(\$.*)?$}]
 if {[llength $strobe_flops] != 1} {

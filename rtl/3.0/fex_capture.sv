@@ -14,6 +14,9 @@ module fex_capture (
   output logic [191:0] sample_data,
   output logic [19:0]  sample_index,
   output logic [2:0]   slot_phase,
+  output logic [2:0]   slot_phase_extractor,
+  output logic [2:0]   slot_phase_packer,
+  output logic [8:0]   ring_probe,
   output logic [19:0]  ts_base,
   output logic         strobe_error
 );
@@ -35,14 +38,29 @@ module fex_capture (
     end
   end
 
-  // slot phase
+  // slot phase, with the two copies that decide the stall of the extractor
+  // and the record packer
+  logic [2:0] slot_phase_next;
+
+  always_comb begin
+    if (sample_strobe) begin
+      slot_phase_next = 3'd0;
+    end else if (slot_phase != 3'd4) begin
+      slot_phase_next = slot_phase + 3'd1;
+    end else begin
+      slot_phase_next = slot_phase;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_phase <= 3'd4;
-    end else if (sample_strobe) begin
-      slot_phase <= 3'd0;
-    end else if (slot_phase != 3'd4) begin
-      slot_phase <= slot_phase + 3'd1;
+      slot_phase_extractor <= 3'd4;
+      slot_phase_packer <= 3'd4;
+    end else begin
+      slot_phase <= slot_phase_next;
+      slot_phase_extractor <= slot_phase_next;
+      slot_phase_packer <= slot_phase_next;
     end
   end
 
@@ -60,11 +78,15 @@ module fex_capture (
     sample_data <= smp_data;
   end
 
+  // The ring check compares word addresses with the index 259 samples back,
+  // which is kept as a register of its own to spare the subtraction.
   always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_index <= 20'hFFFFF;
+      ring_probe <= 9'h1FF - 9'd259;
     end else begin
       sample_index <= sample_index + 20'd1;
+      ring_probe <= ring_probe + 9'd1;
     end
   end
 

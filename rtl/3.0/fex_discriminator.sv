@@ -43,7 +43,7 @@ module fex_discriminator #(
   // state
   logic [11:0]      history_1;
   logic [11:0]      history_2;
-  logic [11:0]      history_3;
+  logic [13:0]      partial;
   logic [17:0]      track;
   logic [3:0]       blank;
   logic             above_prev;
@@ -57,9 +57,15 @@ module fex_discriminator #(
   logic        armed;
   logic        trigger;
 
-  assign sum4 = 14'(sample) + 14'(history_1) + 14'(history_2) + 14'(history_3);
+  // partial holds the sum of the three previous samples. The comparison
+  // sum4 > level is made as sample > level - partial, whose right side comes
+  // from registers alone, so only a comparator follows the sample.
+  logic signed [16:0] margin;
+
+  assign sum4 = 14'(sample) + partial;
   assign level = 15'(track[17:4]) + 15'(threshold);
-  assign above = ({1'b0, sum4} > level);
+  assign margin = $signed({2'b00, level}) - $signed({3'b000, partial});
+  assign above = $signed({5'b00000, sample}) > margin;
   assign armed = enable & (blank == ARMED);
   assign trigger = armed & above & ~above_prev;
 
@@ -75,6 +81,13 @@ module fex_discriminator #(
   assign reach = SUM_W'(since_trigger) + SUM_W'(window_length);
   assign word_done = (sample_index[1:0] == LAST_PHASE);
 
+  // The trigger comes last out of the sum and the comparison, so the next
+  // state is formed for both of its values and the trigger only selects.
+  logic [LEN_W-1:0] length_triggered;
+  logic [CNT_W-1:0] since_triggered;
+  logic             close_triggered;
+  logic             close_held;
+
   always_comb begin
     if (reach > SUM_W'(MAX_WINDOW)) begin
       extended = LEN_W'(MAX_WINDOW);
@@ -82,19 +95,24 @@ module fex_discriminator #(
       extended = LEN_W'(reach);
     end
 
-    if (trigger && !window_open) begin
-      length_next = window_length;
-      since_next = '0;
-    end else if (trigger && (extended > win_length)) begin
-      length_next = extended;
-      since_next = since_trigger;
+    if (!window_open) begin
+      length_triggered = window_length;
+      since_triggered = '0;
+    end else if (extended > win_length) begin
+      length_triggered = extended;
+      since_triggered = since_trigger;
     end else begin
-      length_next = win_length;
-      since_next = since_trigger;
+      length_triggered = win_length;
+      since_triggered = since_trigger;
     end
 
+    close_triggered = word_done & (SUM_W'(length_triggered) <= SUM_W'(since_triggered) + SUM_W'(1));
+    close_held = window_open & word_done & (SUM_W'(win_length) <= SUM_W'(since_trigger) + SUM_W'(1));
+
+    length_next = trigger ? length_triggered : win_length;
+    since_next = trigger ? since_triggered : since_trigger;
     open_next = window_open | trigger;
-    close = open_next & word_done & (SUM_W'(length_next) <= SUM_W'(since_next) + SUM_W'(1));
+    close = trigger ? close_triggered : close_held;
   end
 
   always_ff @(posedge strobe_clk or negedge rst_n) begin
@@ -148,11 +166,11 @@ module fex_discriminator #(
     if (!rst_n) begin
       history_1 <= '0;
       history_2 <= '0;
-      history_3 <= '0;
+      partial <= '0;
     end else begin
       history_1 <= sample;
       history_2 <= history_1;
-      history_3 <= history_2;
+      partial <= 14'(sample) + 14'(history_1) + 14'(history_2);
     end
   end
 

@@ -526,7 +526,11 @@ module fex_extractor #(
 
   logic [19:0] coarse;
 
-  assign coarse = crs_time + 20'(kstar) - ts_base;
+  // k* comes last out of the encoder, so it enters only the last addition
+  logic [19:0] time_base;
+
+  assign time_base = crs_time - ts_base;
+  assign coarse = time_base + 20'(kstar);
 
   logic        div1_record;
   logic        div1_found;

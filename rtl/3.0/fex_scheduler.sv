@@ -18,6 +18,11 @@ module fex_scheduler #(
   input  logic [2:0]        slot_phase,
   input  logic [19:0]       sample_index,
   input  logic              fifo_full,
+  input  logic [8:0]        ring_probe,
+  input  logic [2:0]        slot_phase_extractor,
+  input  logic [2:0]        slot_phase_packer,
+  input  logic              fifo_full_extractor,
+  input  logic              fifo_full_packer,
   input  logic              head_valid,
   input  logic [3:0]        head_channel,
   input  logic [19:0]       head_start,
@@ -26,9 +31,10 @@ module fex_scheduler #(
   input  logic [LEN_W-1:0]  head_length,
   input  logic              head_pileup,
   input  logic              head_stale,
-  output logic [8:0]        ring_probe,
   output logic              pop,
   output logic              stall,
+  output logic              stall_extractor,
+  output logic              stall_packer,
   output logic [3:0]        rd_en,
   output logic [7:0]        rd_addr,
   output logic              discard,
@@ -67,7 +73,17 @@ module fex_scheduler #(
   logic [BEAT_W-1:0] cur_left;
 
   // stall, from registers only
+  // The extractor and the record packer take their stall from copies of its
+  // registers, loaded exactly as the originals, so each broadcast net stays
+  // small. Synthesis keeps the copies as separate registers.
+  logic       busy_extractor;
+  logic       busy_packer;
+  logic [1:0] bank_extractor;
+  logic [1:0] bank_packer;
+
   assign stall = fifo_full | (cur_busy & (slot_phase == {1'b0, cur_channel[3:2]}));
+  assign stall_extractor = fifo_full_extractor | (busy_extractor & (slot_phase_extractor == {1'b0, bank_extractor}));
+  assign stall_packer = fifo_full_packer | (busy_packer & (slot_phase_packer == {1'b0, bank_packer}));
 
   // read count of the queue head
   logic [LEN_W+1:0]  head_span;
@@ -105,7 +121,6 @@ module fex_scheduler #(
   logic cur_expiring;
   logic allowed;
 
-  assign ring_probe = sample_index[8:0] - 9'd259;
   assign next_expiring = (next_first == ring_probe);
   assign cur_expiring = (cur_first == ring_probe);
   assign allowed = cur_busy ? !(cur_stale || cur_expiring) : !(next_stale || next_expiring);
@@ -209,11 +224,15 @@ module fex_scheduler #(
   always_ff @(posedge attempt_clk or negedge rst_n) begin
     if (!rst_n) begin
       cur_busy <= 1'b0;
+      busy_extractor <= 1'b0;
+      busy_packer <= 1'b0;
       cur_first <= '0;
       cur_index <= '0;
       cur_left <= '0;
     end else begin
       cur_busy <= allowed & ~final_read;
+      busy_extractor <= allowed & ~final_read;
+      busy_packer <= allowed & ~final_read;
       cur_first <= try_first + 9'd4;
       cur_index <= try_index + BEAT_W'(1);
       cur_left <= try_left - BEAT_W'(1);
@@ -238,12 +257,16 @@ module fex_scheduler #(
   always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
       cur_channel <= '0;
+      bank_extractor <= '0;
+      bank_packer <= '0;
       cur_start <= '0;
       cur_length <= '0;
       cur_pileup <= 1'b0;
       cur_offset <= '0;
     end else begin
       cur_channel <= next_channel;
+      bank_extractor <= next_channel[3:2];
+      bank_packer <= next_channel[3:2];
       cur_start <= next_start;
       cur_length <= next_length;
       cur_pileup <= next_pileup;
@@ -299,6 +322,11 @@ module fex_scheduler #(
   end
 
   // checks
+  // The copies decide the same stall in every cycle, which no port would show
+  // if one of them ran late.
+  stall_copies_agree: assert property (@(posedge clk) disable iff (!rst_n)
+    stall_extractor == stall && stall_packer == stall);
+
   stall_not_twice: assert property (@(posedge clk) disable iff (!rst_n)
     (stall && !fifo_full) |=> (!stall || fifo_full));
 

@@ -38,6 +38,8 @@ module lodos_fex #(
   logic [191:0]       sample_data;
   logic [19:0]        sample_index;
   logic [2:0]         slot_phase;
+  logic [2:0]         slot_phase_extractor;
+  logic [2:0]         slot_phase_packer;
   logic [19:0]        ts_base;
   logic               strobe_error;
   logic [191:0]       bank_wdata;
@@ -65,6 +67,8 @@ module lodos_fex #(
   // Scheduler and extractor
   logic               pop;
   logic               stall;
+  logic               stall_extractor;
+  logic               stall_packer;
   logic [3:0]         rd_en;
   logic [7:0]         rd_addr;
   logic               discard;
@@ -91,6 +95,8 @@ module lodos_fex #(
   logic               pack_valid;
   logic [63:0]        pack_data;
   logic               fifo_full;
+  logic               fifo_full_extractor;
+  logic               fifo_full_packer;
   logic [8:0]         fifo_count;
   logic [1:0]         stage_count;
 
@@ -136,6 +142,9 @@ module lodos_fex #(
     .sample_data   (sample_data),
     .sample_index  (sample_index),
     .slot_phase    (slot_phase),
+    .slot_phase_extractor (slot_phase_extractor),
+    .slot_phase_packer    (slot_phase_packer),
+    .ring_probe    (ring_probe),
     .ts_base       (ts_base),
     .strobe_error  (strobe_error)
   );
@@ -227,6 +236,10 @@ module lodos_fex #(
     .slot_phase      (slot_phase),
     .sample_index    (sample_index),
     .fifo_full       (fifo_full),
+    .slot_phase_extractor (slot_phase_extractor),
+    .slot_phase_packer    (slot_phase_packer),
+    .fifo_full_extractor  (fifo_full_extractor),
+    .fifo_full_packer     (fifo_full_packer),
     .head_valid      (head_valid),
     .head_channel    (head_channel),
     .head_start      (head_start),
@@ -238,6 +251,8 @@ module lodos_fex #(
     .ring_probe      (ring_probe),
     .pop             (pop),
     .stall           (stall),
+    .stall_extractor (stall_extractor),
+    .stall_packer    (stall_packer),
     .rd_en           (rd_en),
     .rd_addr         (rd_addr),
     .discard         (discard),
@@ -260,7 +275,7 @@ module lodos_fex #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
-    .stall        (stall),
+    .stall        (stall_extractor),
     .beat_valid   (beat_valid),
     .beat_first   (beat_first),
     .beat_last    (beat_last),
@@ -287,7 +302,7 @@ module lodos_fex #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
-    .stall        (stall),
+    .stall        (stall_packer),
     .rec_valid    (rec_valid),
     .rec_channel  (rec_channel),
     .rec_coarse   (rec_coarse),
@@ -310,6 +325,8 @@ module lodos_fex #(
     .hit_valid   (hit_valid),
     .hit_data    (hit_data),
     .fifo_full   (fifo_full),
+    .fifo_full_extractor (fifo_full_extractor),
+    .fifo_full_packer    (fifo_full_packer),
     .fifo_count  (fifo_count),
     .stage_count (stage_count)
   );
