@@ -173,7 +173,9 @@ views-run:
 # Every release: the whole build of release 1.0 from synthesis to views, then
 # the sign-off command and the project's own checks on its final layout, and
 # the same for the ECO of release 1.1 (tools/eco.mk), for release 2.0
-# (tools/release2.mk) and for its ECO, release 2.1 (tools/release21.mk). Every part runs; the target fails if any of them did. The views take each corner's SPEF from sign-off's own
+# (tools/release2.mk), for its ECO, release 2.1 (tools/release21.mk), and for
+# release 3.0 (tools/release30.mk). Every part runs; the target fails if any
+# of them did. The views take each corner's SPEF from sign-off's own
 # extraction, whose slow and fast corners scale the kit's nominal rules. The
 # clock-tree and broadcast reports read that extraction too, so they run last.
 SIGNOFF_OUT   := $(BUILD)/signoff/lodos_fex
@@ -185,13 +187,15 @@ signoff:
 	$(FLOW_MAKE) eco-signoff || status=1; \
 	$(FLOW_MAKE) r2-signoff || status=1; \
 	$(FLOW_MAKE) r21-signoff || status=1; \
+	$(FLOW_MAKE) r3-signoff || status=1; \
 	exit $$status
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0
 signoff-1.0: released-signoff
 signoff-1.1: eco-signoff
 signoff-2.0: r2-signoff
 signoff-2.1: r21-signoff
+signoff-3.0: r3-signoff
 
 released-signoff: views
 	@status=0; \
