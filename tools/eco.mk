@@ -35,6 +35,7 @@ ECO_TWINS   := sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2
 eco-sources:
 	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
 	@cp -r rtl tb $(ECO_SRC).new/
+	@rm -rf $(ECO_SRC).new/rtl/3.0 $(ECO_SRC).new/tb/3.0
 	@for file in $(ECO_PATCHES); do \
 	  patch -s -p1 -d $(ECO_SRC).new < $$file || { echo "eco: $$file does not apply"; exit 1; }; \
 	done

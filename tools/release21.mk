@@ -31,6 +31,7 @@ R21_MAKE       = $(FLOW_MAKE) FLOW_RUN=$(R21_RUN) FILE_LIST=$(R21_SRC)/rtl/files
 r21-sources:
 	@rm -rf $(R21_SRC).new && mkdir -p $(R21_SRC).new
 	@cp -r rtl tb $(R21_SRC).new/
+	@rm -rf $(R21_SRC).new/rtl/3.0 $(R21_SRC).new/tb/3.0
 	@for file in $(R21_PATCHES); do \
 	  patch -s -p1 -d $(R21_SRC).new < $$file || { echo "r21: $$file does not apply"; exit 1; }; \
 	done

@@ -3,7 +3,8 @@
 #
 # make bench runs the newest release, 3.0: its RTL with release 2.1's
 # testbench (the bench with the patches of releases 1.1 and 2.1, which make
-# r21-sources writes) and release 2.1's list, at 6.25 ns.
+# r21-sources writes) and release 2.1's list, at 6.25 ns. The long benches
+# below run the same sources unless their own variables name others.
 
 BUILD ?= build
 
@@ -106,7 +107,7 @@ bench-poppy: sim-sources
 # can name the file list of another copy of the RTL, with paths from the top
 # folder of the repository.
 STALE_DIR       := $(BUILD)/tb_stale
-STALE_RTL_FILES ?= rtl/files.f
+STALE_RTL_FILES ?= $(SIM_FILE_LIST)
 STALE_BENCH     := tb/lodos_fex_tb_pkg.sv tb/lodos_fex_apb_master.sv tb/lodos_fex_stale_tb.sv
 STALE_BINARY    := $(STALE_DIR)/verilator/Vlodos_fex_stale_tb
 STALE_SOURCES   := $(STALE_DIR)/sources.f
@@ -143,7 +144,7 @@ bench-stale: $(STALE_BINARY)
 # bench. SATURATION_RTL_FILES works like STALE_RTL_FILES. The watchdog is
 # raised to fit the run.
 SATURATION_DIR       := $(BUILD)/saturation
-SATURATION_RTL_FILES ?= rtl/files.f
+SATURATION_RTL_FILES ?= $(SIM_FILE_LIST)
 SATURATION_BINARY    := $(SATURATION_DIR)/verilator/Vlodos_fex_tb
 SATURATION_SOURCES   := $(SATURATION_DIR)/sources.f
 SATURATION_TIMEOUT   ?= 900
@@ -182,7 +183,7 @@ bench-saturation: $(SATURATION_BINARY)
 # after a failing one. JITTER_RTL_FILES works like STALE_RTL_FILES and must
 # list a fex_sync.sv, which the model replaces.
 JITTER_DIR          := $(BUILD)/tb_jitter
-JITTER_RTL_FILES    ?= rtl/files.f
+JITTER_RTL_FILES    ?= $(SIM_FILE_LIST)
 JITTER_MODEL        := tb/models/fex_sync_jitter.sv
 JITTER_RUNS         ?= apb_core_reset apb_reset
 JITTER_SEEDS        ?= 1 2 3 4 5 6 7 8 9 10
