@@ -583,3 +583,112 @@ release 2.1 found one more gap (R9).
      - ``apb_reset_taken`` counts such accesses (one in each run) instead of
        failing them
 
+
+Review of the release 3.0 speed grade
+-------------------------------------
+
+The plan of release 3.0 (specification, section Release 3.0 speed grade) was
+reviewed from the requirements, the specification, the interface and the
+plan, with release 2.1's RTL and the first trial's reports at hand, before
+the RTL changed. The review ran release 2.1's RTL and its own rendering of
+the planned changes side by side in zero-delay simulation (seven seeds of
+0.6 to 6.5 million cycles, with FIFO-full stalls, drops, discards, core and
+APB resets, configuration writes, both levels of ``scan_mode`` and a wrap of
+the sample index) and found no difference at the ports. It found these
+faults in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With ``hit_ready`` off the data select, it still reached the enables
+       of the output stage's clock gates, whose clock arrived 0.86 ns before
+       the mean that the port budget counts from: +0.014 ns in the trial.
+     - high
+     - The tail loads every arrival while an entry is held, so its gate no
+       longer reads ``hit_ready``, and the head sits behind eight gates of
+       eight bits, which the tree places just above their flops.
+       ``A_DOUT`` passes one multiplexer, selected by ``inflight``.
+     - Trial ``r3-t2`` (input ports +0.604 ns at global route); sign-off
+       slack of release 3.0; assertion ``read_behind_one``
+   * - R2
+     - The stall's worst path was the next state of ``fifo_full`` (from
+       the stall through the FIFO write and count), which the copies do not
+       shorten, and the copies of ``cur_busy`` add loads to the ring check.
+     - medium
+     - The full flag's next state compares the registered count with 255
+       and 256 and takes the write and the read last. The copies stay, since
+       the trial with them read the stall at +0.641 ns against +0.373 ns,
+       and the ring check kept +1.02 ns.
+     - Broadcast report at global route and on the final layout
+   * - R3
+     - A stall copy that loaded one cycle late made no difference at any
+       port over 600,000 cycles, so release 2.1's list cannot see it. A
+       ``slot_phase`` copy on a stalled clock would freeze the stall.
+     - medium
+     - Assertions ``stall_copies_agree`` and ``full_copies_agree`` check
+       in every cycle that the copies agree, and the ``slot_phase`` copies
+       run on the free clock. Synthesis, the floorplan's hold on the
+       stall's driver and the broadcast report take all three nets by name.
+     - Every run of the bench, with assertions on; the lockstep bench
+       against release 2.1's RTL
+   * - R4
+     - The trial's discriminator path carried hold-delay cells in series
+       with the trigger's select, and the plan gave no figure for what its
+       two changes would gain against the 0.8 ns needed.
+     - medium
+     - The comparison is made as ``sample > level - partial``, so only a
+       comparator follows the sample.
+     - Trial ``r3-t2`` (+0.479 ns at global route); sign-off slack
+   * - R5
+     - The trial's class report timed placement estimates (-0.586 ns) while
+       the flow's repair read the global route (-0.010 ns), so the plan's
+       bar of 0.3 ns sat inside a spread of half a nanosecond.
+     - medium
+     - The trial record gives both figures, and the routed trial was timed
+       by sign-off at both corners before the layout was built.
+     - ``runs/speed-3.0.rst``; sign-off slack of the routed trial
+   * - R6
+     - One lead window for all five SRAMs: banks 0 and 3 had failing input
+       paths and needed less lead, bank 1 and the FIFO more.
+     - medium
+     - Kept one window (0.35 to 0.65 ns), because the ring probe register
+       moved every input path above +1.0 ns, and the read captures then
+       keep +0.44 ns or more.
+     - Trial ``r3-t2`` classes; ``clock_taps.txt`` of the final layout
+   * - R7
+     - The first trial broke the new slew limits: a leaf net behind a
+       clock gate at 0.71 ns and a spare clock gate at 0.63 ns against
+       0.5 ns, and two threshold register inputs at 1.08 ns against
+       0.94 ns.
+     - medium
+     - None in the RTL: the routed layout's repair holds the limits.
+     - Sign-off's electrical check (passed on the routed trial)
+   * - R8
+     - Reset recovery had +0.327 ns in the first trial, under the plan's
+       own bar, with no fix.
+     - low
+     - None: it read +0.983 ns in ``r3-t2``.
+     - Reset recovery and removal class; sign-off slack
+   * - R9
+     - The power estimate rested on cell area that was 3.3% above release
+       2.0's, not equal, and the clock tree draws a quarter of the power,
+       not a third.
+     - low
+     - The specification's figures are corrected, and power is measured on
+       the routed layout: 26.07 mW on the routed trial, against 26.70 mW.
+     - Sign-off power check
+   * - R10
+     - At 160 MHz a sample every fourth cycle is 40 MS/s, which the
+       documents did not say, and the port timing table's script assumed
+       7.142 ns.
+     - low
+     - The specification and the interface give 40 MS/s for release 3.0;
+       ``scripts/port_timing.py`` takes the period.
+     - The integration notes' table for release 3.0

@@ -15,7 +15,7 @@ counted from the mean clock arrival at the block's registers.
 =================  =====  =====  ==========  ============================================
 port               dir    width  clock       use
 =================  =====  =====  ==========  ============================================
-``clk``            in     1                  core clock, 140 MHz
+``clk``            in     1                  core clock, 140 MHz (160 MHz from release 3.0)
 ``rst_n``          in     1      async       core reset, active low
 ``smp_data``       in     192    ``clk``     samples, channel c on bits ``12c+11:12c``
 ``smp_valid``      in     1      ``clk``     one sample per channel on ``smp_data``
@@ -295,3 +295,30 @@ require that ``apb_presetn`` stays low for at least two ``clk`` periods
 (14.3 ns at 140 MHz) if it can fall during an access with ``scan_mode`` at 1, and that
 ``apb_pclk`` runs no faster than ``clk`` with ``scan_mode`` at 0. Release 2.1
 removes both conditions.
+
+Release 3.0
+-----------
+
+Release 3.0 runs ``clk`` at 160 MHz and behaves at its ports exactly as
+release 2.1 does, cycle for cycle. Everything above therefore holds in
+cycles, and only the cycle is shorter:
+
+=======================================  ===============  ===============
+figure                                   release 2.1      release 3.0
+=======================================  ===============  ===============
+``clk``                                  140 MHz          160 MHz
+samples per channel, every fourth cycle  35 MS/s          40 MS/s
+worst latency, 30 cycles                 214 ns           187.5 ns
+saturated 32-sample windows, 15 cycles   107 ns           93.75 ns
+``rst_n`` leaves the core two cycles     14.3 ns          12.5 ns
+later
+=======================================  ===============  ===============
+
+The input and output budgets stay in nanoseconds, as in the table of Ports,
+so the chip's wiring to the block does not change. The ports keep release
+2.0's pin shapes and places. ``hit_valid`` and ``hit_data`` still come
+straight from registers, and ``hit_ready`` now reaches only the output
+stage's count and the enables of its clock gates, which the integration notes'
+port timing for release 3.0 reflects. The APB side and its reset rules are
+release 2.1's.
+

@@ -1137,8 +1137,9 @@ output FIFO. Each copy stands beside its own consumers. The ``slot_phase``
 copies run on the free clock like the original. Every copy is in the scan
 chains and reset as the original, synthesis keeps them as separate
 registers, and an assertion checks in every cycle of every run that the
-three stalls agree, since a copy that ran a cycle late would show at no
-port. The broadcast report traces the three nets (``stall``,
+three stalls agree, since a copy that ran a cycle late need not show at any
+port (the review's late copy of the full flag showed at none in 600,000
+cycles). The broadcast report traces the three nets (``stall``,
 ``stall_extractor``, ``stall_packer``) together. Cost: 14 flops.
 
 The stall's own worst path in the first trial was the next state of

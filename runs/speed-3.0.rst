@@ -107,3 +107,35 @@ the output stage's gates, which no floorplan change would move. ``r3-t2``
 met the period at global route with more than 0.4 ns in every class, which
 is within 5% of the period with margin for sign-off's heavier extraction,
 and was routed.
+
+Routed trial
+------------
+
+``r3-t2`` was routed and repaired (``make r3-route R3_RUN=r3-t2``), and
+sign-off's slack, electrical, clocks and power checks were run on it
+(``signoff run signoff/lodos_fex_3.0.toml -D run=r3-t2 --only
+slack,electrical,clocks,power,goals``). All four passed: setup +0.365 ns at
+the slow corner, hold +0.090 ns, and 26.07 mW against the limit of
+26.70 mW. The goals item could not be judged in a run of those checks
+alone. The RTL then took the review's last changes (the full flag's next
+state from constants, ``A_DOUT`` through one multiplexer, and the
+assertions), and the layout was built from the committed files as run
+``r3``.
+
+Checks seen to fail
+-------------------
+
+The clock tree bound was run once on ``r3-t2``'s placement with the bound set
+to 1,000 buffers in a scratch copy of the settings. The stage stopped::
+
+    clock tree: 1261 buffers, at most 1000
+    Error: clock_tree.tcl, 57 clock tree: 1261 buffers, more than 1000
+
+The LEF check (``scripts/compare_lef.py``) passed on release 2.0's LEF
+against itself and failed on a copy with the pin ``apb_paddr[0]`` moved up
+by 0.42 um::
+
+    FAIL pin apb_paddr[0]: shapes differ, 1 new (first [('Metal3', (0.0, 768.45, 1.0, 768.75))]), 1 gone (first [('Metal3', (0.0, 768.03, 1.0, 768.33))])
+    compare_lef: FAIL, 1 differences against views/2.0/lodos_fex.lef
+
+It also fails on release 1.0's LEF, whose size and pins differ.
