@@ -42,6 +42,21 @@ lodos_fex_2.1,setup_slack_ns,0.388885
 lodos_fex_2.1,synth_cells,26551
 lodos_fex_2.1,timed_endpoints,30165
 lodos_fex_2.1,wire_length_um,2.10492e+06
+lodos_fex_3.0,bench_window_cycles,14.45
+lodos_fex_3.0,cell_area_um2,668071
+lodos_fex_3.0,core_area_um2,1.41569e+06
+lodos_fex_3.0,core_aspect,1.50009
+lodos_fex_3.0,die_area_um2,1.46878e+06
+lodos_fex_3.0,excepted_endpoints,3458
+lodos_fex_3.0,exceptions,16
+lodos_fex_3.0,hold_slack_ns,0.076411
+lodos_fex_3.0,max_delays_ns,18.75
+lodos_fex_3.0,period_ns,6.25
+lodos_fex_3.0,power_mw,25.6107
+lodos_fex_3.0,setup_slack_ns,0.307089
+lodos_fex_3.0,synth_cells,28650
+lodos_fex_3.0,timed_endpoints,30509
+lodos_fex_3.0,wire_length_um,2.1211e+06
 lodos_fex_eco,bench_window_cycles,14.45
 lodos_fex_eco,cell_area_um2,639872
 lodos_fex_eco,core_area_um2,1.67295e+06
