@@ -6,54 +6,60 @@ slow corner in the flow's own timing unless the row says sign-off; hold is
 the worst at the fast corner. Cells count every placed instance but fill.
 Each run's record, where it has one, is named in the last column.
 
-=============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
-run            MAX_WINDOW   stage reached       WNS     TNS     hold    overflow  DRC    cells   record
-=============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
-trial-24       24           detailed placement  +0.68   0       n/a     n/a       n/a    29,872  ``window-size.rst``
-trial-28       28           detailed placement  +0.62   0       n/a     n/a       n/a    29,920  ``window-size.rst``
-trial-32       32           detailed placement  +0.55   0       n/a     n/a       n/a    30,674  ``window-size.rst``
-trial-36       36           detailed placement  +0.31   0       n/a     n/a       n/a    31,277  ``window-size.rst``
-trial-40       40           detailed placement  +0.42   0       n/a     n/a       n/a    31,269  ``window-size.rst``
-route-1        36           global route        n/a     n/a     n/a     mouths    n/a    n/a     ``first-route.rst``
-route-2        36           GDS                 +0.25   0       +0.070  0         0      n/a     ``first-route.rst``
-signoff-1      36           sign-off            +0.565  0       +0.034  0         0      n/a     ``signoff-1.rst``
-signoff-2      36           sign-off            +0.578  0       +0.034  0         0      36,258  ``release-1.rst``
-release-1      36           sign-off, PASS      +0.578  0       +0.034  0         0      36,258  ``release-1.rst``
-release-2      36           sign-off, PASS      +0.578  0       +0.034  0         0      36,258  ``release-1.rst``
-trial-2        36           sign-off checks     +0.592  0       -0.026  0         n/a    n/a     ``second-review.rst``
-trial-3        36           sign-off checks     n/a     n/a     n/a     0         n/a    n/a     ``second-review.rst``
-trial-4        36           clock tree, failed  n/a     n/a     n/a     n/a       n/a    n/a     ``second-review.rst``
-trial-5        36           sign-off checks     +0.197  0       +0.086  0         n/a    n/a     ``second-review.rst``
-release-3      36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``second-review.rst``
-release-4      36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``second-review.rst``
-closure-0      36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``closure.rst``
-release-5      36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``closure.rst``
-release-6      36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``release-1.0.rst``
-eco-1          36           ECO sign-off        +0.197  0       +0.086  0         0      34,002  ``eco-1.1.rst``
-eco-2          36           ECO sign-off        +0.197  0       +0.086  0         0      34,002  ``eco-1.1.rst``
-release-7      36           sign-off, PASS x2   +0.197  0       +0.086  0         0      34,002  ``release-1.1.rst``
-r2-columns     36           global route        +0.077  0       +0.070  50 edges  n/a    n/a     ``outline-2.0.rst``
-r2-stack       36           global route        +0.432  0       +0.099  0         n/a    n/a     ``outline-2.0.rst``
-r2-open_stack  36           global route        +0.169  0       +0.100  0         n/a    n/a     ``outline-2.0.rst``
-r2 (first)     36           sign-off checks     pass    0       pass    0         0      n/a     ``outline-2.0.rst``
-r2-fix         36           sign-off checks     -0.142  n/a     +0.083  0         0      n/a     ``outline-2.0.rst``
-r2-fix2        36           sign-off checks     +0.106  0       +0.080  0         0      n/a     ``outline-2.0.rst``
-r2-fix4        36           sign-off checks     +0.074  0       +0.057  0         0      n/a     ``outline-2.0.rst``
-r2-v2          36           sign-off checks     +0.288  0       +0.094  1 edge    0      n/a     ``outline-2.0.rst``
-r2-v1          36           sign-off checks     +0.116  0       +0.100  0         0      n/a     ``outline-2.0.rst``
-r2-ch86m3      36           global route        -0.230  -0.533  +0.101  0         n/a    n/a     ``outline-2.0.rst``
-r2 (record)    36           sign-off, no DRC    +0.297  0       +0.094  0         0      n/a     ``outline-2.0.rst``
-r2-slew        36           routed              +0.481  0       +0.095  0         0      n/a     ``outline-2.0.rst``
-release-8      36           sign-off, PASS x3   +0.389  0       +0.073  0         0      34,687  ``release-2.0.rst``
-r21-trial      36           ECO, routed         +0.481  0       +0.095  0         0      34,687  ``eco-2.1.rst``
-r21-v1         36           sign-off, no DRC    +0.389  0       +0.073  0         0      34,687  ``eco-2.1.rst``
-extra-drc-2.0  36           DRC, extra rules    n/a     n/a     n/a     n/a       0      34,687  ``eco-2.1.rst``
-extra-drc-2.1  36           DRC, extra rules    n/a     n/a     n/a     n/a       0      34,687  ``eco-2.1.rst``
-extra-drc-2.1b 36           DRC, extra rules    n/a     n/a     n/a     n/a       0      34,687  ``eco-2.1.rst``
-r21-take       36           ECO, routed         n/a     n/a     n/a     0         0      34,687  ``eco-2.1.rst``
-r21-record     36           sign-off, no DRC    +0.389  0       +0.073  0         0      34,687  ``eco-2.1.rst``
-release-9      36           sign-off, PASS x4   +0.389  0       +0.073  0         0      34,687  ``release-2.1.rst``
-=============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
+==============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
+run             MAX_WINDOW   stage reached       WNS     TNS     hold    overflow  DRC    cells   record
+==============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
+trial-24        24           detailed placement  +0.68   0       n/a     n/a       n/a    29,872  ``window-size.rst``
+trial-28        28           detailed placement  +0.62   0       n/a     n/a       n/a    29,920  ``window-size.rst``
+trial-32        32           detailed placement  +0.55   0       n/a     n/a       n/a    30,674  ``window-size.rst``
+trial-36        36           detailed placement  +0.31   0       n/a     n/a       n/a    31,277  ``window-size.rst``
+trial-40        40           detailed placement  +0.42   0       n/a     n/a       n/a    31,269  ``window-size.rst``
+route-1         36           global route        n/a     n/a     n/a     mouths    n/a    n/a     ``first-route.rst``
+route-2         36           GDS                 +0.25   0       +0.070  0         0      n/a     ``first-route.rst``
+signoff-1       36           sign-off            +0.565  0       +0.034  0         0      n/a     ``signoff-1.rst``
+signoff-2       36           sign-off            +0.578  0       +0.034  0         0      36,258  ``release-1.rst``
+release-1       36           sign-off, PASS      +0.578  0       +0.034  0         0      36,258  ``release-1.rst``
+release-2       36           sign-off, PASS      +0.578  0       +0.034  0         0      36,258  ``release-1.rst``
+trial-2         36           sign-off checks     +0.592  0       -0.026  0         n/a    n/a     ``second-review.rst``
+trial-3         36           sign-off checks     n/a     n/a     n/a     0         n/a    n/a     ``second-review.rst``
+trial-4         36           clock tree, failed  n/a     n/a     n/a     n/a       n/a    n/a     ``second-review.rst``
+trial-5         36           sign-off checks     +0.197  0       +0.086  0         n/a    n/a     ``second-review.rst``
+release-3       36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``second-review.rst``
+release-4       36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``second-review.rst``
+closure-0       36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``closure.rst``
+release-5       36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``closure.rst``
+release-6       36           sign-off, PASS      +0.197  0       +0.086  0         0      34,000  ``release-1.0.rst``
+eco-1           36           ECO sign-off        +0.197  0       +0.086  0         0      34,002  ``eco-1.1.rst``
+eco-2           36           ECO sign-off        +0.197  0       +0.086  0         0      34,002  ``eco-1.1.rst``
+release-7       36           sign-off, PASS x2   +0.197  0       +0.086  0         0      34,002  ``release-1.1.rst``
+r2-columns      36           global route        +0.077  0       +0.070  50 edges  n/a    n/a     ``outline-2.0.rst``
+r2-stack        36           global route        +0.432  0       +0.099  0         n/a    n/a     ``outline-2.0.rst``
+r2-open_stack   36           global route        +0.169  0       +0.100  0         n/a    n/a     ``outline-2.0.rst``
+r2 (first)      36           sign-off checks     pass    0       pass    0         0      n/a     ``outline-2.0.rst``
+r2-fix          36           sign-off checks     -0.142  n/a     +0.083  0         0      n/a     ``outline-2.0.rst``
+r2-fix2         36           sign-off checks     +0.106  0       +0.080  0         0      n/a     ``outline-2.0.rst``
+r2-fix4         36           sign-off checks     +0.074  0       +0.057  0         0      n/a     ``outline-2.0.rst``
+r2-v2           36           sign-off checks     +0.288  0       +0.094  1 edge    0      n/a     ``outline-2.0.rst``
+r2-v1           36           sign-off checks     +0.116  0       +0.100  0         0      n/a     ``outline-2.0.rst``
+r2-ch86m3       36           global route        -0.230  -0.533  +0.101  0         n/a    n/a     ``outline-2.0.rst``
+r2 (record)     36           sign-off, no DRC    +0.297  0       +0.094  0         0      n/a     ``outline-2.0.rst``
+r2-slew         36           routed              +0.481  0       +0.095  0         0      n/a     ``outline-2.0.rst``
+release-8       36           sign-off, PASS x3   +0.389  0       +0.073  0         0      34,687  ``release-2.0.rst``
+r21-trial       36           ECO, routed         +0.481  0       +0.095  0         0      34,687  ``eco-2.1.rst``
+r21-v1          36           sign-off, no DRC    +0.389  0       +0.073  0         0      34,687  ``eco-2.1.rst``
+extra-drc-2.0   36           DRC, extra rules    n/a     n/a     n/a     n/a       0      34,687  ``eco-2.1.rst``
+extra-drc-2.1   36           DRC, extra rules    n/a     n/a     n/a     n/a       0      34,687  ``eco-2.1.rst``
+extra-drc-2.1b  36           DRC, extra rules    n/a     n/a     n/a     n/a       0      34,687  ``eco-2.1.rst``
+r21-take        36           ECO, routed         n/a     n/a     n/a     0         0      34,687  ``eco-2.1.rst``
+r21-record      36           sign-off, no DRC    +0.389  0       +0.073  0         0      34,687  ``eco-2.1.rst``
+release-9       36           sign-off, PASS x4   +0.389  0       +0.073  0         0      34,687  ``release-2.1.rst``
+r3-base         36           global route        -0.010  -0.015  +0.054  0         n/a    37,179  ``speed-3.0.rst``
+r3-t1           36           global route        0.000   0       +0.100  0         n/a    35,734  ``speed-3.0.rst``
+r3-t2           36           global route        0.000   0       +0.080  0         n/a    37,490  ``speed-3.0.rst``
+r3-t2-routed    36           sign-off checks     +0.365  0       +0.090  0         n/a    37,581  ``speed-3.0.rst``
+r3-bound        36           clock tree, failed  n/a     n/a     n/a     n/a       n/a    n/a     ``speed-3.0.rst``
+r3-record       36           sign-off            +0.307  0       +0.076  0         0      37,059  ``speed-3.0.rst``
+==============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
 
 WNS and TNS are in ns. Placement rows use ideal clocks and placement
 parasitics. The trial rows were made before the bank channel was widened.
@@ -113,3 +119,15 @@ still held the four-spare views. Release run 9 is release 2.1 (commit
 and 2.0 (all three GDS matching their records) and then release 2.1, all
 four under the release bars, and all four passed. The release-9 row gives
 release 2.1's figures.
+
+The r3 rows are release 3.0, the 160 MHz grade (``signoff/lodos_fex_3.0.toml``),
+every one at 6.25 ns. Runs r3-base, r3-t1 and r3-t2 are the trials at
+global route, with the flow's figures after its repair and the cells of
+the global route DEF. Run r3-t2-routed is r3-t2 routed and repaired, with
+sign-off's slack, electrical, clocks and power checks (all passed, 26.07 mW).
+Run r3-bound is the clock tree stage on r3-t2's placement with a bound of
+1,000 buffers, which stopped it as it should. Run r3-record is the layout
+built from the committed files as run r3, with every check and ``--record``:
+29 checks passed and only the rebuilt check failed, before the views of
+release 3.0 were committed, at 25.61 mW and 1,175 clock buffers.
+

@@ -2,7 +2,7 @@
 
 lodos-fex is the 16-channel self-triggered feature-extraction digitizer of a
 photodetector readout ASIC. Each channel delivers a 12-bit sample every fourth
-cycle of a 140 MHz clock. A running-sum discriminator per channel finds
+cycle of a 140 MHz clock, or of a 160 MHz clock in release 3.0. A running-sum discriminator per channel finds
 pulses, four lookback SRAMs keep 256 samples of every channel, and one shared
 pipelined extractor turns each pulse window into a 64-bit hit record
 (channel, coarse and constant-fraction fine time, charge, pileup, baseline)
@@ -10,10 +10,67 @@ that leaves through a valid/ready port. Configuration and counters sit behind
 a 32-bit APB slave on its own clock. The block is hardened flat in IHP SG13G2
 with five SRAM macros, and the chip carries four copies.
 
-![routed block](doc/layout.png)
+![routed block, release 3.0](doc/layout-3.0.png)
 
-The routed block, 1,600.8 by 1,081.1 um: the four lookback banks in two
-columns facing the bank channel, the output FIFO under the north edge.
+The routed block of release 3.0, 1,477.44 by 994.14 um as in release 2.0:
+the four lookback banks stacked in the middle, the output FIFO under the
+north edge, the sample bus entering at the south and the hit port leaving at
+the north.
+
+## Release 3.0
+
+Release 3.0 is the 160 MHz speed grade of release 2.1: the same function,
+ports, modes and register map, cycle for cycle, with `clk` at 6.25 ns at the
+slow corner, in release 2.0's outline and pins, so that it drops into
+release 2.0's place on the chip. Its sources are the plain files of
+`rtl/3.0`, its constraints those of `constraints/3.0`, and its plan,
+period budget and the reasons for each change are the specification's
+section *Release 3.0 speed grade*. The review of that plan is in the design
+review, and the trials at global route are recorded in `runs/speed-3.0.rst`.
+The changes, none of which adds a cycle:
+
+- the discriminator keeps a three-sample partial sum and compares each sample
+  with `level - partial`, so only a comparator follows the sample;
+- the ring check's probe is a register;
+- `hit_ready` reaches only the output stage's count and the head's eight
+  clock gates, and `A_DOUT` passes one multiplexer;
+- the crossing select adds `k*` last;
+- the stall's registers have two copies, for the extractor and the record
+  packer, with an assertion that the three stalls agree in every cycle, and
+  the FIFO's full flag comes from comparisons with constants;
+- the SRAM clock lead window is 0.35 to 0.65 ns, and the clock tree stage
+  fails above 1,320 buffers.
+
+For the chip: samples arrive at 40 MS/s per channel, the worst latency of 30
+cycles is 187.5 ns, the port budgets stay in nanoseconds, and the LEF's size
+and every pin shape equal release 2.0's. The integration notes' section
+*Release 3.0* gives the port timing at 160 MHz. Views are in `views/3.0/`.
+
+`make signoff-3.0` builds and signs off release 3.0 alone, and `make
+signoff` builds all five releases. The figures below come from run r3-record
+(`make signoff-3.0` with `--record` at commit 87e12bc, the RTL and flow of
+the release) unless the row names another.
+
+| target | required | measured | from |
+| --- | --- | --- | --- |
+| core clock, slow corner | 6.25 ns, 0.21/0.05 ns uncertainty, 5% OCV, setup slack >= 0 | +0.307 ns (typical +1.265, fast +1.666) | sign-off slack |
+| hold | >= 0 at slow and fast | +0.231 ns slow, +0.076 ns fast | sign-off slack |
+| `apb_pclk`, scan shift | 20 ns; 40 ns shift, eight chains | met; shift setup +4.76 ns; chains of 708 flops | sign-off slack, floorplan check |
+| port budgets | unchanged in ns | the 6.25 ns constraints hold them; margins in the integration notes | sign-off slack |
+| die | at most 1,471,000 um2, release 2.0's outline and pins | 1,468,782 um2; LEF size and all 361 pins (533 shapes) equal release 2.0's | sign-off goals, `make r3-lef-check` |
+| aspect | 1.47 to 1.53 | 1.500 | sign-off goal |
+| power, workload | at most 26.70 mW | 25.61 mW (clock tree 6.71 mW) | sign-off power |
+| rate | at most 15.0 cycles a window | 14.45 | sign-off bench figure |
+| latency | at most 32 cycles | 30 cycles worst (model sweep, unchanged); every record's arrival cycle checked against the model | bench |
+| stall, strobe, threshold | positive slack at both corners | setup +1.11/+2.14/+1.09 ns slow, hold +0.27/+0.38/+0.16 ns fast; 1,687, 2,564 and 60 registers | `make broadcast-report` on sign-off's SPEF |
+| clock tree | designed for the period | 1,175 buffers (bound 1,320); sign-off skew 0.363 ns, latency 2.04 ns, slew 76 ps | clock tree log, sign-off clocks |
+| IR, layers, cells | 3% per rail; signals Metal1 to Metal5; at most 62,000 | 0.043%; met; 37,059 placed cells | sign-off ir, routing, size |
+| DRC and LVS | clean, no waiver | clean | sign-off drc, lvs |
+| coverage | 90% of lines and branches | 100%, 100% | sign-off coverage |
+| mutants | 85% over all modules, 70% in control | 93.3%, 100% (survivors 1 and 13) | sign-off mutants |
+| function | release 2.1's, cycle for cycle | all twelve runs of release 2.1's list pass at 6.25 ns; the lockstep bench finds no difference against release 2.1 in seven runs with a wrap of the sample index | sign-off bench, `make lockstep-3.0` |
+
+What stays open for release 3.0 is listed under Open weaknesses below.
 
 ## Release 2.1
 
@@ -209,14 +266,30 @@ To rebuild from a clean checkout:
     make views      # release 1.0: synthesis to GDS, then every view into build/views
     make eco-views  # release 1.1: the ECO on that layout, views into build/eco/views
     make r2-views   # release 2.0: the smaller outline, views into build/r2/views
-    make signoff    # all three, then the sign-off command and the project's checks on each
+    make r21-views  # release 2.1: the ECO on release 2.0's layout, views into build/r21/views
+    make r3-views   # release 3.0: the 160 MHz grade, views into build/r3/views
+    make signoff    # all five, then the sign-off command and the project's checks on each
+
+Every release builds from main's own files, so one checkout rebuilds them
+all: release 1.0 from `rtl/`, releases 1.1 and 2.1 from copies that
+`eco/rtl.patch` and `eco/2.1/rtl.patch` patch under `build/`, release 2.0
+from release 1.1's copy, and release 3.0 from `rtl/3.0`. Each release keeps
+its own constraints, settings and sign-off configuration, and a stage
+reruns only when the content of its inputs changes, so work on a newer
+release leaves the older layouts alone; `make signoff` checks the GDS of
+releases 1.0, 1.1, 2.0 and 2.1 against their recorded SHA-256 on every
+run. The release commits are b4b9efb (1.0), 5b1a98f (1.1), 61281d1 (2.0)
+and 4b5fb8e (2.1); each was built and signed off from a clean checkout of
+its commit in its own release run.
 
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars. `make views`
 followed by `cp build/views/*.lef build/views/*.lib build/views/*.sdc views/`
 renews the committed views of release 1.0, and `make eco-views` followed by
 `cp build/eco/views/*.lib build/eco/views/*.sdc views/1.1/` those of release
 1.1. For release 2.0, `make r2-views` followed by `cp build/r2/views/*.lef
-build/r2/views/*.lib build/r2/views/*.sdc build/r2/views/*.txt views/2.0/`.
+build/r2/views/*.lib build/r2/views/*.sdc build/r2/views/*.txt views/2.0/`,
+and for release 3.0 `make r3-views` followed by the same copy from
+`build/r3/views` to `views/3.0/`.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
@@ -323,10 +396,16 @@ None of these fails a check.
   1,130 and 1,730 buffers in the runs that closed the layout, and the power
   between 21.7 and 24.4 mW, so the power goal's margin rests on the tree
   settings of `flow/settings_2.0.tcl`.
-- Release 2.1: an access phase that the master holds across an APB reset
-  after its request rose is performed twice, once as the request that the
-  reset let run and once as a new access. The interface states it; no run of
-  the sign-off list holds the access phase so (design review, finding R4).
+- Releases 2.1 and 3.0: an access phase that the master holds across an
+  APB reset after its request rose is performed twice, once as the request
+  that the reset let run and once as a new access. The interface states it,
+  and `make bench-apb-hold` (in CI, not in the sign-off list) now checks
+  that outcome access by access, in 246 and 276 trials at the two clock
+  settings of `apb_reset_taken` (finding R4 of the release 2.1 review). It
+  clears and reads only `STROBE_ERRORS`, keeps strobes out of the window in
+  which the interface gives no exact time for the second performance, and
+  does not sweep the 2.5 ns band ahead of the taking edge, which needs a
+  netlist.
 - Release 2.1: a short core reset that ends while the bridge is in APB reset
   can go unseen by the bridge, so an access started during it completes
   normally with the register's reset value instead of `apb_pslverr` (finding
@@ -340,14 +419,42 @@ None of these fails a check.
 - Release 2.1: the APB reset sweep covers one access pattern at nominal
   clocks on the final netlist with delays; its timing checks are reported
   and do not fail it.
-- Release 2.1: mutant 1 (the acknowledge synchronizer's first flop without
-  its reset) survives. Release 2.0's run proved it equivalent; in release
-  2.1 it lets a held request fall one `apb_pclk` cycle earlier after an APB
-  reset, within the interface's bound, and no run checks that exact cycle.
-  No better test has been written for it yet.
+- Releases 2.1 and 3.0: mutant 1 (the acknowledge synchronizer's first flop
+  without its reset) survives the sign-off mutation run. No port behaviour
+  that the interface states exactly tells it apart: after an APB reset that
+  met a raised acknowledge, the held request falls one `apb_pclk` cycle
+  early, and the next access completes 1 to 3 cycles earlier (102 of 240
+  trials with `scan_mode` 1, 101 of 270 with `scan_mode` 0), with the same
+  answers, pslverr and counts, and within the interface's bound of eight
+  `clk` and six `apb_pclk` periods. `make mutant1-compare` runs the same
+  trials on both copies and prints them side by side; only an assertion on
+  the synchronizer's reset, which the specification's reset table states,
+  would catch it, and none is written.
 - Release 2.1: the sign-off bench list takes 309 s to build and run in the
-  CI dry run beside a release run (198 s alone), and `make bench` still
-  runs release 1.0's list.
+  CI dry run beside a release run (198 s alone). `make bench` now runs
+  release 3.0's RTL with release 2.1's list.
+
+- Release 3.0: power is 25.61 mW against 26.70 mW, a margin of 4%, and the
+  clock tree draws 6.71 mW of it. A placement that grew the tree to its
+  bound of 1,320 buffers would take about 0.9 mW of that margin.
+- Release 3.0: the integration notes' port table, which puts back the
+  model's shortest insertion delay, shows hold margins of -0.17 ns (slow)
+  and -0.05 ns (fast) on `smp_data` and `smp_valid` and -0.27 and -0.09 ns
+  on `scan_in`. Sign-off, which counts the minimum input delay from the
+  mean clock arrival as the port budgets define it, passes them.
+- Release 3.0: the stall copies are checked by assertions in every run;
+  a copy that ran a cycle late need not show at any port, so the ports
+  alone would not find it.
+- Release 3.0: the sign-off check of the final netlist against the RTL rests
+  677 of its 18,245 compare points (among them the discriminators'
+  `above_prev`, `partial` and `since_trigger`) on 20,000 random cycles
+  instead of a proof. The placed netlist's equivalence is proved in CI.
+- Release 3.0: the SRAM clock lead is one window for all five macros
+  (leads of 0.36 to 0.65 ns in run r3); read capture keeps +0.364 ns and
+  the SRAM inputs +0.790 ns at the slow corner.
+- Release 3.0: the lockstep bench leaves `scan_en` at 0, compares
+  `hit_data` only while `hit_valid` is 1, and wraps the sample index with
+  `scan_mode` at 0 only.
 
 ## Building and testing
 
@@ -355,29 +462,36 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's source checks (lock, design, the testbench's
-twelve runs, coverage and mutants), the same command's lock, design and
-bench checks of the release 1.1 ECO on the patched copy, its lock and design
-checks of release 2.0, its lock, design and bench checks of release 2.1 on
-its own patched copy, checks that the reference model still
-gives the committed test cases, runs synthesis, floorplan and global
-placement with their checks, proves the placed netlist equal to the RTL, runs
-the sign-off command's early checks on the placed design, holds it to the
-floorplan and scan targets, and runs the scan capture check on its stitched
-netlist. It then takes release 2.0 through global placement with the same
-checks and its own floorplan targets. Beside these steps it runs the long benches: counter saturation,
-the stale-window bench and the synchronizer jitter runs. It took 18 minutes
-in a dry run from a clean clone with an empty `HOME`, beside a release run.
+It runs, on release 3.0, the current design, the sign-off command's source
+checks (lock, design, the twelve runs of release 2.1's list at 6.25 ns,
+coverage and mutants), synthesis, floorplan and global placement with
+their checks, the floorplan and scan targets, the proof that the placed
+netlist equals the RTL, the sign-off command's early checks on the placed
+design, and the scan capture check on its stitched netlist. For the
+released configurations it runs the lock, design and bench checks of
+releases 1.0, 1.1 (on its patched copy) and 2.1 (on its own), and the lock
+and design checks of release 2.0, and it checks that the reference model
+still gives the committed test cases. Beside these steps it runs the long
+benches on release 3.0's sources: counter saturation, the stale-window bench,
+the synchronizer jitter runs, the APB hold runs (with their bad copies and
+the mutant 1 comparison on release 2.1's sources) and the lockstep bench
+against release 2.1. The time of the last dry run is in the run record of
+the release.
 
 Other targets:
 
 | target | what it does |
 | --- | --- |
 | `make model` | regenerates `tests/cases` from the reference model |
-| `make bench` | every testbench run in the simulator |
+| `make bench` | release 3.0's sign-off list (release 2.1's twelve runs) on `rtl/3.0` at 6.25 ns; it prints which release it runs |
 | `make place` | synthesis through detailed placement, with the placed timing report |
-| `make signoff` | all four releases: release 1.0 to GDS and views, its sign-off run and the project's own checks, then the same for the release 1.1 ECO, for release 2.0 and for the release 2.1 ECO |
-| `make signoff-1.0`, `signoff-1.1`, `signoff-2.0`, `signoff-2.1` | one release alone (release 1.1 also builds release 1.0's layout, and release 2.1 release 2.0's, from which each starts) |
+| `make signoff` | all five releases: release 1.0 to GDS and views, its sign-off run and the project's own checks, then the same for the release 1.1 ECO, for release 2.0, for the release 2.1 ECO and for release 3.0 |
+| `make signoff-1.0`, `signoff-1.1`, `signoff-2.0`, `signoff-2.1`, `signoff-3.0` | one release alone (release 1.1 also builds release 1.0's layout, and release 2.1 release 2.0's, from which each starts) |
+| `make r3-views` | release 3.0: synthesis of `rtl/3.0`, the layout in release 2.0's outline, GDS and views in `build/r3/views` |
+| `make r3-global-route R3_RUN=NAME`, `make r3-trial-paths R3_RUN=NAME` | a release 3.0 trial to global route with its picture and congestion map, and its worst paths by class |
+| `make r3-lef-check` | the release 3.0 LEF against release 2.0's size and pin shapes |
+| `make lockstep-3.0` | release 3.0's RTL beside release 2.1's from the same random stimulus, seven runs, every output compared |
+| `make bench-apb-hold`, `make bench30`, `make mutant1-compare` | the APB hold runs; with their bad copies; mutant 1 and the design side by side |
 | `make r21-views` | release 2.1: the patched copy, its synthesis, the spare mapping, the ECO stage on a copy of the release 2.0 database, GDS and views in `build/r21/views` |
 | `make r21-reset-race` | APB resets swept across the taking edge on release 2.1's final netlist with sign-off's delays (part of `make signoff`) |
 | `make r2-views` | release 2.0: its own synthesis run of the patched copy, the layout in the smaller outline, GDS and views in `build/r2/views` |
@@ -427,6 +541,12 @@ command does not measure. Each was seen to fail once on a bad input.
 | `make check-floorplan` (release 2.1) | release 2.0's targets with the spares in use marked, and the reach of the rest measured | release 2.0's check on release 2.1's layout (spares in use) |
 | `make r21-reset-race` | no access performed again when an APB reset falls 0.3 to 2.6 ns ahead of the taking edge, final netlist with delays | the layout of the fix with four spares (6 to 17 of 231 trials) |
 | `make r21-paths` | the fix's paths on each layout's sign-off SPEF | a SPEF older than the layout |
+| `make r3-lef-check` (`scripts/compare_lef.py`) | the release 3.0 LEF keeps release 2.0's size and every pin shape, supply pins included | a pin moved by 0.42 um; release 1.0's LEF |
+| clock tree bound (release 3.0) | the clock tree stage stops above 1,320 buffers | a bound of 1,000 on trial r3-t2's placement (1,261 buffers) |
+| `make lockstep-3.0` | release 3.0 equals release 2.1 at every output port, cycle for cycle, under random traffic, back-pressure, resets and a wrap of the sample index | a changed head select, a ring probe reset a sample late, a `>=` in the trigger, and two late stall copies (caught by the RTL's assertions) |
+| assertions `stall_copies_agree`, `full_copies_agree`, `read_behind_one` (release 3.0 RTL) | the stall copies agree in every cycle; a FIFO read is in flight only with at most one entry held | a late `slot_phase` copy and a late full-flag copy |
+| `make bench-apb-hold` | an access phase held across an APB reset is performed twice, with the outcome the interface states, at both clock settings of `apb_reset_taken` | a bridge that completes the held access with the cut answer, a register file that answers a repeat without performing it |
+| `make mutant1-compare` | mutant 1 and the design on the same APB reset trials, side by side | (a comparison; it fails on a missing file or a crash) |
 
 The block is flat, so the check of flat timing across levels has nothing to
 do here.
@@ -456,14 +576,14 @@ runs the reference model and the project's scripts.
 
 | folder | contents |
 | --- | --- |
-| `rtl/` | the RTL, one module per file; `rtl/files.f` gives the order |
-| `tb/` | the self-checking testbench, and small harnesses for the netlist checks |
+| `rtl/` | the RTL of release 1.0, one module per file; `rtl/files.f` gives the order; `rtl/3.0/` the sources of release 3.0 |
+| `tb/` | the self-checking testbench, and small harnesses for the netlist checks; `tb/3.0/` the APB hold and lockstep benches |
 | `model/` | the reference model and the generator of the test cases |
 | `tests/cases/` | generated stimulus and expected results |
-| `constraints/` | SDC by mode |
+| `constraints/` | SDC by mode; `constraints/3.0/` those of release 3.0 at 6.25 ns |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | the sign-off configurations of the three releases, the locked limits and the open items |
-| `eco/` | the release 1.1 patches of RTL and testbench, its design description, faults and the release 1.0 and 1.1 GDS digests |
-| `views/` | the hand-off views of release 1.0; `views/1.1/` and `views/2.0/` those of releases 1.1 and 2.0 |
+| `signoff/` | the sign-off configurations of the five releases, the locked limits and the open items |
+| `eco/` | the patches of releases 1.1 and 2.1 (`eco/2.1/`) on RTL and testbench, their design descriptions, faults and the GDS digests of releases 1.0, 1.1 and 2.0; `design_3.0.json` describes release 3.0 |
+| `views/` | the hand-off views of release 1.0; `views/1.1/`, `views/2.0/`, `views/2.1/` and `views/3.0/` those of the later releases |
 | `tools/` | everything that names a particular tool |
