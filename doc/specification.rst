@@ -569,8 +569,8 @@ At the slow corner an SRAM gives ``A_DOUT`` 5.26 to 5.55 ns after its clock.
 With the early tap, the read-capture register beside the pins keeps about
 1.4 ns of the 6.93 ns left after uncertainty, so no logic may stand in that
 path. The inputs need up to about 1.4 ns of hold at the slow corner
-(``A_ADDR``), which the early tap makes worse, so every SRAM input is
-padded with hold buffers.
+(``A_ADDR``), so every SRAM input is padded with hold buffers. The early tap
+eases that hold check and takes the same time from the inputs' setup.
 
 Port budgets
 ~~~~~~~~~~~~
