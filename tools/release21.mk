@@ -117,8 +117,16 @@ r21-picture: r21-gds
 # Sign-off of release 2.1 under its own configuration, then the project's
 # checks and reports on its final layout, as for the earlier releases
 .PHONY: r21-signoff
+# The release 2.1 GDS must be rebuilt as its release run recorded it
+.PHONY: r21-gds-check
+r21-gds-check: r21-gds
+	@sha256sum --quiet -c eco/2.1_gds.sha256 \
+	  || { echo "r21: the release 2.1 GDS was not rebuilt as recorded in eco/2.1_gds.sha256"; exit 1; }
+	@echo "r21: release 2.1 GDS matches its record"
+
 r21-signoff: r21-views
 	@status=0; \
+	$(FLOW_MAKE) r21-gds-check || status=1; \
 	$(FLOW_MAKE) r21-netlist-check || status=1; \
 	$(R21_MAKE) check-floorplan PLACED_DEF=$(R21_LAYOUT)/final.def CHECK_FLOORPLAN_ARGS="$(R21_CHECK)" || status=1; \
 	$(R21_MAKE) scan-check SCAN_STAGE=final || status=1; \
