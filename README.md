@@ -537,6 +537,7 @@ command does not measure. Each was seen to fail once on a bad input.
 | `scan_short_reset` (release 1.1 bench) | resets of any length with `scan_mode` at 1 against the interface's Resets section | release 1.0, and each half of the patch reverted (the ECO's sign-off faults) |
 | `apb_reset_taken` (release 2.1 bench) | APB resets in every phase of a taken read and write, `scan_mode` 1 with `clk` at 21 ns and `scan_mode` 0 with `apb_pclk` at 5 ns: the next access gets its own answer | release 1.1's RTL, release 2.0's netlists, each planted fault of release 2.1 |
 | `make r2-gds-check` | the rebuilt release 2.0 GDS, from which release 2.1 starts, matches its recorded SHA-256 | a changed digit in the record |
+| `make r21-gds-check` | the rebuilt release 2.1 GDS matches its recorded SHA-256 (`eco/2.1_gds.sha256`, from release run 9) | a changed digit in the record |
 | `make r21-netlist-check` | release 2.1's final netlist equals the patched synthesis at every register, clock gate and port by random simulation | release 2.0's layout netlist (six changed points) |
 | `make check-floorplan` (release 2.1) | release 2.0's targets with the spares in use marked, and the reach of the rest measured | release 2.0's check on release 2.1's layout (spares in use) |
 | `make r21-reset-race` | no access performed again when an APB reset falls 0.3 to 2.6 ns ahead of the taking edge, final netlist with delays | the layout of the fix with four spares (6 to 17 of 231 trials) |
