@@ -163,9 +163,11 @@ sample packer bank write data   +0.977        +1.066        +0.136        +0.115
 scan data inputs                +3.914        +2.742        +0.080        +0.094
 ==============================  ============  ============  ============  ============
 
-Every class but the output ports keeps at least 0.3 ns of setup at 6.25 ns,
-within 0.1 ns of what it kept at 7.142 ns, and the output ports lose only
-the 0.9 ns that the shorter period takes from them. The broadcasts on the
+Every class keeps at least 0.3 ns of setup at 6.25 ns. The four classes
+that the shorter period would have failed by arithmetic keep within 0.2 ns
+of their slack at 7.142 ns (the input ports gain 0.03 ns), while the
+classes with room to spare gave up part of it (the output ports the whole
+0.9 ns that the period takes from them). The broadcasts on the
 same extraction: the stall +1.111 ns, the strobe +2.139 ns and the threshold
 +1.089 ns of setup at the slow corner. The SRAM taps lead the mean register
 arrival by 0.36 to 0.65 ns, and the clock tree has 1,175 buffers.
