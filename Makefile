@@ -36,14 +36,15 @@ help:
 	@echo "make r3-views     release 3.0: the 160 MHz grade in release 2.0's outline, to GDS and views"
 	@echo "make ci           what CI runs"
 
-# release 1.0's source checks: lock, design and testbench runs
+# release 1.0's lock and design checks; its testbench runs are left to the
+# release runs, to keep CI near 20 minutes
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/ci/signoff
+	signoff run $(SIGNOFF_CONFIG) --only lock,design --out $(BUILD)/ci/signoff
 
-# the release 1.1 ECO's source checks, on the patched copy of RTL and bench
+# the release 1.1 ECO's lock and design checks, on the patched copy
 .PHONY: ci-eco-signoff
 ci-eco-signoff: eco-sources
-	signoff run signoff/lodos_fex_eco.toml --only lock,design,bench --out $(BUILD)/ci/signoff-eco
+	signoff run signoff/lodos_fex_eco.toml --only lock,design --out $(BUILD)/ci/signoff-eco
 
 # the APB hold runs on release 3.0's sources, then on release 2.1's with
 # their bad copies and the comparison with mutant 1

@@ -469,9 +469,10 @@ their checks, the floorplan and scan targets, the proof that the placed
 netlist equals the RTL, the sign-off command's early checks on the placed
 design, and the scan capture check on its stitched netlist. For the
 released configurations it runs the lock, design and bench checks of
-releases 1.0, 1.1 (on its patched copy) and 2.1 (on its own), and the lock
-and design checks of release 2.0, and it checks that the reference model
-still gives the committed test cases. Beside these steps it runs the long
+release 2.1 (on its patched copy) and the lock and design checks of releases
+1.0, 1.1 and 2.0, whose bench runs are left to the release runs to keep CI
+near 20 minutes, and it checks that the reference model still gives the
+committed test cases. Beside these steps it runs the long
 benches on release 3.0's sources: counter saturation, the stale-window bench,
 the synchronizer jitter runs, the APB hold runs (with their bad copies and
 the mutant 1 comparison on release 2.1's sources) and the lockstep bench
