@@ -59,6 +59,7 @@ r3-t2           36           global route        0.000   0       +0.080  0      
 r3-t2-routed    36           sign-off checks     +0.365  0       +0.090  0         n/a    37,581  ``speed-3.0.rst``
 r3-bound        36           clock tree, failed  n/a     n/a     n/a     n/a       n/a    n/a     ``speed-3.0.rst``
 r3-record       36           sign-off            +0.307  0       +0.076  0         0      37,059  ``speed-3.0.rst``
+extra-drc-3.0   36           DRC, extra rules    n/a     n/a     n/a     n/a       0      37,059  ``speed-3.0.rst``
 ==============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
 
 WNS and TNS are in ns. Placement rows use ideal clocks and placement
@@ -129,5 +130,9 @@ Run r3-bound is the clock tree stage on r3-t2's placement with a bound of
 1,000 buffers, which stopped it as it should. Run r3-record is the layout
 built from the committed files as run r3, with every check and ``--record``:
 29 checks passed and only the rebuilt check failed, before the views of
-release 3.0 were committed, at 25.61 mW and 1,175 clock buffers.
+release 3.0 were committed, at 25.61 mW and 1,175 clock buffers. Run
+extra-drc-3.0 is the decks group without the release bars, so with the
+kit's extra rules, on run r3's final layout (``signoff run
+signoff/lodos_fex_3.0_extra_drc.toml --only decks``): DRC and LVS clean,
+with density not checked, as on the earlier releases.
 

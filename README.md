@@ -66,6 +66,7 @@ the release) unless the row names another.
 | clock tree | designed for the period | 1,175 buffers (bound 1,320); sign-off skew 0.363 ns, latency 2.04 ns, slew 76 ps | clock tree log, sign-off clocks |
 | IR, layers, cells | 3% per rail; signals Metal1 to Metal5; at most 62,000 | 0.043%; met; 37,059 placed cells | sign-off ir, routing, size |
 | DRC and LVS | clean, no waiver | clean | sign-off drc, lvs |
+| extra DRC rules | run to the end on the final layout | clean | run extra-drc-3.0 |
 | coverage | 90% of lines and branches | 100%, 100% | sign-off coverage |
 | mutants | 85% over all modules, 70% in control | 93.3%, 100% (survivors 1 and 13) | sign-off mutants |
 | function | release 2.1's, cycle for cycle | all twelve runs of release 2.1's list pass at 6.25 ns; the lockstep bench finds no difference against release 2.1 in seven runs with a wrap of the sample index | sign-off bench, `make lockstep-3.0` |
