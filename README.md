@@ -371,8 +371,9 @@ None of these fails a check.
   internal crossings, which the block's own sign-off checks.
 - Under the release bars the sign-off command leaves the kit's extra DRC
   rules out for a block of over 10,000 cells. They passed on release 1.0's
-  layout in run closure-0 and on the final layouts of releases 2.0 and 2.1
-  in runs extra-drc-2.0 and extra-drc-2.1b, without the release bars. The
+  layout in run closure-0 and on the final layouts of releases 2.0, 2.1 and
+  3.0 in runs extra-drc-2.0, extra-drc-2.1b and extra-drc-3.0, without the
+  release bars. The
   density rules are not run, since the block carries no metal fill; the chip
   adds it (integration notes, section Routing over the block).
 - The sign-off check of the final netlist against the RTL rests 31 of its
