@@ -534,9 +534,11 @@ release 2.1 found one more gap (R9).
      - medium
      - The interface states the outcome. The RTL stays as it is, since the
        first request has already reached the core.
-     - No run of the sign-off list holds the access phase across a reset
-       after its request rose; the review's zero-delay runs showed it at
-       every clock ratio
+     - ``make bench-apb-hold`` (from release 3.0, in CI): held and
+       reposted access phases across APB resets at every point of an
+       access, at both clock settings of ``apb_reset_taken``, with the
+       outcome checked access by access. No run of the sign-off list holds
+       the access phase so
    * - R5
      - The APB section gave five to nine cycles for an access, which the
        first access after an APB reset that met a request exceeds by up to
