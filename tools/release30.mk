@@ -74,6 +74,8 @@ r3-lef-check:
 r3-signoff: r21-sources r3-views
 	@status=0; \
 	$(FLOW_MAKE) r3-lef-check || status=1; \
+	$(FLOW_MAKE) bench-apb-hold BENCH30_RTL_FILES=$(R3_FILES) BENCH30_DIR=$(BUILD)/tb30-r3 || status=1; \
+	$(FLOW_MAKE) lockstep-3.0 || status=1; \
 	$(R3_MAKE) check-floorplan PLACED_DEF=$(R3_FLOW)/layout/final.def || status=1; \
 	$(R3_MAKE) scan-check SCAN_STAGE=final || status=1; \
 	$(R3_MAKE) scan-capture-check SCAN_STAGE=final || status=1; \
