@@ -454,6 +454,13 @@ None of these fails a check.
 - Release 3.0: the SRAM clock lead is one window for all five macros
   (leads of 0.36 to 0.65 ns in run r3); read capture keeps +0.364 ns and
   the SRAM inputs +0.790 ns at the slow corner.
+- Release 3.0: the sign-off bench list is release 2.1's twelve runs. The new
+  runs of release 3.0 (the APB hold runs and the lockstep bench) stand
+  outside it, because the locked testbench runs only its own parts and the
+  sign-off command counts another bench only for coverage and mutants, and
+  not at a release. `make signoff-3.0` and CI run them; release run 10
+  predates their place in `make signoff-3.0`, and the CI dry run gives their
+  results.
 - Release 3.0: the lockstep bench leaves `scan_en` at 0, compares
   `hit_data` only while `hit_valid` is 1, and wraps the sample index with
   `scan_mode` at 0 only.
