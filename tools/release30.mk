@@ -63,6 +63,13 @@ r3-picture: r3-gds
 r3-trial-paths:
 	@$(R3_MAKE) trial-paths
 
+# The release 3.0 GDS must be rebuilt as its release run recorded it
+.PHONY: r3-gds-check
+r3-gds-check: r3-gds
+	@sha256sum --quiet -c eco/3.0_gds.sha256 \
+	  || { echo "r3: the release 3.0 GDS was not rebuilt as recorded in eco/3.0_gds.sha256"; exit 1; }
+	@echo "r3: release 3.0 GDS matches its record"
+
 # The 3.0 LEF keeps release 2.0's size and every pin shape, supply pins included
 .PHONY: r3-lef-check
 r3-lef-check:
@@ -73,6 +80,7 @@ r3-lef-check:
 .PHONY: r3-signoff ci-r3-signoff ci-r3-flow
 r3-signoff: r21-sources r3-views
 	@status=0; \
+	$(FLOW_MAKE) r3-gds-check || status=1; \
 	$(FLOW_MAKE) r3-lef-check || status=1; \
 	$(FLOW_MAKE) bench-apb-hold BENCH30_RTL_FILES=$(R3_FILES) BENCH30_DIR=$(BUILD)/tb30-r3 || status=1; \
 	$(FLOW_MAKE) lockstep-3.0 || status=1; \
