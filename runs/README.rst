@@ -60,6 +60,7 @@ r3-t2-routed    36           sign-off checks     +0.365  0       +0.090  0      
 r3-bound        36           clock tree, failed  n/a     n/a     n/a     n/a       n/a    n/a     ``speed-3.0.rst``
 r3-record       36           sign-off            +0.307  0       +0.076  0         0      37,059  ``speed-3.0.rst``
 extra-drc-3.0   36           DRC, extra rules    n/a     n/a     n/a     n/a       0      37,059  ``speed-3.0.rst``
+release-10      36           sign-off, PASS x5   +0.307  0       +0.076  0         0      37,059  ``release-3.0.rst``
 ==============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
 
 WNS and TNS are in ns. Placement rows use ideal clocks and placement
@@ -134,5 +135,9 @@ release 3.0 were committed, at 25.61 mW and 1,175 clock buffers. Run
 extra-drc-3.0 is the decks group without the release bars, so with the
 kit's extra rules, on run r3's final layout (``signoff run
 signoff/lodos_fex_3.0_extra_drc.toml --only decks``): DRC and LVS clean,
-with density not checked, as on the earlier releases.
+with density not checked, as on the earlier releases. Release run 10 is release 3.0 (commit 67341c2):
+from a clean checkout it built and signed off releases 1.0, 1.1, 2.0 and 2.1
+(all four GDS matching their records) and then release 3.0, all five under
+the release bars, and all five passed. The release-10 row gives release
+3.0's figures.
 

@@ -46,27 +46,38 @@ cycles is 187.5 ns, the port budgets stay in nanoseconds, and the LEF's size
 and every pin shape equal release 2.0's. The integration notes' section
 *Release 3.0* gives the port timing at 160 MHz. Views are in `views/3.0/`.
 
-`make signoff-3.0` builds and signs off release 3.0 alone, and `make
-signoff` builds all five releases. The figures below come from run r3-record
-(`make signoff-3.0` with `--record` at commit 87e12bc, the RTL and flow of
-the release) unless the row names another.
+Release 3.0 is commit 67341c2. `make signoff-3.0` builds and signs off
+release 3.0 alone, and `make signoff` builds all five releases, each into
+its own folders, and signs each off under its own configuration. It checks
+the GDS of releases 1.0, 1.1, 2.0, 2.1 and now 3.0 against their recorded
+SHA-256 (`eco/*_gds.sha256`). A clean checkout of 67341c2 gives **SIGNOFF
+PASS** under the release bars for all five configurations, the four earlier
+GDS digests match, and every project check passes on the five layouts
+(release run 10, `runs/release-3.0.rst`, 142 minutes). The figures below
+come from that run unless the row names another; its release 3.0 figures
+equal those of run r3-record. The commits after 67341c2 change the
+documents, the run records, CI's steps and the project checks that `make
+signoff-3.0` runs besides the sign-off command (the APB hold and lockstep
+benches and the GDS record check, which the CI dry run and a run by hand
+passed).
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
-| core clock, slow corner | 6.25 ns, 0.21/0.05 ns uncertainty, 5% OCV, setup slack >= 0 | +0.307 ns (typical +1.265, fast +1.666) | sign-off slack |
-| hold | >= 0 at slow and fast | +0.231 ns slow, +0.076 ns fast | sign-off slack |
+| core clock, slow corner | 6.25 ns, 0.21/0.05 ns uncertainty, 5% OCV, setup slack >= 0 | +0.307 ns (typical +1.265, fast +1.666) | sign-off slack, release run 10 |
+| hold | >= 0 at slow and fast | +0.231 ns slow, +0.076 ns fast | sign-off slack, release run 10 |
 | `apb_pclk`, scan shift | 20 ns; 40 ns shift, eight chains | met; shift setup +4.76 ns; chains of 708 flops | sign-off slack, floorplan check |
 | port budgets | unchanged in ns | the 6.25 ns constraints hold them; margins in the integration notes | sign-off slack |
 | die | at most 1,471,000 um2, release 2.0's outline and pins | 1,468,782 um2; LEF size and all 361 pins (533 shapes) equal release 2.0's | sign-off goals, `make r3-lef-check` |
 | aspect | 1.47 to 1.53 | 1.500 | sign-off goal |
-| power, workload | at most 26.70 mW | 25.61 mW (clock tree 6.71 mW) | sign-off power |
+| power, workload | at most 26.70 mW | 25.61 mW (clock tree 6.71 mW) | sign-off power, release run 10 |
 | rate | at most 15.0 cycles a window | 14.45 | sign-off bench figure |
 | latency | at most 32 cycles | 30 cycles worst (model sweep, unchanged); every record's arrival cycle checked against the model | bench |
 | stall, strobe, threshold | positive slack at both corners | setup +1.11/+2.14/+1.09 ns slow, hold +0.27/+0.38/+0.16 ns fast; 1,687, 2,564 and 60 registers | `make broadcast-report` on sign-off's SPEF |
 | clock tree | designed for the period | 1,175 buffers (bound 1,320); sign-off skew 0.363 ns, latency 2.04 ns, slew 76 ps | clock tree log, sign-off clocks |
 | IR, layers, cells | 3% per rail; signals Metal1 to Metal5; at most 62,000 | 0.043%; met; 37,059 placed cells | sign-off ir, routing, size |
-| DRC and LVS | clean, no waiver | clean | sign-off drc, lvs |
+| DRC and LVS | clean, no waiver | clean | sign-off drc, lvs, release run 10 |
 | extra DRC rules | run to the end on the final layout | clean | run extra-drc-3.0 |
+| releases 1.0 to 2.1 | rebuilt byte for byte from main | all four GDS match their recorded SHA-256; all four SIGNOFF PASS | release run 10 |
 | coverage | 90% of lines and branches | 100%, 100% | sign-off coverage |
 | mutants | 85% over all modules, 70% in control | 93.3%, 100% (survivors 1 and 13) | sign-off mutants |
 | function | release 2.1's, cycle for cycle | all twelve runs of release 2.1's list pass at 6.25 ns; the lockstep bench finds no difference against release 2.1 in seven runs with a wrap of the sample index | sign-off bench, `make lockstep-3.0` |
