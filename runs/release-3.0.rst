@@ -33,7 +33,9 @@ broadcast and worst paths::
 
 The APB hold runs and the lockstep bench joined ``make signoff-3.0`` after
 this run. Both passed in the CI dry run from a clean clone of ff4cbde with an
-empty ``HOME``, which ran all 13 steps in 953 s beside this run. The kit's
+empty ``HOME``, which ran all 13 steps in 953 s beside this run. A second
+dry run, from a clean clone of 43aa9e2 after the records were written, passed
+all 13 steps in 1,059 s on its own. The kit's
 extra DRC rules ran on the same layout, without the release bars, in run
 extra-drc-3.0 and found nothing.
 
