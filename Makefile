@@ -19,6 +19,7 @@ include tools/release21.mk
 include tools/release30.mk
 include tools/bench30.mk
 include tools/lockstep30.mk
+include tools/power31.mk
 
 SIGNOFF_CONFIG := signoff/lodos_fex.toml
 
