@@ -1208,3 +1208,193 @@ its own goals: an aspect ratio of the core between 1.47 and 1.53 and
 release 2.0's die area of 1,468,782 um2. The clock tree's bound is held by
 the flow, since sign-off reports no buffer count. No multicycle path is
 declared.
+
+Release 3.1 power recovery
+--------------------------
+
+Release 3.1 is release 3.0 with less power: the same function, cycle for
+cycle at every port, the same ports, modes, 6.25 ns clock, port budgets,
+outline and pins, drawing at most 23.36 mW at the sign-off workload, so that
+four instances at 160 MHz stay within the chip supply planned for release
+1.0 at 140 MHz. Release 3.0 draws 25.61 mW (release run 10), so 2.25 mW
+(8.8%) must go. The architecture's fixed points stay as they are: the stall
+is decided from registers in the cycle it takes effect and reaches every
+scheduler, extractor and packer register; the strobe enables every
+discriminator and packer register; the threshold reaches all 32
+comparators in one stage; nothing adds a pipeline stage, so rate, latency
+and results keep release 3.0's counts.
+
+Targets
+~~~~~~~
+
+=====================================  =============================================
+target                                 value
+=====================================  =============================================
+power at the sign-off workload         at most 23.36 mW
+``clk``, hold, ``apb_pclk``, shift     as release 3.0
+port budgets                           as release 3.0, in ns
+die and pins                           release 3.0's LEF size and every pin shape
+window rate, latency                   at most 15 cycles a window, at most 32 cycles
+stall, strobe, threshold               positive slack at both corners
+input hold at the chip                 every input's hold margin in the integration
+                                       notes' port table 0 or more at both corners
+=====================================  =============================================
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The breakdown is taken from sign-off's own power analysis of release 3.0's
+final layout, with the activity of the sign-off workload (release run 10's
+inputs). ``make power-breakdown`` repeats sign-off's analysis in five
+passes (as simulated; register data pins held still; SRAM reads only, writes
+only, neither) and sorts every instance by clock level, register, unit and
+SRAM. The full tables are in the run record of the power recovery; in mW:
+
+===========================================  =========  ==========
+part                                         workload   low rate
+===========================================  =========  ==========
+clock buffers, root and branch (278)         0.71       0.58
+clock buffers, leaf (902)                    2.17       2.02
+clock gates (122, and 54 spares)             0.54       0.48
+clock wire                                   1.81       1.68
+clock pin load                               1.62       1.47
+registers, clock pins (5,720)                8.78       8.02
+registers, data and outputs                  2.97       2.09
+SRAMs (four banks; the FIFO's draws 0.02)    4.08       2.04
+logic and repair cells                       2.93       2.17
+total (leakage 0.01)                         25.61      20.55
+===========================================  =========  ==========
+
+The low rate is baseline noise on every channel with one 32-sample window
+in about 200 cycles (``tests/lowrate``, written by ``model/gen_lowrate.py``
+and replayed by the workload run). Most of the power does not follow the hit
+rate: the clock network and the registers' clock pins draw 15.6 of the
+25.6 mW at the workload and 14.3 of 20.6 mW at the low rate.
+
+The registers' own table shows where the clock runs without need. The 512
+flops of the ``DROPS`` and ``DISCARDS`` counters and the 16 of
+``STROBE_ERRORS`` take every clock edge (their enable is a multiplexer in
+front of the flop) and change in none of the workload's cycles: 3.64 mW at
+both workloads, 14% of the total. Every other unit's registers are already
+behind clock gates that follow the stall or the strobe, and clock in 7 to
+31% of cycles.
+
+Levers
+~~~~~~
+
+Ranked by their saving at the sign-off workload:
+
+1. **The event counters behind clock gates: 3.3 to 4.0 mW, taken.** Each
+   of the 33 counters gets its own gate, enabled by its clear or its event:
+   ``drops_clear[c] | drop_hit[c]``, ``discards_clear[c] |
+   discard_hit[c]``, ``strobe_errors_clear | strobe_error``. The counters
+   then clock only on an event or a clear, which the workload has none of.
+   The registers' clock pins save 3.64 mW less the new gates' own 0.11 mW
+   (the 122 gates draw 0.41 mW, 3.3 uW each). The leaf clock that serves
+   these 528 sinks (about 66 of the 902 leaf buffers at eight sinks each,
+   with their wire and pin load: 5.6 mW over 5,896 sinks, 0.95 uW a sink)
+   moves below the gates and stops, another 0.5 mW. The estimate is 4.0 mW,
+   and 3.3 mW if the tree gives none of its part back; both clear the 2.25
+   mW with at least 1 mW to spare. The multiplexers in front of the 528
+   flops go, so the cell count and area fall by about 500 cells. The
+   counters' behaviour is kept exactly: a read in the cycle of an increment
+   returns the value before it, a clear in that cycle leaves 1, and the count
+   stops at 0xFFFF (the interface's register map). The run that shows it is
+   the first placement trial, read with the workload's activity.
+2. **Input hold at the chip: costs about 0.05 mW.** The flow's constraints
+   ask for more hold on ``smp_data``, ``smp_valid`` and ``scan_in`` (see
+   below), which adds delay cells on 201 inputs. At the workload the sample
+   bus toggles on a quarter of the cycles.
+3. **Not taken: a lower-drive clock tree.** The leaf buffers and the wire
+   draw 4.0 mW. Clusters are already at Liberty's fanout limit of eight, so
+   fewer leaf buffers would mean longer leaf wires; smaller buffers would
+   save part of their 2.2 mW own power but must still meet sign-off's 150 ps
+   bar at the registers' clock pins. It is the reserve if lever 1 falls
+   short, to be tried at the clock tree stage.
+4. **Not taken: gates on the discriminators' window registers.**
+   ``win_start`` and ``win_length`` (416 flops, 0.6 mW) change on fewer
+   than 0.01% of their strobes, but their enable is the trigger, the end of
+   the discriminator's compare, which is the block's critical path at 6.25
+   ns. Taken into a gate 0.9 ns early in the tree, it is release 3.0's R1
+   case, for at most 0.5 mW.
+5. **Not taken: the window queue's stale flags and the FIFO's pointers and
+   counts** (57 flops on the free clock, 0.5 mW). The FIFO's read side
+   follows ``hit_ready``, the R1 case; the rest is worth 0.2 mW.
+6. **Not taken: SRAM enables.** Each bank writes every sample (0.62 mW) and
+   reads only for windows (0.36 mW); ``A_MEN`` is up exactly in the cycles
+   of a read or a write (its duty is the sum of the two). Nothing is spent
+   on an access that is not used.
+7. **Not taken: operand isolation and downsizing.** All logic and repair
+   cells draw 2.9 mW, the discriminators and the extractor 0.9 mW each; an
+   isolation that halved the extractor's would add cells to the strobe and
+   stall fan-out for 0.4 mW. Downsizing after closure is left to the
+   repair's own power recovery.
+
+The sum of the levers taken is 3.3 to 4.0 mW against the 2.25 mW needed.
+At the low rate the same change takes the block from 20.55 to about
+16.6 mW.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate's clock pin stands about 0.9 ns ahead of its registers (the gate and
+its branch), and its latch closes at the gate's rising edge. The new
+enables come from registers in the same clock domain and from the request
+decode:
+
+- ``drop_hit[c]``: ``drop`` and ``drop_channel`` are registers of the window
+  queue; a 4-bit compare and an AND, about 0.45 ns clock-to-output and
+  0.5 ns of logic at the slow corner.
+- ``discard_hit[c]``: ``discard`` and ``discard_channel`` of the scheduler,
+  the same.
+- ``strobe_error``: a register of the capture unit, direct.
+- the clears: ``req_sync`` and ``ack`` (registers) and the request's
+  address and direction, which are bounded as crossings at two core
+  periods and are the same inputs that the threshold and configuration
+  gates already take.
+
+Budget: 6.25 ns less 0.21 ns uncertainty, 0.9 ns of early gate clock and
+0.1 ns of latch setup leaves about 5 ns against about 1 ns of path, so each
+enable keeps about 4 ns. None of them depends on ``hit_ready``, the stall,
+the strobe or the trigger.
+
+Verification of the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A unit bench of the register file checks all 33 counters against a
+reference written from the interface, with reads and clears at every offset
+from -3 to +3 cycles around increments, back-to-back increments and
+saturation, and planted faults in the gate enables (no clear term, no event
+term, the enable a cycle late, a neighbour's event, a gate that shuts one
+cycle early) must each fail it. A lockstep bench runs release 3.1 beside
+release 3.0 with the same random stimulus, with drops, discards, strobe
+errors and counter reads and clears, and finds no port difference.
+
+Input hold at the chip
+~~~~~~~~~~~~~~~~~~~~~~
+
+The integration notes' port table times each input against the shortest
+clock insertion of the block's models. In release 3.0 that left
+``smp_data`` and ``smp_valid`` 0.17 and 0.05 ns short at the slow and fast
+corners, and ``scan_in`` 0.27 and 0.09 ns. The flow's own constraints for
+release 3.1 therefore give these inputs a minimum input delay below the
+budget's 0 (the flow alone; the sign-off modes keep the budgets), so that
+the hold repair puts enough delay behind each of them: release 3.0's
+spread between the mean and the shortest insertion (about 0.8 ns at the slow
+corner and 0.3 ns at the fast one) is what the table counts against. The
+cost in setup is small beside the inputs' margins of 1.11 ns and more.
+
+Layout
+~~~~~~
+
+Release 3.0's floorplan, grid, spare grid, pins, tree settings and bound
+of 1,320 clock buffers. The LEF must equal release 3.0's in size and every
+pin shape.
+
+Goals
+~~~~~
+
+The sign-off configuration of release 3.1 reads the locked limits (power at
+most 23.36 mW) and adds release 3.0's goals: an aspect ratio of the core
+between 1.47 and 1.53 and the die area of 1,468,782 um2. No multicycle path
+is declared.
