@@ -694,3 +694,125 @@ faults in the plan.
      - The specification and the interface give 40 MS/s for release 3.0;
        ``scripts/port_timing.py`` takes the period.
      - The integration notes' table for release 3.0
+
+Review of the release 3.1 power recovery
+----------------------------------------
+
+The plan of release 3.1 (specification, section Release 3.1 power
+recovery) was reviewed from the requirements, the specification, the
+interface and the plan, with release 3.0's RTL, constraints, Liberty views,
+final-layout reports and power breakdown at hand, before the RTL or the flow
+changed. The review ran no simulation or layout. It found the counter gates
+sound and the saving large enough, and these faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - One flow minimum for ``smp_data`` and ``smp_valid`` of -0.45 ns (or
+       -0.8 ns, release 3.0's slow spread) pads them at the fast corner and
+       costs about 2.2 times as much at the slow one. ``smp_valid``'s setup
+       path ends at the sample strobe's gate ``u_cg_sample``, 0.9 ns early,
+       with about 1.0 ns of slack; -0.8 ns would leave about -0.5 ns.
+     - high
+     - Minimums from the fast corner's spread: -0.30 ns on ``smp_data``,
+       -0.20 ns on ``smp_valid``; the setup cost stated in the plan.
+     - Trial classes (input ports, strobe) at both corners; sign-off setup
+       slack; ``make r31-port-timing``
+   * - R2
+     - The shortest insertion belongs to the new tree, and moved 0.18 ns
+       from release 2.1 to 3.0. ``ts_sync`` (0.09 ns at the fast corner)
+       and ``hit_ready`` (0.10 ns) could fall below 0; ``hit_ready`` cannot
+       be padded, since its setup path is R1 of release 3.0.
+     - medium
+     - ``ts_sync`` takes -0.20 ns as well; ``hit_ready`` is not padded, and
+       if its margin is negative on release 3.1 the integration notes give
+       the delay that the chip adds.
+     - ``make r31-port-timing`` on release 3.1's views, both corners
+   * - R3
+     - Sign-off's functional mode keeps the minimum of 0, so nothing would
+       fail on a negative table margin.
+     - low
+     - ``port_timing.py --require-hold`` in ``make signoff-3.1``
+       (``r31-port-timing``); it fails on release 3.0's views with the four
+       margins of the integration notes.
+     - ``make r31-port-timing``
+   * - R4
+     - Lever 1's lower bound was written 3.3 mW; 3.64 less the gates'
+       0.11 mW is 3.53 mW.
+     - low
+     - 3.5 to 4.0 mW in the plan.
+     - Sign-off power of release 3.1
+   * - R5
+     - A placement trial has no tree and no extraction, so it cannot show
+       the tree's part or the target; the buffer bound allows about 0.4 mW
+       more tree than release 3.0's.
+     - low
+     - The deciding run is sign-off's power on the final layout with
+       ``make power-breakdown``, the counters' rows near 0, and the buffer
+       count beside it; the trials give estimates.
+     - ``r31-signoff`` (sign-off power, breakdown, clock tree report)
+   * - R6
+     - Dropping the counters' hold multiplexers saves no power (the
+       register file's logic draws 0.01 mW), and then any stray gate pulse,
+       for example from a hazard on the asynchronous request address at the
+       gate's closing edge, counts as an event.
+     - medium
+     - The next-state logic stays release 3.0's, hold term included, behind
+       the gate.
+     - ``make counters-3.1`` planted faults; equivalence of release 3.1's
+       RTL with release 3.0's
+   * - R7
+     - Outside the unit bench a wrong enable can pass: the lockstep bench
+       sees a counter only at random reads, which a later clear hides, and
+       a clear in the cycle of an event is rare; no reset case was listed.
+     - medium
+     - Assertions ``drop_gate_covers``, ``discard_gate_covers`` and
+       ``strobe_error_gate_covers`` in every run; the unit bench in CI; the
+       lockstep bench reads every counter at the end and reports its
+       events and clears; the unit bench adds a core reset in mid-count and
+       events and clears in the first cycle after reset.
+     - Every bench run; CI's ``counters-3.1`` and ``lockstep-3.1``
+   * - R8
+     - Equivalence was planned only between release 3.1's netlist and its
+       RTL, so nothing formal ties release 3.1 to release 3.0.
+     - low
+     - Equivalence of release 3.1's RTL against release 3.0's.
+     - ``make r31-rtl-equivalence``
+   * - R9
+     - The 12.5 ns crossing bound on the request's address and direction
+       counts to the ideal capture edge, while a gate's latch closes about
+       0.9 ns earlier; true of the threshold and configuration gates since
+       release 1.0.
+     - low
+     - A comment in the crossing constraints: the paths are a few
+       nanoseconds, well inside the bound with the lead.
+     - Sign-off crossings and timing
+   * - R10
+     - Lever 5's reason was wrong (the FIFO's read depends only on
+       registers) and its figures did not match the breakdown (50 flops,
+       0.34 mW).
+     - low
+     - Reason and figures corrected; still not taken, for about 0.15 mW.
+     - Breakdown table
+   * - R11
+     - Lever 6 said no power was spent without an access; each bank draws
+       0.09 to 0.10 mW on edges with ``A_MEN`` low. Lever 4's window
+       registers change on about 0.4% of strobes, not 0.01%.
+     - low
+     - Both corrected, with the real reason for lever 6 (a gate before the
+       SRAM's early tap on the SRAM-input class).
+     - Breakdown table
+   * - R12
+     - Release 3.0's test patterns and scan netlist do not apply to
+       release 3.1 (new stitch; the counters hold in capture).
+     - low
+     - The integration notes say that patterns are generated again from
+       release 3.1's scan netlist, a new view with the spare list.
+     - Scan shift and capture checks on release 3.1's final netlist

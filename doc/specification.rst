@@ -1275,16 +1275,17 @@ The registers' own table shows where the clock runs without need. The 512
 flops of the ``DROPS`` and ``DISCARDS`` counters and the 16 of
 ``STROBE_ERRORS`` take every clock edge (their enable is a multiplexer in
 front of the flop) and change in none of the workload's cycles: 3.64 mW at
-both workloads, 14% of the total. Every other unit's registers are already
-behind clock gates that follow the stall or the strobe, and clock in 7 to
-31% of cycles.
+both workloads, 14% of the total. Nearly every other register is behind a
+clock gate that follows the stall, the strobe or a write, and clocks in 7
+to 31% of cycles; the exceptions are small (the window queue's 16 stale
+flags and the FIFO's pointers and counts, below).
 
 Levers
 ~~~~~~
 
 Ranked by their saving at the sign-off workload:
 
-1. **The event counters behind clock gates: 3.3 to 4.0 mW, taken.** Each
+1. **The event counters behind clock gates: 3.5 to 4.0 mW, taken.** Each
    of the 33 counters gets its own gate, enabled by its clear or its event:
    ``drops_clear[c] | drop_hit[c]``, ``discards_clear[c] |
    discard_hit[c]``, ``strobe_errors_clear | strobe_error``. The counters
@@ -1294,17 +1295,25 @@ Ranked by their saving at the sign-off workload:
    these 528 sinks (about 66 of the 902 leaf buffers at eight sinks each,
    with their wire and pin load: 5.6 mW over 5,896 sinks, 0.95 uW a sink)
    moves below the gates and stops, another 0.5 mW. The estimate is 4.0 mW,
-   and 3.3 mW if the tree gives none of its part back; both clear the 2.25
-   mW with at least 1 mW to spare. The multiplexers in front of the 528
-   flops go, so the cell count and area fall by about 500 cells. The
-   counters' behaviour is kept exactly: a read in the cycle of an increment
-   returns the value before it, a clear in that cycle leaves 1, and the count
-   stops at 0xFFFF (the interface's register map). The run that shows it is
-   the first placement trial, read with the workload's activity.
-2. **Input hold at the chip: costs about 0.05 mW.** The flow's constraints
-   ask for more hold on ``smp_data``, ``smp_valid`` and ``scan_in`` (see
-   below), which adds delay cells on 201 inputs. At the workload the sample
-   bus toggles on a quarter of the cycles.
+   and 3.5 mW if the tree gives none of its part back; both clear the 2.25
+   mW with at least 1.25 mW to spare. The next-state logic stays release
+   3.0's, hold term included, so that a gate pulse in a cycle without a
+   clear or an event reloads the same value: the gates save power and
+   nothing else depends on them, and a wrong enable could be undone in
+   metal by tying a gate open. The counters' behaviour is kept exactly: a
+   read in the cycle of an increment returns the value before it, a clear
+   in that cycle leaves 1, and the count stops at 0xFFFF (the interface's
+   register map). The trials show it with the workload's activity
+   (the run record of the power recovery), and the run that decides it is the sign-off power check on
+   release 3.1's final layout with ``make power-breakdown``, where the
+   counters' rows must fall to near 0. The tree's buffer count is read
+   beside it: the bound of 1,320 allows about 140 buffers more than release
+   3.0's 1,175, about 0.4 mW.
+2. **Input hold at the chip: costs under 0.05 mW.** The flow's constraints
+   ask for more hold on ``smp_data``, ``smp_valid``, ``ts_sync`` and
+   ``scan_in`` (see below), which adds delay cells on up to 202 inputs. At
+   the workload each bit of the sample bus toggles on about 2% of the
+   cycles. Its cost is in setup, not power.
 3. **Not taken: a lower-drive clock tree.** The leaf buffers and the wire
    draw 4.0 mW. Clusters are already at Liberty's fanout limit of eight, so
    fewer leaf buffers would mean longer leaf wires; smaller buffers would
@@ -1312,25 +1321,37 @@ Ranked by their saving at the sign-off workload:
    bar at the registers' clock pins. It is the reserve if lever 1 falls
    short, to be tried at the clock tree stage.
 4. **Not taken: gates on the discriminators' window registers.**
-   ``win_start`` and ``win_length`` (416 flops, 0.6 mW) change on fewer
-   than 0.01% of their strobes, but their enable is the trigger, the end of
+   ``win_start`` and ``win_length`` (416 flops, 0.6 mW) change on about
+   0.4% of their strobes, but their enable is the trigger, the end of
    the discriminator's compare, which is the block's critical path at 6.25
    ns. Taken into a gate 0.9 ns early in the tree, it is release 3.0's R1
    case, for at most 0.5 mW.
 5. **Not taken: the window queue's stale flags and the FIFO's pointers and
-   counts** (57 flops on the free clock, 0.5 mW). The FIFO's read side
-   follows ``hit_ready``, the R1 case; the rest is worth 0.2 mW.
+   counts** (50 flops on the free clock, 0.34 mW at the workload and
+   0.42 mW at the low rate). The FIFO's read depends only on registers, so
+   its pointers and count could take a gate on ``write | read``; only the
+   stage count, ``hit_valid`` and the head follow ``hit_ready``. Of the
+   0.34 mW a gate would save about 0.15 mW, too little beside lever 1 for
+   the extra gates near the stall's and the hit port's paths.
 6. **Not taken: SRAM enables.** Each bank writes every sample (0.62 mW) and
    reads only for windows (0.36 mW); ``A_MEN`` is up exactly in the cycles
-   of a read or a write (its duty is the sum of the two). Nothing is spent
-   on an access that is not used.
+   of a read or a write (its duty is the sum of the two), so no access is
+   unused. Each bank still draws 0.09 to 0.10 mW on clock edges with
+   ``A_MEN`` low (0.39 mW with the FIFO's). Gating a bank's clock would
+   need ``A_MEN`` before the bank's early tap, itself 0.35 to 0.65 ns ahead
+   of the registers, on the SRAM-input class that needed the ring probe
+   register to close at 6.25 ns.
 7. **Not taken: operand isolation and downsizing.** All logic and repair
    cells draw 2.9 mW, the discriminators and the extractor 0.9 mW each; an
    isolation that halved the extractor's would add cells to the strobe and
    stall fan-out for 0.4 mW. Downsizing after closure is left to the
    repair's own power recovery.
+8. **Reserve: the sample packer's assembly register.** Its 576 flops draw
+   1.03 mW and take every strobe; written slot by slot, each behind a gate
+   on the strobe and the slot index, it would save about 0.7 mW. It is
+   not needed beside lever 1 and is kept for a miss.
 
-The sum of the levers taken is 3.3 to 4.0 mW against the 2.25 mW needed.
+The sum of the levers taken is 3.5 to 4.0 mW against the 2.25 mW needed.
 At the low rate the same change takes the block from 20.55 to about
 16.6 mW.
 
@@ -1361,14 +1382,24 @@ the strobe or the trigger.
 Verification of the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A unit bench of the register file checks all 33 counters against a
-reference written from the interface, with reads and clears at every offset
-from -3 to +3 cycles around increments, back-to-back increments and
-saturation, and planted faults in the gate enables (no clear term, no event
-term, the enable a cycle late, a neighbour's event, a gate that shuts one
-cycle early) must each fail it. A lockstep bench runs release 3.1 beside
-release 3.0 with the same random stimulus, with drops, discards, strobe
-errors and counter reads and clears, and finds no port difference.
+- An assertion beside each counter (``drop_gate_covers``,
+  ``discard_gate_covers``, ``strobe_error_gate_covers``) checks in every
+  cycle of every simulation that the gate is open whenever the counter's
+  next value differs from it.
+- A unit bench of the register file (``make counters-3.1``) checks all 33
+  counters against a reference written from the interface, with reads and
+  clears at every offset from -3 to +3 cycles around increments,
+  back-to-back increments, saturation, a core reset in mid-count, and an
+  event and a clear in the first cycle after reset. Planted faults in the
+  gate enables (no clear term, no event term, the enable a cycle late, a
+  neighbour's event, a gate that shuts one cycle early) must each fail it.
+  CI runs it.
+- A lockstep bench (``make lockstep-3.1``) runs release 3.1 beside release
+  3.0 with the same random stimulus, with drops, discards, strobe errors
+  and counter reads and clears, reads every counter at the end, and finds
+  no port difference.
+- Equivalence checking compares the placed netlist with release 3.1's RTL,
+  and release 3.1's RTL with release 3.0's.
 
 Input hold at the chip
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1376,20 +1407,51 @@ Input hold at the chip
 The integration notes' port table times each input against the shortest
 clock insertion of the block's models. In release 3.0 that left
 ``smp_data`` and ``smp_valid`` 0.17 and 0.05 ns short at the slow and fast
-corners, and ``scan_in`` 0.27 and 0.09 ns. The flow's own constraints for
-release 3.1 therefore give these inputs a minimum input delay below the
-budget's 0 (the flow alone; the sign-off modes keep the budgets), so that
-the hold repair puts enough delay behind each of them: release 3.0's
-spread between the mean and the shortest insertion (about 0.8 ns at the slow
-corner and 0.3 ns at the fast one) is what the table counts against. The
-cost in setup is small beside the inputs' margins of 1.11 ns and more.
+corners, and ``scan_in`` 0.27 and 0.09 ns; ``ts_sync`` kept 0.15 and
+0.09 ns and ``hit_ready`` 0.20 and 0.10 ns.
+
+The flow's own constraints for release 3.1 give these inputs a minimum
+input delay below the budget's 0 (the flow alone; the sign-off modes and
+the hand-off SDC keep the budgets), so that the hold repair puts delay
+behind them. The flow repairs both corners from one constraint, and the
+fast corner decides: release 3.0's spread between the mean and the
+shortest insertion is about 0.3 ns there (0.8 ns at the slow corner), and
+a delay cell's delay at the slow corner is about 2.2 times its delay at the
+fast one. The minimums are therefore:
+
+- ``smp_data``: -0.30 ns, about 0.19 ns of delay at the fast corner and
+  0.44 ns at the slow one, for margins of about +0.14 and +0.24 ns;
+- ``smp_valid``: -0.20 ns, since it is only about 0.06 ns short and its
+  setup path ends at the sample strobe's clock gate (``u_cg_sample``), 0.9
+  ns early in the tree, with about 1.0 ns of slack in release 3.0;
+- ``ts_sync``: -0.20 ns, to keep its 0.09 ns as the new tree moves;
+- ``scan_in``: -0.35 ns.
+
+The setup cost is about 0.45 ns on ``smp_data`` (1.11 ns of margin), and
+at most 0.25 ns on ``smp_valid``, whose path into ``u_cg_sample`` is read
+by class in every trial. ``hit_ready`` is not padded: its setup margin of
+0.63 ns feeds the output stage's gates (release 3.0's R1). If its hold
+margin falls below 0 on release 3.1's tree, the integration notes state the
+delay that the chip adds. ``make r31-port-timing`` fails on any input hold
+margin below 0 at either corner; on release 3.0's views it fails, with the
+four margins above.
 
 Layout
 ~~~~~~
 
 Release 3.0's floorplan, grid, spare grid, pins, tree settings and bound
 of 1,320 clock buffers. The LEF must equal release 3.0's in size and every
-pin shape.
+pin shape. The chains are stitched afresh, and the counters now hold in
+capture unless their gate opens, so release 3.0's test patterns do not
+apply: the integration notes say that they are generated again from release
+3.1's scan netlist, which is a new view with the spare list.
+
+The crossing bound on the request's address and direction (12.5 ns from
+the bridge's registers, without clock latency) also reaches the new gates,
+whose latches close about 0.9 ns before the registers' edge. The bound
+counts to the capture clock's ideal edge, so that lead is not in it; the
+paths are a few nanoseconds long, and the threshold and configuration
+gates of releases 1.0 to 3.0 take the same inputs.
 
 Goals
 ~~~~~
