@@ -8,7 +8,7 @@
 
 Release 2.1 is release 2.0's layout with some spares in use: a spare whose
 output drives a net is used, and the reach is measured over the rest. Release
-3.0 is held to release 2.0's outline and spare targets.
+3.0 and 3.1 are held to release 2.0's outline and spare targets.
 
 The scan chains are traced in the DEF itself, from scan_in to scan_out through
 buffers, and compared with the stitching report. Any failed, missing or
@@ -652,7 +652,7 @@ def main():
     parser.add_argument("--settings", required=True, action="append", help="given again, it overrides")
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--chains")
-    parser.add_argument("--release", default="1.0", choices=("1.0", "2.0", "2.1", "3.0"))
+    parser.add_argument("--release", default="1.0", choices=("1.0", "2.0", "2.1", "3.0", "3.1"))
     parser.add_argument("--spare-list", help="releases 2.0 and later: write the spare cells and their places here")
     args = parser.parse_args()
 
@@ -668,7 +668,7 @@ def main():
     check_layers(design, values)
     check_chains(design, values, args.chains)
     report_utilization(design, sizes)
-    if args.release in ("2.0", "2.1", "3.0"):
+    if args.release in ("2.0", "2.1", "3.0", "3.1"):
         check_spares(design, sizes, values, read_spare_kinds(args.settings), args.spare_list, args.release)
 
     for note in notes:

@@ -222,6 +222,8 @@ def main():
     parser.add_argument("--load", type=float, default=0.02, help="load on each output, pF")
     parser.add_argument("--build", required=True, help="the build that made the models")
     parser.add_argument("-o", "--output")
+    parser.add_argument("--require-hold", action="store_true",
+                        help="fail if an input's hold margin is below 0 at either corner")
     args = parser.parse_args()
 
     models = {"slow": Model(args.slow), "fast": Model(args.fast)}
@@ -244,6 +246,7 @@ def main():
     # clock, so the insertion delay is put back: the longest against setup
     # budgets, the shortest against hold and output budgets.
     inputs, outputs = [], []
+    short = []
     for name, patterns, direction, clock, period, budget in port_groups(args.period):
         row = [name, f"``{clock}``", "none" if budget is None else f"{budget:.2f}"]
         if direction == "input":
@@ -261,6 +264,8 @@ def main():
                                     period - budget - (setup + latency[corner, clock, "max"])))
                 hold_margins.append(cell(None if hold is None or budget is None else
                                          latency[corner, clock, "min"] - hold))
+                if hold is not None and budget is not None and latency[corner, clock, "min"] - hold < 0:
+                    short.append(f"{name} {corner} {latency[corner, clock, 'min'] - hold:.3f}")
             inputs.append(row + setups + margins + holds + hold_margins)
         else:
             delays, margins = [], []
@@ -291,6 +296,12 @@ def main():
             handle.write(output)
     else:
         sys.stdout.write(output)
+    if args.require_hold:
+        for item in short:
+            print(f"port_timing: hold margin below 0: {item}".replace("``", ""), file=sys.stderr)
+        if short:
+            sys.exit(f"port_timing: FAIL, {len(short)} input hold margins below 0")
+        print("port_timing: every input hold margin is 0 or more", file=sys.stderr)
 
 
 def table(header, rows):
