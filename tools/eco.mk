@@ -32,10 +32,17 @@ ECO_TWINS   := sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2
 # patched copy of the RTL and testbench; the file list points into the copy
 # The copy is made beside the old one and replaces it only when it differs,
 # so that a run reading the old one meanwhile never sees it half written.
+# One writer at a time: the release runs and CI make these copies from
+# several lanes at once.
 eco-sources:
+	@mkdir -p $(BUILD) && flock $(BUILD)/.eco-sources.lock \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-sources-locked
+
+.PHONY: eco-sources-locked
+eco-sources-locked:
 	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
 	@cp -r rtl tb $(ECO_SRC).new/
-	@rm -rf $(ECO_SRC).new/rtl/3.0 $(ECO_SRC).new/tb/3.0
+	@rm -rf $(ECO_SRC).new/rtl/3.0 $(ECO_SRC).new/tb/3.0 $(ECO_SRC).new/rtl/3.1 $(ECO_SRC).new/tb/3.1
 	@for file in $(ECO_PATCHES); do \
 	  patch -s -p1 -d $(ECO_SRC).new < $$file || { echo "eco: $$file does not apply"; exit 1; }; \
 	done

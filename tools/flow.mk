@@ -173,29 +173,47 @@ views-run:
 # Every release: the whole build of release 1.0 from synthesis to views, then
 # the sign-off command and the project's own checks on its final layout, and
 # the same for the ECO of release 1.1 (tools/eco.mk), for release 2.0
-# (tools/release2.mk), for its ECO, release 2.1 (tools/release21.mk), and for
-# release 3.0 (tools/release30.mk). Every part runs; the target fails if any
-# of them did. The views take each corner's SPEF from sign-off's own
-# extraction, whose slow and fast corners scale the kit's nominal rules. The
-# clock-tree and broadcast reports read that extraction too, so they run last.
+# (tools/release2.mk), for its ECO, release 2.1 (tools/release21.mk), for
+# release 3.0 (tools/release30.mk) and for release 3.1 (tools/release31.mk).
+# Every part runs; the target fails if any of them did. The views take each
+# corner's SPEF from sign-off's own extraction, whose slow and fast corners
+# scale the kit's nominal rules. The clock-tree and broadcast reports read
+# that extraction too, so they run last.
+#
+# Three lanes run side by side, each release after the one it is built
+# from: 1.0 then 1.1, 2.0 then 2.1, 3.0 then 3.1. Each lane writes its own
+# log under $(BUILD)/signoff-logs, printed when all are done. Every stage
+# runs at a fixed thread count, so the results do not depend on the lanes.
 SIGNOFF_OUT   := $(BUILD)/signoff/lodos_fex
 SIGNOFF_FLAGS ?=
+SIGNOFF_LANES := released-signoff:eco-signoff r2-signoff:r21-signoff r3-signoff:r31-signoff
+SIGNOFF_LOGS  := $(BUILD)/signoff-logs
 .PHONY: released-signoff
-signoff:
-	@status=0; \
-	$(FLOW_MAKE) released-signoff || status=1; \
-	$(FLOW_MAKE) eco-signoff || status=1; \
-	$(FLOW_MAKE) r2-signoff || status=1; \
-	$(FLOW_MAKE) r21-signoff || status=1; \
-	$(FLOW_MAKE) r3-signoff || status=1; \
+signoff: eco-sources r21-sources
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); \
+	for lane in $(SIGNOFF_LANES); do \
+	  ( status=0; \
+	    for step in $${lane//:/ }; do \
+	      echo "== $$step"; \
+	      $(FLOW_MAKE) $$step SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || { status=1; echo "== $$step FAILED"; }; \
+	    done > $(SIGNOFF_LOGS)/$${lane%%:*}.log 2>&1; \
+	    echo $$status > $(SIGNOFF_LOGS)/$${lane%%:*}.status ) & \
+	done; wait; \
+	status=0; \
+	for lane in $(SIGNOFF_LANES); do \
+	  cat $(SIGNOFF_LOGS)/$${lane%%:*}.log; \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$${lane%%:*}.status 2> /dev/null)" = 0 ] || status=1; \
+	done; \
+	grep -h -E "^SIGNOFF (PASS|FAIL|OPEN|ERROR)|^== .* FAILED" $(SIGNOFF_LOGS)/*.log; \
 	exit $$status
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 signoff-3.1
 signoff-1.0: released-signoff
 signoff-1.1: eco-signoff
 signoff-2.0: r2-signoff
 signoff-2.1: r21-signoff
 signoff-3.0: r3-signoff
+signoff-3.1: r31-signoff
 
 released-signoff: views
 	@status=0; \

@@ -28,10 +28,17 @@ R21_MAKE       = $(FLOW_MAKE) FLOW_RUN=$(R21_RUN) FILE_LIST=$(R21_SRC)/rtl/files
 .PHONY: r21-sources r21-synth
 
 # patched copy, replaced only when it differs, as for release 1.1
+# One writer at a time: the release runs and CI make these copies from
+# several lanes at once.
 r21-sources:
+	@mkdir -p $(BUILD) && flock $(BUILD)/.r21-sources.lock \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) r21-sources-locked
+
+.PHONY: r21-sources-locked
+r21-sources-locked:
 	@rm -rf $(R21_SRC).new && mkdir -p $(R21_SRC).new
 	@cp -r rtl tb $(R21_SRC).new/
-	@rm -rf $(R21_SRC).new/rtl/3.0 $(R21_SRC).new/tb/3.0
+	@rm -rf $(R21_SRC).new/rtl/3.0 $(R21_SRC).new/tb/3.0 $(R21_SRC).new/rtl/3.1 $(R21_SRC).new/tb/3.1
 	@for file in $(R21_PATCHES); do \
 	  patch -s -p1 -d $(R21_SRC).new < $$file || { echo "r21: $$file does not apply"; exit 1; }; \
 	done

@@ -1,15 +1,15 @@
 # Testbench runs in Verilator (make bench, make bench-one TEST=name) and in
 # Poppy (make bench-poppy). Logs go to build/tb/logs and build/tb/poppy.
 #
-# make bench runs the newest release, 3.0: its RTL with release 2.1's
+# make bench runs the newest release, 3.1: its RTL with release 2.1's
 # testbench (the bench with the patches of releases 1.1 and 2.1, which make
 # r21-sources writes) and release 2.1's list, at 6.25 ns. The long benches
 # below run the same sources unless their own variables name others.
 
 BUILD ?= build
 
-SIM_RELEASE   ?= 3.0
-SIM_FILE_LIST ?= rtl/3.0/files.f
+SIM_RELEASE   ?= 3.1
+SIM_FILE_LIST ?= rtl/3.1/files.f
 SIM_TB_DIR    ?= $(BUILD)/eco21/src/tb
 SIM_DIR       := $(BUILD)/tb
 SIM_RUNS      ?= workload latency backpressure duty cross0 core_reset+scan_reset+scan_short_reset config+counters \
