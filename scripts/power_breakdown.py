@@ -2,10 +2,9 @@
 """Breaks a signed-off layout's power down by clock level, register, unit and SRAM.
 
 Reads the passes of scripts/power_breakdown.tcl (activity as simulated,
-register data pins held, SRAM reads only, writes only, neither), the sign-off
-activity script, the sign-off report, the Liberty files for pin capacitance
-and the typical-corner SPEF for wire capacitance, and writes the tables in
-reStructuredText. Any missing file, section or unreadable line is an error.
+register data pins held, SRAM reads only, writes only, neither; the clock
+nets with their pin and wire capacitance), the sign-off activity script and
+the sign-off report, and writes the tables in reStructuredText. Any missing file, section or unreadable line is an error.
 """
 
 import argparse
@@ -79,11 +78,15 @@ def read_pass(path, hold):
         nets = []
         for number, line in sections['clock_nets']:
             fields = line.split('\t')
-            if len(fields) not in (4, 5):
+            if len(fields) != 7:
                 raise BreakdownError(f"{path}:{number}: clock net line has {len(fields)} fields")
-            loads = fields[4].split(',') if len(fields) == 5 and fields[4] else []
+            loads = fields[4].split(',') if fields[4] else []
+            try:
+                caps = (float(fields[5]), float(fields[6]))
+            except ValueError:
+                raise BreakdownError(f"{path}:{number}: unreadable capacitance")
             nets.append({'net': fields[0].replace('\\', ''), 'driver': fields[1].replace('\\', ''), 'cell': fields[2],
-                         'level': int(fields[3]), 'loads': loads})
+                         'level': int(fields[3]), 'loads': loads, 'pin_pf': caps[0], 'wire_pf': caps[1]})
         result['clock_nets'] = nets
         fanout = {}
         for number, line in sections['fanout']:
@@ -108,60 +111,6 @@ def read_activity(path):
     if not activity:
         raise BreakdownError(f"{path}: no activity")
     return activity
-
-
-def read_pin_caps(paths, wanted):
-    """Capacitance of cell/pin pairs from Liberty; pins of buses by their bus."""
-    caps = {}
-    for path in paths:
-        text = open(path).read()
-        for cell_match in re.finditer(r'\bcell\s*\(\s*"?([\w]+)"?\s*\)\s*\{', text):
-            cell = cell_match.group(1)
-            if not any(item.startswith(cell + '/') for item in wanted):
-                continue
-            end = text.find('\ncell', cell_match.end())
-            body = text[cell_match.end():end if end > 0 else len(text)]
-            for pin_match in re.finditer(r'\bpin\s*\(\s*"?([\w\[\]:]+)"?\s*\)\s*\{', body):
-                pin = pin_match.group(1)
-                cap = re.search(r'\bcapacitance\s*:\s*"?([0-9.eE+-]+)', body[pin_match.end():pin_match.end() + 3000])
-                if cap and (cell + '/' + pin) not in caps:
-                    caps[cell + '/' + pin] = float(cap.group(1))
-    missing = sorted(item for item in wanted if item not in caps)
-    if missing:
-        raise BreakdownError("no Liberty capacitance for " + ", ".join(missing[:5]))
-    return caps
-
-
-def read_wire_caps(path, nets):
-    """Total capacitance of each wanted net from the SPEF (wire and coupling)."""
-    caps = {}
-    names = {}
-    in_names = False
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith('*NAME_MAP'):
-                in_names = True
-                continue
-            if in_names:
-                if line.startswith('*'):
-                    parts = line.split()
-                    if len(parts) == 2 and parts[0].startswith('*') and parts[0][1:].isdigit():
-                        names[parts[0]] = parts[1].replace('\\', '')
-                        continue
-                    if not line.strip():
-                        continue
-                    in_names = False
-                elif not line.strip():
-                    continue
-            if line.startswith('*D_NET'):
-                parts = line.split()
-                name = names.get(parts[1], parts[1]).replace('\\', '')
-                if name in nets:
-                    caps[name] = float(parts[2])
-    missing = [net for net in nets if net not in caps]
-    if missing:
-        raise BreakdownError(f"{path}: no parasitics for {len(missing)} clock nets, e.g. {missing[0]}")
-    return caps
 
 
 def unit_of(instance):
@@ -193,9 +142,7 @@ def main(argv=None):
     parser.add_argument('--passes', required=True, help='folder with pass_none.txt, pass_registers.txt, '
                         'pass_reads.txt, pass_writes.txt and pass_idle.txt')
     parser.add_argument('--activity', required=True)
-    parser.add_argument('--report', required=True, help="the sign-off's report.json")
-    parser.add_argument('--spef', required=True)
-    parser.add_argument('--lib', action='append', required=True)
+    parser.add_argument('--report', help="the sign-off's report.json; without it, a trial's estimate")
     parser.add_argument('--title', required=True)
     parser.add_argument('--out', required=True)
     args = parser.parse_args(argv)
@@ -204,13 +151,15 @@ def main(argv=None):
         passes = {hold: read_pass(f"{args.passes}/pass_{hold}.txt", hold)
                   for hold in ('none', 'registers', 'reads', 'writes', 'idle')}
         activity = read_activity(args.activity)
-        try:
-            figures = json.load(open(args.report))['figures']
-        except (OSError, ValueError, KeyError) as error:
-            raise BreakdownError(f"{args.report}: {error}")
-        for key in ('power_mw', 'clock_power_mw', 'leakage_power_mw', 'macro_power_mw', 'workload_ns'):
-            if key not in figures:
-                raise BreakdownError(f"{args.report}: no figure {key}")
+        figures = None
+        if args.report:
+            try:
+                figures = json.load(open(args.report))['figures']
+            except (OSError, ValueError, KeyError) as error:
+                raise BreakdownError(f"{args.report}: {error}")
+            for key in ('power_mw', 'clock_power_mw', 'leakage_power_mw', 'macro_power_mw', 'workload_ns'):
+                if key not in figures:
+                    raise BreakdownError(f"{args.report}: no figure {key}")
         base = passes['none']['instances']
         for hold in ('registers', 'reads', 'writes', 'idle'):
             if set(passes[hold]['instances']) != set(base):
@@ -219,7 +168,7 @@ def main(argv=None):
                 raise BreakdownError(f"pass {hold} held no pin")
 
         total = sum(row[4] for row in base.values())
-        if abs(total * 1e3 - figures['power_mw']) > 0.005 * figures['power_mw']:
+        if figures and abs(total * 1e3 - figures['power_mw']) > 0.005 * figures['power_mw']:
             raise BreakdownError(f"instances sum to {total * 1e3:.3f} mW, the sign-off gives {figures['power_mw']:.3f}")
 
         clk_rate = activity.get('clk', (0, 0))[0]
@@ -229,9 +178,6 @@ def main(argv=None):
 
         # clock network
         nets = passes['none']['clock_nets']
-        wanted = {load for net in nets for load in net['loads']}
-        caps = read_pin_caps(args.lib, wanted)
-        wire = read_wire_caps(args.spef, {net['net'] for net in nets})
         drivers = {}
         for net in nets:
             if net['cell'] == 'port':
@@ -244,8 +190,8 @@ def main(argv=None):
             if name not in base:
                 raise BreakdownError(f"clock driver {name} has no power row")
             cell, internal, switching, leakage, _ = base[name]
-            pin_cap = sum(caps[load] for load in net['loads'])
-            wire_cap = wire[net['net']]
+            pin_cap = net['pin_pf']
+            wire_cap = net['wire_pf']
             share = wire_cap / (wire_cap + pin_cap) if wire_cap + pin_cap > 0 else 0.0
             if GATE.search(cell):
                 key = 'spare clock gates' if name.startswith('spare_') else 'clock gates'
@@ -341,11 +287,15 @@ def main(argv=None):
         print(f"power breakdown FAIL: {error}", file=sys.stderr)
         return 1
 
+    if figures:
+        summary = (f"Sign-off power {figures['power_mw']:.2f} mW over {figures['workload_ns']:.0f} ns "
+                   f"(clock {figures['clock_power_mw']:.2f}, macros {figures['macro_power_mw']:.2f}, "
+                   f"leakage {figures['leakage_power_mw']:.3f} mW); the instances sum to {total * 1e3:.2f} mW.")
+    else:
+        summary = (f"Trial estimate: the instances sum to {total * 1e3:.2f} mW, with wires estimated from "
+                   f"placement and the workload's activity on the trial's netlist.")
     lines = [f".. generated by scripts/power_breakdown.py; do not edit", "",
-             args.title, '~' * len(args.title), "",
-             f"Sign-off power {figures['power_mw']:.2f} mW over {figures['workload_ns']:.0f} ns "
-             f"(clock {figures['clock_power_mw']:.2f}, macros {figures['macro_power_mw']:.2f}, "
-             f"leakage {figures['leakage_power_mw']:.3f} mW); the instances sum to {total * 1e3:.2f} mW.", ""]
+             args.title, '~' * len(args.title), "", summary, ""]
     rows = [(key, count if key not in ('clock wire', 'clock pin load') else '', mw(power))
             for key, (count, power) in clock_rows.items()]
     rows.append(('clock network', len(drivers), mw(clock_total)))
@@ -381,7 +331,7 @@ def main(argv=None):
               table(('register', 'bits', 'mW', 'clocked', 'changed'), rows), ""]
     with open(args.out, 'w') as handle:
         handle.write('\n'.join(lines))
-    print(f"power breakdown: {figures['power_mw']:.2f} mW; clock network {clock_total * 1e3:.2f}, registers "
+    print(f"power breakdown: {total * 1e3:.2f} mW; clock network {clock_total * 1e3:.2f}, registers "
           f"{(reg_internal + reg_switching + reg_leak) * 1e3:.2f}, SRAMs {sum(m[2] for m in macros) * 1e3:.2f}, "
           f"logic {logic_total * 1e3:.2f} mW -> {args.out}")
     return 0

@@ -1,6 +1,7 @@
 # One power pass over a signed-off layout, for scripts/power_breakdown.py.
 # Reads the inputs of the sign-off power check from the environment: LIBS
-# (Liberty files), ODB, SPEF, SDC, ACTIVITY (the sign-off's activity script),
+# (Liberty files), ODB, SPEF (or 'estimate', with LEFS, DEF and RC, the
+# kit's layer resistance and capacitance, for a trial before routing), SDC, ACTIVITY (the sign-off's activity script),
 # OUT (the report file), and HOLD, which names the pins held still before
 # the pass:
 #   none       the activity as simulated; the report adds the clock nets
@@ -12,7 +13,7 @@
 # power, and with HOLD none one of the clock nets and one of each cell's
 # fanout.
 
-foreach name {LIBS ODB SPEF SDC ACTIVITY OUT HOLD} {
+foreach name {LIBS SPEF SDC ACTIVITY OUT HOLD} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "power breakdown: $name is not set"
   }
@@ -22,12 +23,32 @@ if {$hold ni {none registers reads writes idle}} {
   error "power breakdown: HOLD must be none, registers, reads, writes or idle, not '$hold'"
 }
 foreach lib $::env(LIBS) { read_liberty $lib }
-read_db $::env(ODB)
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
-read_spef $::env(SPEF)
-sta::set_path_divider /
-set_cmd_units -time ns -capacitance pF -resistance kOhm
-source $::env(SDC)
+if {$::env(SPEF) eq "estimate"} {
+  # a trial before routing: its DEF, with wires estimated from placement
+  foreach name {LEFS DEF RC} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      error "power breakdown: $name is not set for an estimate"
+    }
+  }
+  foreach lef $::env(LEFS) { read_lef $lef }
+  read_def $::env(DEF)
+  # before the units and constraints, which otherwise leave the estimate
+  # without wire capacitance
+  source $::env(RC)
+  estimate_parasitics -placement
+  set_cmd_units -time ns -capacitance pF -resistance kOhm
+  source $::env(SDC)
+} else {
+  if {![info exists ::env(ODB)] || $::env(ODB) eq ""} {
+    error "power breakdown: ODB is not set"
+  }
+  read_db $::env(ODB)
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
+  read_spef $::env(SPEF)
+  sta::set_path_divider /
+  set_cmd_units -time ns -capacitance pF -resistance kOhm
+  source $::env(SDC)
+}
 namespace eval ::so {}
 source $::env(ACTIVITY)
 
@@ -114,7 +135,17 @@ if {$hold eq "none"} {
       }
       lappend loads "$master_name/$pin"
     }
-    puts $out [join [list $name $driver $cell $level [join $loads ,]] "\t"]
+    sta::redirect_string_begin
+    set failed [catch {report_net -digits 6 $name} message]
+    set text [sta::redirect_string_end]
+    if {$failed || ![regexp {Pin capacitance: ([0-9.]+)} $text -> pin_pf]
+        || ![regexp {Wire capacitance: ([0-9.]+)} $text -> wire_pf]} {
+      error "power breakdown: no capacitance for clock net $name"
+    }
+    # the upper end of a range
+    regexp {Pin capacitance: [0-9.]+-([0-9.]+)} $text -> pin_pf
+    regexp {Wire capacitance: [0-9.]+-([0-9.]+)} $text -> wire_pf
+    puts $out [join [list $name $driver $cell $level [join $loads ,] $pin_pf $wire_pf] "\t"]
   }
   puts $out "end clock_nets"
 
