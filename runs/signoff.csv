@@ -57,6 +57,21 @@ lodos_fex_3.0,setup_slack_ns,0.307089
 lodos_fex_3.0,synth_cells,28650
 lodos_fex_3.0,timed_endpoints,30509
 lodos_fex_3.0,wire_length_um,2.1211e+06
+lodos_fex_3.1,bench_window_cycles,14.45
+lodos_fex_3.1,cell_area_um2,676758
+lodos_fex_3.1,core_area_um2,1.41569e+06
+lodos_fex_3.1,core_aspect,1.50009
+lodos_fex_3.1,die_area_um2,1.46878e+06
+lodos_fex_3.1,excepted_endpoints,3590
+lodos_fex_3.1,exceptions,16
+lodos_fex_3.1,hold_slack_ns,0.063281
+lodos_fex_3.1,max_delays_ns,18.75
+lodos_fex_3.1,period_ns,6.25
+lodos_fex_3.1,power_mw,21.0258
+lodos_fex_3.1,setup_slack_ns,0.123588
+lodos_fex_3.1,synth_cells,28756
+lodos_fex_3.1,timed_endpoints,30575
+lodos_fex_3.1,wire_length_um,2.11439e+06
 lodos_fex_eco,bench_window_cycles,14.45
 lodos_fex_eco,cell_area_um2,639872
 lodos_fex_eco,core_area_um2,1.67295e+06
