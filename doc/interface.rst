@@ -322,3 +322,15 @@ stage's count and the enables of its clock gates, which the integration notes'
 port timing for release 3.0 reflects. The APB side and its reset rules are
 release 2.1's.
 
+
+Release 3.1
+-----------
+
+Release 3.1 behaves at its ports exactly as release 3.0 does, cycle for
+cycle, at the same 160 MHz, so the table above holds for it. The event
+counters (``STROBE_ERRORS``, ``DROPS``, ``DISCARDS``) keep their rules: a
+read in the cycle of an increment returns the value before it, a clear in
+that cycle leaves 1, and each count stops at 0xFFFF. Only their clocking
+inside the block changed. The input budgets stay as they are; every input
+can now also be timed against the shortest clock insertion of the block's
+models with no further delay at the chip (integration notes, Release 3.1).

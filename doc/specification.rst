@@ -1256,8 +1256,8 @@ part                                         workload   low rate
 clock buffers, root and branch (278)         0.71       0.58
 clock buffers, leaf (902)                    2.17       2.02
 clock gates (122, and 54 spares)             0.54       0.48
-clock wire                                   1.81       1.68
-clock pin load                               1.62       1.47
+clock wire                                   1.79       1.67
+clock pin load                               1.63       1.48
 registers, clock pins (5,720)                8.78       8.02
 registers, data and outputs                  2.97       2.09
 SRAMs (four banks; the FIFO's draws 0.02)    4.08       2.04
