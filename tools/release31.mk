@@ -65,6 +65,14 @@ r31-picture: r31-gds
 r31-trial-paths:
 	@$(R31_MAKE) trial-paths
 
+# The release 3.1 GDS must be rebuilt as run r31 made it, whose layout the
+# sign-off's decks checked with the kit's extra rules
+.PHONY: r31-gds-check
+r31-gds-check: r31-gds
+	@sha256sum --quiet -c eco/3.1_gds.sha256 \
+	  || { echo "r31: the release 3.1 GDS was not rebuilt as recorded in eco/3.1_gds.sha256"; exit 1; }
+	@echo "r31: release 3.1 GDS matches its record"
+
 # The 3.1 LEF keeps release 3.0's size and every pin shape, supply pins included
 .PHONY: r31-lef-check
 r31-lef-check:
@@ -83,6 +91,7 @@ r31-port-timing:
 .PHONY: r31-signoff ci-r31-signoff ci-r31-flow
 r31-signoff: r21-sources r31-views
 	@status=0; \
+	$(FLOW_MAKE) r31-gds-check || status=1; \
 	$(FLOW_MAKE) r31-lef-check || status=1; \
 	$(FLOW_MAKE) r31-port-timing || status=1; \
 	$(FLOW_MAKE) bench-apb-hold BENCH30_RTL_FILES=$(R31_FILES) BENCH30_DIR=$(BUILD)/tb30-r31 || status=1; \
