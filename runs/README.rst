@@ -61,6 +61,9 @@ r3-bound        36           clock tree, failed  n/a     n/a     n/a     n/a    
 r3-record       36           sign-off            +0.307  0       +0.076  0         0      37,059  ``speed-3.0.rst``
 extra-drc-3.0   36           DRC, extra rules    n/a     n/a     n/a     n/a       0      37,059  ``speed-3.0.rst``
 release-10      36           sign-off, PASS x5   +0.307  0       +0.076  0         0      37,059  ``release-3.0.rst``
+r31             36           global route        0.000   0       +0.085  0         n/a    n/a     ``power-3.1.rst``
+r31-routed      36           sign-off            +0.124  0       +0.063  0         0      37,867  ``power-3.1.rst``
+r31-record      36           sign-off, record    +0.124  0       +0.063  0         0      37,867  ``power-3.1.rst``
 ==============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
 
 WNS and TNS are in ns. Placement rows use ideal clocks and placement
@@ -140,4 +143,16 @@ from a clean checkout it built and signed off releases 1.0, 1.1, 2.0 and 2.1
 (all four GDS matching their records) and then release 3.0, all five under
 the release bars, and all five passed. The release-10 row gives release
 3.0's figures.
+
+Run r31 is release 3.1 (the counter gates and the minimum input delays for
+hold at the chip) from synthesis to global route, at 21.21 mW by the
+trial estimate (``make power-trial``), with the classes of worst paths in
+``power-3.1.rst``. Run r31-routed is the same run routed to GDS and views
+and signed off with every check and no release bars: 29 checks passed, and
+only the hand-off views (not yet committed) and the run record (not yet
+written) failed, at 21.03 mW. Its DRC ran the kit's extra rules (862
+rules) and found nothing; ``eco/3.1_gds.sha256`` records its GDS, which
+``make signoff-3.1`` checks. Run r31-record renewed the record's figures
+with ``--record`` on the same layout (``--only`` the checks that give
+them).
 

@@ -2,7 +2,7 @@
 
 lodos-fex is the 16-channel self-triggered feature-extraction digitizer of a
 photodetector readout ASIC. Each channel delivers a 12-bit sample every fourth
-cycle of a 140 MHz clock, or of a 160 MHz clock in release 3.0. A running-sum discriminator per channel finds
+cycle of a 140 MHz clock, or of a 160 MHz clock in releases 3.0 and 3.1. A running-sum discriminator per channel finds
 pulses, four lookback SRAMs keep 256 samples of every channel, and one shared
 pipelined extractor turns each pulse window into a 64-bit hit record
 (channel, coarse and constant-fraction fine time, charge, pileup, baseline)
@@ -10,12 +10,75 @@ that leaves through a valid/ready port. Configuration and counters sit behind
 a 32-bit APB slave on its own clock. The block is hardened flat in IHP SG13G2
 with five SRAM macros, and the chip carries four copies.
 
-![routed block, release 3.0](doc/layout-3.0.png)
+![routed block, release 3.1](doc/layout-3.1.png)
 
-The routed block of release 3.0, 1,477.44 by 994.14 um as in release 2.0:
+The routed block of release 3.1, 1,477.44 by 994.14 um as in release 2.0:
 the four lookback banks stacked in the middle, the output FIFO under the
 north edge, the sample bus entering at the south and the hit port leaving at
 the north.
+
+## Release 3.1
+
+Release 3.1 is release 3.0 with less power: the same function, ports, modes,
+register map and 160 MHz clock, cycle for cycle, in release 3.0's outline
+and pins, drawing at most 23.36 mW at the sign-off workload so that four
+instances at 160 MHz fit the chip's supply planned for release 1.0. Its
+sources are the plain files of `rtl/3.1`, its constraints those of
+`constraints/3.1`, and its plan (the breakdown of release 3.0's power, the
+levers ranked by saving, the new enables' timing and the input hold at the
+chip) is the specification's section *Release 3.1 power recovery*. The
+review of that plan is in the design review; the breakdown, the trials and
+the result are in `runs/power-3.1.rst`.
+
+- Release 3.0's 528 flops of the `DROPS`, `DISCARDS` and `STROBE_ERRORS`
+  counters took every clock edge and changed in none of the workload's
+  cycles (3.64 mW, 14% of the block). Each of the 33 counters now has its
+  own clock gate, open only in the cycles of its clear or its event, with
+  release 3.0's next-state logic behind it, and an assertion per counter
+  checks in every simulated cycle that the gate is open whenever the value
+  would change.
+- The flow holds `smp_data`, `smp_valid`, `ts_sync` and `scan_in` to
+  minimum input delays below the budget's 0, so that every input keeps a
+  hold margin of 0 or more against the shortest clock insertion of the
+  Liberty models, at both corners. A chip that times the block with its
+  views needs no delay of its own on any input.
+
+For the chip: the views in `views/3.1/` replace release 3.0's, the LEF's
+size and every pin shape equal release 3.0's, and test patterns are
+generated again from release 3.1's scan netlist. The integration notes'
+section *Release 3.1* gives the port timing and the power at both
+workloads.
+
+`make power-breakdown POWER_SO=build/signoff/NAME` breaks a signed-off
+layout's power down by clock level, register, unit and SRAM from the
+sign-off's own analysis; `make power-trial` estimates a layout before
+routing the same way. `make signoff-3.1` builds and signs off release 3.1
+alone, and `make signoff` builds all six releases in three lanes side by
+side and signs each off under its own configuration, checking the GDS of
+every release against its recorded SHA-256 (`eco/*_gds.sha256`).
+
+The figures below come from run r31, whose GDS `make signoff-3.1` rebuilds
+and checks against `eco/3.1_gds.sha256` (`runs/power-3.1.rst`).
+
+| target | required | measured | from |
+| --- | --- | --- | --- |
+| power, workload | at most 23.36 mW | 21.03 mW (release 3.0: 25.61); clock 5.78 mW by sign-off (6.71) | sign-off power, run r31 |
+| power, low rate | stated | 16.16 mW (release 3.0: 20.55), one window in about 200 cycles | `signoff/lodos_fex_3.1_lowrate.toml`, run r31 |
+| core clock, slow corner | 6.25 ns, 0.21/0.05 ns uncertainty, 5% OCV, setup slack >= 0 | +0.124 ns (typical +1.016, fast +1.523) | sign-off slack, run r31 |
+| hold | >= 0 at slow and fast | +0.277 ns slow, +0.063 ns fast | sign-off slack, run r31 |
+| `apb_pclk`, scan shift | 20 ns; 40 ns shift, eight chains | met; shift setup +5.43 ns | sign-off slack, floorplan check |
+| port budgets | as release 3.0, in ns | met; margins in the integration notes | sign-off slack |
+| input hold at the chip | every input's hold margin >= 0 at both corners | least +0.16 ns (`hit_ready`, fast); `smp_data` +0.38/+0.25, `scan_in` +0.82/+0.40 | `make r31-port-timing` |
+| die and pins | release 2.0's outline; LEF size and every pin shape equal release 3.0's | 1,468,782 um2; LEF equal (361 pins, 533 shapes) | sign-off goals, `make r31-lef-check` |
+| rate, latency | at most 15.0 cycles a window; at most 32 cycles | 14.45; 30 cycles worst, unchanged | sign-off bench figure, bench |
+| stall, strobe, threshold | positive slack at both corners | setup +0.456/+1.781/+1.254 ns slow, hold +0.237/+0.240/+0.169 ns fast; 1,687, 2,564 and 60 registers | `make broadcast-report` on sign-off's SPEF, run r31 |
+| clock tree | reported beside release 3.0's | 1,267 buffers (1,175), skew 0.509 ns (0.363), latency 2.03 ns (2.04), clock power 5.78 mW (6.71) | clock tree log, sign-off clocks and power |
+| IR, layers, cells | 3% per rail; Metal1 to Metal5; at most 62,000 | 0.055%; met; 37,867 placed cells | sign-off ir, routing, size |
+| DRC and LVS | clean, no waiver; extra rules to the end on the final layout | clean; the extra rules (862 rules) clean on run r31, whose GDS the release run rebuilds | sign-off drc, lvs |
+| coverage, mutants | 90%; 85% all, 70% control | 100%, 100%; 93.3%, 100% (survivors 1 and 13) | sign-off coverage, mutants |
+| function | release 3.0's, cycle for cycle | all twelve runs of the sign-off list pass; the placed netlist is proved equivalent to release 3.0's RTL and to release 3.1's | sign-off bench, `make r31-rtl-equivalence`, CI |
+
+What stays open for release 3.1 is listed under Open weaknesses below.
 
 ## Release 3.0
 
@@ -447,6 +510,34 @@ None of these fails a check.
   CI dry run beside a release run (198 s alone). `make bench` now runs
   release 3.0's RTL with release 2.1's list.
 
+- Release 3.1: setup slack is +0.124 ns at the slow corner, against
+  +0.307 ns in release 3.0, and the stall's worst setup path +0.456 ns
+  against +1.111 ns. Neither path passes a new cell; placement moved them.
+  Both pass sign-off.
+- Release 3.1: the clock skew by sign-off's clocks check is 0.509 ns
+  (0.363 ns in release 3.0), with 92 more tree buffers for the counters'
+  33 gated branches.
+- Release 3.1: in the port table (longest insertion against setup budgets),
+  `hit_ready` keeps 0.31 ns of setup margin at the slow corner (0.63 ns in
+  release 3.0) and `smp_data` 0.74 ns (1.11 ns); the input hold padding
+  costs the latter. Sign-off's budgets pass.
+- Release 3.1: the trials' power is an estimate: sign-off's power check
+  simulates the workload on the trial's netlist and stops at extraction,
+  and the breakdown's passes add wires estimated from placement. On release
+  3.0's global route it read 25.81 mW against sign-off's 25.61 mW on the
+  routed layout. Only the sign-off figure is judged.
+- Release 3.1: the breakdown's split of each SRAM's power into reads and
+  writes holds one pin still at a time, and the timer weighs the SRAM's
+  power conditions as if its pins were independent, so the split is
+  approximate (its remainder is negative).
+- Release 3.1: the low-rate workload is one generated case (baseline noise
+  of +-24 counts, one pulse every 50 samples on a random channel), not
+  recorded detector data.
+- Release 3.1: the power breakdown runs in OpenROAD, as the sign-off does,
+  since the layout tool cannot read the sign-off's database
+  (`tools/README.rst`).
+- Release 3.1: CI runs release 3.0's lock, design and bench checks only;
+  its coverage, mutants and layout are left to the release runs.
 - Release 3.0: power is 25.61 mW against 26.70 mW, a margin of 4%, and the
   clock tree draws 6.71 mW of it. A placement that grew the tree to its
   bound of 1,320 buffers would take about 0.9 mW of that margin.
