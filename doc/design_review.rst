@@ -777,7 +777,7 @@ sound and the saving large enough, and these faults.
        ``strobe_error_gate_covers`` in every run; the unit bench in CI; the
        lockstep bench reads every counter at the end and reports its
        events and clears; the unit bench adds a core reset in mid-count and
-       events and clears in the first cycle after reset.
+       an event at the first edge after reset and a clear at the third.
      - Every bench run; CI's ``counters-3.1`` and ``lockstep-3.1``
    * - R8
      - Equivalence was planned only between release 3.1's netlist and its
@@ -816,3 +816,18 @@ sound and the saving large enough, and these faults.
      - The integration notes say that patterns are generated again from
        release 3.1's scan netlist, a new view with the spare list.
      - Scan shift and capture checks on release 3.1's final netlist
+
+All twelve rows are closed by release 3.1 as built (run r31): the port
+table keeps every input hold margin at 0 or more, ``hit_ready`` among them
+at +0.30 and +0.16 ns, and ``make r31-port-timing`` fails on release 3.0's
+views (R1 to R3); the ``smp_valid`` path into ``u_cg_sample`` keeps its
+setup, since no path of the block has less than sign-off's worst of
++0.124 ns, and the input ports' class kept +0.115 ns at global route (its
+worst, ``hit_ready``, is not padded);
+sign-off's power is 21.03 mW with the counters' rows gone from the
+breakdown (R4, R5); the next-state logic keeps its hold term (R6); the
+assertions run in every bench, the unit bench catches all nine planted
+faults, and CI runs it and the lockstep bench (R7); eqcheck finds release
+3.1's placed netlist equivalent to release 3.0's RTL (R8); the comments and
+documents carry R9 to R12.
+

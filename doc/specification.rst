@@ -1389,11 +1389,12 @@ Verification of the gates
 - A unit bench of the register file (``make counters-3.1``) checks all 33
   counters against a reference written from the interface, with reads and
   clears at every offset from -3 to +3 cycles around increments,
-  back-to-back increments, saturation, a core reset in mid-count, and an
-  event and a clear in the first cycle after reset. Planted faults in the
-  gate enables (no clear term, no event term, the enable a cycle late, a
-  neighbour's event, a gate that shuts one cycle early) must each fail it.
-  CI runs it.
+  back-to-back increments, saturation, a core reset in mid-count, an event
+  at the first edge after the reset and a clear at the third, the first
+  that a request raised in reset can reach through the synchronizer.
+  Planted faults in the gate enables (no clear term, no event term, the
+  enable a cycle late, a neighbour's event, a gate that shuts one cycle
+  early) must each fail it. CI runs it.
 - A lockstep bench (``make lockstep-3.1``) runs release 3.1 beside release
   3.0 with the same random stimulus, with drops, discards, strobe errors
   and counter reads and clears, reads every counter at the end, and finds

@@ -536,6 +536,18 @@ None of these fails a check.
 - Release 3.1: the power breakdown runs in OpenROAD, as the sign-off does,
   since the layout tool cannot read the sign-off's database
   (`tools/README.rst`).
+- Release 3.1 and 3.0: the sample packer's `strobe_spacing` assertion
+  fires when, with `scan_mode` at 1, a core reset shorter than a cycle
+  clears the capture unit between two edges and an early strobe follows:
+  its `disable iff` never sees the pulse. The lockstep bench met it on
+  release 3.0's RTL and now pauses early strobes for four cycles after each
+  core reset; the assertion is not corrected.
+- Release 3.1: the lockstep bench catches the planted counter faults
+  `count_late` in 4 of its 7 runs and `saturation_wraps` in none (no
+  counter reaches 0xFFFF there); the counter unit bench catches both.
+- Release 3.1: in the counter unit bench, a clear lands no earlier than the
+  third edge after a core reset, since a request raised in reset passes
+  the two-flop synchronizer first.
 - Release 3.1: CI runs release 3.0's lock, design and bench checks only;
   its coverage, mutants and layout are left to the release runs.
 - Release 3.0: power is 25.61 mW against 26.70 mW, a margin of 4%, and the
