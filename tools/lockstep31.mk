@@ -13,7 +13,9 @@ LOCKSTEP31_TOP       := lodos_fex_lockstep31_tb
 LOCKSTEP31_BENCH     := tb/lodos_fex_tb_pkg.sv tb/lodos_fex_apb_master.sv tb/3.1/lodos_fex_lockstep31_tb.sv
 LOCKSTEP31_BINARY    := $(LOCKSTEP31_DIR)/verilator/V$(LOCKSTEP31_TOP)
 LOCKSTEP31_SOURCES   := $(LOCKSTEP31_DIR)/sources.f
-LOCKSTEP31_TIMEOUT   ?= 300
+# The wrap run took 121 to 172 s beside other jobs and passed the 300 s
+# limit of a quiet machine, but not beside a release run and CI at once.
+LOCKSTEP31_TIMEOUT   ?= 600
 LOCKSTEP31_JOBS      ?= 4
 
 # name:scan_mode:seed:cycles, and wrap when the run must carry the sample
