@@ -44,7 +44,9 @@ max = 20
 # Faults that the ECO's checks must catch: each puts back one part of
 # release 1.0's logic in the patched copy of the RTL, or release 1.0's
 # netlist in the patched one's place. The patches name files of the copy,
-# which make eco-sources writes under build/.
+# which make eco-sources writes under build/. A project of over 3 GB, as
+# when all six releases are built, is copied without its large built files,
+# so the netlist fault names the one it needs.
 [[fault]]
 name = "flag_from_pin"
 build = "make eco-sources && patch -s -p1 -d build/eco/src < eco/faults/flag_from_pin.patch"
@@ -63,6 +65,7 @@ fails = "bench"
 [[fault]]
 name = "released_netlist"
 build = "cp build/flow/main/synth/lodos_fex.v build/flow/eco/synth/lodos_fex.v"
+needs = ["build/flow/main/synth/lodos_fex.v"]
 fails = "gatesim"
 
 # Hand-off views of release 1.1, committed as make eco-views writes them.
