@@ -12,7 +12,9 @@ LOCKSTEP_REF_FILES := $(R21_SRC)/rtl/files.f
 LOCKSTEP_BENCH     := tb/lodos_fex_tb_pkg.sv tb/lodos_fex_apb_master.sv tb/3.0/lodos_fex_lockstep_tb.sv
 LOCKSTEP_BINARY    := $(LOCKSTEP_DIR)/verilator/Vlodos_fex_lockstep_tb
 LOCKSTEP_SOURCES   := $(LOCKSTEP_DIR)/sources.f
-LOCKSTEP_TIMEOUT   ?= 240
+# The wrap run takes about 85 s alone; beside a release run and CI it timed
+# out at 240 s in release run 12.
+LOCKSTEP_TIMEOUT   ?= 600
 LOCKSTEP_JOBS      ?= 4
 
 # name:scan_mode:seed:cycles, and wrap when the run must carry the sample
