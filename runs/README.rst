@@ -64,6 +64,8 @@ release-10      36           sign-off, PASS x5   +0.307  0       +0.076  0      
 r31             36           global route        0.000   0       +0.085  0         n/a    n/a     ``power-3.1.rst``
 r31-routed      36           sign-off            +0.124  0       +0.063  0         0      37,867  ``power-3.1.rst``
 r31-record      36           sign-off, record    +0.124  0       +0.063  0         0      37,867  ``power-3.1.rst``
+release-11      36           sign-off, 5 of 6    +0.124  0       +0.063  0         0      37,867  ``release-3.1.rst``
+release-12      36           sign-off, PASS x6   +0.124  0       +0.063  0         0      37,867  ``release-3.1.rst``
 ==============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
 
 WNS and TNS are in ns. Placement rows use ideal clocks and placement
@@ -155,4 +157,15 @@ rules) and found nothing; ``eco/3.1_gds.sha256`` records its GDS, which
 ``make signoff-3.1`` checks. Run r31-record renewed the record's figures
 with ``--record`` on the same layout (``--only`` the checks that give
 them).
+
+Release run 11 (commit 93b6ca8) built all six releases in three lanes; five
+signed off, and the release 1.1 ECO failed only its faults check, whose
+netlist fault found no release 1.0 netlist in the sign-off's copy of a
+project of over 3 GB. Release run 12 is release 3.1 (commit fb18328, the
+fault naming the file it needs): from a clean checkout it built and signed
+off all six releases under the release bars, all six passed, and all six
+GDS matched their records; release 3.0's lockstep wrap run reached its time
+limit beside release run 11 and a CI dry run, and passed on the same build
+alone (``release-3.1.rst``). The release-12 row gives release 3.1's
+figures.
 

@@ -57,8 +57,17 @@ alone, and `make signoff` builds all six releases in three lanes side by
 side and signs each off under its own configuration, checking the GDS of
 every release against its recorded SHA-256 (`eco/*_gds.sha256`).
 
-The figures below come from run r31, whose GDS `make signoff-3.1` rebuilds
-and checks against `eco/3.1_gds.sha256` (`runs/power-3.1.rst`).
+Release 3.1 is commit fb18328. A clean checkout of it with `build/` empty
+gives **SIGNOFF PASS** under the release bars for all six configurations
+(release run 12, `runs/release-3.1.rst`, 93 minutes in three lanes), and
+the GDS of all six releases match their recorded SHA-256. One project check
+did not pass in that run: release 3.0's lockstep wrap run reached its time
+limit of 240 s while a second release run and a CI dry run shared the
+machine, so `make signoff` ended with exit 1; the same target on the same
+build passed alone in 84 s, and the limit is now 600 s. The figures below
+come from run r31, which release run 12 rebuilt byte for byte with the same
+sign-off figures. The commits after fb18328 change the documents, the run
+records, release 3.0's lockstep time limit and CI's package list.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
@@ -343,7 +352,8 @@ To rebuild from a clean checkout:
     make r2-views   # release 2.0: the smaller outline, views into build/r2/views
     make r21-views  # release 2.1: the ECO on release 2.0's layout, views into build/r21/views
     make r3-views   # release 3.0: the 160 MHz grade, views into build/r3/views
-    make signoff    # all five, then the sign-off command and the project's checks on each
+    make r31-views  # release 3.1: release 3.0 with less power, views into build/r31/views
+    make signoff    # all six, then the sign-off command and the project's checks on each
 
 Every release builds from main's own files, so one checkout rebuilds them
 all: release 1.0 from `rtl/`, releases 1.1 and 2.1 from copies that
@@ -548,6 +558,13 @@ None of these fails a check.
 - Release 3.1: in the counter unit bench, a clear lands no earlier than the
   third edge after a core reset, since a request raised in reset passes
   the two-flop synchronizer first.
+- Release 3.1: in release run 12, `make signoff` ended with exit 1 although
+  all six sign-offs passed: release 3.0's lockstep wrap run reached its
+  240 s limit while a second release run and a CI dry run shared the
+  machine. It passed alone on the same build in 84 s; the limit is now
+  600 s, and no release run has yet been made with it.
+- Release 3.1: the CI dry runs took 37 to 43 minutes beside a release run
+  (15 steps); see `runs/release-3.1.rst` for the run on its own.
 - Release 3.1: CI runs release 3.0's lock, design and bench checks only;
   its coverage, mutants and layout are left to the release runs.
 - Release 3.0: power is 25.61 mW against 26.70 mW, a margin of 4%, and the
@@ -585,21 +602,22 @@ The test command, which CI runs, is
 
     make ci
 
-It runs, on release 3.0, the current design, the sign-off command's source
+It runs, on release 3.1, the current design, the sign-off command's source
 checks (lock, design, the twelve runs of release 2.1's list at 6.25 ns,
 coverage and mutants), synthesis, floorplan and global placement with
 their checks, the floorplan and scan targets, the proof that the placed
 netlist equals the RTL, the sign-off command's early checks on the placed
 design, and the scan capture check on its stitched netlist. For the
 released configurations it runs the lock, design and bench checks of
-release 2.1 (on its patched copy) and the lock and design checks of releases
-1.0, 1.1 and 2.0, whose bench runs are left to the release runs to keep CI
-near 20 minutes, and it checks that the reference model still gives the
-committed test cases. Beside these steps it runs the long
-benches on release 3.0's sources: counter saturation, the stale-window bench,
-the synchronizer jitter runs, the APB hold runs (with their bad copies and
-the mutant 1 comparison on release 2.1's sources) and the lockstep bench
-against release 2.1. The time of the last dry run is in the run record of
+releases 3.0 and 2.1 (2.1 on its patched copy) and the lock and design
+checks of releases 1.0, 1.1 and 2.0, whose bench runs are left to the
+release runs to keep CI near 20 minutes, and it checks that the reference
+model still gives the committed test cases. Beside these steps it runs the
+long benches on release 3.1's sources: counter saturation, the stale-window
+bench, the synchronizer jitter runs, the APB hold runs (with their bad
+copies and the mutant 1 comparison on release 2.1's sources), the lockstep
+bench against release 3.0 and the counter unit bench with its planted
+faults. The time of the last dry run is in the run record of
 the release.
 
 Other targets:
@@ -607,10 +625,15 @@ Other targets:
 | target | what it does |
 | --- | --- |
 | `make model` | regenerates `tests/cases` from the reference model |
-| `make bench` | release 3.0's sign-off list (release 2.1's twelve runs) on `rtl/3.0` at 6.25 ns; it prints which release it runs |
+| `make bench` | release 3.1's sign-off list (release 2.1's twelve runs) on `rtl/3.1` at 6.25 ns; it prints which release it runs |
 | `make place` | synthesis through detailed placement, with the placed timing report |
-| `make signoff` | all five releases: release 1.0 to GDS and views, its sign-off run and the project's own checks, then the same for the release 1.1 ECO, for release 2.0, for the release 2.1 ECO and for release 3.0 |
-| `make signoff-1.0`, `signoff-1.1`, `signoff-2.0`, `signoff-2.1`, `signoff-3.0` | one release alone (release 1.1 also builds release 1.0's layout, and release 2.1 release 2.0's, from which each starts) |
+| `make signoff` | all six releases, in three lanes side by side: release 1.0 to GDS and views, its sign-off run and the project's own checks, then the same for the release 1.1 ECO; release 2.0, then the release 2.1 ECO; release 3.0, then release 3.1 |
+| `make signoff-1.0`, `signoff-1.1`, `signoff-2.0`, `signoff-2.1`, `signoff-3.0`, `signoff-3.1` | one release alone (release 1.1 also builds release 1.0's layout, and release 2.1 release 2.0's, from which each starts) |
+| `make r31-views` | release 3.1: synthesis of `rtl/3.1`, the layout in release 3.0's outline, GDS and views in `build/r31/views` |
+| `make r31-global-route R31_RUN=NAME`, `make r31-trial-paths R31_RUN=NAME` | a release 3.1 trial to global route with its picture and congestion map, and its worst paths by class |
+| `make r31-lef-check`, `make r31-port-timing`, `make r31-rtl-equivalence` | the release 3.1 LEF against release 3.0's; the port table, failing on an input hold margin below 0; the placed netlist against release 3.0's RTL |
+| `make power-breakdown POWER_SO=...`, `make power-trial POWER_RUN=... POWER_STAGE=...` | a signed-off layout's power by clock level, register, unit and SRAM; a trial's estimate before routing |
+| `make lockstep-3.1`, `make counters-3.1` | release 3.1 beside release 3.0, seven runs; the register file's counter unit bench with its nine planted faults |
 | `make r3-views` | release 3.0: synthesis of `rtl/3.0`, the layout in release 2.0's outline, GDS and views in `build/r3/views` |
 | `make r3-global-route R3_RUN=NAME`, `make r3-trial-paths R3_RUN=NAME` | a release 3.0 trial to global route with its picture and congestion map, and its worst paths by class |
 | `make r3-lef-check` | the release 3.0 LEF against release 2.0's size and pin shapes |
