@@ -65,6 +65,12 @@ it needs (commit fb18328), and release run 12 was started afresh. Release
 run 11 gave release 3.1 **SIGNOFF PASS** under the release bars with the
 same figures as run r31 and release run 12.
 
+CI dry runs from clean clones with an empty ``HOME``: from fb18328 beside
+this run, 15 of 15 steps passed in about 37 minutes; from 8a8b954, with
+release 3.0's lockstep limit raised, 15 of 15 passed in 1,090 s on their
+own. A first dry run, from 93b6ca8 beside release run 11, failed only
+release 3.1's lockstep wrap run at its then limit of 300 s.
+
 The kit's extra DRC rules ran on run r31's final layout (the sign-off's
 drc check without the release bars, 862 rules, clean), and release run 12
 rebuilt that GDS byte for byte (``eco/3.1_gds.sha256``).

@@ -563,8 +563,9 @@ None of these fails a check.
   240 s limit while a second release run and a CI dry run shared the
   machine. It passed alone on the same build in 84 s; the limit is now
   600 s, and no release run has yet been made with it.
-- Release 3.1: the CI dry runs took 37 to 43 minutes beside a release run
-  (15 steps); see `runs/release-3.1.rst` for the run on its own.
+- Release 3.1: CI has 15 steps. A dry run from a clean clone of 8a8b954
+  with an empty HOME passed all 15 in 18 minutes on its own; beside a
+  release run the dry runs took 37 to 43 minutes.
 - Release 3.1: CI runs release 3.0's lock, design and bench checks only;
   its coverage, mutants and layout are left to the release runs.
 - Release 3.0: power is 25.61 mW against 26.70 mW, a margin of 4%, and the
