@@ -77,7 +77,8 @@ holds its value while ``hit_valid`` is 1 and ``hit_ready`` is 0. While
 ``hit_valid`` is 0, ``hit_data`` keeps the last record shown; after a core
 reset it is undefined until the first record. ``hit_ready``
 may be low for any time: the block stores up to 258 records (256 in the FIFO
-and two in the output stage) and then stops its extractor. Windows that wait
+and two in the output stage; release 4.0: 1,026, see Release 4.0) and then
+stops its extractor. Windows that wait
 too long for the extractor are discarded and counted.
 
 =======  ===========  ==============================================================
@@ -334,3 +335,37 @@ that cycle leaves 1, and each count stops at 0xFFFF. Only their clocking
 inside the block changed. The input budgets stay as they are; every input
 can now also be timed against the shortest clock insertion of the block's
 models with no further delay at the chip (integration notes, Release 3.1).
+
+
+Release 4.0
+-----------
+
+Release 4.0 has release 3.1's ports, pins, modes, clock and port budgets,
+and its output FIFO holds 1,024 records. With the two records of the output
+stage the block stores up to 1,026 records while ``hit_ready`` is low, and
+takes one more into its pack stage, before it stops its extractor; at the
+maximum hit rate (one window in 14.45 cycles) that covers a pause of about
+15,000 cycles, 93 us at 160 MHz. While ``hit_ready`` stays 1 the port
+behaves cycle for cycle as release 3.1's.
+
+When ``hit_ready`` returns after a pause, the backlog leaves the port at
+one record every two cycles while no new record arrives; each record that
+the extractor adds meanwhile costs one cycle of that rate. A full FIFO
+therefore drains in at most about 2,600 cycles at the maximum hit rate.
+Release 3.1 drains at two records in three cycles.
+
+Two registers change:
+
+=======  ===========  ======  ==============================================================
+address  name         access  fields
+=======  ===========  ======  ==============================================================
+0x00     ``IDENT``    RO      ``0x4C465802`` (releases 1.0 to 3.1: ``0x4C465801``)
+0x0C     ``STATUS``   RO      [4:0] queue entries, [26:16] FIFO records (0 to 1,024, counting
+                              a record that waits for the SRAM port), [29:28] output stage
+                              records
+=======  ===========  ======  ==============================================================
+
+The low byte of ``IDENT`` numbers the register map: software reads it
+before it decodes ``STATUS``. Release 3.1's FIFO field [24:16] widens to
+[26:16], and the stage field moves from [27:26] to [29:28].
+

@@ -1461,3 +1461,352 @@ The sign-off configuration of release 3.1 reads the locked limits (power at
 most 23.36 mW) and adds release 3.0's goals: an aspect ratio of the core
 between 1.47 and 1.53 and the die area of 1,468,782 um2. No multicycle path
 is declared.
+
+Release 4.0 output FIFO
+-----------------------
+
+Release 4.0 is release 3.1 with a deeper output FIFO. Release 3.1 holds 258
+records while ``hit_ready`` is low (256 in its 256x64 SRAM and two in the
+output stage); at the maximum hit rate, one window in 14.45 cycles, that
+covers a pause of the serializer of about 3,700 cycles (23 us at 160 MHz).
+Release 4.0 stores its records in one ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+and covers about 90 us. Everything else stays: function, ports, modes, the
+6.25 ns clock, port budgets, outline, pins and the power limit. While
+``hit_ready`` stays 1, records bypass the SRAM exactly as in release 3.1, so
+the port behaves cycle for cycle as release 3.1's. The register map changes
+in ``IDENT`` and ``STATUS`` only, so that software can tell the releases
+apart.
+
+Targets
+~~~~~~~
+
+=====================================  =============================================
+target                                 value
+=====================================  =============================================
+records held                           at least 1,024 taken from the extractor while
+                                       ``hit_ready`` is low at the maximum hit rate,
+                                       before the first window is dropped or
+                                       discarded, all of them leaving the port
+                                       intact and in order
+power at the sign-off workload         at most 23.36 mW
+``clk``, hold, ``apb_pclk``, shift     as release 3.1
+port budgets                           as release 3.1, in ns; every input's hold
+                                       margin in the integration notes' port table
+                                       0 or more at both corners
+die and pins                           release 3.1's LEF size and every pin shape
+window rate, latency                   at most 15 cycles a window, at most 32 cycles
+stall, strobe, threshold               positive slack at both corners; the stall
+                                       decided from registers, ``fifo_full`` among
+                                       them, in the cycle it takes effect
+cells                                  at most 62,000
+=====================================  =============================================
+
+The memory
+~~~~~~~~~~
+
+The 1024x64 macro is 784.48 x 336.46 um (the 256x64: 784.48 x 118.78 um),
+with all signal pins on its bottom edge and its supplies upright on Metal4,
+as the other macros. Its input setup and hold in the kit's Liberty equal the
+256x64's (``A_MEN`` 0.97 ns setup and ``A_ADDR`` 1.38 ns hold at the slow
+corner). Its read access, ``A_CLK`` to ``A_DOUT``, is 7.16 to 7.58 ns at the
+slow corner over the Liberty's slew and load range and 2.64 to 2.80 ns at
+the fast corner (the 256x64: 5.04 to 5.46 and 1.85 to 2.01 ns). With
+derates the slow access exceeds the 6.25 ns period by up to 1.7 ns, so a
+read takes two cycles: the read is issued at one edge and its data are
+captured at the second edge after it.
+
+The FIFO relies on three facts that the kit states and on nothing else:
+
+- a read's data are on ``A_DOUT`` within the Liberty's access time after the
+  edge that takes the read;
+- at an edge with ``A_MEN`` low the macro does nothing (the datasheet's
+  operation table: no operation), and ``A_DOUT`` keeps its value (the kit's
+  model loads its output register only on a read or a write-through);
+- ``A_DOUT`` changes no earlier than the fast corner's access time after an
+  edge that takes an operation.
+
+So no operation reaches the macro at the edge between a read and its
+capture: ``A_MEN`` is low there. The first edge that may take another read
+or a write is the capture edge itself, and that operation's ``A_DOUT``
+changes at least 2.5 ns (2.64 ns less the 5% derate) after it, which the
+ordinary hold check covers. The FIFO does not rely on what a plain write
+does to ``A_DOUT``: the kit's model leaves it alone, but the Liberty gives
+one unconditional arc from ``A_CLK`` and does not say, and no write is ever
+issued between a read and its capture. The Liberty gives no minimum period;
+the macro never sees two operations in consecutive edges with a read among
+the first. ``A_DLY`` is tied to 1 and the BIST port is idle, as for the
+other macros.
+
+FIFO and output stage
+~~~~~~~~~~~~~~~~~~~~~
+
+State: write and read pointers of 10 bits; ``count``, 11 bits, the records
+in the FIFO (0 to 1,024), counting one that waits in the write buffer;
+``rd1`` (a read issued in the previous cycle) and ``rd2`` (a read issued two
+cycles back, whose data are captured at the end of this cycle); the write
+buffer, a valid flag ``held`` and 64 data bits; ``fifo_full`` and its two
+copies; ``stage``, the output stage entries (0 to 2). Each cycle::
+
+    pop      = hit_valid and hit_ready
+    record   = pack stage holds a record and no stall
+    bypass   = record and count == 0 and not rd1 and not rd2 and stage < 2
+    accept   = record and not bypass
+    write    = held or (accept and not rd1)
+    read     = not write and not rd1 and count > 0 and stage + rd2 < 2
+    count    = count + accept - read
+    fifo_full = (count == 1024)
+    stage    = stage - pop + rd2 + bypass
+    held     = accept and rd1
+    rd2      = rd1;  rd1 = read
+
+The SRAM port takes at most one operation a cycle: a write (of the buffered
+record, else of the arriving one) before a read. A record that arrives
+while a read is in flight (``rd1``) waits one cycle in the write buffer and
+is written in the next cycle, which is never blocked, since two reads are
+never issued in consecutive cycles. The extractor is not stopped for it:
+the buffer holds at most one record, and records leave the pack stage at
+least three cycles apart (the divider holds one record in its three
+stages), so the buffer is always empty again when the next record comes.
+An assertion checks both. ``count`` includes the buffered record, so
+``fifo_full`` stops the extractor exactly when 1,024 records are held, and a
+read needs ``count > 0`` only when the buffer is empty, since a held record
+is always written first.
+
+``accept`` and ``read`` are never both set, as in release 3.1, so the full
+flag's next value is ``(count == 1023 and accept) or (count == 1024 and not
+read)``: two comparisons of the registered count with constants, with the
+stall's path through ``record`` and ``accept`` coming last.
+
+Entries join the output stage in order: the data captured from ``A_DOUT``
+(when ``rd2``) or the bypassed record, behind the entries left after the
+pop. ``rd2`` and ``bypass`` exclude each other. The bypass needs an empty
+FIFO, no read in flight at either stage and an empty write buffer, so a
+record never overtakes one in the SRAM or on ``A_DOUT``. With ``hit_ready``
+held 1 the FIFO stays empty, no read is ever issued, and every record
+bypasses in the cycle it would in release 3.1.
+
+Capture. The head (``hit_data``) and tail registers take ``A_DOUT`` only
+when ``rd2``, through the single multiplexer of release 3.0, whose select is
+now ``rd2``. The read-ahead counts the registered stage and the read that
+arrives in this cycle, so a read issued now has room when its data arrive
+two cycles later: no bypass can enter in between, since ``rd1`` and ``rd2``
+block it.
+
+Drain rate. With ``hit_ready`` held 1 and a backlog, a read is issued every
+second cycle, and one record leaves the port every two cycles (read in cycle
+c, captured at the end of c + 2, popped in c + 3, next read in c + 2). A
+record written meanwhile takes the port for one cycle and delays the next
+read by one cycle. At the extractor's maximum of one record in 14.45 cycles
+the port still delivers at least 6.7 records in that time and the backlog
+falls by at least 5.7. A full FIFO drains in at most about 2,600 cycles
+(16 us). Release 3.1, with its one-cycle read, drains at two records in
+three cycles. The output stage keeps two entries, which is enough for the
+two-cycle schedule: a stage of one that is popped every cycle never blocks
+a read.
+
+Reset. Every FIFO register is cleared by the core reset. A read in flight
+at a reset is forgotten: its data reach ``A_DOUT`` but no register takes
+them, and ``count`` is 0 until the next record is written.
+
+Register map
+~~~~~~~~~~~~
+
+``STATUS`` of release 3.1 has the FIFO's records in [24:16] (nine bits, at
+most 256) and the output stage's in [27:26]; 1,024 needs eleven bits and
+would reach bit 26. Release 4.0's ``STATUS`` is:
+
+======  ==================================================================
+bits    field
+======  ==================================================================
+[4:0]   window queue entries (as before)
+[26:16] FIFO records, 0 to 1,024, counting a record in the write buffer
+[29:28] output stage records, 0 to 2
+======  ==================================================================
+
+All other bits read 0. ``IDENT`` reads ``0x4C465802`` in release 4.0 and
+``0x4C465801`` in releases 1.0 to 3.1; the low byte numbers the register
+map, so software reads ``IDENT`` before it decodes ``STATUS``. No other
+register changes.
+
+Records held and the stall
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stall keeps release 3.1's definition and its three copies: ``fifo_full
+or (cur.busy and slot_phase == cur.bank)``, from registers. With
+``hit_ready`` low at the maximum hit rate the FIFO takes 1,024 records and
+the output stage two, and the pack stage holds one more through the stall,
+so 1,027 records are taken from the extractor before it stops. Windows then
+wait in the window queue and the banks until the first is dropped at a full
+queue or discarded as stale. When ``hit_ready`` returns, every record held
+leaves the port in order, followed by those of the waiting windows. The
+bench measures the figure at the port as the number of records, in order
+and intact, before the first gap in the sequence of windows that its
+stimulus triggers; it prints ``FIGURE held_records N``. Release 3.1 gives
+about 258 plus what the pack stage, the queue and the extractor hold.
+
+Floorplan
+~~~~~~~~~
+
+The core stays 1,457.28 x 971.46 um in the die of 1,477.44 x 994.14 um, with
+release 3.1's pins. Macros take 547,346 um2 (four banks of 70,851 um2 and
+the FIFO's 263,946 um2) against release 3.1's 376,580 um2. Release 3.1's
+synthesized cells, 498,392 um2 plus 82,214 um2 for scan, would fill 79.6% of
+the core together with the macros (release 3.1: 67.6%). Outside the macros
+and their halos about 812,000 um2 remain for cells, so the cells of release
+3.1's final layout stand at about 80% density after the tree and repair
+(release 3.1: about 64%).
+
+The 3.1 arrangement cannot take the new macro: the open stack of banks
+needs 617 um of height and the FIFO 336 um under a 40 um output band, 993 um
+in a core of 971 um. Nor can the banks go in two columns against the west
+and east edges under a FIFO at the north centre without repeating release
+2.0's ``columns`` trial, which overflowed at 264 um between the columns with
+more height for them than is left here.
+
+Plan: ``west_stack``.
+
+- The banks keep release 3.1's open stack and rows (bank rows at 109.62 to
+  604.80 um from the core's bottom, one 86.68 um channel between banks 1
+  and 2), moved from the middle to the core's west edge. The channel's west
+  mouth then faces ``clk`` and ``rst_n`` (die y 426 and 430 um), and the APB
+  pins (755 to 963 um) and the scan pins (21 to 101 um) stay north and south
+  of the stack. Nothing has to cross the stack: all logic that the bank
+  ports serve lies east of it, or in the bands above and below it.
+- The FIFO stands against the north-east corner (x 672.48 um, y 582.12 um,
+  R0, pins down), its pin edge facing the logic south of it, with a band of
+  about 43 um above it for the output stage under the hit pins (x 357 to
+  1,097 um). The capture registers read ``A_DOUT`` under a two-cycle
+  exception, so the 336 um between the FIFO's pins and the output band cost
+  no slack that matters. ``pack_data`` and the write buffer reach
+  ``A_DIN`` in one cycle from the logic beside the pin edge.
+- Between the stack's halo and the FIFO's stands a corridor of 56 um, and
+  north of bank 3 a band of 243 x 606 um, beside the APB pins, for the
+  register file and bridge.
+- Regions for cells (um2): east of the stack and south of the FIFO 495,000;
+  south band under the stack 63,000; bank channel 52,000; north-west band
+  147,000; corridor 19,000; output band 36,000; about 812,000 in all.
+- Where the stall's copies stand: ``fifo_full`` (scheduler, queue and banks)
+  by the stack's channel mouth, ``fifo_full_extractor`` with the extractor
+  east of the stack, ``fifo_full_packer`` with the pack stage and the FIFO's
+  pin edge. Placement puts them by timing; the broadcast report gives their
+  places and loads.
+- Placement density rises from 0.70 to what the cell area needs (about
+  0.80).
+
+Alternatives for the trials, in order, if ``west_stack`` misses: the same
+with the FIFO mirrored (pins up to the output band, ``west_stack_up``), and
+the FIFO at the north centre with the banks in two columns under it
+(``columns``). The trials are recorded with their figures and what decided
+each step.
+
+Power grid: the macro grid of release 3.1 (Metal5 straps at 20 um over each
+SRAM, crossing its Metal4 supply pins) serves the 1024x64 unrotated. The IR
+feed points stay the chip's.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+- Read capture (exception). From the FIFO's clock pin (its tap up to 0.65 ns
+  ahead of the registers' mean arrival) ``A_DOUT`` comes at most 7.96 ns
+  later with the 5% derate; the capture at the second edge requires it by
+  12.50 less 0.21 ns of uncertainty and about 0.1 ns of setup, so about
+  3.6 ns remain for the wire to the output band and the multiplexer. Hold
+  is checked at the launch edge, as for a single-cycle path: the next
+  operation's data change at least 2.5 ns after the capture edge.
+- Exception. ``set_multicycle_path -setup 2`` and ``-hold 1`` from the FIFO
+  macro through ``A_DOUT`` to the 128 head and tail registers, nothing else.
+  It holds because ``rd2`` is set exactly two cycles after a read and the
+  capture registers take ``A_DOUT`` only when ``rd2`` is set, and because
+  ``A_MEN`` is low in the cycle after every read. Assertions check both in
+  every cycle of every run (``read_capture_second_edge``,
+  ``port_idle_after_read``), and a planted fault of each kind must fail them.
+- Write path. ``A_DIN`` from ``pack_data`` or the write buffer, selected by
+  the registered ``held``; ``A_ADDR`` selected by ``write``. ``A_MEN``,
+  ``A_WEN`` and ``A_REN`` come from the stall through ``record``,
+  ``bypass``, ``write`` and ``read``, about ten levels, and must be there
+  0.97 ns of setup and up to 0.65 ns of lead before the edge, about 4.4 ns
+  after the registers' clock: about 1.5 ns of logic and 1 ns of wire leave
+  more than 1.5 ns. The inputs' hold (up to 1.38 ns at the slow corner)
+  takes hold buffers, as release 3.1's SRAM inputs do.
+- Full flag into the stall. As release 3.1: compares of the registered
+  count with 1,023 and 1,024, and ``accept`` and ``read`` last.
+- ``hit_ready`` into the output stage. As release 3.0's hit port: it reaches
+  only the stage count, ``hit_valid`` and the head's load enable, whose
+  eight clock gates stand above their flops.
+
+No change adds a cycle to the bypass, so the latency stays at most 30 cycles
+and the window rate at 14.45 cycles.
+
+Assertions carried over and corrected
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``strobe_spacing`` of the sample packer checked strobes at least four
+  cycles apart with ``$past`` of the strobe. With ``scan_mode`` at 1 a core
+  reset shorter than a cycle clears the capture unit between two edges, and
+  the strobe that the capture unit then accepts early, correctly, made the
+  assertion fire. Release 4.0 states the property from state that the reset
+  clears, so that a reset starts the count afresh, and still fails on a
+  strobe fewer than four cycles after the previous one.
+- The reset table above says which resets clear the acknowledge
+  synchronizer; an assertion bound into the bridge checks it.
+
+Model
+~~~~~
+
+The reference model takes the FIFO depth, the read latency in cycles, the
+``IDENT`` value and the ``STATUS`` layout as parameters of the release:
+1,024, 2, ``0x4C465802`` and the layout above for release 4.0; 256, 1,
+``0x4C465801`` and release 3.1's layout for the earlier releases. With a
+read latency of 1 the write buffer is never used and the pseudo-code above
+reduces to release 3.1's. The model then matches release 4.0 bit for bit
+and still generates release 3.1's cases unchanged.
+
+Power
+~~~~~
+
+At the sign-off workload ``hit_ready`` stays 1, the FIFO is bypassed and
+the macro is never enabled. It then draws its leakage (0.8 uW typical) and
+no clock power (the Liberty's internal power at ``A_CLK`` is 0 with
+``A_MEN``, ``A_WEN`` and ``A_REN`` low); its ``A_DIN`` pins see the pack
+stage's data as release 3.1's did. The new registers (the write buffer
+behind its own gate, two count bits, four pointer bits, ``rd2``) add about
+0.05 mW. The floorplan changes the tree and the wires; release 3.1's
+21.03 mW with up to 0.5 mW for that gives about 21.0 to 21.6 mW, within
+23.36 mW. Under back-pressure each record is written and read once: at the
+maximum rate that is 22 million accesses a second at the datasheet's 118 pJ
+typical, about 2.6 mW while the backlog lasts (release 3.1's 256x64: 73 pJ,
+1.6 mW). A back-pressure workload that fills and drains the FIFO is run
+through the power check beside the sign-off and low-rate workloads, and the
+integration notes give all three.
+
+Verification
+~~~~~~~~~~~~
+
+- The held-records run: maximum hit rate with ``hit_ready`` low until
+  windows are lost, then high; the bench checks every record against the
+  model and prints ``FIGURE held_records N``. On release 3.1's RTL it gives
+  less than 1,024.
+- FIFO runs: a pause and drain at the maximum rate, the pointers' wrap at
+  1,024, a full FIFO that drains in the cycle a record arrives, a core reset
+  with a read in flight, ``STATUS`` and ``IDENT`` read at empty, partly full
+  and full.
+- The two exception assertions, each failed once by a planted fault: a
+  capture one cycle early, and a write let in between a read and its
+  capture.
+- A lockstep bench runs release 4.0 beside release 3.1: with ``hit_ready``
+  held 1 no port differs in any cycle; under back-pressure the records are
+  the same and in the same order up to release 3.1's first loss, and the
+  counters are the model's.
+- The locked bench's runs that expect release 3.1's register values or
+  FIFO depth (its back-pressure ``STATUS`` of ``0x09000010``, ``IDENT``
+  ``0x4C465801``) fail on release 4.0 by design. They still run on release
+  4.0 and are listed as pending with that reason; the sign-off list of
+  release 4.0 runs their release 4.0 counterparts in their place.
+
+Goals
+~~~~~
+
+The sign-off configuration of release 4.0 reads the locked limits (records
+held at least 1,024, power at most 23.36 mW) and adds release 3.1's goals:
+an aspect ratio of the core between 1.47 and 1.53 and the die area of
+1,468,782 um2. One multicycle path is declared, as above.
