@@ -278,22 +278,38 @@ broadcast-report:
 
 # The worst setup and hold paths of the final layout and the worst path of
 # each class, in each mode and corner, on sign-off's extraction of the corner
-PATHS_DIR := $(REPORT_OUT)/paths
+PATHS_DIR ?= $(REPORT_OUT)/paths
 PATHS_SDC_func  := $(VIEW_SDC_func)
 PATHS_SDC_shift := $(VIEW_SDC_shift)
+PATHS_THREADS ?=
 .PHONY: worst-paths
 worst-paths:
-	@mkdir -p $(PATHS_DIR)
+	@mkdir -p $(PATHS_DIR) $(REPORT_LOGS)
 	@for run in func:slow func:fast shift:slow shift:fast; do \
 	  mode=$${run%%:*}; corner=$${run#*:}; \
 	  if [ $$corner = slow ]; then spef=$(abspath $(FINAL_SPEF_SLOW)); else spef=$(abspath $(FINAL_SPEF_FAST)); fi; \
 	  if [ $$mode = func ]; then sdc="$(abspath $(PATHS_SDC_func))"; else sdc="$(abspath $(PATHS_SDC_shift))"; fi; \
 	  echo "worst paths $$mode $$corner -> $(PATHS_DIR)"; \
-	  env $(LAYOUT_ENV) MODE=$$mode CORNER=$$corner SPEF=$$spef MODE_SDC_FILES="$$sdc" PATHS_DIR=$(abspath $(PATHS_DIR)) \
-	    $(LAYPNR) flow/report_paths.tcl > $(REPORT_LOGS)/paths_$${mode}_$$corner.log 2>&1 \
+	  env $(REPORT_ENV) MODE=$$mode CORNER=$$corner SPEF=$$spef MODE_SDC_FILES="$$sdc" PATHS_DIR=$(abspath $(PATHS_DIR)) \
+	    PATHS_THREADS=$(PATHS_THREADS) $(LAYPNR) flow/report_paths.tcl > $(REPORT_LOGS)/paths_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(REPORT_LOGS)/paths_$${mode}_$$corner.log; echo "failed: worst paths $$mode $$corner"; exit 1; }; \
 	done
 	@cat $(PATHS_DIR)/paths_*_classes.txt
+
+# The same for a signed-off release, into a folder of its own (PATHS_OUT),
+# with the table by class and the register setup and hold checked against
+# the sign-off's figures. A release's makefile names the run, the sign-off
+# folder and the SDCs; PATHS_TABLE_ARGS adds earlier releases' columns
+# (--run RELEASE PATHS_DIR REPORT_JSON) or open ones (--pending RELEASE).
+PATHS_OUT        ?= $(BUILD)/$(FLOW_RUN)/paths
+PATHS_RELEASE    ?= $(FLOW_RUN)
+PATHS_TABLE_ARGS ?=
+.PHONY: worst-paths-table
+worst-paths-table:
+	@test -f $(SIGNOFF_OUT)/report.json || { echo "worst-paths-table: no sign-off report $(SIGNOFF_OUT)/report.json"; exit 1; }
+	@$(FLOW_MAKE) worst-paths REPORT_OUT=$(PATHS_OUT) PATHS_DIR=$(PATHS_OUT) REPORT_LOGS=$(PATHS_OUT)/logs
+	$(PYTHON) scripts/worst_paths_table.py $(PATHS_TABLE_ARGS) --run $(PATHS_RELEASE) $(PATHS_OUT) $(SIGNOFF_OUT)/report.json \
+	  -o $(PATHS_OUT)/worst_paths.rst
 
 PICTURE_STAGE ?= placed
 picture:

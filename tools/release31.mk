@@ -65,6 +65,13 @@ r31-picture: r31-gds
 r31-trial-paths:
 	@$(R31_MAKE) trial-paths
 
+# Worst paths by class of run r31's final layout, on sign-off's extraction
+# and release 3.1's sign-off SDCs, with release 4.0's columns left open
+.PHONY: r31-worst-paths
+r31-worst-paths:
+	@$(R31_MAKE) worst-paths-table PATHS_OUT=$(BUILD)/r31/paths PATHS_RELEASE=3.1 \
+	  PATHS_TABLE_ARGS="--pending 4.0"
+
 # The release 3.1 GDS must be rebuilt as run r31 made it, whose layout the
 # sign-off's decks checked with the kit's extra rules
 .PHONY: r31-gds-check
