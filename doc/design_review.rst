@@ -831,3 +831,129 @@ faults, and CI runs it and the lockstep bench (R7); eqcheck finds release
 3.1's placed netlist equivalent to release 3.0's RTL (R8); the comments and
 documents carry R9 to R12.
 
+
+Review of the release 4.0 output FIFO
+-------------------------------------
+
+The plan of release 4.0 (specification, section Release 4.0 output FIFO)
+was reviewed from the requirements, the specification, the interface and
+the plan, with release 3.1's RTL, floorplan scripts, pins and the kit's
+datasheet, model and Liberty of the 1024x64 macro, before the RTL or the
+flow changed. The review ran a cycle model of the plan's pseudo-code of its
+own (about 600 random and directed runs, with core resets at every phase of
+a drain) and no synthesis or layout. It found the pseudo-code sound: no
+record lost, duplicated or reordered, the output stage within two entries,
+nothing at the port between a read and its capture, and the port equal to
+release 3.1's with ``hit_ready`` held 1 or toggling. It found these faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The first floorplan, the bank stack against the west edge and the
+       FIFO unrotated in the north-east corner, leaves a 56 um corridor
+       as the only way between the logic south of the FIFO and the north
+       bands (Metal1 to Metal4 blocked over both macros, Metal5 east-west):
+       about 500 nets against about 200 tracks.
+     - high
+     - Floorplan ``east_fifo``: the FIFO rotated against the east edge,
+       which has no pins, its pin edge facing a full-height logic column;
+       its own macro grid joins its Metal4 supply pins to the TopMetal1
+       straps.
+     - Global-route trials with congestion maps (``runs/fifo-4.0.rst``)
+   * - F2
+     - The density was taken from synthesized cells: release 3.1's final
+       676,758 um2 of cells stand at about 83.5% of the free rows, not 80%
+       (release 3.1: 69.7%, not 64%).
+     - medium
+     - The area table counts from the final layout's cells.
+     - Placement density and congestion of the trials
+   * - F3
+     - Every arriving record costs the port a cycle, so the backlog falls
+       by (1 - 3r) / 2 a cycle: a full FIFO takes about 8,200 cycles to
+       drain at a record every four cycles (``window_length`` 4) and does
+       not drain at one in three; the plan's 2,600 cycles hold for
+       32-sample windows only.
+     - medium
+     - The specification and interface state the rule and the
+       short-window figures.
+     - A short-window drain run of the FIFO unit bench
+   * - F4
+     - The plan issues a read at the edge after a write, and the Liberty
+       gives no cycle time for a macro whose access exceeds the period.
+     - medium
+     - The datasheet's timing diagram shows a read at the edge after a
+       write; the FIFO issues no other back-to-back pair (never two
+       writes, never anything after a read), which assertions check.
+     - Assertions ``port_idle_after_read`` and ``no_consecutive_writes``
+   * - F5
+     - Nine of release 3.1's twelve runs fail on release 4.0: the
+       ``IDENT`` change fails every run that reads it, and the arrival
+       cycles change in every case whose records pass through the SRAM.
+       Pending rows would keep sign-off from passing.
+     - medium
+     - ``IDENT`` changes as required; release 4.0's list runs the fixed
+       testbench with the model's release 4.0 cases and a register package
+       of release 4.0's values. The register test, which expects 256
+       records in the FIFO outright, leaves the list. Release 3.1's runs
+       still run on release 4.0 under their own configuration, with each
+       failure listed as pending.
+     - Sign-off bench of release 4.0; the configuration of release 3.1's
+       runs on release 4.0
+   * - F6
+     - The budgets left out the single-cycle paths that the floorplan
+       stretches (stage count to ``A_MEN``, the full flag to its copies,
+       the bypass and ``pack_data`` to the output stage), and counted the
+       SRAM clock's lead the wrong way in the read capture (about 4.6 ns
+       remain, not 3.6; hold keeps about 1.85 ns).
+     - medium
+     - Budgets for those paths in the plan; the read capture corrected.
+     - Worst paths by class of the trials and of the final layout
+   * - F7
+     - The kit's model gives read data at the read's own edge and never X,
+       so an early capture still gives right records; no run was named to
+       print the held-records figure; the lockstep claim forgot ``IDENT``
+       and ``STATUS``; no case for a waiting record at a count of 1,023, a
+       short-window drain or ``hit_ready`` toggling.
+     - medium
+     - A model of the macro that holds ``A_DOUT`` at X until the capture
+       edge for the unit bench; the held-records run named (the fixed
+       bench with a bound monitor); the lockstep compares those registers
+       by field; the cases added.
+     - FIFO unit bench with its planted faults; sign-off bench figure
+       ``bench_held_records``; lockstep bench
+   * - F8
+     - The pack stage is empty when the full flag rises, so 1,026 records
+       are taken before the extractor stops, not 1,027.
+     - low
+     - Corrected.
+     - Held-records run
+   * - F9
+     - The 64-bit data register of the write buffer is not needed:
+       ``pack_data`` still holds the record in the cycle it is written.
+     - low
+     - Only the flag ``held`` stays; an assertion checks that
+       ``pack_data`` is unchanged in that cycle.
+     - Assertion ``held_record_stable``; FIFO unit bench
+   * - F10
+     - The hand-off SDC must carry the multicycle path, or a flat timing
+       run at the chip reads about -1.7 ns on 64 ``A_DOUT`` paths; the
+       integration notes lack the short-window drain and the ``IDENT``
+       rule.
+     - low
+     - The functional view SDC reads the exception; the integration notes
+       give both.
+     - Views of release 4.0; integration notes
+   * - F11
+     - A record being read counts in neither ``STATUS`` field for two
+       cycles, and the head, tail and data registers have no reset, which
+       the plan's wording contradicted.
+     - low
+     - Wording corrected in the specification and interface.
+     - Documents

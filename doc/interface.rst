@@ -342,17 +342,21 @@ Release 4.0
 
 Release 4.0 has release 3.1's ports, pins, modes, clock and port budgets,
 and its output FIFO holds 1,024 records. With the two records of the output
-stage the block stores up to 1,026 records while ``hit_ready`` is low, and
-takes one more into its pack stage, before it stops its extractor; at the
-maximum hit rate (one window in 14.45 cycles) that covers a pause of about
-15,000 cycles, 93 us at 160 MHz. While ``hit_ready`` stays 1 the port
-behaves cycle for cycle as release 3.1's.
+stage the block stores up to 1,026 records while ``hit_ready`` is low
+before it stops its extractor; at the maximum hit rate (one window in 14.45
+cycles) that covers a pause of about 14,800 cycles, 93 us at 160 MHz.
+While ``hit_ready`` stays 1 the port behaves cycle for cycle as release
+3.1's.
 
 When ``hit_ready`` returns after a pause, the backlog leaves the port at
-one record every two cycles while no new record arrives; each record that
-the extractor adds meanwhile costs one cycle of that rate. A full FIFO
-therefore drains in at most about 2,600 cycles at the maximum hit rate.
-Release 3.1 drains at two records in three cycles.
+one record every two cycles while no new record arrives. Each record that
+the extractor adds meanwhile costs one cycle of the port, so with r new
+records per cycle the backlog falls by (1 - 3r) / 2 records per cycle. With
+32-sample windows at the maximum hit rate a full FIFO drains in about 2,600
+cycles (16 us); with 4-sample windows on every channel, a record every four
+cycles, in about 8,200; and from one record in three cycles on the backlog
+does not fall until the hits slow down. Release 3.1 drains at two records
+in three cycles whatever arrives.
 
 Two registers change:
 
@@ -367,5 +371,5 @@ address  name         access  fields
 
 The low byte of ``IDENT`` numbers the register map: software reads it
 before it decodes ``STATUS``. Release 3.1's FIFO field [24:16] widens to
-[26:16], and the stage field moves from [27:26] to [29:28].
-
+[26:16], and the stage field moves from [27:26] to [29:28]. A record being
+read from the FIFO counts in neither field for two cycles.

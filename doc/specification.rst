@@ -1533,19 +1533,22 @@ ordinary hold check covers. The FIFO does not rely on what a plain write
 does to ``A_DOUT``: the kit's model leaves it alone, but the Liberty gives
 one unconditional arc from ``A_CLK`` and does not say, and no write is ever
 issued between a read and its capture. The Liberty gives no minimum period;
-the macro never sees two operations in consecutive edges with a read among
-the first. ``A_DLY`` is tied to 1 and the BIST port is idle, as for the
-other macros.
+the only operations on consecutive edges are a write followed by a read,
+which the datasheet's timing diagram itself shows (a write, then a read at
+the next edge, its data after the access time). The FIFO never issues two
+writes on consecutive edges and never any operation at the edge after a
+read; assertions check both. ``A_DLY`` is tied to 1 and the BIST port is
+idle, as for the other macros.
 
 FIFO and output stage
 ~~~~~~~~~~~~~~~~~~~~~
 
 State: write and read pointers of 10 bits; ``count``, 11 bits, the records
-in the FIFO (0 to 1,024), counting one that waits in the write buffer;
+in the FIFO (0 to 1,024), counting one that waits for the port;
 ``rd1`` (a read issued in the previous cycle) and ``rd2`` (a read issued two
-cycles back, whose data are captured at the end of this cycle); the write
-buffer, a valid flag ``held`` and 64 data bits; ``fifo_full`` and its two
-copies; ``stage``, the output stage entries (0 to 2). Each cycle::
+cycles back, whose data are captured at the end of this cycle); ``held``, a
+record that waits one cycle for the port; ``fifo_full`` and its two copies;
+``stage``, the output stage entries (0 to 2). Each cycle::
 
     pop      = hit_valid and hit_ready
     record   = pack stage holds a record and no stall
@@ -1559,15 +1562,18 @@ copies; ``stage``, the output stage entries (0 to 2). Each cycle::
     held     = accept and rd1
     rd2      = rd1;  rd1 = read
 
-The SRAM port takes at most one operation a cycle: a write (of the buffered
+The SRAM port takes at most one operation a cycle: a write (of the waiting
 record, else of the arriving one) before a read. A record that arrives
-while a read is in flight (``rd1``) waits one cycle in the write buffer and
-is written in the next cycle, which is never blocked, since two reads are
-never issued in consecutive cycles. The extractor is not stopped for it:
-the buffer holds at most one record, and records leave the pack stage at
-least three cycles apart (the divider holds one record in its three
-stages), so the buffer is always empty again when the next record comes.
-An assertion checks both. ``count`` includes the buffered record, so
+while a read is in flight (``rd1``) waits one cycle and is written in the
+next cycle, which is never blocked, since two reads are never issued in
+consecutive cycles. The extractor is not stopped for it. The record waits
+in the pack stage's own register: ``pack_data`` loads only a new record,
+and records leave the pack stage at least three cycles apart (the divider
+holds one record in its three stages), so the register still holds the
+waiting record when it is written, and ``held`` is clear again before the
+next record comes. Assertions check that ``pack_data`` is unchanged in the
+cycle a waiting record is written and that no record arrives while one
+waits. ``count`` includes the waiting record, so
 ``fifo_full`` stops the extractor exactly when 1,024 records are held, and a
 read needs ``count > 0`` only when the buffer is empty, since a held record
 is always written first.
@@ -1580,7 +1586,7 @@ stall's path through ``record`` and ``accept`` coming last.
 Entries join the output stage in order: the data captured from ``A_DOUT``
 (when ``rd2``) or the bypassed record, behind the entries left after the
 pop. ``rd2`` and ``bypass`` exclude each other. The bypass needs an empty
-FIFO, no read in flight at either stage and an empty write buffer, so a
+FIFO, no read in flight at either stage and no waiting record, so a
 record never overtakes one in the SRAM or on ``A_DOUT``. With ``hit_ready``
 held 1 the FIFO stays empty, no read is ever issued, and every record
 bypasses in the cycle it would in release 3.1.
@@ -1593,20 +1599,28 @@ two cycles later: no bypass can enter in between, since ``rd1`` and ``rd2``
 block it.
 
 Drain rate. With ``hit_ready`` held 1 and a backlog, a read is issued every
-second cycle, and one record leaves the port every two cycles (read in cycle
-c, captured at the end of c + 2, popped in c + 3, next read in c + 2). A
-record written meanwhile takes the port for one cycle and delays the next
-read by one cycle. At the extractor's maximum of one record in 14.45 cycles
-the port still delivers at least 6.7 records in that time and the backlog
-falls by at least 5.7. A full FIFO drains in at most about 2,600 cycles
-(16 us). Release 3.1, with its one-cycle read, drains at two records in
-three cycles. The output stage keeps two entries, which is enough for the
+second cycle, and while no record arrives one record leaves the port every
+two cycles (read in cycle c, captured at the end of c + 2, popped in c + 3,
+next read in c + 2). Each record that arrives meanwhile takes the port for
+one cycle and delays the next read by one cycle, so with r records arriving
+per cycle the port delivers (1 - r) / 2 records per cycle and the backlog
+falls by (1 - 3r) / 2 per cycle. With 32-sample windows at the maximum rate
+(r = 1 / 14.45) a full FIFO drains in about 2,600 cycles (16 us). Short
+windows can arrive faster: at ``window_length`` 4 with every channel busy a
+record can come every four cycles, and a full FIFO then drains in about
+8,200 cycles; from one record in three cycles on, the backlog no longer
+falls while the hits go on. Release 3.1, with its one-cycle read, drains at
+two records in three cycles whatever arrives, since a write does not delay
+its reads. The output stage keeps two entries, which is enough for the
 two-cycle schedule: a stage of one that is popped every cycle never blocks
 a read.
 
-Reset. Every FIFO register is cleared by the core reset. A read in flight
-at a reset is forgotten: its data reach ``A_DOUT`` but no register takes
-them, and ``count`` is 0 until the next record is written.
+Reset. The core reset clears the FIFO's control registers (pointers,
+``count``, ``rd1``, ``rd2``, ``held``, ``stage``, ``fifo_full`` and its
+copies, ``hit_valid``); the head and tail data registers keep no reset, as
+in release 3.1. A read in flight at a reset is forgotten: its data reach
+``A_DOUT`` but no register takes them, and ``count`` is 0 until the next
+record is written.
 
 Register map
 ~~~~~~~~~~~~
@@ -1619,11 +1633,12 @@ would reach bit 26. Release 4.0's ``STATUS`` is:
 bits    field
 ======  ==================================================================
 [4:0]   window queue entries (as before)
-[26:16] FIFO records, 0 to 1,024, counting a record in the write buffer
+[26:16] FIFO records, 0 to 1,024, counting a record that waits for the port
 [29:28] output stage records, 0 to 2
 ======  ==================================================================
 
-All other bits read 0. ``IDENT`` reads ``0x4C465802`` in release 4.0 and
+All other bits read 0. A record being read counts in neither field for the
+two cycles from its read to its capture. ``IDENT`` reads ``0x4C465802`` in release 4.0 and
 ``0x4C465801`` in releases 1.0 to 3.1; the low byte numbers the register
 map, so software reads ``IDENT`` before it decodes ``STATUS``. No other
 register changes.
@@ -1634,105 +1649,130 @@ Records held and the stall
 The stall keeps release 3.1's definition and its three copies: ``fifo_full
 or (cur.busy and slot_phase == cur.bank)``, from registers. With
 ``hit_ready`` low at the maximum hit rate the FIFO takes 1,024 records and
-the output stage two, and the pack stage holds one more through the stall,
-so 1,027 records are taken from the extractor before it stops. Windows then
+the output stage two, so 1,026 records are taken from the extractor before
+it stops (the pack stage is empty when the full flag rises, since records
+come at least three cycles apart). Windows then
 wait in the window queue and the banks until the first is dropped at a full
 queue or discarded as stale. When ``hit_ready`` returns, every record held
 leaves the port in order, followed by those of the waiting windows. The
 bench measures the figure at the port as the number of records, in order
 and intact, before the first gap in the sequence of windows that its
 stimulus triggers; it prints ``FIGURE held_records N``. Release 3.1 gives
-about 258 plus what the pack stage, the queue and the extractor hold.
+about 258 plus what the queue and the extractor hold.
 
 Floorplan
 ~~~~~~~~~
 
 The core stays 1,457.28 x 971.46 um in the die of 1,477.44 x 994.14 um, with
-release 3.1's pins. Macros take 547,346 um2 (four banks of 70,851 um2 and
-the FIFO's 263,946 um2) against release 3.1's 376,580 um2. Release 3.1's
-synthesized cells, 498,392 um2 plus 82,214 um2 for scan, would fill 79.6% of
-the core together with the macros (release 3.1: 67.6%). Outside the macros
-and their halos about 812,000 um2 remain for cells, so the cells of release
-3.1's final layout stand at about 80% density after the tree and repair
-(release 3.1: about 64%).
+release 3.1's pins: APB on the west edge at 755 to 963 um, ``clk`` and
+``rst_n`` at 426 and 430 um, the scan pins and ``ts_sync`` at 21 to 101 um,
+the sample bus along the south edge, the hit port on the north edge from
+357 to 1,121 um, and no pin on the east edge. Macros take 547,346 um2 (four
+banks of 70,851 um2 and the FIFO's 263,946 um2) against release 3.1's
+376,580 um2. Release 3.1's final layout holds 676,758 um2 of cells at 69.7%
+of the rows outside its macros and halos; outside release 4.0's about
+810,000 um2 remain, so the same cells stand at about 83.5%.
 
 The 3.1 arrangement cannot take the new macro: the open stack of banks
 needs 617 um of height and the FIFO 336 um under a 40 um output band, 993 um
-in a core of 971 um. Nor can the banks go in two columns against the west
-and east edges under a FIFO at the north centre without repeating release
-2.0's ``columns`` trial, which overflowed at 264 um between the columns with
-more height for them than is left here.
+in a core of 971 um. Two other arrangements were argued and set aside:
 
-Plan: ``west_stack``.
+- The banks in two columns against the west and east edges under a FIFO at
+  the north centre repeats release 2.0's ``columns`` trial, which overflowed
+  with 264 um between the columns and more height than is left here.
+- The stack against the west edge with the FIFO unrotated in the north-east
+  corner leaves one corridor of 56 um between the two as the only way from
+  the logic south of the FIFO to the north band and the output band: every
+  layer up to Metal4 is blocked over both macros and Metal5 runs east-west.
+  About 500 nets would need that corridor (bank 3's port, the register
+  file's outputs, the FIFO's data both ways), against about 200 tracks.
 
+Plan: ``east_fifo``.
+
+- The FIFO stands against the east edge, which has no pins, rotated by 90
+  degrees (R90) so that its pin edge faces west into the logic: x 1,120.80
+  um, y 173.88 um from the core's corner, 336.46 um wide and 784.48 um
+  high, its top 13 um under the core's top.
 - The banks keep release 3.1's open stack and rows (bank rows at 109.62 to
-  604.80 um from the core's bottom, one 86.68 um channel between banks 1
-  and 2), moved from the middle to the core's west edge. The channel's west
-  mouth then faces ``clk`` and ``rst_n`` (die y 426 and 430 um), and the APB
-  pins (755 to 963 um) and the scan pins (21 to 101 um) stay north and south
-  of the stack. Nothing has to cross the stack: all logic that the bank
-  ports serve lies east of it, or in the bands above and below it.
-- The FIFO stands against the north-east corner (x 672.48 um, y 582.12 um,
-  R0, pins down), its pin edge facing the logic south of it, with a band of
-  about 43 um above it for the output stage under the hit pins (x 357 to
-  1,097 um). The capture registers read ``A_DOUT`` under a two-cycle
-  exception, so the 336 um between the FIFO's pins and the output band cost
-  no slack that matters. ``pack_data`` and the write buffer reach
-  ``A_DIN`` in one cycle from the logic beside the pin edge.
-- Between the stack's halo and the FIFO's stands a corridor of 56 um, and
-  north of bank 3 a band of 243 x 606 um, beside the APB pins, for the
-  register file and bridge.
-- Regions for cells (um2): east of the stack and south of the FIFO 495,000;
-  south band under the stack 63,000; bank channel 52,000; north-west band
-  147,000; corridor 19,000; output band 36,000; about 812,000 in all.
+  604.80 um, one 86.68 um channel between banks 1 and 2), moved from the
+  middle to the west edge. The channel's west mouth then faces ``clk`` and
+  ``rst_n``, and the APB pins and the scan pins stay north and south of the
+  stack.
+- The logic fills one full-height column of 494 um between the stack's halo
+  (606.48 um) and the FIFO's (1,115.80 um), the band of 606 x 238 um north of
+  the stack beside the APB pins, the south band under the stack, the bank
+  channel, and the strip of 346 x 164 um under the FIFO. The column carries
+  every south-north net, the bank ports open into it from the west and the
+  FIFO's pins from the east, and the output stage sits at its top under the
+  hit pins, with ``hit_ready`` at its north-east corner.
+- Regions for cells (um2): the column 480,000, north-west band 144,000, south
+  band 63,000, channel 52,000, under the FIFO 57,000: about 796,000.
 - Where the stall's copies stand: ``fifo_full`` (scheduler, queue and banks)
-  by the stack's channel mouth, ``fifo_full_extractor`` with the extractor
-  east of the stack, ``fifo_full_packer`` with the pack stage and the FIFO's
-  pin edge. Placement puts them by timing; the broadcast report gives their
+  by the channel's east mouth, ``fifo_full_extractor`` with the extractor in
+  the column, ``fifo_full_packer`` with the pack stage beside the FIFO's pin
+  edge. Placement puts them by timing; the broadcast report gives their
   places and loads.
-- Placement density rises from 0.70 to what the cell area needs (about
-  0.80).
+- Placement density rises from 0.70 to 0.80 of the free rows.
+- Power grid. The banks keep the macro grid of release 3.1: Metal5 straps
+  at 20 um cross their Metal4 supply pins. Rotated, the FIFO's Metal4 supply
+  pins (132 of VDD and VDDARRAY, 68 of VSS, 2.81 um wide, 5.6 um apart) run
+  east-west, parallel to Metal5, so the FIFO gets a macro grid of its own
+  that joins its Metal4 pins straight to the core's TopMetal1 straps (50 um
+  pitch, north-south) with via stacks where they cross: about seven straps
+  over its width, each crossing every pin of its net.
 
-Alternatives for the trials, in order, if ``west_stack`` misses: the same
-with the FIFO mirrored (pins up to the output band, ``west_stack_up``), and
-the FIFO at the north centre with the banks in two columns under it
-(``columns``). The trials are recorded with their figures and what decided
-each step.
-
-Power grid: the macro grid of release 3.1 (Metal5 straps at 20 um over each
-SRAM, crossing its Metal4 supply pins) serves the 1024x64 unrotated. The IR
-feed points stay the chip's.
+If ``east_fifo`` misses, the trials go on with the same FIFO and the stack in
+the middle of the space west of it, so that logic stands on both sides of
+the stack as in release 3.1, and then with the unrotated FIFO in the
+north-east corner and its pins up to the output band. Each trial is
+recorded with its figures and what decided the next step.
 
 Timing budgets
 ~~~~~~~~~~~~~~
 
-- Read capture (exception). From the FIFO's clock pin (its tap up to 0.65 ns
-  ahead of the registers' mean arrival) ``A_DOUT`` comes at most 7.96 ns
-  later with the 5% derate; the capture at the second edge requires it by
-  12.50 less 0.21 ns of uncertainty and about 0.1 ns of setup, so about
-  3.6 ns remain for the wire to the output band and the multiplexer. Hold
-  is checked at the launch edge, as for a single-cycle path: the next
-  operation's data change at least 2.5 ns after the capture edge.
+- Read capture (exception). The FIFO's clock pin takes an early tap, up to
+  0.65 ns (at least 0.35 ns) ahead of the registers' mean arrival. From it
+  ``A_DOUT`` comes at most 7.96 ns later with the 5% derate, so at most
+  7.61 ns after the registers' clock; the capture at the second edge
+  requires it by 12.50 less 0.21 ns of uncertainty and about 0.1 ns of
+  setup, which leaves about 4.6 ns for the wire to the output stage and the
+  multiplexer. Hold is checked at the launch edge, as for a single-cycle
+  path: the next operation's data change at least 2.5 ns after the SRAM's
+  clock, so at least 1.85 ns after the capture edge.
 - Exception. ``set_multicycle_path -setup 2`` and ``-hold 1`` from the FIFO
-  macro through ``A_DOUT`` to the 128 head and tail registers, nothing else.
-  It holds because ``rd2`` is set exactly two cycles after a read and the
-  capture registers take ``A_DOUT`` only when ``rd2`` is set, and because
-  ``A_MEN`` is low in the cycle after every read. Assertions check both in
-  every cycle of every run (``read_capture_second_edge``,
-  ``port_idle_after_read``), and a planted fault of each kind must fail them.
-- Write path. ``A_DIN`` from ``pack_data`` or the write buffer, selected by
-  the registered ``held``; ``A_ADDR`` selected by ``write``. ``A_MEN``,
-  ``A_WEN`` and ``A_REN`` come from the stall through ``record``,
-  ``bypass``, ``write`` and ``read``, about ten levels, and must be there
-  0.97 ns of setup and up to 0.65 ns of lead before the edge, about 4.4 ns
-  after the registers' clock: about 1.5 ns of logic and 1 ns of wire leave
-  more than 1.5 ns. The inputs' hold (up to 1.38 ns at the slow corner)
-  takes hold buffers, as release 3.1's SRAM inputs do.
+  macro to the 128 head and tail registers, nothing else; the data reach
+  them only through ``A_DOUT``. It holds because the registers take
+  ``A_DOUT`` only when ``rd2`` is set, ``rd2`` only two cycles after a read
+  (``rd1`` in between), and ``A_MEN`` is low in the cycle after every read.
+  Assertions check these in every cycle of every run
+  (``read_capture_second_edge``, ``read_in_flight``,
+  ``port_idle_after_read``), and a planted fault of each kind must fail
+  them. The hand-off SDC of the functional mode carries the exception, so
+  that a flat timing run at the chip reads the same paths.
+- Write path. ``A_DIN`` straight from ``pack_data``; ``A_ADDR`` selected by
+  ``write``. ``A_MEN``, ``A_WEN`` and ``A_REN`` come from the stall through
+  ``record``, ``bypass``, ``write`` and ``read``, about ten levels, and also
+  from ``stage`` and ``rd2`` through ``read``. They must be there 0.97 ns of
+  setup and up to 0.65 ns of lead before the edge, about 4.4 ns after the
+  registers' clock: about 1.5 ns of logic leave about 2.9 ns for wire. The
+  FIFO's control pins sit at the middle of its 784 um pin edge, so the
+  stage count and the pack stage may stand up to about 500 um from them.
+  The inputs' hold (up to 1.38 ns at the slow corner) takes hold buffers,
+  as release 3.1's SRAM inputs do.
 - Full flag into the stall. As release 3.1: compares of the registered
-  count with 1,023 and 1,024, and ``accept`` and ``read`` last.
-- ``hit_ready`` into the output stage. As release 3.0's hit port: it reaches
-  only the stage count, ``hit_valid`` and the head's load enable, whose
-  eight clock gates stand above their flops.
+  count with 1,023 and 1,024, and ``accept`` and ``read`` last. The flag's
+  three copies go to the stack's channel, the extractor and the pack stage,
+  all in the column, within about 500 um of the FIFO's control.
+- Bypass and ``hit_ready`` into the output stage. ``hit_ready`` reaches only
+  the stage count, ``hit_valid`` and the head's load enable, whose eight
+  clock gates stand above their flops, as in release 3.0; it enters at the
+  column's north-east corner beside them. The bypass decision (from the
+  stall, ``count``, ``rd1``, ``rd2`` and ``stage``) also reaches those
+  enables, and ``pack_data`` reaches the head and tail registers, over up to
+  about 700 um from the pack stage. This is release 3.1's worst class (the
+  enable of the first head gate, +0.123 ns, from ``hit_ready``); the worst
+  paths by class of the trials and the final layout are read against
+  release 3.1's.
 
 No change adds a cycle to the bypass, so the latency stays at most 30 cycles
 and the window rate at 14.45 cycles.
@@ -1757,7 +1797,7 @@ The reference model takes the FIFO depth, the read latency in cycles, the
 ``IDENT`` value and the ``STATUS`` layout as parameters of the release:
 1,024, 2, ``0x4C465802`` and the layout above for release 4.0; 256, 1,
 ``0x4C465801`` and release 3.1's layout for the earlier releases. With a
-read latency of 1 the write buffer is never used and the pseudo-code above
+read latency of 1 no record ever waits and the pseudo-code above
 reduces to release 3.1's. The model then matches release 4.0 bit for bit
 and still generates release 3.1's cases unchanged.
 
@@ -1768,9 +1808,8 @@ At the sign-off workload ``hit_ready`` stays 1, the FIFO is bypassed and
 the macro is never enabled. It then draws its leakage (0.8 uW typical) and
 no clock power (the Liberty's internal power at ``A_CLK`` is 0 with
 ``A_MEN``, ``A_WEN`` and ``A_REN`` low); its ``A_DIN`` pins see the pack
-stage's data as release 3.1's did. The new registers (the write buffer
-behind its own gate, two count bits, four pointer bits, ``rd2``) add about
-0.05 mW. The floorplan changes the tree and the wires; release 3.1's
+stage's data as release 3.1's did. The new registers (``held``, ``rd2``,
+two count bits and four pointer bits) add about 0.02 mW. The floorplan changes the tree and the wires; release 3.1's
 21.03 mW with up to 0.5 mW for that gives about 21.0 to 21.6 mW, within
 23.36 mW. Under back-pressure each record is written and read once: at the
 maximum rate that is 22 million accesses a second at the datasheet's 118 pJ
@@ -1782,26 +1821,44 @@ integration notes give all three.
 Verification
 ~~~~~~~~~~~~
 
-- The held-records run: maximum hit rate with ``hit_ready`` low until
-  windows are lost, then high; the bench checks every record against the
-  model and prints ``FIGURE held_records N``. On release 3.1's RTL it gives
-  less than 1,024.
-- FIFO runs: a pause and drain at the maximum rate, the pointers' wrap at
-  1,024, a full FIFO that drains in the cycle a record arrives, a core reset
-  with a read in flight, ``STATUS`` and ``IDENT`` read at empty, partly full
-  and full.
-- The two exception assertions, each failed once by a planted fault: a
-  capture one cycle early, and a write let in between a read and its
-  capture.
+- The held-records run. The sign-off bench (the project's fixed testbench)
+  replays a case from the model: the maximum hit rate with ``hit_ready`` low
+  until windows are lost, then high until all is drained, with ``STATUS``
+  and ``IDENT`` read at empty, partly full and full. The bench checks every
+  record and register read against the model, and a monitor bound into it,
+  which sees only its ports, finds the first gap in the sequence of windows
+  at the port and prints ``FIGURE held_records N``. On release 3.1's RTL,
+  with release 3.1's expectations of the same stimulus, it gives less than
+  1,024.
+- A unit bench of the FIFO with a scoreboard: a pause and drain at the
+  maximum rate and with records three cycles apart, the pointers' wrap past
+  1,024, a full FIFO that drains in the cycle a record arrives, a waiting
+  record at a count of 1,023, a record arriving in each cycle position
+  relative to a read, ``hit_ready`` toggling every cycle, a core reset with
+  a read in flight, and a random run. The kit's SRAM model gives read data
+  at the read's own edge and never shows X, so an early capture would still
+  look right: the unit bench also runs with a model of the macro that holds
+  ``A_DOUT`` at X from the read's edge to the next edge and after any
+  operation in that cycle, so that both faults corrupt records.
+- The exception assertions, each failed once by a planted fault: a capture
+  one cycle early, and a write let in between a read and its capture.
+- A short-window drain case (``window_length`` 4) checks the drain rule.
 - A lockstep bench runs release 4.0 beside release 3.1: with ``hit_ready``
-  held 1 no port differs in any cycle; under back-pressure the records are
-  the same and in the same order up to release 3.1's first loss, and the
-  counters are the model's.
-- The locked bench's runs that expect release 3.1's register values or
-  FIFO depth (its back-pressure ``STATUS`` of ``0x09000010``, ``IDENT``
-  ``0x4C465801``) fail on release 4.0 by design. They still run on release
-  4.0 and are listed as pending with that reason; the sign-off list of
-  release 4.0 runs their release 4.0 counterparts in their place.
+  held 1 no port differs in any cycle, but for APB reads of ``IDENT`` and
+  ``STATUS``, which are compared field by field; under back-pressure the
+  records are the same and in the same order up to release 3.1's first
+  loss, and the counters are the model's.
+- Release 4.0 changes the arrival cycles of every case whose records pass
+  through the SRAM, the value of ``IDENT`` and the layout of ``STATUS``. The
+  fixed testbench therefore runs release 4.0 with the model's release 4.0
+  expectations of every case and with release 4.0's register values in its
+  register package (a new file beside the fixed one, which it replaces in
+  release 4.0's list). Its one check that expects release 3.1's FIFO depth
+  outright (``STATUS`` of ``0x09000010`` under back-pressure, in the
+  register test) cannot pass on release 4.0; the sign-off list of release
+  4.0 drops that run, and the twelve runs of release 3.1's list still run
+  on release 4.0 as written, under a configuration of their own, where the
+  ones that fail are listed as pending with their reasons.
 
 Goals
 ~~~~~
