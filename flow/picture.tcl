@@ -4,7 +4,11 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-foreach cell {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+set srams {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+if {[info exists ::env(SRAM_CELLS)] && $::env(SRAM_CELLS) ne ""} {
+  set srams $::env(SRAM_CELLS)
+}
+foreach cell $srams {
   read_lef $platform/lef/$cell.lef
 }
 read_def $::env(DEF_FILE)

@@ -256,6 +256,42 @@ def check_stack(design, sizes, values, banks, fifo):
     check_keepouts(design, sizes, values, list(banks.values()) + [fifo])
 
 
+def check_east_fifo(design, sizes, values, banks, fifo):
+    """Release 4.0: banks 0 to 3 bottom to top in one column west of the
+    1024x64 FIFO, which stands turned (W) against the east edge with its pins
+    facing west, and a logic column between them."""
+    boxes = {}
+    for bank, orientation in STACK_ORIENTATIONS.items():
+        name, component = banks[bank]
+        if component["orient"] != orientation:
+            fail(f"macro {name} is {component['orient']}, target {orientation}")
+        boxes[bank] = macro_box(component, sizes)
+    if len({round(box[0], 2) for box in boxes.values()}) != 1:
+        fail("banks: not in one column")
+    for lower, upper in ((0, 1), (1, 2), (2, 3)):
+        if not boxes[lower][3] < boxes[upper][1]:
+            fail(f"bank {lower} is not below bank {upper}")
+    left, bottom, right, top = design["core"]
+    name, component = fifo
+    if component["master"] != "RM_IHPSG13_1P_1024x64_c2_bm_bist":
+        fail(f"FIFO macro {name} is {component['master']}, target RM_IHPSG13_1P_1024x64_c2_bm_bist")
+    if component["orient"] != "W":
+        fail(f"macro {name} is {component['orient']}, target W (R90, pins west)")
+    fifo_box = macro_box(component, sizes)
+    if right - fifo_box[2] > 1.0:
+        fail(f"the FIFO ends at x {fifo_box[2]:.2f}, not against the core's east edge {right:.2f}")
+    halo = float(setting(values, "halo_pin_side") or 0) + float(setting(values, "halo_other_sides") or 0)
+    column = fifo_box[0] - boxes[0][2] - halo
+    if column < 100.0:
+        fail(f"logic column between stack and FIFO {column:.1f} um, at least 100 um wanted")
+    west = boxes[0][0] - left
+    if west > 0.01 and west - float(setting(values, "halo_other_sides") or 0) < 100.0:
+        fail(f"logic column west of the stack {west:.1f} um: the stack stands on the edge or 100 um away")
+    notes.append(f"macros: banks 0 to 3 in one column (N, FS, N, FS), {west:.1f} um from the west edge, "
+                 f"FIFO W on the east edge, logic column {column:.1f} um between them")
+    check_keepouts(design, sizes, values, list(banks.values()) + [fifo])
+
+
 def check_keepouts(design, sizes, values, macros):
     halo = min(float(setting(values, "halo_pin_side") or 0), float(setting(values, "halo_other_sides") or 0))
     left, bottom, right, top = design["core"]
@@ -273,6 +309,9 @@ def check_macros(design, sizes, values, release):
     banks, fifo = macros_of(design)
     if sorted(banks) != [0, 1, 2, 3] or fifo is None:
         fail(f"macros: found banks {sorted(banks)} and FIFO {fifo is not None}")
+        return
+    if release == "4.0":
+        check_east_fifo(design, sizes, values, banks, fifo)
         return
     if release != "1.0":
         check_stack(design, sizes, values, banks, fifo)
@@ -597,7 +636,8 @@ def read_sizes(values):
     if not root:
         sys.exit("check_floorplan.py: FLOW_HOME is not set")
     sizes = {}
-    for cell in ("RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"):
+    for cell in ("RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist",
+                 "RM_IHPSG13_1P_1024x64_c2_bm_bist"):
         path = f"{root}/platforms/ihp-sg13g2/lef/{cell}.lef"
         with open(path) as handle:
             match = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", handle.read())
@@ -652,7 +692,7 @@ def main():
     parser.add_argument("--settings", required=True, action="append", help="given again, it overrides")
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--chains")
-    parser.add_argument("--release", default="1.0", choices=("1.0", "2.0", "2.1", "3.0", "3.1"))
+    parser.add_argument("--release", default="1.0", choices=("1.0", "2.0", "2.1", "3.0", "3.1", "4.0"))
     parser.add_argument("--spare-list", help="releases 2.0 and later: write the spare cells and their places here")
     args = parser.parse_args()
 
@@ -668,7 +708,7 @@ def main():
     check_layers(design, values)
     check_chains(design, values, args.chains)
     report_utilization(design, sizes)
-    if args.release in ("2.0", "2.1", "3.0", "3.1"):
+    if args.release in ("2.0", "2.1", "3.0", "3.1", "4.0"):
         check_spares(design, sizes, values, read_spare_kinds(args.settings), args.spare_list, args.release)
 
     for note in notes:

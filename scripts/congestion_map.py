@@ -30,7 +30,7 @@ def read_def(path):
     height = int(die.group(4)) / scale
     macros = []
     for master, x, y, orient in re.findall(r"-\s+\S+\s+(RM_IHPSG13\S+)\s+\+\s+\w+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", text):
-        macros.append((master, int(x) / scale, int(y) / scale))
+        macros.append((master, int(x) / scale, int(y) / scale, orient))
     if not macros:
         sys.exit(f"congestion_map.py: {path}: no macros")
     return width, height, macros
@@ -82,7 +82,7 @@ def main():
     args = parser.parse_args()
 
     die_width, die_height, macros = read_def(args.def_file)
-    sizes = macro_sizes({master for master, x, y in macros})
+    sizes = macro_sizes({master for master, x, y, orient in macros})
     edges = read_report(args.report)
     width = int(die_width / MICRONS_PER_PIXEL) + 1
     height = int(die_height / MICRONS_PER_PIXEL) + 1
@@ -93,8 +93,10 @@ def main():
                 load[row * width + column] += tracks
 
     pixels = bytearray([24, 24, 24] * (width * height))
-    for master, x, y in macros:
+    for master, x, y, orient in macros:
         macro_width, macro_height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            macro_width, macro_height = macro_height, macro_width
         for row in range(int(y / MICRONS_PER_PIXEL), min(height, int((y + macro_height) / MICRONS_PER_PIXEL))):
             for column in range(int(x / MICRONS_PER_PIXEL), min(width, int((x + macro_width) / MICRONS_PER_PIXEL))):
                 index = (row * width + column) * 3
