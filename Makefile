@@ -22,6 +22,7 @@ include tools/lockstep30.mk
 include tools/lockstep31.mk tools/counters31.mk
 include tools/release31.mk
 include tools/power31.mk
+include tools/release40.mk
 
 SIGNOFF_CONFIG := signoff/lodos_fex.toml
 

@@ -20,9 +20,11 @@ SYNTH_PARAMETERS := $(if $(MAX_WINDOW),MAX_WINDOW=$(MAX_WINDOW))
 
 PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LIBS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+# the SRAM macros of the release (release 4.0 names its own)
+SRAM_CELLS_DEFAULT := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_CELLS ?= $(SRAM_CELLS_DEFAULT)
 SLOW_LIBS  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-              $(SRAM_LIBS)/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
-              $(SRAM_LIBS)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+              $(foreach cell,$(SRAM_CELLS),$(SRAM_LIBS)/$(cell)_slow_1p08V_125C.lib)
 
 SDC_FILES      := constraints/flow.sdc constraints/crossings.sdc
 # synthesis reads constraints/flow.sdc and crossings.sdc unless a release names its own
@@ -60,13 +62,13 @@ endef
 synth:
 	@mkdir -p $(SYNTH_DIR) $(REPORT_DIR) $(STAMPS)
 	@$(IF_CHANGED) $(STAMPS)/synth --file-list $(FILE_LIST) --input tools/synth.tcl \
-	  $(addprefix --input ,$(SDC_FILES) $(SYNTH_SDC_FILES)) --value "$(SYNTH_PARAMETERS) $(STALL_NETS)" --output $(SYNTH_DIR)/lodos_fex.v -- \
+	  $(addprefix --input ,$(SDC_FILES) $(SYNTH_SDC_FILES)) --value "$(SYNTH_PARAMETERS) $(STALL_NETS)$(if $(filter-out $(SRAM_CELLS_DEFAULT),$(SRAM_CELLS)), $(SRAM_CELLS))" --output $(SYNTH_DIR)/lodos_fex.v -- \
 	  $(FLOW_MAKE) synth-run
 	@$(PYTHON) scripts/unit_counts.py $(SYNTH_DIR)/lodos_fex.v $(SLOW_LIBS) -o $(REPORT_DIR)/units.txt > /dev/null
 
 .PHONY: synth-run
 synth-run:
-	$(call logged,env SYNTH_SDC_FILES="$(SYNTH_SDC_FILES)" STALL_NETS="$(STALL_NETS)" timeout 1800 gatesyn tools/synth.tcl $(SYNTH_DIR) $(FILE_LIST) $(SYNTH_PARAMETERS),$(SYNTH_DIR)/synth.log)
+	$(call logged,env SYNTH_SDC_FILES="$(SYNTH_SDC_FILES)" STALL_NETS="$(STALL_NETS)" SRAM_CELLS="$(SRAM_CELLS)" timeout 1800 gatesyn tools/synth.tcl $(SYNTH_DIR) $(FILE_LIST) $(SYNTH_PARAMETERS),$(SYNTH_DIR)/synth.log)
 
 FLOORPLAN_PARTS ?= flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
 floorplan: synth
@@ -117,10 +119,9 @@ eco: route
 	@cat $(REPORT_DIR)/eco.txt
 
 # GDS of the final DEF, merged in KLayout with the kit's cell and SRAM views
-GDS_FILES := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds \
-             $(PLATFORM)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+GDS_FILES := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach cell,$(SRAM_CELLS),$(PLATFORM)/gds/$(cell).gds)
 LEF_FILES  := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
-              $(PLATFORM)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+              $(foreach cell,$(SRAM_CELLS),$(PLATFORM)/lef/$(cell).lef)
 gds: eco
 	@$(IF_CHANGED) $(STAMPS)/gds --input $(LAYOUT_DIR)/final.def --input flow/stream_gds.py \
 	  --output $(LAYOUT_DIR)/final.gds -- \
@@ -314,9 +315,9 @@ worst-paths-table:
 PICTURE_STAGE ?= placed
 picture:
 	$(call logged,env QT_QPA_PLATFORM=offscreen DEF_FILE=$(LAYOUT_DIR)/$(PICTURE_STAGE).def \
-	  IMAGE_FILE=$(REPORT_DIR)/$(PICTURE_STAGE).png IMAGE_WIDTH=1600 timeout 600 openroad -exit flow/picture.tcl,$(LAYOUT_DIR)/picture.log)
+	  SRAM_CELLS="$(SRAM_CELLS)" IMAGE_FILE=$(REPORT_DIR)/$(PICTURE_STAGE).png IMAGE_WIDTH=1600 timeout 600 openroad -exit flow/picture.tcl,$(LAYOUT_DIR)/picture.log)
 	$(call logged,env QT_QPA_PLATFORM=offscreen DEF_FILE=$(LAYOUT_DIR)/$(PICTURE_STAGE).def \
-	  IMAGE_FILE=$(REPORT_DIR)/$(PICTURE_STAGE)_small.png IMAGE_WIDTH=480 timeout 600 openroad -exit flow/picture.tcl,$(LAYOUT_DIR)/picture_small.log)
+	  SRAM_CELLS="$(SRAM_CELLS)" IMAGE_FILE=$(REPORT_DIR)/$(PICTURE_STAGE)_small.png IMAGE_WIDTH=480 timeout 600 openroad -exit flow/picture.tcl,$(LAYOUT_DIR)/picture_small.log)
 
 empty :=
 space := $(empty) $(empty)

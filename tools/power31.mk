@@ -22,10 +22,10 @@ POWER_OUT    = $(POWER_PASS)/breakdown.rst
 POWER_HOLDS := none registers reads writes idle
 POWER_TYP   := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_SRAM  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-POWER_LIBS   = $(POWER_TYP) $(POWER_SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib \
-               $(POWER_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
-POWER_LEFS  := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
-               $(PLATFORM)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+POWER_SRAMS ?= RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+POWER_LIBS   = $(POWER_TYP) $(foreach cell,$(POWER_SRAMS),$(POWER_SRAM)/$(cell)_typ_1p20V_25C.lib)
+POWER_LEFS   = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+               $(foreach cell,$(POWER_SRAMS),$(PLATFORM)/lef/$(cell).lef)
 
 # $(1): SPEF or estimate; the rest of the environment comes from the caller
 define power_passes
@@ -61,7 +61,8 @@ POWER_CONFIG ?= signoff/lodos_fex_3.1_trial.toml
 POWER_RUN    ?= r31
 POWER_STAGE  ?= global_route
 power-trial: POWER_SO = $(BUILD)/signoff/trial-$(POWER_RUN)-$(POWER_STAGE)
-power-trial: POWER_SDC = $(abspath constraints/3.1/flow.sdc)
+POWER_TRIAL_SDC ?= constraints/3.1/flow.sdc
+power-trial: POWER_SDC = $(abspath $(POWER_TRIAL_SDC))
 power-trial: export DEF = $(abspath $(BUILD)/flow/$(POWER_RUN)/layout/$(POWER_STAGE).def)
 power-trial:
 	@test -f $(DEF) || { echo "power-trial FAIL: no $(DEF)"; exit 1; }

@@ -14,6 +14,9 @@ file mkdir $out_dir
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set macros {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+if {[info exists ::env(SRAM_CELLS)] && $::env(SRAM_CELLS) ne ""} {
+  set macros $::env(SRAM_CELLS)
+}
 
 set_thread_count 8
 
