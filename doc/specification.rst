@@ -1780,13 +1780,18 @@ and the window rate at 14.45 cycles.
 Assertions carried over and corrected
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``strobe_spacing`` of the sample packer checked strobes at least four
-  cycles apart with ``$past`` of the strobe. With ``scan_mode`` at 1 a core
-  reset shorter than a cycle clears the capture unit between two edges, and
-  the strobe that the capture unit then accepts early, correctly, made the
-  assertion fire. Release 4.0 states the property from state that the reset
-  clears, so that a reset starts the count afresh, and still fails on a
-  strobe fewer than four cycles after the previous one.
+- ``strobe_spacing`` checked in the sample packer that an accepted strobe
+  has no other within the three cycles before it, with ``$past`` of the
+  strobe. With ``scan_mode`` at 1 the core reset comes straight from the
+  pin, so a pulse that meets no ``clk`` edge, or only one in the cycle after
+  a strobe, clears the capture unit while the assertion's history still
+  holds the strobe from before the reset, and the first strobe after the
+  reset, accepted correctly, made it fire. Release 4.0 moves the assertion
+  into the capture unit and exempts the first strobe after a reset: that
+  strobe is the only one that can find ``sample_index`` at 0 and
+  ``slot_phase`` at 4, both reset values, with another strobe less than four
+  cycles back, so every other strobe stays checked, one accepted early by a
+  loosened ``slot_phase`` comparison among them. No register is added.
 - The reset table above says which resets clear the acknowledge
   synchronizer; an assertion bound into the bridge checks it.
 

@@ -119,4 +119,14 @@ module fex_capture (
     end
   end
 
+  // strobe spacing
+  // The four cycles count from the last core reset. With scan_mode at 1 a
+  // pulse that meets no edge, or only one, clears this unit while $past still
+  // holds the strobes from before it, so the first strobe after a reset is
+  // exempt. Only that strobe finds sample_index at 0 and slot_phase at 4,
+  // both reset values, with another strobe less than four cycles back.
+  strobe_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+    (sample_strobe && !(sample_index == 20'd0 && slot_phase == 3'd4))
+      |-> !($past(sample_strobe, 1) || $past(sample_strobe, 2) || $past(sample_strobe, 3)));
+
 endmodule

@@ -60,8 +60,4 @@ module fex_sample_packer (
     end
   end
 
-  // the capture unit spaces strobes at least four cycles apart
-  strobe_spacing: assert property (@(posedge clk) disable iff (!rst_n)
-    sample_strobe |-> !($past(sample_strobe, 1) || $past(sample_strobe, 2) || $past(sample_strobe, 3)));
-
 endmodule
