@@ -356,7 +356,7 @@ records per cycle the backlog falls by (1 - 3r) / 2 records per cycle. With
 cycles (16 us); with 4-sample windows on every channel, a record every four
 cycles, in about 8,200; and from one record in three cycles on the backlog
 does not fall until the hits slow down. Release 3.1 drains at two records
-in three cycles whatever arrives.
+in three cycles while no record arrives.
 
 Two registers change:
 

@@ -1610,8 +1610,8 @@ windows can arrive faster: at ``window_length`` 4 with every channel busy a
 record can come every four cycles, and a full FIFO then drains in about
 8,200 cycles; from one record in three cycles on, the backlog no longer
 falls while the hits go on. Release 3.1, with its one-cycle read, drains at
-two records in three cycles whatever arrives, since a write does not delay
-its reads. The output stage keeps two entries, which is enough for the
+two records in three cycles while no record arrives, and a write takes a
+read's cycle there too. The output stage keeps two entries, which is enough for the
 two-cycle schedule: a stage of one that is popped every cycle never blocks
 a read.
 

@@ -14,7 +14,6 @@ INDEX_HALF = 1 << (INDEX_BITS - 1)
 SAMPLE_MASK = 0xFFF
 RING_LIMIT = 258
 QUEUE_DEPTH = 16
-FIFO_DEPTH = 256
 OUTPUT_STAGE_DEPTH = 2
 BLANK_SAMPLES = 12
 PRE_TRIGGER = 8
@@ -38,7 +37,6 @@ REG_STROBE_ERRORS = 0x10
 REG_THRESHOLD = 0x40
 REG_DROPS = 0x80
 REG_DISCARDS = 0xC0
-IDENT_VALUE = 0x4C465801
 DEFAULT_THRESHOLD = 256
 DEFAULT_FRACTION = 4
 DEFAULT_ENABLE = 0xFFFF
@@ -46,6 +44,32 @@ DEFAULT_ENABLE = 0xFFFF
 
 class ModelError(Exception):
     pass
+
+
+class Release:
+    """What sets one release's output FIFO and register map apart."""
+
+    def __init__(self, fifo_depth, read_latency, ident, fifo_field, stage_field):
+        self.fifo_depth = fifo_depth
+        self.read_latency = read_latency
+        self.ident = ident
+        # STATUS fields as (lowest bit, width)
+        self.fifo_field = fifo_field
+        self.stage_field = stage_field
+
+    def status(self, queue, fifo, stage):
+        fifo_low, fifo_width = self.fifo_field
+        stage_low, stage_width = self.stage_field
+        if fifo >> fifo_width or stage >> stage_width:
+            raise ModelError("STATUS field overflow: FIFO %d, stage %d" % (fifo, stage))
+        return queue | (fifo << fifo_low) | (stage << stage_low)
+
+
+RELEASES = {
+    '3.1': Release(256, 1, 0x4C465801, (16, 9), (26, 2)),
+    '4.0': Release(1024, 2, 0x4C465802, (16, 11), (28, 2)),
+}
+DEFAULT_RELEASE = '3.1'
 
 
 def signed_index(value):
@@ -130,6 +154,7 @@ class Window:
         self.stage = 0
         self.discarded = False
         self.record = None
+        self.pack_cycle = None
         self.port_cycle = None
         self.pop_cycle = None
 
@@ -141,8 +166,9 @@ class Window:
 
 
 class FexModel:
-    def __init__(self, max_window=MAX_WINDOW):
+    def __init__(self, max_window=MAX_WINDOW, release=DEFAULT_RELEASE):
         self.max_window = max_window
+        self.release = RELEASES[release]
         self.cycle = 0
         self.epoch = 0
         self.banks = [[None] * 256 for _ in range(BANKS)]
@@ -155,6 +181,12 @@ class FexModel:
         self.counter_log = []
         self.lost_at_port = []
         self.trace = None
+        # The SRAM's output register and its last read are not reset, so the
+        # port checks hold across a core reset.
+        self.sram_out = None
+        self.sram_read_cycle = None
+        self.sram_last_read = None
+        self.sram_last_write = None
         self._reset_core()
         self.reset_left = 0
         self.quiet_until = -1
@@ -190,10 +222,14 @@ class FexModel:
         self.cur = None
         self.pipe = []
 
+        # FIFO: SRAM contents, the record waiting for the port, count and full flag
         self.fifo = collections.deque()
-        self.inflight = None
-        self.output = collections.deque()
+        self.held = None
+        self.fifo_count = 0
         self.fifo_full = False
+        # read flags, element k set for a read issued k + 1 cycles back
+        self.read_flags = [False] * self.release.read_latency
+        self.output = collections.deque()
 
         self.window_length = self.max_window
         self.fraction = DEFAULT_FRACTION
@@ -225,8 +261,13 @@ class FexModel:
     @property
     def idle(self):
         return (not self.queue and self.nxt is None and self.cur is None
-                and not self.pipe and not self.fifo and self.inflight is None
-                and not self.output and not self.events)
+                and not self.pipe and not self.fifo and self.held is None
+                and not any(self.read_flags) and not self.output and not self.events)
+
+    @property
+    def inflight(self):
+        """Whether a FIFO read is on its way to the output stage."""
+        return any(self.read_flags)
 
     def increments_now(self, addr):
         """Whether the counter at addr increments in the current cycle."""
@@ -285,14 +326,13 @@ class FexModel:
             raise ModelError("APB read of 0x%02x lands during core reset" % addr)
         word = addr & 0xFC
         if word == REG_IDENT:
-            return IDENT_VALUE, False
+            return self.release.ident, False
         if word == REG_CONFIG:
             return self.window_length | (self.fraction << 8), False
         if word == REG_ENABLE:
             return self.enable, False
         if word == REG_STATUS:
-            stage = len(self.output)
-            return len(self.queue) | (len(self.fifo) << 16) | (stage << 26), False
+            return self.release.status(len(self.queue), self.fifo_count, len(self.output)), False
         if word == REG_STROBE_ERRORS:
             return self.strobe_errors, False
         if REG_THRESHOLD <= word < REG_DROPS:
@@ -398,37 +438,9 @@ class FexModel:
                 self.nxt = self.queue.popleft()
 
         # output FIFO and output stage
-        output = self.output
-        stage_count = len(output)
-        pop = stage_count > 0 and ready
-        fifo_count = len(self.fifo)
-        inflight = self.inflight
-        bypass = packed is not None and fifo_count == 0 and inflight is None and stage_count < 2
-        write = packed is not None and not bypass
-        read = (not write) and fifo_count > 0 and stage_count + (inflight is not None) < 2
-        if pop:
-            popped = output.popleft()
-            popped.pop_cycle = cycle
-        if inflight is not None:
-            output.append(inflight)
-        if bypass:
-            output.append(packed)
-            self.stats['bypass'] += 1
-        if write:
-            self.stats['fifo_writes'] += 1
-            if fifo_count == 0 and inflight is not None:
-                self.stats['writes_behind_read'] += 1
-            if fifo_count >= FIFO_DEPTH:
-                raise ModelError("FIFO write while full at cycle %d" % cycle)
-            self.fifo.append(packed)
-        self.inflight = self.fifo.popleft() if read else None
-        self.fifo_full = len(self.fifo) == FIFO_DEPTH
-        if len(output) > OUTPUT_STAGE_DEPTH:
-            raise ModelError("output stage overflow at cycle %d" % cycle)
-        if output and output[0].port_cycle is None:
-            head = output[0]
-            head.port_cycle = cycle + 1
-            self.records.append(head)
+        fifo_count = self.fifo_count
+        stage_count = len(self.output)
+        self._output_fifo(packed, ready, cycle)
 
         # window queue offers in the bank write slot
         if slot < BANKS:
@@ -485,6 +497,74 @@ class FexModel:
                    "-" if read_bank is None else "%d:%02x" % (read_bank, read_addr),
                    queue_count, fifo_count, stage_count, stage_count > 0))
         self.cycle = cycle + 1
+
+    def _output_fifo(self, packed, ready, cycle):
+        """One cycle of the FIFO and output stage. packed is the record that
+        the pack stage offers in this cycle, if any."""
+        release = self.release
+        output = self.output
+        flags = self.read_flags
+        held = self.held
+        stage_count = len(output)
+        fifo_count = self.fifo_count
+        pop = stage_count > 0 and ready
+        record = packed is not None
+        arriving = flags[-1]
+        port_busy = any(flags[:-1])
+        bypass = record and fifo_count == 0 and not any(flags) and stage_count < 2
+        accept = record and not bypass
+        write = held is not None or (accept and not port_busy)
+        read = not write and not port_busy and fifo_count > 0 and stage_count + arriving < 2
+
+        if accept and held is not None:
+            raise ModelError("cycle %d: record accepted while another waits for the SRAM port" % cycle)
+        if (write or read) and self.sram_last_read is not None \
+                and cycle - self.sram_last_read < release.read_latency:
+            raise ModelError("cycle %d: SRAM operation before the read of cycle %d is captured"
+                             % (cycle, self.sram_last_read))
+        if write and self.sram_last_write == cycle - 1:
+            raise ModelError("cycle %d: SRAM writes in consecutive cycles" % cycle)
+
+        if pop:
+            popped = output.popleft()
+            popped.pop_cycle = cycle
+        if arriving:
+            if self.sram_read_cycle is None or cycle - self.sram_read_cycle != release.read_latency:
+                raise ModelError("cycle %d: capture from A_DOUT %s cycles after its read, not %d"
+                                 % (cycle, "no" if self.sram_read_cycle is None
+                                    else cycle - self.sram_read_cycle, release.read_latency))
+            output.append(self.sram_out)
+        if bypass:
+            output.append(packed)
+            self.stats['bypass'] += 1
+        if accept:
+            if fifo_count == 0 and any(flags):
+                self.stats['writes_behind_read'] += 1
+            if port_busy:
+                self.stats['port_waits'] += 1
+        if write:
+            self.sram_last_write = cycle
+            self.stats['fifo_writes'] += 1
+            if len(self.fifo) >= release.fifo_depth:
+                raise ModelError("FIFO write while full at cycle %d" % cycle)
+            self.fifo.append(held if held is not None else packed)
+        if read:
+            self.sram_out = self.fifo.popleft()
+            self.sram_read_cycle = cycle
+            self.sram_last_read = cycle
+        self.held = packed if accept and port_busy else None
+        self.fifo_count = fifo_count + accept - read
+        self.fifo_full = self.fifo_count == release.fifo_depth
+        self.read_flags = [read] + flags[:-1]
+        if self.fifo_count != len(self.fifo) + (self.held is not None):
+            raise ModelError("cycle %d: FIFO count %d for %d records" % (cycle, self.fifo_count,
+                             len(self.fifo) + (self.held is not None)))
+        if len(output) > OUTPUT_STAGE_DEPTH:
+            raise ModelError("output stage overflow at cycle %d" % cycle)
+        if output and output[0].port_cycle is None:
+            head = output[0]
+            head.port_cycle = cycle + 1
+            self.records.append(head)
 
     def _strobe(self):
         index = self.sample_index
@@ -643,8 +723,8 @@ class Result:
         self.exact = exact
 
 
-def simulate(stim, apb_delay=APB_DELAY, max_window=MAX_WINDOW, trace=None):
-    model = FexModel(max_window)
+def simulate(stim, apb_delay=APB_DELAY, max_window=MAX_WINDOW, trace=None, release=DEFAULT_RELEASE):
+    model = FexModel(max_window, release)
     model.trace = trace
     for addr, data in stim.config:
         model.apb_write(addr, data)
@@ -810,7 +890,151 @@ def _selftest():
     assert window.record == pack_record(5, 39, 128, 2800, False, 100)
     # four reads in at most six cycles, 10 advancing cycles, one to the port
     assert window.latency <= 5 + 10 + 1, window.latency
+    _selftest_fifo()
     print("fex_model selftest passed")
+
+
+class _FifoBench:
+    """Drives the output FIFO and output stage of a model alone, one record
+    per offer, so that a sequence can place records against its reads."""
+
+    def __init__(self, release):
+        self.model = FexModel(release=release)
+        self.sent = []
+        self.cycle = 0
+
+    def run(self, cycles, offers=(), ready=()):
+        for _ in range(cycles):
+            packed = None
+            if self.cycle in offers:
+                packed = Window(len(self.sent), len(self.sent) & 15, 0, 4, False, 0)
+                self.sent.append(packed)
+            self.model._output_fifo(packed, self.cycle in ready, self.cycle)
+            self.cycle += 1
+
+    def drain(self):
+        start = self.cycle
+        self.run(4 * len(self.sent) + 8, ready=range(start, start + 4 * len(self.sent) + 8))
+        assert self.model.records == self.sent, "records leave out of order"
+        assert not self.model.fifo and self.model.held is None and not self.model.output
+
+    def reads(self):
+        return self.model.sram_last_read
+
+
+def _expect_error(text, action):
+    try:
+        action()
+    except ModelError as error:
+        assert text in str(error), error
+        return
+    raise AssertionError("no model error for: %s" % text)
+
+
+def _selftest_fifo():
+    # With ready low, records 0 and 1 bypass into the output stage and
+    # record 2 is written. A pop in cycle 10 makes room, and the read of
+    # record 2 is issued in cycle 11 unless a record takes the port then.
+    def primed(release):
+        bench = _FifoBench(release)
+        bench.run(11, offers={0, 3, 6}, ready={10})
+        return bench
+
+    bench = primed('4.0')
+    bench.run(1)
+    assert bench.reads() == 11 and bench.model.read_flags == [True, False]
+    bench.run(3)
+    assert len(bench.model.output) == 2 and bench.model.fifo_count == 0
+    bench.drain()
+
+    # record in the cycle of the read: the write goes first, the read follows
+    bench = primed('4.0')
+    bench.run(2, offers={11})
+    assert bench.reads() == 12 and bench.model.fifo_count == 1
+    bench.drain()
+
+    # record one cycle after the read: it waits a cycle for the port, is
+    # counted, and is written in the next cycle while the read is captured
+    bench = primed('4.0')
+    bench.run(2, offers={12})
+    assert bench.model.held is bench.sent[3] and bench.model.fifo_count == 1
+    bench.run(1)
+    assert bench.model.held is None and list(bench.model.fifo) == [bench.sent[3]]
+    assert len(bench.model.output) == 2 and bench.model.stats['port_waits'] == 1
+    bench.drain()
+
+    # record two cycles after the read: no bypass past the data on A_DOUT
+    bench = primed('4.0')
+    bench.run(3, offers={13})
+    assert list(bench.model.fifo) == [bench.sent[3]] and bench.model.stats['bypass'] == 2
+    bench.drain()
+
+    # release 3.1 takes the record after the read straight into the SRAM
+    bench = primed('3.1')
+    bench.run(2, offers={12})
+    assert bench.model.held is None and list(bench.model.fifo) == [bench.sent[3]]
+    bench.drain()
+    assert bench.model.stats['port_waits'] == 0
+
+    # a backlog drains at one record in two cycles, in release 3.1 at two in three
+    for release in ('4.0', '3.1'):
+        bench = _FifoBench(release)
+        bench.run(60, offers=set(range(0, 60, 3)))
+        bench.drain()
+        cycles = [window.port_cycle for window in bench.sent[2:]]
+        steps = [b - a for a, b in zip(cycles, cycles[1:])]
+        if release == '4.0':
+            assert set(steps) == {2}, steps
+        else:
+            assert set(steps) == {1, 2} and all(a != b for a, b in zip(steps, steps[1:])), steps
+
+    # Full at 1,024 records with two in the stage. A pop lets a read out while
+    # the full flag still stops the extractor, the flag falls, and the next
+    # record arrives behind the read and waits a cycle for the port.
+    bench = _FifoBench('4.0')
+    bench.run(3 * 1026 + 3, offers=set(range(0, 3 * 1026, 3)))
+    model = bench.model
+    assert model.fifo_full and model.fifo_count == 1024 and len(model.output) == 2
+    assert model.apb_read(REG_STATUS) == (0x24000000, False)
+    assert model.apb_read(REG_IDENT) == (0x4C465802, False)
+    pop = bench.cycle
+    bench.run(1, ready={pop})
+    assert model.fifo_full
+    bench.run(1)
+    assert bench.reads() == pop + 1 and not model.fifo_full and model.fifo_count == 1023
+    bench.run(1, offers={pop + 2})
+    assert model.held is bench.sent[-1] and model.fifo_full and model.fifo_count == 1024
+    # the waiting record counts in STATUS, one record is left in the stage
+    assert model.apb_read(REG_STATUS) == (0x14000000, False)
+    bench.run(1)
+    assert len(model.fifo) == 1024 and model.held is None
+    bench.drain()
+    assert bench.model.apb_read(REG_STATUS) == (0, False)
+
+    # the model's checks, each met by a planted fault
+    bench = primed('4.0')
+    _expect_error("while another waits", lambda: bench.run(3, offers={12, 13}))
+
+    bench = primed('4.0')
+    bench.model.read_flags = [False]
+    _expect_error("capture from A_DOUT 1 cycles after its read, not 2", lambda: bench.run(3))
+
+    bench = _FifoBench('4.0')
+    bench.run(12, offers={0, 3, 6, 9}, ready={10})
+    assert bench.reads() == 11
+    bench.model.read_flags = [False, False]
+    _expect_error("SRAM operation before the read of cycle 11 is captured", lambda: bench.run(1))
+
+    bench = primed('4.0')
+    bench.run(1)
+    bench.model.output.append(bench.sent[0])
+    _expect_error("output stage overflow", lambda: bench.run(2))
+
+    bench = primed('4.0')
+    bench.run(1, offers={11})
+    bench.model.held = bench.sent[0]
+    bench.model.fifo_count += 1
+    _expect_error("SRAM writes in consecutive cycles", lambda: bench.run(1))
 
 
 def main(argv=None):
@@ -819,6 +1043,7 @@ def main(argv=None):
     parser.add_argument('-o', '--output', help='write the expected results here')
     parser.add_argument('--apb-delay', type=int, default=APB_DELAY)
     parser.add_argument('--max-window', type=int, default=MAX_WINDOW)
+    parser.add_argument('--release', choices=sorted(RELEASES), default=DEFAULT_RELEASE)
     parser.add_argument('--trace', help='write one line per cycle to this file')
     parser.add_argument('--selftest', action='store_true')
     args = parser.parse_args(argv)
@@ -832,7 +1057,8 @@ def main(argv=None):
         text = handle.read()
     trace = open(args.trace, 'w') if args.trace else None
     try:
-        result = simulate(parse_stimulus(text, args.stim), args.apb_delay, args.max_window, trace)
+        result = simulate(parse_stimulus(text, args.stim), args.apb_delay, args.max_window, trace,
+                          args.release)
     except ModelError as error:
         print("fex_model: %s" % error, file=sys.stderr)
         return 1
