@@ -273,7 +273,12 @@ read_constraints $::env(SDC_FILES)
 source [file join [file dirname [info script]] spares.tcl]
 
 # pins
+# Release 3.1's pins: the hit pins stand where release 3.1's FIFO stood, the
+# middle of the north edge, so the pin script runs with that column.
+set fifo_column_placed $fifo_column
+set fifo_column [snap [expr {($core_width - $fifo_width) / 2}] $site_width]
 source [file join [file dirname [info script]] pins.tcl]
+set fifo_column $fifo_column_placed
 
 # power grid
 source [file join [file dirname [info script]] pdn_4.0.tcl]

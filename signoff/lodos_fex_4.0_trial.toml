@@ -4,6 +4,10 @@
 include = ["signoff/lodos_fex_4.0.limits.toml", "signoff/lodos_fex_block.toml", "signoff/lodos_fex_2.0_power.toml"]
 design = "design_4.0.json"
 
+# the FIFO's macro of release 4.0, beside the block's macros
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
 [vars]
 run = "r40"
 stage = "global_route"
