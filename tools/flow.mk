@@ -181,13 +181,13 @@ views-run:
 # scale the kit's nominal rules. The clock-tree and broadcast reports read
 # that extraction too, so they run last.
 #
-# Three lanes run side by side, each release after the one it is built
-# from: 1.0 then 1.1, 2.0 then 2.1, 3.0 then 3.1. Each lane writes its own
+# Four lanes run side by side, each release after the one it is built
+# from: 1.0 then 1.1, 2.0 then 2.1, 3.0 then 3.1, and 4.0. Each lane writes its own
 # log under $(BUILD)/signoff-logs, printed when all are done. Every stage
 # runs at a fixed thread count, so the results do not depend on the lanes.
 SIGNOFF_OUT   := $(BUILD)/signoff/lodos_fex
 SIGNOFF_FLAGS ?=
-SIGNOFF_LANES := released-signoff:eco-signoff r2-signoff:r21-signoff r3-signoff:r31-signoff
+SIGNOFF_LANES := released-signoff:eco-signoff r2-signoff:r21-signoff r3-signoff:r31-signoff r40-signoff
 SIGNOFF_LOGS  := $(BUILD)/signoff-logs
 .PHONY: released-signoff
 signoff: eco-sources r21-sources
@@ -208,13 +208,14 @@ signoff: eco-sources r21-sources
 	grep -h -E "^SIGNOFF (PASS|FAIL|OPEN|ERROR)|^== .* FAILED" $(SIGNOFF_LOGS)/*.log; \
 	exit $$status
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 signoff-3.1
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 signoff-3.1 signoff-4.0
 signoff-1.0: released-signoff
 signoff-1.1: eco-signoff
 signoff-2.0: r2-signoff
 signoff-2.1: r21-signoff
 signoff-3.0: r3-signoff
 signoff-3.1: r31-signoff
+signoff-4.0: r40-signoff
 
 released-signoff: views
 	@status=0; \

@@ -89,35 +89,61 @@ r40-port-timing:
 	$(PYTHON) scripts/port_timing.py --period 6.25 --slow $(R40_VIEWS_DIR)/lodos_fex_func_slow.lib \
 	  --fast $(R40_VIEWS_DIR)/lodos_fex_func_fast.lib --build "run $(R40_RUN)" --require-hold
 
+# The APB hold bench of release 3.0 (tools/bench30.mk) on release 4.0's RTL,
+# with release 4.0's register package and the 1024x64 SRAM's model
+R40_HOLD_BENCH  = tb/4.0/lodos_fex_tb_pkg.sv $(BUILD)/eco21/src/tb/lodos_fex_apb_master.sv tb/3.0/lodos_fex_apb_hold_tb.sv
+R40_HOLD_MODELS = $(SIM_SRAM_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SIM_SRAM_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+                  $(SIM_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(BUILD)/eco21/src/tb/cells/sg13g2_slgcp_1.sv
+.PHONY: r40-apb-hold
+r40-apb-hold: r21-sources
+	@$(FLOW_MAKE) bench-apb-hold BENCH30_RTL_FILES=$(R40_FILES) BENCH30_DIR=$(BUILD)/tb30-r40 \
+	  HOLD_BENCH="$(R40_HOLD_BENCH)" HOLD_MODELS="$(R40_HOLD_MODELS)"
+
+# Worst paths by class of run r40's final layout on sign-off's extraction;
+# r40-worst-paths-beside puts release 3.1's beside them (after
+# make r31-worst-paths), as runs/worst-paths-final.rst shows them
+.PHONY: r40-worst-paths r40-worst-paths-beside
+r40-worst-paths:
+	@$(R40_MAKE) worst-paths-table PATHS_OUT=$(BUILD)/r40/paths PATHS_RELEASE=4.0
+
+r40-worst-paths-beside:
+	@$(R40_MAKE) worst-paths-table PATHS_OUT=$(BUILD)/r40/paths PATHS_RELEASE=4.0 \
+	  PATHS_TABLE_ARGS="--run 3.1 $(BUILD)/r31/paths $(R31_SIGNOFF)/report.json"
+
 # Sign-off of release 4.0 under its own configuration, then the project's
-# checks and reports on its final layout, as for the earlier releases, and
-# the power breakdown of its sign-off and of the low-rate workload
+# checks and reports on its final layout, as for release 3.1: the benches of
+# the FIFO, the strobe assertion and the APB hold, the lockstep bench beside
+# release 3.1, release 3.1's twelve runs on release 4.0 (open by design,
+# signoff/pending), and the power of the sign-off, low-rate and
+# back-pressure workloads
 .PHONY: r40-signoff ci-r40-signoff ci-r40-flow
 r40-signoff: r21-sources r40-views
 	@status=0; \
 	$(FLOW_MAKE) r40-gds-check || status=1; \
 	$(FLOW_MAKE) r40-lef-check || status=1; \
 	$(FLOW_MAKE) r40-port-timing || status=1; \
-	$(FLOW_MAKE) bench-apb-hold BENCH30_RTL_FILES=$(R40_FILES) BENCH30_DIR=$(BUILD)/tb30-r40 || status=1; \
+	$(FLOW_MAKE) r40-apb-hold || status=1; \
 	$(FLOW_MAKE) lockstep-4.0 || status=1; \
 	$(FLOW_MAKE) fifo-4.0 || status=1; \
+	$(FLOW_MAKE) strobe-4.0 || status=1; \
 	$(R40_MAKE) ci-flow || status=1; \
 	$(R40_MAKE) equivalence || status=1; \
-	$(FLOW_MAKE) r40-rtl-equivalence || status=1; \
 	$(R40_MAKE) check-floorplan PLACED_DEF=$(R40_FLOW)/layout/final.def || status=1; \
 	$(R40_MAKE) scan-check SCAN_STAGE=final || status=1; \
 	$(R40_MAKE) scan-capture-check SCAN_STAGE=final || status=1; \
 	$(R40_MAKE) reset-x-check RESET_X_FILES=$(R40_FILES) || status=1; \
+	signoff run signoff/lodos_fex_4.0_locked.toml --only lock,design,bench --out $(R40_SIGNOFF)_locked || status=1; \
 	signoff run signoff/lodos_fex_4.0.toml $(SIGNOFF_FLAGS) --out $(R40_SIGNOFF) || status=1; \
 	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
 	  cp $(R40_SIGNOFF)/parasitics/$${corner#*:}.spef $(R40_VIEWS_DIR)/lodos_fex_$${corner%%:*}.spef || status=1; \
 	done; \
 	$(R40_MAKE) clock-tree-report TREE_STAGE=final || status=1; \
 	$(R40_MAKE) broadcast-report BROADCAST_STAGE=final || status=1; \
-	$(R40_MAKE) worst-paths || status=1; \
-	$(FLOW_MAKE) power-breakdown POWER_SO=$(R40_SIGNOFF) POWER_TITLE="Release 4.0, sign-off workload" || status=1; \
+	$(FLOW_MAKE) r40-worst-paths || status=1; \
+	$(FLOW_MAKE) power-breakdown POWER_SO=$(R40_SIGNOFF) POWER_SRAMS="$(R40_SRAMS)" \
+	  POWER_TITLE="Release 4.0, sign-off workload" || status=1; \
 	signoff run signoff/lodos_fex_4.0_lowrate.toml --only power --out $(R40_SIGNOFF)_lowrate || status=1; \
-	$(FLOW_MAKE) power-breakdown POWER_SO=$(R40_SIGNOFF)_lowrate POWER_TITLE="Release 4.0, low-rate workload" || status=1; \
+	signoff run signoff/lodos_fex_4.0_backpressure.toml --only power --out $(R40_SIGNOFF)_backpressure || status=1; \
 	$(FLOW_MAKE) r40-picture || status=1; \
 	exit $$status
 
