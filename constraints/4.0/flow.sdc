@@ -42,8 +42,14 @@ set_input_delay {*}$core -max 2.5 [get_ports ts_sync]
 set_input_delay {*}$core -min -0.20 [get_ports ts_sync]
 
 # hit port
+# hit_ready's hold at the chip counts from the latest register clock among
+# its loads (the stage count and hit_valid), and release 4.0's tree spreads
+# its insertion by 0.94 ns at the slow corner: with a minimum of 0 its margin
+# in the port table was -0.05 ns there. A minimum of -0.15 ns lets the hold
+# repair pad those short paths; the setup path into the head's clock gates
+# is another branch (specification, Release 4.0 output FIFO).
 set_input_delay {*}$core -max 3.6 [get_ports hit_ready]
-set_input_delay {*}$core -min 0.0 [get_ports hit_ready]
+set_input_delay {*}$core -min -0.15 [get_ports hit_ready]
 set_output_delay {*}$core -max 3.6 [get_ports {hit_data[*] hit_valid}]
 set_output_delay {*}$core -min 0.0 [get_ports {hit_data[*] hit_valid}]
 
