@@ -20,7 +20,7 @@ include tools/release30.mk
 include tools/bench30.mk
 include tools/lockstep30.mk
 include tools/lockstep31.mk tools/counters31.mk
-include tools/strobe40.mk tools/fifo40.mk tools/lockstep40.mk
+include tools/strobe40.mk tools/fifo40.mk tools/lockstep40.mk tools/reset_checks.mk tools/mutant13.mk
 include tools/release31.mk
 include tools/power31.mk
 include tools/release40.mk

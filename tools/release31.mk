@@ -118,6 +118,7 @@ r31-signoff: r21-sources r31-views
 	$(R31_MAKE) clock-tree-report TREE_STAGE=final || status=1; \
 	$(R31_MAKE) broadcast-report BROADCAST_STAGE=final || status=1; \
 	$(R31_MAKE) worst-paths || status=1; \
+	$(FLOW_MAKE) r31-worst-paths || status=1; \
 	$(FLOW_MAKE) power-breakdown POWER_SO=$(R31_SIGNOFF) POWER_TITLE="Release 3.1, sign-off workload" || status=1; \
 	signoff run signoff/lodos_fex_3.1_lowrate.toml --only power --out $(R31_SIGNOFF)_lowrate || status=1; \
 	$(FLOW_MAKE) power-breakdown POWER_SO=$(R31_SIGNOFF)_lowrate POWER_TITLE="Release 3.1, low-rate workload" || status=1; \

@@ -1,32 +1,63 @@
 # Testbench runs in Verilator (make bench, make bench-one TEST=name) and in
-# Poppy (make bench-poppy). Logs go to build/tb/logs and build/tb/poppy.
+# Poppy (make bench-poppy). Logs go to build/tb/RELEASE/logs and
+# build/tb/RELEASE/poppy.
 #
-# make bench runs the newest release, 3.1: its RTL with release 2.1's
-# testbench (the bench with the patches of releases 1.1 and 2.1, which make
-# r21-sources writes) and release 2.1's list, at 6.25 ns. The long benches
-# below run the same sources unless their own variables name others.
+# make bench runs the newest release, 4.0: its RTL with its sign-off bench
+# (release 2.1's testbench, which make r21-sources writes, with release
+# 4.0's register package and the top lodos_fex_tb40 that adds the
+# held-records monitor) and the twelve runs of its sign-off list in
+# design_4.0.json, each with its cases (tests/cases40, the held-records case
+# tests/held40 for backpressure), at 6.25 ns. make bench SIM_RELEASE=3.1
+# runs release 3.1's RTL with release 2.1's bench and list, as before.
+#
+# The long benches below (stale, saturation, jitter) run release 3.1's RTL
+# with the locked bench unless their own variables name others: their cases
+# are the locked ones, which expect release 3.1's FIFO.
 
 BUILD ?= build
 
-SIM_RELEASE   ?= 3.1
-SIM_FILE_LIST ?= rtl/3.1/files.f
+SIM_RELEASE   ?= 4.0
 SIM_TB_DIR    ?= $(BUILD)/eco21/src/tb
-SIM_DIR       := $(BUILD)/tb
-SIM_RUNS      ?= workload latency backpressure duty cross0 core_reset+scan_reset+scan_short_reset config+counters \
-                 random sync regs+clear_burst apb_start+apb_reset+apb_reset_taken apb_core_reset
-# apb_start needs random start values; the sign-off command adds the seed
-SIM_RANDOM_START := +verilator+rand+reset+2 +verilator+seed+1
-SIM_PERIOD_NS ?= 6.25
-SIM_SEED      ?= 1
-SIM_ARGS      ?=
+SIM_DIR       := $(BUILD)/tb/$(SIM_RELEASE)
 SIM_SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_MODELS     = $(SIM_SRAM_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
                  $(SIM_SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                  $(SIM_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                  tb/cells/sg13g2_slgcp_1.sv
 SIM_BENCH     := tb/lodos_fex_tb_pkg.sv tb/lodos_fex_apb_master.sv tb/lodos_fex_tb.sv
+ifeq ($(SIM_RELEASE),4.0)
+SIM_FILE_LIST ?= rtl/4.0/files.f
+SIM_TOP       := lodos_fex_tb40
+MAIN_BENCH    := tb/4.0/lodos_fex_tb_pkg.sv $(SIM_TB_DIR)/lodos_fex_apb_master.sv $(SIM_TB_DIR)/lodos_fex_tb.sv \
+                 tb/4.0/held_records_monitor.sv tb/4.0/lodos_fex_tb40.sv
+MAIN_MODELS    = $(SIM_MODELS) $(SIM_SRAM_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+SIM_RUNS      ?= workload latency backpressure duty cross0 core_reset+scan_reset+scan_short_reset config+counters \
+                 random sync clear_burst apb_start+apb_reset+apb_reset_taken apb_core_reset
+# the cases of each run, as design_4.0.json gives them
+SIM_CASE_ARGS         := +cases=tests/cases40
+SIM_BACKPRESSURE_ARGS := +cases=tests/held40 +held_records
+SIM_NO_CASE_RUNS      := clear_burst apb_core_reset
+else ifeq ($(SIM_RELEASE),3.1)
+SIM_FILE_LIST ?= rtl/3.1/files.f
+SIM_TOP       := lodos_fex_tb
 MAIN_BENCH    := $(addprefix $(SIM_TB_DIR)/,lodos_fex_tb_pkg.sv lodos_fex_apb_master.sv lodos_fex_tb.sv)
-SIM_BINARY    := $(SIM_DIR)/verilator/Vlodos_fex_tb
+MAIN_MODELS    = $(SIM_MODELS)
+SIM_RUNS      ?= workload latency backpressure duty cross0 core_reset+scan_reset+scan_short_reset config+counters \
+                 random sync regs+clear_burst apb_start+apb_reset+apb_reset_taken apb_core_reset
+SIM_CASE_ARGS         :=
+SIM_BACKPRESSURE_ARGS :=
+SIM_NO_CASE_RUNS      :=
+else
+$(error SIM_RELEASE must be 4.0 or 3.1, not '$(SIM_RELEASE)')
+endif
+# the long benches' RTL
+LONG_FILE_LIST ?= rtl/3.1/files.f
+# apb_start needs random start values; the sign-off command adds the seed
+SIM_RANDOM_START := +verilator+rand+reset+2 +verilator+seed+1
+SIM_PERIOD_NS ?= 6.25
+SIM_SEED      ?= 1
+SIM_ARGS      ?=
+SIM_BINARY    := $(SIM_DIR)/verilator/Vbench
 SIM_SOURCES   := $(SIM_DIR)/sources.f
 
 # A run passes when it exits 0, prints no error of the simulator, and its
@@ -43,7 +74,9 @@ for run in $(1); do \
   log=$(3)/$$run.log; \
   start=$$(date +%s%N); \
   case $$run in apb_start*) random="$(SIM_RANDOM_START)";; *) random="";; esac; \
-  $(2) +test=$$run $$random +seed=$(SIM_SEED) $(SIM_ARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; rc=$$?; \
+  case " $(SIM_NO_CASE_RUNS) " in *" $$run "*) cases="";; *) cases="$(SIM_CASE_ARGS)";; esac; \
+  case $$run in backpressure) cases="$(or $(SIM_BACKPRESSURE_ARGS),$$cases)";; esac; \
+  $(2) +test=$$run $$random $$cases +seed=$(SIM_SEED) $(SIM_ARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; rc=$$?; \
   ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
   if $(call sim_judge,$$log); then verdict=PASS; passed=$$((passed + 1)); \
   else verdict=FAIL; failed=$$((failed + 1)); fi; \
@@ -63,7 +96,7 @@ sim-sources: r21-sources
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
 	@mkdir -p $(SIM_DIR)
 	@{ echo -DFUNCTIONAL; \
-	   for file in $(SIM_MODELS); do echo $$file; done; \
+	   for file in $(MAIN_MODELS); do echo $$file; done; \
 	   echo -f $(SIM_FILE_LIST); \
 	   for file in $(MAIN_BENCH); do echo $$file; done; } > $(SIM_SOURCES).new
 	@cmp -s $(SIM_SOURCES).new $(SIM_SOURCES) && rm $(SIM_SOURCES).new || mv $(SIM_SOURCES).new $(SIM_SOURCES)
@@ -76,7 +109,7 @@ $(SIM_BINARY): $(SIM_SOURCES) $(shell cat $(SIM_FILE_LIST) 2> /dev/null) $(MAIN_
 	@mkdir -p $(SIM_DIR)/verilator
 	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --output-split 20000 -MAKEFLAGS OPT_FAST=-O1 \
-	  --top-module lodos_fex_tb -Mdir $(SIM_DIR)/verilator -o Vlodos_fex_tb \
+	  --top-module $(SIM_TOP) -Mdir $(SIM_DIR)/verilator -o Vbench \
 	  -f $(SIM_SOURCES) > $(SIM_DIR)/verilator.log 2>&1 \
 	  || { tail -n 30 $(SIM_DIR)/verilator.log; exit 1; }
 
@@ -96,7 +129,7 @@ bench-one: sim-sources
 bench-one-run: $(SIM_BINARY)
 	$(call sim_runs,$(TEST),$(SIM_BINARY),$(SIM_DIR)/logs)
 
-POPPY_FLAGS := --top lodos_fex_tb --seed $(SIM_SEED) --timescale 1ns/1ps --threads 1 --build-threads 4 \
+POPPY_FLAGS := --top $(SIM_TOP) --seed $(SIM_SEED) --timescale 1ns/1ps --threads 1 --build-threads 4 \
                --cache $(SIM_DIR)/poppy-cache
 
 bench-poppy: sim-sources
@@ -107,7 +140,7 @@ bench-poppy: sim-sources
 # can name the file list of another copy of the RTL, with paths from the top
 # folder of the repository.
 STALE_DIR       := $(BUILD)/tb_stale
-STALE_RTL_FILES ?= $(SIM_FILE_LIST)
+STALE_RTL_FILES ?= $(LONG_FILE_LIST)
 STALE_BENCH     := tb/lodos_fex_tb_pkg.sv tb/lodos_fex_apb_master.sv tb/lodos_fex_stale_tb.sv
 STALE_BINARY    := $(STALE_DIR)/verilator/Vlodos_fex_stale_tb
 STALE_SOURCES   := $(STALE_DIR)/sources.f
@@ -144,7 +177,7 @@ bench-stale: $(STALE_BINARY)
 # bench. SATURATION_RTL_FILES works like STALE_RTL_FILES. The watchdog is
 # raised to fit the run.
 SATURATION_DIR       := $(BUILD)/saturation
-SATURATION_RTL_FILES ?= $(SIM_FILE_LIST)
+SATURATION_RTL_FILES ?= $(LONG_FILE_LIST)
 SATURATION_BINARY    := $(SATURATION_DIR)/verilator/Vlodos_fex_tb
 SATURATION_SOURCES   := $(SATURATION_DIR)/sources.f
 SATURATION_TIMEOUT   ?= 900
@@ -183,7 +216,7 @@ bench-saturation: $(SATURATION_BINARY)
 # after a failing one. JITTER_RTL_FILES works like STALE_RTL_FILES and must
 # list a fex_sync.sv, which the model replaces.
 JITTER_DIR          := $(BUILD)/tb_jitter
-JITTER_RTL_FILES    ?= $(SIM_FILE_LIST)
+JITTER_RTL_FILES    ?= $(LONG_FILE_LIST)
 JITTER_MODEL        := tb/models/fex_sync_jitter.sv
 JITTER_RUNS         ?= apb_core_reset apb_reset
 JITTER_SEEDS        ?= 1 2 3 4 5 6 7 8 9 10
