@@ -8,9 +8,9 @@ NETCHECK_FLOW   := $(BUILD)/flow/$(FLOW_RUN)
 NETCHECK_DIR    := $(BUILD)/netcheck/$(FLOW_RUN)
 NETCHECK_CELLS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 NETCHECK_SRAMS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+# the models of the release's SRAMs (SRAM_CELLS, tools/flow.mk)
 NETCHECK_MODELS  = $(NETCHECK_CELLS)/sg13g2_udp.v $(NETCHECK_CELLS)/sg13g2_stdcell.v \
-                   $(NETCHECK_SRAMS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
-                   $(NETCHECK_SRAMS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                   $(foreach cell,$(SRAM_CELLS),$(NETCHECK_SRAMS)/$(cell).v) \
                    $(NETCHECK_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 NETCHECK_SIM    := poppy sim --timescale 1ns/1ps --seed 1 --threads 1 --build-threads 4 \
                    --cache $(NETCHECK_DIR)/poppy-cache -DFUNCTIONAL
