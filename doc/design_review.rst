@@ -957,3 +957,40 @@ release 3.1's with ``hit_ready`` held 1 or toggling. It found these faults.
      - low
      - Wording corrected in the specification and interface.
      - Documents
+
+Rows F1 to F5 and F7 to F11 are closed by release 4.0 as built (run r40,
+release run 13). The FIFO stands turned against the east edge with its
+own macro grid; of the three trials that turned it, the stack against the
+west edge overflowed 33 gcell edges, a 40 um strip west of the stack
+still crowded the channel, and the stack in the middle of the space routed
+with 382 tracks over the adjusted capacity and none over the real one
+(F1, ``runs/fifo-4.0.rst``). The area table counts the final layout's
+cells, which fill 83.2% of the free rows (86.3% of the core with the macros) by the floorplan check (F2). The FIFO unit bench drains
+a full FIFO at one record in three, in 14.45 and in four cycles, and the
+drains follow (1 - 3r) / 2 within a few cycles (F3). The assertions
+``port_idle_after_read`` and ``no_consecutive_writes`` run in every
+sign-off run (F4). Release 4.0's list runs release 3.1's twelve runs on
+the model's release 4.0 cases with a package of release 4.0's values, and
+release 3.1's list runs on release 4.0 under its own configuration with
+the nine failures as pending rows (F5). The unit bench's model of the
+macro holds ``A_DOUT`` at X until the capture edge and catches a capture
+one cycle early; the held-records run prints ``FIGURE held_records
+1026``; the lockstep bench compares ``IDENT`` and ``STATUS`` by field;
+the cases were added (F7). The monitor stands beside the fixed testbench
+under its own top rather than in a bound module, because the sign-off's
+design check counts any ``bind`` as a reach into the design. 1,026
+records are held, as F8 corrected. The write buffer is the flag ``held``
+and ``held_record_stable`` holds in every run (F9). The functional view
+SDC carries the multicycle path, and the integration notes' section
+Release 4.0 states the drain rule and the ``IDENT`` rule (F10). The
+documents carry F11.
+
+F6 is closed by the worst paths by class of the final layout
+(``runs/worst-paths-final.rst``), all on sign-off's extraction at the slow
+corner: the FIFO's read capture under the multicycle exception keeps
++4.087 ns (the plan gave about 4.6 ns), its macro inputs +1.229 ns
+(``fifo_count`` to ``A_WEN``), the full flag into its copies +2.058 ns,
+the output stage +0.765 ns, the stall +0.759 ns and ``hit_ready`` into the
+head gates +0.365 ns; the block's worst path, +0.226 ns, is a
+discriminator path that the FIFO does not touch. Every class keeps
+positive hold at both corners.

@@ -931,22 +931,22 @@ below takes release 2.0's slack from its sign-off extraction and adds the
 spare cells' delays from Liberty at about 45 fF and 0.1 ns of input slew,
 and wire of 0.17 fF and 2.1 ohm a micron (up to 190 um, about 7 ps of RC).
 
-===============================  ===============  ===============  =========================
-path                             2.0 setup, ns    2.0 hold, ns     2.1 estimate, ns
-                                 slow / fast      slow / fast      setup, hold (slow / fast)
-===============================  ===============  ===============  =========================
-``apb_penable`` to the access    +9.14 / +10.14   +0.41 / +0.13    +8.5 / +9.8,
-decision                                                           +0.8 / +0.3
-next state of ``req``            +9.10 / +10.13   +0.75 / +0.27    +8.7 / +9.9,
-                                                                   +1.1 / +0.4
-``req`` to the access decision   no path          no path          about +17, over +0.5
-``ack_sync`` to ``req``          through old      through old      about +18, over +0.5
-                                 logic            logic
+===============================  ================  ================  =========================
+path                             2.0 setup, ns     2.0 hold, ns      2.1 estimate, ns
+                                 slow / fast       slow / fast       setup, hold (slow / fast)
+===============================  ================  ================  =========================
+``apb_penable`` to the access    +9.14 / +10.14    +0.41 / +0.13     +8.5 / +9.8,
+decision                                                             +0.8 / +0.3
+next state of ``req``            +9.10 / +10.13    +0.75 / +0.27     +8.7 / +9.9,
+                                                                     +1.1 / +0.4
+``req`` to the access decision   no path           no path           about +17, over +0.5
+``ack_sync`` to ``req``          through old       through old       about +18, over +0.5
+                                 logic             logic
 ``req`` and ``request`` to the   through ``take``  through ``take``  about +17, over +0.5
 registers' clock gate
-reset of ``req`` (recovery,      +5.74 / +6.58    +0.95 / +0.34    within 0.05 of 2.0
+reset of ``req`` (recovery,      +5.74 / +6.58     +0.95 / +0.34     within 0.05 of 2.0
 removal)
-===============================  ===============  ===============  =========================
+===============================  ================  ================  =========================
 
 ``apb_penable`` gains 0.62 ns at the slow corner and 0.30 ns at the fast
 one, well inside its 9 ns budget, and its setup time in the Liberty views
@@ -1629,13 +1629,13 @@ Register map
 most 256) and the output stage's in [27:26]; 1,024 needs eleven bits and
 would reach bit 26. Release 4.0's ``STATUS`` is:
 
-======  ==================================================================
-bits    field
-======  ==================================================================
-[4:0]   window queue entries (as before)
-[26:16] FIFO records, 0 to 1,024, counting a record that waits for the port
-[29:28] output stage records, 0 to 2
-======  ==================================================================
+=======  ==================================================================
+bits     field
+=======  ==================================================================
+[4:0]    window queue entries (as before)
+[26:16]  FIFO records, 0 to 1,024, counting a record that waits for the port
+[29:28]  output stage records, 0 to 2
+=======  ==================================================================
 
 All other bits read 0. A record being read counts in neither field for the
 two cycles from its read to its capture. ``IDENT`` reads ``0x4C465802`` in release 4.0 and
@@ -1726,6 +1726,15 @@ the middle of the space west of it, so that logic stands on both sides of
 the stack as in release 3.1, and then with the unrotated FIFO in the
 north-east corner and its pins up to the output band. Each trial is
 recorded with its figures and what decided the next step.
+
+As built, release 4.0 uses the second arrangement, ``east_fifo_mid``: the
+FIFO as above and the bank stack in the middle of the space west of it,
+with a logic column of about 250 um on each side. ``east_fifo`` overflowed
+33 gcell edges at global route beside the stack and at the channel's one
+open mouth, a 40 um strip west of the stack did not relieve the channel,
+and the middle stack routed with no edge over its real capacity and met
+timing (the run record *Release 4.0 floorplan trials*). The standard cells
+of the final layout fill 83.2% of the free rows.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -66,6 +66,12 @@ r31-routed      36           sign-off            +0.124  0       +0.063  0      
 r31-record      36           sign-off, record    +0.124  0       +0.063  0         0      37,867  ``power-3.1.rst``
 release-11      36           sign-off, 5 of 6    +0.124  0       +0.063  0         0      37,867  ``release-3.1.rst``
 release-12      36           sign-off, PASS x6   +0.124  0       +0.063  0         0      37,867  ``release-3.1.rst``
+east_fifo       36           global route        -0.049  n/a     +0.073  33 edges  n/a    n/a     ``fifo-4.0.rst``
+east_fifo_gap   36           global route        0.000   0       +0.101  0         n/a    n/a     ``fifo-4.0.rst``
+east_fifo_mid   36           global route        0.000   0       +0.035  0         n/a    n/a     ``fifo-4.0.rst``
+r40-first       36           sign-off checks     +0.219  0       +0.082  0         0      n/a     ``release-4.0.rst``
+release-13      36           sign-off, 6 of 7    +0.227  0       +0.084  0         0      37,419  ``release-4.0.rst``
+so40-record     36           sign-off, record    +0.227  0       +0.084  0         0      37,419  ``release-4.0.rst``
 ==============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
 
 WNS and TNS are in ns. Placement rows use ideal clocks and placement
@@ -169,3 +175,17 @@ limit beside release run 11 and a CI dry run, and passed on the same build
 alone (``release-3.1.rst``). The release-12 row gives release 3.1's
 figures.
 
+The runs east_fifo, east_fifo_gap and east_fifo_mid are release 4.0's
+floorplan trials to global route (run folders ``r40-STYLE``), with the
+flow's figures after its repair; east_fifo_mid became release 4.0's
+floorplan. Run r40-first is the first routed layout of run r40, signed off
+with every check and no release bars before ``hit_ready`` took its minimum
+input delay: its drc ran the kit's extra rules clean, and its port table
+read -0.05 ns of hold margin at ``hit_ready``. Run r40 was then built
+again with that delay, and its GDS is the one that ``eco/4.0_gds.sha256``
+records. Release run 13 (commit b93565d) built and signed off all seven
+releases under the release bars; six passed and release 4.0 failed only
+its record check, since no run had yet recorded its figures. Run
+so40-record is release 4.0's sign-off with ``--record`` on the same
+checkout and build, without the release bars and so with the kit's extra
+DRC rules.

@@ -1,0 +1,180 @@
+Release 4.0: release runs 13 and 14
+===================================
+
+Release 4.0 is release 3.1 with a 1,024-record output FIFO in one
+``RM_IHPSG13_1P_1024x64_c2_bm_bist``, laid out in release 3.1's outline and
+pins at 160 MHz (specification, section Release 4.0 output FIFO). Its
+floorplan trials are in ``fifo-4.0.rst``, its worst paths by class beside
+release 3.1's in ``worst-paths-final.rst``, and the survivors of its
+mutation run in ``mutants-4.0.rst``.
+
+Release run 13
+--------------
+
+Release run 13 ran ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit b93565d with ``build/`` empty and nothing else on the
+machine, from 13:34 to 14:36, 62 minutes. It ran four lanes side by side:
+release 1.0 then the release 1.1 ECO, release 2.0 then the release 2.1 ECO,
+release 3.0 then release 3.1, and release 4.0. The sign-off lines::
+
+    SIGNOFF PASS lodos_fex: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS lodos_fex_eco: 33 passed; not applicable: levels
+    SIGNOFF PASS lodos_fex_2.0: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS lodos_fex_2.1: 33 passed; not applicable: levels
+    SIGNOFF PASS lodos_fex_3.0: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS lodos_fex_3.1: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF FAIL lodos_fex_4.0 (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
+
+Release 4.0 failed one check, ``record``: ``runs/signoff.csv`` had no row
+for ``lodos_fex_4.0``, since no run had yet recorded release 4.0's figures
+(the sign-off records them only in a run outside the release bars). Every
+other check of release 4.0 passed, and so did every project check of the
+seven releases but that one, so ``make signoff`` ended with exit 2. All
+seven GDS matched their records. The run then recorded the figures (below),
+and release run 14 repeats the whole.
+
+Release 3.0's lockstep bench, whose wrap run reached its former limit of
+240 s in release run 12, passed all seven runs here with the limit of
+600 s; its wrap run took 130 s under this run's load, release 3.1's
+112 s and release 4.0's 179 s.
+
+The four lanes ran their layout steps at eight threads each on the
+machine's 15 cores, so the load stood between 20 and 35 for most of the
+run; every stage runs at a fixed thread count, so the results do not
+depend on it.
+
+Release 4.0's project checks in release run 13::
+
+    r40: release 4.0 GDS matches its record
+    compare_lef: PASS, SIZE 1477.44 BY 994.14 and 361 pins (533 shapes) equal views/3.1/lodos_fex.lef
+    port_timing: every input hold margin is 0 or more
+    4 runs ended PASS as they must, 0 did not          (APB hold, release 3.0's bench)
+    lockstep-4.0: 7 passed, 0 failed
+    fifo-4.0 four-state: PASS
+    fifo-4.0: 11 passed, 0 failed
+    strobe-4.0 PASS
+    12 passed, 0 failed                                (reset-checks)
+    mutant 1 caught by ack_sync_cleared (exit 1)
+    6 tasks ended as they must, 0 did not              (mutant13)
+    [eqcheck] Verdict: EQUIVALENT (exit 0)             (placed netlist against release 4.0's RTL)
+    check_floorplan.py: PASS on build/flow/r40/layout/final.def
+    scan-check PASS: 8 chains of 705 to 713 flops, 2 lockup latches, 777 shift cycles with apb_pclk 5 and 35 ns behind clk
+    scan-capture-check PASS: 183 closed gates, 2917 flops behind them held
+    reset-x-check PASS: rtl and netlist, hit_valid, apb_pready and apb_pslverr known over 73 clk and 27 apb_pclk cycles from reset, hit_data whenever hit_valid is 1
+    SIGNOFF PARTIAL lodos_fex_4.0_locked (not signed off): 2 passed; open: bench; ...
+    PASS tree on every clock at final, slow
+    PASS tree on every clock at final, fast
+    power breakdown: 21.07 mW; clock network 5.82, registers 8.21, SRAMs 4.08, logic 2.96 mW
+    figures: power_mw=16.008                           (low-rate workload)
+    figures: power_mw=23.34                            (back-pressure workload)
+
+``lodos_fex_4.0_locked`` runs release 3.1's twelve locked runs on release
+4.0's RTL: three pass and nine fail, each as its row in ``signoff/pending``
+gives (a changed ``IDENT``, or a record that reaches the port a cycle or
+two later once it passes through the two-cycle SRAM), so the sign-off
+reports the bench as open, not failed.
+
+The record and the kit's extra DRC rules
+----------------------------------------
+
+Run so40-record ran ``signoff run signoff/lodos_fex_4.0.toml --record``
+in the checkout and build of release run 13, right after it, without the
+release bars, so its drc check also ran the kit's extra rules on run r40's
+final layout. It passed every check and wrote release 4.0's 17 figures to
+``runs/signoff.csv``, equal to release run 13's::
+
+    PASS  drc          3 of 3 items passed, 999 s       (ran 862 KLayout rules, no marker)
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lodos_fex_4.0: 30 passed; not applicable: frozen, levels, faults, record
+
+The drc check ran the kit's deck with its extra rules, 862 rules against
+the 590 of the release bars, on the GDS that ``eco/4.0_gds.sha256``
+records, and found nothing; density is not checked, and the macros are
+black boxes, as on the earlier releases.
+
+Release run 14
+--------------
+
+Release run 14 repeats release run 13 on a clean checkout of the commit
+that adds release 4.0's figures to ``runs/signoff.csv``. It had not ended
+when this record was written; its result follows here once it has.
+
+Release 3.1 against release 4.0
+-------------------------------
+
+Sign-off figures of release run 13 (the same layouts as runs r31 and r40):
+
+=====================================  ==============  ==============
+figure                                 release 3.1     release 4.0
+=====================================  ==============  ==============
+records held while ``hit_ready`` is 0  258             1,026
+power at the workload, mW              21.03           21.07
+  of it clock, by sign-off             5.78            5.69
+power at the low rate, mW              16.16           16.01
+power under back-pressure, mW          not run         23.34
+IR drop, worst rail                    0.055%          0.099%
+placed cells                           37,867          37,419
+cell area, um2                         676,758         674,888
+macro area, um2                        376,580         547,346
+utilization of the core                74.4%           86.3%
+wire length, m                         2.114           2.178
+worst setup slack, ns                  +0.124          +0.227
+worst hold slack, ns                   +0.063          +0.084
+clock tree buffers                     1,267           1,207
+clock skew, ns                         0.509           0.446
+clock latency, ns                      2.03            2.26
+coverage, lines and branches           100%, 100%      100%, 100%
+mutants, all and control               93.3%, 100%     93.3%, 100%
+window rate, cycles                    14.45           14.45
+scan chains, flops                     706 to 710      705 to 713
+=====================================  ==============  ==============
+
+The clock figures are sign-off's: skew is the spread of the register clock
+arrivals that its clocks check reports, and latency the mean arrival of
+``clk`` at the slow corner. The tree buffers are the tree builder's count
+(1,190 and 17 for the two clocks in release 4.0). The tree of release 4.0
+has 60 fewer buffers and 0.23 ns more latency; what in the floorplan
+causes either was not analysed. The low-rate and back-pressure workloads
+are ``signoff/lodos_fex_4.0_lowrate.toml`` and
+``signoff/lodos_fex_4.0_backpressure.toml``; the back-pressure workload is
+the held-records case, with ``hit_ready`` low until the FIFO is full and
+windows are lost and then high until it has drained. At the sign-off
+workload the FIFO is bypassed, and its macro draws 0.025 mW, idle.
+
+Views of release 4.0
+--------------------
+
+``build/r40/views`` of release run 13. LEF, Liberty, SDC and the spare list
+are committed in ``views/4.0/`` and equal these byte for byte; the sign-off
+rebuilt check holds them. The GDS digest is recorded in
+``eco/4.0_gds.sha256``. The SPEF files hold the time of the extraction, so
+their digests change from run to run. Each Liberty view was written in a
+session with only its corner's libraries loaded.
+
+============================  ==========  ================================================================
+file                               bytes  SHA-256
+============================  ==========  ================================================================
+``lodos_fex.gds``             48,457,714  0038fa3989d51dc79937b6a292d39c7be6b9f3bbea0b1d98da35ded5f83ad856
+``lodos_fex.lef``                166,708  e23e888a55a2c895910f325b35bcc0eb464e0636103eae7558749fb68e485f71
+``lodos_fex.v``                4,955,137  b867679da11683484da4dbc22e056d2db652d3b8f85b1afa2b17bb18cb6335a6
+``lodos_fex_fast.spef``       41,029,061  8b752d1266e5d638c69537121e5cf142e2d8b78f8ed4f0b1b33b1a9a14c90ae3
+``lodos_fex_func.sdc``           151,985  d1651d2eb9dee2ee3006d35fd61f431539767a5a9df347c778f718cd9297c82a
+``lodos_fex_func_fast.lib``      880,242  5194df21b9d8eba276b6ff5c1f155fc3329b7336a6a898dacfdb2312fdfc6d2f
+``lodos_fex_func_slow.lib``      880,131  d1643c139a4b9f9ca5bcec029fb9b543e7a8746e26b43822fd267361c2769a69
+``lodos_fex_nominal.spef``    60,858,824  4ce9f6d0537cf371a6b6644fd951f2a459d40f0e3cf3dcb562202b2f9ecc95ca
+``lodos_fex_shift.sdc``          132,422  ccf0dc6f7e4dc541d3bfa639f1aca590e5c2ac4f29b485952083e10692c24a59
+``lodos_fex_shift_fast.lib``     881,832  6208c9a26c1aaf980fe6049856a865b5f5addf5f001569a51903ba7950c433c1
+``lodos_fex_shift_slow.lib``     881,745  2fc9c3f21dcbb785ef4dd5c16cfee5971bc990cb824d7399576184c1f6db7ef3
+``lodos_fex_slow.spef``       41,029,061  e0919622d7b2c6fdbae6c696a91f6da550051d1b9beef04fad6416c21ea107d8
+``lodos_fex_spares.txt``          49,023  ab9fc3a450f3323a4f89f1eb3e82c8adddd7fa11ddf38a03515f72d93d95b913
+============================  ==========  ================================================================
+
+CI dry runs
+-----------
+
+A dry run of ``.ci/run`` from a clean clone of 9fd150c with an empty
+``HOME``, before release run 13, passed 16 of its 17 steps in about 21
+minutes: the scan capture check of release 4.0 found no model of the
+1024x64 macro. Commit b93565d gives the netlist checks the models of each
+release's SRAMs, and the step then passed in that clone (183 closed gates,
+2,917 flops held).

@@ -2,7 +2,7 @@
 
 lodos-fex is the 16-channel self-triggered feature-extraction digitizer of a
 photodetector readout ASIC. Each channel delivers a 12-bit sample every fourth
-cycle of a 140 MHz clock, or of a 160 MHz clock in releases 3.0 and 3.1. A running-sum discriminator per channel finds
+cycle of a 140 MHz clock, or of a 160 MHz clock in releases 3.0, 3.1 and 4.0. A running-sum discriminator per channel finds
 pulses, four lookback SRAMs keep 256 samples of every channel, and one shared
 pipelined extractor turns each pulse window into a 64-bit hit record
 (channel, coarse and constant-fraction fine time, charge, pileup, baseline)
@@ -10,12 +10,89 @@ that leaves through a valid/ready port. Configuration and counters sit behind
 a 32-bit APB slave on its own clock. The block is hardened flat in IHP SG13G2
 with five SRAM macros, and the chip carries four copies.
 
-![routed block, release 3.1](doc/layout-3.1.png)
+![routed block, release 4.0](doc/layout-4.0.png)
 
-The routed block of release 3.1, 1,477.44 by 994.14 um as in release 2.0:
-the four lookback banks stacked in the middle, the output FIFO under the
-north edge, the sample bus entering at the south and the hit port leaving at
-the north.
+The routed block of release 4.0, 1,477.44 by 994.14 um as in releases 2.0
+to 3.1: the four lookback banks stacked in the middle of the west part,
+the 1024x64 output FIFO turned against the east edge, the sample bus
+entering at the south and the hit port leaving at the north. Release 3.1's
+block is `doc/layout-3.1.png`.
+
+## Release 4.0
+
+Release 4.0 is release 3.1 with an output FIFO of 1,024 records in one
+`RM_IHPSG13_1P_1024x64_c2_bm_bist`, so that the block rides out a pause of
+`hit_ready` of about 93 us at the maximum hit rate instead of 23 us. It
+keeps release 3.1's function, ports, modes, port budgets, 160 MHz clock,
+outline and pins, and drops into release 3.1's place on the chip. Its
+sources are the plain files of `rtl/4.0`, its constraints those of
+`constraints/4.0`, and its plan (the FIFO's two-cycle read schedule, the
+register map, the floorplan in release 3.1's outline, the budgets, the
+model, power and tests) is the specification's section *Release 4.0 output
+FIFO*. The review of that plan is in the design review (rows F1 to F11),
+the floorplan trials in `runs/fifo-4.0.rst`, the mutation survivors in
+`runs/mutants-4.0.rst`, and the release run in `runs/release-4.0.rst`.
+
+- The macro's read access at the slow corner (7.27 ns) exceeds the 6.25 ns
+  period, so a read takes two cycles: the output stage captures `A_DOUT` on
+  the second edge after the read. One multicycle exception
+  (`constraints/4.0/fifo_read.sdc`, setup 2 and hold 1) covers the macro's
+  read data to the 128 capture registers only. Assertions in the RTL check
+  in every simulated cycle that nothing reaches the macro between a read
+  and its capture (`port_idle_after_read`) and that the capture register
+  loads only on the second edge (`read_capture_second_edge`); the FIFO unit
+  bench (`make fifo-4.0`) plants a capture one cycle early and a write
+  between read and capture, and both assertions fire.
+- A record that meets a read in flight waits one cycle in the pack stage's
+  register and is written from it, so the extractor never stops while the
+  FIFO has room. A backlog drains at one record in two cycles; with r new
+  records a cycle it falls by (1 - 3r) / 2 a cycle.
+- `IDENT` reads `0x4C465802`, and `STATUS` holds the FIFO's count in
+  [26:16] and the output stage's in [29:28] (interface, section Release
+  4.0).
+- The FIFO stands turned against the east edge, which has no pins, with
+  its own macro grid; the bank stack stands in the middle of the space
+  west of it (floorplan `east_fifo_mid`, the third of three trials).
+
+`make signoff-4.0` builds and signs off release 4.0 alone, and `make
+signoff` builds all seven releases in four lanes and signs each off under
+its own configuration, checking the GDS of every release against its
+recorded SHA-256. `make bench` runs release 4.0's sign-off list.
+
+Release run 13, on a clean checkout of commit b93565d with `build/`
+empty, built all seven releases in 62 minutes and matched every GDS to its
+record. Releases 1.0 to 3.1 gave **SIGNOFF PASS** under the release bars;
+release 4.0 passed every check but `record`, since no run had yet recorded
+its figures, so `make signoff` ended with exit 2. Run so40-record then
+signed release 4.0 off on the same build without the release bars, with the
+kit's extra DRC rules, and recorded its figures: **SIGNOFF PASS**, 30
+checks (`runs/release-4.0.rst`). The figures below come from run r40 as
+release run 13 rebuilt it, byte for byte the GDS of `eco/4.0_gds.sha256`.
+
+| target | required | measured | from |
+| --- | --- | --- | --- |
+| records held | `bench_held_records` >= 1024, intact and in order | 1,026 (release 3.1: 258); every record checked against the case, in order | sign-off bench figure, held-records run |
+| power, workload | at most 23.36 mW | 21.07 mW (release 3.1: 21.03); clock 5.69 mW by sign-off (5.78) | sign-off power, run r40 |
+| power, low rate and back-pressure | stated | 16.01 mW low rate (16.16); 23.34 mW under back-pressure | `signoff/lodos_fex_4.0_lowrate.toml`, `_backpressure.toml`, run r40 |
+| core clock, slow corner | 6.25 ns, 0.21/0.05 ns uncertainty, 5% OCV, setup slack >= 0 | +0.227 ns (typical +1.147, fast +1.602) | sign-off slack, run r40 |
+| hold | >= 0 at slow and fast | +0.308 ns slow, +0.084 ns fast | sign-off slack, run r40 |
+| `apb_pclk`, scan shift | 20 ns; 40 ns shift, eight chains | met; eight chains of 705 to 713 flops | sign-off slack, floorplan check |
+| port budgets | as release 3.1, in ns | met; margins in the integration notes | sign-off slack |
+| input hold at the chip | every input's hold margin >= 0 at both corners | least +0.10 ns (`hit_ready`, fast); `smp_data` +0.22/+0.13, `scan_in` +0.52/+0.26 | `make r40-port-timing` |
+| die and pins | release 3.1's; LEF size and every pin shape equal release 3.1's | 1,468,782 um2; LEF equal (361 pins, 533 shapes) | sign-off goals, `make r40-lef-check` |
+| spares, chains | every kind on a grid of at most 200 um; eight balanced chains | 54 clusters of ten kinds, farthest row point 183 um; eight chains of 705 to 713 flops | floorplan check, `make scan-check` |
+| rate, latency | at most 15.0 cycles a window; at most 32 cycles | 14.45; 30 cycles worst, unchanged with `hit_ready` at 1 | sign-off bench figure, bench, lockstep |
+| stall, strobe, threshold | positive slack at both corners, with register counts | setup +0.690/+1.298/+0.809 ns slow, hold +0.312/+0.334/+0.173 ns fast; 1,694, 2,564 and 59 registers | `make broadcast-report` on sign-off's SPEF, run r40 |
+| clock tree | beside release 3.1's | 1,207 buffers (1,267), skew 0.446 ns (0.509), latency 2.26 ns (2.03), clock power 5.69 mW (5.78) | clock tree log, sign-off clocks and power |
+| IR, layers, cells | 3% per rail; Metal1 to Metal5; at most 62,000 | 0.099%; met; 37,419 placed cells | sign-off ir, routing, size |
+| DRC and LVS | clean, no waiver; extra rules to the end on the final layout | clean; the extra rules (862 rules) clean on run r40's final layout in run so40-record |  sign-off drc, lvs |
+| coverage, mutants | 90%; 85% all, 70% control | 100%, 100%; 93.3%, 100% (survivors 1 and 13, `runs/mutants-4.0.rst`) | sign-off coverage, mutants |
+| function | release 3.1's with `hit_ready` at 1, cycle for cycle | the sign-off list's twelve runs pass; the lockstep bench finds no port difference with `hit_ready` held 1 and the same records up to release 3.1's first loss under back-pressure (7 runs); the placed netlist is proved equivalent to release 4.0's RTL | sign-off bench, `make lockstep-4.0`, CI |
+
+What stays open for release 4.0 is listed under Open weaknesses below and in
+`signoff/pending`: release 3.1's twelve locked runs on release 4.0's RTL,
+nine of which fail by design (a changed `IDENT`, and records that reach the
+port a cycle or two later once they pass through the two-cycle SRAM).
 
 ## Release 3.1
 
@@ -405,6 +482,47 @@ write data and loses its time in wire, not logic (`runs/worst-paths.rst`).
 
 None of these fails a check.
 
+- Release 4.0: mutants 1 and 13 survive its sign-off mutation run (93.3%
+  of all mutants, 100% of control). Mutant 1 is caught by the reset table's
+  assertion `ack_sync_cleared` in `make reset-checks-mutant1`, but that
+  assertion lives in a bind file, which the sign-off list may not hold (its
+  design check counts any `bind` as a reach into the design), and the
+  mutation run judges a netlist without assertions. Mutant 13 is proved
+  equal to the design at every output in functional operation (`make
+  mutant13`), under the extractor's hold rule and `scan_en` at 0; the
+  sign-off counts a mutant as equivalent only under every input, and with
+  `scan_en` free the mutant shows (`runs/mutants-4.0.rst`).
+- Release 4.0: release 3.1's twelve locked runs on release 4.0's RTL
+  (`signoff/lodos_fex_4.0_locked.toml`) fail in nine runs by design: the
+  changed `IDENT`, and records that reach the port a cycle or two later
+  once they pass through the two-cycle SRAM. Each is a row of
+  `signoff/pending`, the one pending list that the sign-off reads, rather
+  than of a list under `tb/`.
+- Release 4.0: the held-records monitor stands beside the fixed testbench
+  under its own top, `lodos_fex_tb40`, rather than in a bound module, for
+  the same reason as above.
+- Release 4.0: the FIFO's macro is a black box to DRC and LVS, as are the
+  banks, and its read timing rests on the kit's Liberty (7.27 ns at the
+  slow corner). The kit's model gives read data at the read's own edge and
+  never X, so only the FIFO unit bench, with a model that holds `A_DOUT` at
+  X until the capture edge, sees a capture taken early.
+- Release 4.0: `hit_data` leaves up to 3.36 ns after the clock at the slow
+  corner in the Liberty view (release 3.1: 2.93 ns), 0.62 ns inside its
+  budget of 3.60 ns, and the output ports' worst setup path reads +0.879 ns
+  against +1.181 ns in release 3.1.
+- Release 4.0: the IR drop at the workload is 0.099% (release 3.1:
+  0.055%), still far below 3%; its worst point is a clock leaf buffer.
+- Release 4.0: the first floorplan trial, `east_fifo`, stopped in
+  clock-tree synthesis once release 3.1's pins were restored (no tap within
+  600 um gave the FIFO's clock pin its lead), so its class and power figures
+  were not taken (`runs/fifo-4.0.rst`).
+- Release 4.0: the back-pressure power (23.34 mW) is one generated case,
+  the held-records case; it is stated, not a limit.
+- Release 4.0: `make signoff` runs four lanes whose layout steps take
+  eight threads each on a machine of 15 cores, so a release run loads the
+  machine two times over for most of its hour. The results do not depend on
+  it; the run time does.
+
 - Mutant 26 (the bridge's request gate held open) shows only when a
   synchronizer resolves a cycle late, so only `make bench-jitter` catches it,
   and the sign-off mutation run does not use that bench. Mutant 13 is argued
@@ -515,7 +633,8 @@ None of these fails a check.
   `clk` and six `apb_pclk` periods. `make mutant1-compare` runs the same
   trials on both copies and prints them side by side; only an assertion on
   the synchronizer's reset, which the specification's reset table states,
-  would catch it, and none is written.
+  would catch it. Release 4.0 has it, in a bind file outside the sign-off
+  list (`make reset-checks-mutant1`).
 - Release 2.1: the sign-off bench list takes 309 s to build and run in the
   CI dry run beside a release run (198 s alone). `make bench` now runs
   release 3.0's RTL with release 2.1's list.
@@ -551,7 +670,9 @@ None of these fails a check.
   clears the capture unit between two edges and an early strobe follows:
   its `disable iff` never sees the pulse. The lockstep bench met it on
   release 3.0's RTL and now pauses early strobes for four cycles after each
-  core reset; the assertion is not corrected.
+  core reset. The assertion is corrected in release 4.0 only (it moves into
+  the capture unit and exempts the first strobe after a reset; `make
+  strobe-4.0` fires the old one on release 3.1's RTL and not the new one).
 - Release 3.1: the lockstep bench catches the planted counter faults
   `count_late` in 4 of its 7 runs and `saturation_wraps` in none (no
   counter reaches 0xFFFF there); the counter unit bench catches both.
@@ -603,33 +724,40 @@ The test command, which CI runs, is
 
     make ci
 
-It runs, on release 3.1, the current design, the sign-off command's source
-checks (lock, design, the twelve runs of release 2.1's list at 6.25 ns,
+It runs, on release 4.0, the current design, the sign-off command's source
+checks (lock, design, the twelve runs of release 4.0's list at 6.25 ns,
 coverage and mutants), synthesis, floorplan and global placement with
 their checks, the floorplan and scan targets, the proof that the placed
 netlist equals the RTL, the sign-off command's early checks on the placed
 design, and the scan capture check on its stitched netlist. For the
 released configurations it runs the lock, design and bench checks of
-releases 3.0 and 2.1 (2.1 on its patched copy) and the lock and design
+releases 3.1 and 2.1 (2.1 on its patched copy) and the lock and design
 checks of releases 1.0, 1.1 and 2.0, whose bench runs are left to the
 release runs to keep CI near 20 minutes, and it checks that the reference
 model still gives the committed test cases. Beside these steps it runs the
-long benches on release 3.1's sources: counter saturation, the stale-window
-bench, the synchronizer jitter runs, the APB hold runs (with their bad
-copies and the mutant 1 comparison on release 2.1's sources), the lockstep
-bench against release 3.0 and the counter unit bench with its planted
-faults. The time of the last dry run is in the run record of
-the release.
+long benches: counter saturation, the stale-window bench and the
+synchronizer jitter runs on release 3.1's sources, the APB hold runs on
+release 4.0's and (with their bad copies and the mutant 1 comparison)
+release 2.1's sources, the lockstep bench of release 4.0 against release
+3.1, the FIFO unit bench and the `strobe_spacing` bench of release 4.0 with
+their planted faults, and the counter unit bench of release 3.1. CI has 17
+steps; the time of the last dry run is in the run record of the release.
 
 Other targets:
 
 | target | what it does |
 | --- | --- |
 | `make model` | regenerates `tests/cases` from the reference model |
-| `make bench` | release 3.1's sign-off list (release 2.1's twelve runs) on `rtl/3.1` at 6.25 ns; it prints which release it runs |
+| `make bench` | the newest release's sign-off list: release 4.0's twelve runs on `rtl/4.0` at 6.25 ns, with its cases (`make bench SIM_RELEASE=3.1` for release 3.1's); it prints which release it runs |
 | `make place` | synthesis through detailed placement, with the placed timing report |
-| `make signoff` | all six releases, in three lanes side by side: release 1.0 to GDS and views, its sign-off run and the project's own checks, then the same for the release 1.1 ECO; release 2.0, then the release 2.1 ECO; release 3.0, then release 3.1 |
-| `make signoff-1.0`, `signoff-1.1`, `signoff-2.0`, `signoff-2.1`, `signoff-3.0`, `signoff-3.1` | one release alone (release 1.1 also builds release 1.0's layout, and release 2.1 release 2.0's, from which each starts) |
+| `make signoff` | all seven releases, in four lanes side by side: release 1.0 to GDS and views, its sign-off run and the project's own checks, then the same for the release 1.1 ECO; release 2.0, then the release 2.1 ECO; release 3.0, then release 3.1; release 4.0 |
+| `make signoff-1.0`, `signoff-1.1`, `signoff-2.0`, `signoff-2.1`, `signoff-3.0`, `signoff-3.1`, `signoff-4.0` | one release alone (release 1.1 also builds release 1.0's layout, and release 2.1 release 2.0's, from which each starts) |
+| `make r40-views` | release 4.0: synthesis of `rtl/4.0`, the layout in release 3.1's outline and pins, GDS and views in `build/r40/views` |
+| `make r40-global-route R40_RUN=NAME FLOORPLAN_STYLE=STYLE`, `make r40-trial-paths`, `make r40-power-trial` | a release 4.0 floorplan trial to global route with its picture and congestion map, its worst paths by class and its power estimate |
+| `make r40-lef-check`, `make r40-port-timing`, `make r40-apb-hold` | the release 4.0 LEF against release 3.1's; the port table, failing on an input hold margin below 0; release 3.0's APB hold bench on release 4.0 |
+| `make fifo-4.0`, `make lockstep-4.0`, `make strobe-4.0` | the FIFO unit bench with its nine planted faults; release 4.0 beside release 3.1, seven runs; the `strobe_spacing` bench on releases 4.0 and 3.1 and its faults |
+| `make reset-checks`, `make reset-checks-mutant1`, `make mutant13` | the reset table's check of the acknowledge synchronizer on the sign-off list and on mutant 1; the proofs on mutant 13 (`MUTANT13_RTL=rtl/4.0`) |
+| `make r31-worst-paths`, `make r40-worst-paths-beside` | worst paths by class of a signed-off final layout on sign-off's extraction, release 4.0's beside release 3.1's |
 | `make r31-views` | release 3.1: synthesis of `rtl/3.1`, the layout in release 3.0's outline, GDS and views in `build/r31/views` |
 | `make r31-global-route R31_RUN=NAME`, `make r31-trial-paths R31_RUN=NAME` | a release 3.1 trial to global route with its picture and congestion map, and its worst paths by class |
 | `make r31-lef-check`, `make r31-port-timing`, `make r31-rtl-equivalence` | the release 3.1 LEF against release 3.0's; the port table, failing on an input hold margin below 0; the placed netlist against release 3.0's RTL |
@@ -696,6 +824,17 @@ command does not measure. Each was seen to fail once on a bad input.
 | assertions `stall_copies_agree`, `full_copies_agree`, `read_behind_one` (release 3.0 RTL) | the stall copies agree in every cycle; a FIFO read is in flight only with at most one entry held | a late `slot_phase` copy and a late full-flag copy |
 | `make bench-apb-hold` | an access phase held across an APB reset is performed twice, with the outcome the interface states, at both clock settings of `apb_reset_taken` | a bridge that completes the held access with the cut answer, a register file that answers a repeat without performing it |
 | `make mutant1-compare` | mutant 1 and the design on the same APB reset trials, side by side | (a comparison; it fails on a missing file or a crash) |
+| `make r40-gds-check` | the rebuilt release 4.0 GDS matches its recorded SHA-256 (`eco/4.0_gds.sha256`) | a changed digit in the record |
+| `make r40-lef-check` (`scripts/compare_lef.py`) | the release 4.0 LEF keeps release 3.1's size and every pin shape | release 1.0's LEF (360 differences) |
+| `make r40-port-timing` | every input hold margin of release 4.0's models is 0 or more at both corners | the script of `make r31-port-timing`, seen to fail on release 3.0's views; release 4.0's first layout read -0.05 ns at `hit_ready`, slow corner, before its minimum input delay |
+| `make fifo-4.0` | the output FIFO against the plan's pseudo-code in every cycle, with a model of the macro that holds `A_DOUT` at X until the capture edge; drains follow (1 - 3r) / 2 | nine planted faults, among them a capture one cycle early and a write between read and capture, each caught by the bench and most by an assertion |
+| assertions `read_capture_second_edge`, `port_idle_after_read`, `no_consecutive_writes`, `held_single`, `held_record_stable`, `full_matches_count` (release 4.0 RTL) | the FIFO's multicycle read: nothing reaches the macro between read and capture, the capture loads only on the second edge; the waiting record and the full flag | the planted faults of `make fifo-4.0` |
+| `make lockstep-4.0` | release 4.0 equals release 3.1 at every port with `hit_ready` at 1, and gives the same records in order up to release 3.1's first loss under back-pressure; `IDENT` and `STATUS` by field | a copy whose `STATUS` keeps the stage at [27:26] (its own check of `STATUS`, bp_scan0_seed4); a copy without the write buffer (the RTL's `port_idle_after_read`, in the same run) |
+| held-records monitor (release 4.0 bench) | `FIGURE held_records N`: the records taken before the first loss, each intact and in order | release 3.1's RTL (258), a case with `hit_ready` held 1, the workload case |
+| `make strobe-4.0` | `strobe_spacing` fires on a real early strobe and not after a short core reset | release 3.1's assertion (fires after the reset), three planted early strobes |
+| `make reset-checks`, `make reset-checks-mutant1` | the reset table's row for the acknowledge synchronizer (`ack_sync_cleared`), bound into the bridge | mutant 1 (fails at 8,454 ns) |
+| `make mutant13` | mutant 13 equals the design at every output under the extractor's hold rule with `scan_en` at 0 | the same proofs with the spacing assumption, the hold rule or `scan_en` taken away (three counterexamples) |
+| `make r40-worst-paths-beside` (`scripts/worst_paths_table.py`) | worst paths by class of both final layouts; the register figures within 5 ps of sign-off | a report without parasitics read first (150 ps above sign-off) |
 
 The block is flat, so the check of flat timing across levels has nothing to
 do here.
@@ -725,14 +864,14 @@ runs the reference model and the project's scripts.
 
 | folder | contents |
 | --- | --- |
-| `rtl/` | the RTL of release 1.0, one module per file; `rtl/files.f` gives the order; `rtl/3.0/` the sources of release 3.0 |
-| `tb/` | the self-checking testbench, and small harnesses for the netlist checks; `tb/3.0/` the APB hold and lockstep benches |
+| `rtl/` | the RTL of release 1.0, one module per file; `rtl/files.f` gives the order; `rtl/3.0/`, `rtl/3.1/` and `rtl/4.0/` the sources of those releases |
+| `tb/` | the self-checking testbench, and small harnesses for the netlist checks; `tb/3.0/` the APB hold and lockstep benches; `tb/3.1/` the counter unit bench and lockstep; `tb/4.0/` release 4.0's package, held-records monitor, FIFO unit bench, lockstep, strobe bench, reset checks and proofs |
 | `model/` | the reference model and the generator of the test cases |
-| `tests/cases/` | generated stimulus and expected results |
-| `constraints/` | SDC by mode; `constraints/3.0/` those of release 3.0 at 6.25 ns |
+| `tests/cases/` | generated stimulus and expected results; `tests/cases40/`, `tests/held40/` and `tests/held31/` those of release 4.0 and the held-records cases |
+| `constraints/` | SDC by mode; `constraints/3.0/`, `constraints/3.1/` and `constraints/4.0/` those of the 6.25 ns releases |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | the sign-off configurations of the five releases, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of the seven releases and of their power workloads, the locked limits and the open items (`signoff/pending`) |
 | `eco/` | the patches of releases 1.1 and 2.1 (`eco/2.1/`) on RTL and testbench, their design descriptions, faults and the GDS digests of releases 1.0, 1.1 and 2.0; `design_3.0.json` describes release 3.0 |
-| `views/` | the hand-off views of release 1.0; `views/1.1/`, `views/2.0/`, `views/2.1/` and `views/3.0/` those of the later releases |
+| `views/` | the hand-off views of release 1.0; `views/1.1/`, `views/2.0/`, `views/2.1/`, `views/3.0/`, `views/3.1/` and `views/4.0/` those of the later releases |
 | `tools/` | everything that names a particular tool |
