@@ -118,17 +118,17 @@ own sign-off extraction, in ns (release 2.0 / release 2.1). Release 2.0 has
 no path from ``req`` into the access decision, and its register enable
 comes from ``take``:
 
-================================  ================  ================  ===============  ===============
-path                              setup slow        setup fast        hold slow        hold fast
-================================  ================  ================  ===============  ===============
-``apb_penable`` to the access     +9.135 / +8.242   +10.142 / +9.840  +0.405 / +0.731  +0.132 / +0.240
+================================  ================  =================  ===============  ===============
+path                              setup slow        setup fast         hold slow        hold fast
+================================  ================  =================  ===============  ===============
+``apb_penable`` to the access     +9.135 / +8.242   +10.142 / +9.840   +0.405 / +0.731  +0.132 / +0.240
 decision
-``req`` to the access decision    none / +17.100    none / +18.775    none / +1.039    none / +0.369
-next state of ``req``             +9.102 / +8.242   +10.131 / +9.840  +0.750 / +0.953  +0.265 / +0.339
-reset of ``req`` (recovery,       +5.739 / +5.922   +6.584 / +6.667   +0.948 / +0.864  +0.343 / +0.304
+``req`` to the access decision    none / +17.100    none / +18.775     none / +1.039    none / +0.369
+next state of ``req``             +9.102 / +8.242   +10.131 / +9.840   +0.750 / +0.953  +0.265 / +0.339
+reset of ``req`` (recovery,       +5.739 / +5.922   +6.584 / +6.667    +0.948 / +0.864  +0.343 / +0.304
 removal)
-enable of the request registers   +9.320 / +18.245  +10.220 / +19.203 +0.818 / +1.211  +0.298 / +0.439
-================================  ================  ================  ===============  ===============
+enable of the request registers   +9.320 / +18.245  +10.220 / +19.203  +0.818 / +1.211  +0.298 / +0.439
+================================  ================  =================  ===============  ===============
 
 The plan estimated +8.5 ns of setup for ``apb_penable`` at the slow corner;
 the two spares cost 0.89 ns there, not 0.62, since the NOR gate's rising

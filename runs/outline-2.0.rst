@@ -38,19 +38,19 @@ sign-off's functional mode holds at 0. "Over adjusted" counts the gcell
 edges whose routes use tracks that the layer adjustments hold back; "hard
 overflow" counts edges with more wires than tracks.
 
-=============================  ============  ============  ============  ============
-figure                         release 1.0   columns       stack         open_stack
-=============================  ============  ============  ============  ============
-south / north band, um         371.8 / 175   269.7 / 190   88.3 / 54     116.0 / 74.1
-channel, um                    71.6 (one)    71.6 (one)    60.2 (two)    71.6 (one)
-worst slack before repair, ns  +0.46         +0.20         +0.44         +0.23
-worst path after repair, ns    +0.464        +0.077        +0.432        +0.271
-hold after repair, ns          +0.100        +0.070        +0.099        +0.100
-over adjusted, edges/tracks    984 / 2,015   1,717 / 4,873 2,868 / 5,378 1,397 / 3,742
-hard overflow, edges/tracks    0             50 / 408      0             0
-slew misses after repair       0             19            0             1
-movable cell area, um2         638,110       650,319       655,704       648,147
-=============================  ============  ============  ============  ============
+=============================  ============  =============  =============  ============
+figure                         release 1.0   columns        stack          open_stack
+=============================  ============  =============  =============  ============
+south / north band, um         371.8 / 175   269.7 / 190    88.3 / 54      116.0 / 74.1
+channel, um                    71.6 (one)    71.6 (one)     60.2 (two)     71.6 (one)
+worst slack before repair, ns  +0.46         +0.20          +0.44          +0.23
+worst path after repair, ns    +0.464        +0.077         +0.432         +0.271
+hold after repair, ns          +0.100        +0.070         +0.099         +0.100
+over adjusted, edges/tracks    984 / 2,015   1,717 / 4,873  2,868 / 5,378  1,397 / 3,742
+hard overflow, edges/tracks    0             50 / 408       0              0
+slew misses after repair       0             19             0              1
+movable cell area, um2         638,110       650,319        655,704        648,147
+=============================  ============  =============  =============  ============
 
 .. image:: outline-2.0-columns.png
 .. image:: outline-2.0-stack.png

@@ -54,7 +54,7 @@ clock skew, slow, ns                   0.55            0.55
 worst setup slack, ns                  +0.389          +0.389
 worst hold slack, ns                   +0.073          +0.073
 coverage, lines and branches           100%, 100%      100%, 100%
-mutants, all and control               96.7%, 100%    93.3%, 100%
+mutants, all and control               96.7%, 100%     93.3%, 100%
 =====================================  ==============  ==============
 
 Release 2.1 draws 0.08 mW more, 0.06 mW of it in the clock: the request
