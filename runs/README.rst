@@ -72,6 +72,7 @@ east_fifo_mid   36           global route        0.000   0       +0.035  0      
 r40-first       36           sign-off checks     +0.219  0       +0.082  0         0      n/a     ``release-4.0.rst``
 release-13      36           sign-off, 6 of 7    +0.227  0       +0.084  0         0      37,419  ``release-4.0.rst``
 so40-record     36           sign-off, record    +0.227  0       +0.084  0         0      37,419  ``release-4.0.rst``
+release-14      36           sign-off, PASS x7   +0.227  0       +0.084  0         0      37,419  ``release-4.0.rst``
 ==============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
 
 WNS and TNS are in ns. Placement rows use ideal clocks and placement
@@ -188,4 +189,8 @@ releases under the release bars; six passed and release 4.0 failed only
 its record check, since no run had yet recorded its figures. Run
 so40-record is release 4.0's sign-off with ``--record`` on the same
 checkout and build, without the release bars and so with the kit's extra
-DRC rules.
+DRC rules. Release run 14 is release 4.0 (commit 0ae9c85, the record
+committed): from a clean checkout it built and signed off all seven
+releases under the release bars, all seven passed, every GDS matched its
+record, and ``make signoff`` ended with exit 0. The release-14 row gives
+release 4.0's figures.

@@ -95,9 +95,26 @@ black boxes, as on the earlier releases.
 Release run 14
 --------------
 
-Release run 14 repeats release run 13 on a clean checkout of the commit
-that adds release 4.0's figures to ``runs/signoff.csv``. It had not ended
-when this record was written; its result follows here once it has.
+Release run 14 ran ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit 0ae9c85, which adds release 4.0's figures to
+``runs/signoff.csv``, with ``build/`` empty and nothing else on the
+machine, from 14:57 to 15:57, 59 minutes, in the same four lanes. All
+seven releases signed off and ``make signoff`` ended with exit 0::
+
+    SIGNOFF PASS lodos_fex: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS lodos_fex_eco: 33 passed; not applicable: levels
+    SIGNOFF PASS lodos_fex_2.0: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS lodos_fex_2.1: 33 passed; not applicable: levels
+    SIGNOFF PASS lodos_fex_3.0: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS lodos_fex_3.1: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS lodos_fex_4.0: 31 passed; not applicable: frozen, levels, faults
+
+Every GDS matched its record (releases 1.0, 1.1, 2.0, 2.1, 3.0, 3.1 and
+4.0), and every project check passed on all seven layouts; on release 4.0
+they gave the same lines as in release run 13 above, with the record check
+now comparing release 4.0's figures with ``runs/signoff.csv``. The
+lockstep wrap runs took 126 s (release 3.0), 230 s (release 3.1) and
+162 s (release 4.0) of their 600 s.
 
 Release 3.1 against release 4.0
 -------------------------------

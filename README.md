@@ -59,15 +59,17 @@ signoff` builds all seven releases in four lanes and signs each off under
 its own configuration, checking the GDS of every release against its
 recorded SHA-256. `make bench` runs release 4.0's sign-off list.
 
-Release run 13, on a clean checkout of commit b93565d with `build/`
-empty, built all seven releases in 62 minutes and matched every GDS to its
-record. Releases 1.0 to 3.1 gave **SIGNOFF PASS** under the release bars;
-release 4.0 passed every check but `record`, since no run had yet recorded
-its figures, so `make signoff` ended with exit 2. Run so40-record then
-signed release 4.0 off on the same build without the release bars, with the
-kit's extra DRC rules, and recorded its figures: **SIGNOFF PASS**, 30
-checks (`runs/release-4.0.rst`). The figures below come from run r40 as
-release run 13 rebuilt it, byte for byte the GDS of `eco/4.0_gds.sha256`.
+Release 4.0 is commit 0ae9c85. A clean checkout of it with `build/` empty
+gives **SIGNOFF PASS** under the release bars for all seven configurations
+(release run 14, `runs/release-4.0.rst`, 59 minutes in four lanes), every
+GDS matches its recorded SHA-256, every project check passes, and `make
+signoff` exits 0. Release run 13, one commit earlier, had failed only
+release 4.0's record check, since no run had yet recorded its figures; run
+so40-record then signed release 4.0 off on that build without the release
+bars, with the kit's extra DRC rules (862 rules, clean), and recorded them.
+The figures below come from run r40 as both release runs rebuilt it, byte
+for byte the GDS of `eco/4.0_gds.sha256`. The commits after 0ae9c85 change
+documents and run records only.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
@@ -130,9 +132,7 @@ workloads.
 layout's power down by clock level, register, unit and SRAM from the
 sign-off's own analysis; `make power-trial` estimates a layout before
 routing the same way. `make signoff-3.1` builds and signs off release 3.1
-alone, and `make signoff` builds all six releases in three lanes side by
-side and signs each off under its own configuration, checking the GDS of
-every release against its recorded SHA-256 (`eco/*_gds.sha256`).
+alone; `make signoff` now builds all seven releases (section Release 4.0).
 
 Release 3.1 is commit fb18328. A clean checkout of it with `build/` empty
 gives **SIGNOFF PASS** under the release bars for all six configurations
@@ -430,12 +430,14 @@ To rebuild from a clean checkout:
     make r21-views  # release 2.1: the ECO on release 2.0's layout, views into build/r21/views
     make r3-views   # release 3.0: the 160 MHz grade, views into build/r3/views
     make r31-views  # release 3.1: release 3.0 with less power, views into build/r31/views
-    make signoff    # all six, then the sign-off command and the project's checks on each
+    make r40-views  # release 4.0: the 1,024-record FIFO, views into build/r40/views
+    make signoff    # all seven, then the sign-off command and the project's checks on each
 
 Every release builds from main's own files, so one checkout rebuilds them
 all: release 1.0 from `rtl/`, releases 1.1 and 2.1 from copies that
 `eco/rtl.patch` and `eco/2.1/rtl.patch` patch under `build/`, release 2.0
-from release 1.1's copy, and release 3.0 from `rtl/3.0`. Each release keeps
+from release 1.1's copy, and releases 3.0, 3.1 and 4.0 from `rtl/3.0`,
+`rtl/3.1` and `rtl/4.0`. Each release keeps
 its own constraints, settings and sign-off configuration, and a stage
 reruns only when the content of its inputs changes, so work on a newer
 release leaves the older layouts alone; `make signoff` checks the GDS of
@@ -683,7 +685,7 @@ None of these fails a check.
   all six sign-offs passed: release 3.0's lockstep wrap run reached its
   240 s limit while a second release run and a CI dry run shared the
   machine. It passed alone on the same build in 84 s; the limit is now
-  600 s, and no release run has yet been made with it.
+  600 s, and release run 13 passed it in 130 s.
 - Release 3.1: CI has 15 steps. A dry run from a clean clone of 8a8b954
   with an empty HOME passed all 15 in 18 minutes on its own; beside a
   release run the dry runs took 37 to 43 minutes.
