@@ -67,15 +67,17 @@ define sim_judge
   && [ "$$(grep -v '^- ' $(1) | tail -n 1)" = "BENCH PASS" ]
 endef
 
-# runs each name in $(1) with the command in $(2), logs in $(3)
+# runs each name in $(1) with the command in $(2), logs in $(3); with $(4)
+# set, each run also takes the release's cases (SIM_CASE_ARGS and the rest),
+# which only the main bench's runs do: the long benches keep their own
 define sim_runs
 @mkdir -p $(3); passed=0; failed=0; \
 for run in $(1); do \
   log=$(3)/$$run.log; \
   start=$$(date +%s%N); \
   case $$run in apb_start*) random="$(SIM_RANDOM_START)";; *) random="";; esac; \
-  case " $(SIM_NO_CASE_RUNS) " in *" $$run "*) cases="";; *) cases="$(SIM_CASE_ARGS)";; esac; \
-  case $$run in backpressure) cases="$(or $(SIM_BACKPRESSURE_ARGS),$$cases)";; esac; \
+  case " $(SIM_NO_CASE_RUNS) " in *" $$run "*) cases="";; *) cases="$(if $(4),$(SIM_CASE_ARGS))";; esac; \
+  case $$run in backpressure) cases="$(if $(4),$(or $(SIM_BACKPRESSURE_ARGS),$$cases),$$cases)";; esac; \
   $(2) +test=$$run $$random $$cases +seed=$(SIM_SEED) $(SIM_ARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; rc=$$?; \
   ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
   if $(call sim_judge,$$log); then verdict=PASS; passed=$$((passed + 1)); \
@@ -120,20 +122,20 @@ bench: sim-sources
 	@$(MAKE) --no-print-directory bench-run
 
 bench-run: $(SIM_BINARY)
-	$(call sim_runs,$(SIM_RUNS),$(SIM_BINARY),$(SIM_DIR)/logs)
+	$(call sim_runs,$(SIM_RUNS),$(SIM_BINARY),$(SIM_DIR)/logs,cases)
 
 bench-one: sim-sources
 	@test -n "$(TEST)" || { echo "usage: make bench-one TEST=name"; exit 1; }
 	@$(MAKE) --no-print-directory bench-one-run
 
 bench-one-run: $(SIM_BINARY)
-	$(call sim_runs,$(TEST),$(SIM_BINARY),$(SIM_DIR)/logs)
+	$(call sim_runs,$(TEST),$(SIM_BINARY),$(SIM_DIR)/logs,cases)
 
 POPPY_FLAGS := --top $(SIM_TOP) --seed $(SIM_SEED) --timescale 1ns/1ps --threads 1 --build-threads 4 \
                --cache $(SIM_DIR)/poppy-cache
 
 bench-poppy: sim-sources
-	$(call sim_runs,$(or $(TEST),$(SIM_RUNS)),poppy sim $(POPPY_FLAGS) -f $(SIM_SOURCES),$(SIM_DIR)/poppy)
+	$(call sim_runs,$(or $(TEST),$(SIM_RUNS)),poppy sim $(POPPY_FLAGS) -f $(SIM_SOURCES),$(SIM_DIR)/poppy,cases)
 
 # Windows that wait 2^20 samples behind a full FIFO (make bench-stale). The run
 # takes about 4.2 million cycles and stays out of make bench. STALE_RTL_FILES
