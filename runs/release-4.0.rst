@@ -189,9 +189,22 @@ file                               bytes  SHA-256
 CI dry runs
 -----------
 
-A dry run of ``.ci/run`` from a clean clone of 9fd150c with an empty
-``HOME``, before release run 13, passed 16 of its 17 steps in about 21
-minutes: the scan capture check of release 4.0 found no model of the
-1024x64 macro. Commit b93565d gives the netlist checks the models of each
-release's SRAMs, and the step then passed in that clone (183 closed gates,
-2,917 flops held).
+Dry runs of ``.ci/run`` from clean clones with an empty ``HOME``, each
+alone on the machine:
+
+==========  ==================  ==========  =====================================================
+commit      steps passed        time        failed
+==========  ==================  ==========  =====================================================
+9fd150c     16 of 17            21 min      ``ci-scan-capture``: no model of the 1024x64 macro
+                                            (fixed in b93565d; the step then passed in that clone)
+75d40a5     15 of 17            19 min      ``bench-saturation``, ``bench-jitter``: the long
+                                            benches took release 4.0's case arguments
+                                            (fixed in c1007ea)
+c1007ea     17 of 17            17 min      none
+==========  ==================  ==========  =====================================================
+
+CI's steps on release 4.0 are its source checks (lock, design, the twelve
+runs of its list, coverage and mutants), its flow to global placement with
+the floorplan check, equivalence, the early sign-off run and scan capture,
+and, beside them, the lockstep, FIFO and ``strobe_spacing`` benches and
+release 3.0's APB hold bench on its RTL.

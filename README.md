@@ -69,7 +69,10 @@ so40-record then signed release 4.0 off on that build without the release
 bars, with the kit's extra DRC rules (862 rules, clean), and recorded them.
 The figures below come from run r40 as both release runs rebuilt it, byte
 for byte the GDS of `eco/4.0_gds.sha256`. The commits after 0ae9c85 change
-documents and run records only.
+documents, run records and one line of `tools/sim.mk`: at 0ae9c85 the long
+benches of CI (saturation, jitter) took release 4.0's case arguments and
+failed, and commit c1007ea gives those arguments to `make bench` alone. No
+release run uses the long benches.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
@@ -686,6 +689,9 @@ None of these fails a check.
   240 s limit while a second release run and a CI dry run shared the
   machine. It passed alone on the same build in 84 s; the limit is now
   600 s, and release run 13 passed it in 130 s.
+- Release 4.0: CI has 17 steps. A dry run from a clean clone of c1007ea
+  with an empty HOME passed all 17 in 17 minutes on its own
+  (`runs/release-4.0.rst`).
 - Release 3.1: CI has 15 steps. A dry run from a clean clone of 8a8b954
   with an empty HOME passed all 15 in 18 minutes on its own; beside a
   release run the dry runs took 37 to 43 minutes.
