@@ -1801,6 +1801,15 @@ Assertions carried over and corrected
   ``slot_phase`` at 4, both reset values, with another strobe less than four
   cycles back, so every other strobe stays checked, one accepted early by a
   loosened ``slot_phase`` comparison among them. No register is added.
+- ``record_held`` in the record packer checks that a record held in the
+  pack stage under a stall is offered unchanged at the next edge. A core
+  reset pulse between those two edges clears the record, and the
+  consequent, sampled after the pulse, failed. In release 4.0 and in
+  release 3.1's sources a simulation-only flag, set while ``rst_n`` is low
+  and cleared at every ``clk`` edge, excuses the consequent after such a
+  pulse. Release 3.1's ``strobe_spacing`` in the sample packer keeps its
+  own record of the last three strobes, which the core reset clears, in
+  place of ``$past``. Neither change reaches a netlist.
 - The reset table above says which resets clear the acknowledge
   synchronizer; an assertion bound into the bridge checks it.
 

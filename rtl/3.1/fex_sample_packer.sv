@@ -61,7 +61,23 @@ module fex_sample_packer (
   end
 
   // the capture unit spaces strobes at least four cycles apart
+`ifndef SYNTHESIS
+  // The check keeps its own record of the last three strobes, which the core
+  // reset clears with the capture unit. $past would still hold strobes from
+  // before a short reset pulse (scan_mode at 1), and the first strobe after
+  // it would fire the check.
+  logic [2:0] recent_strobes;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recent_strobes <= '0;
+    end else begin
+      recent_strobes <= {recent_strobes[1:0], sample_strobe};
+    end
+  end
+
   strobe_spacing: assert property (@(posedge clk) disable iff (!rst_n)
-    sample_strobe |-> !($past(sample_strobe, 1) || $past(sample_strobe, 2) || $past(sample_strobe, 3)));
+    sample_strobe |-> recent_strobes == 3'b000);
+`endif
 
 endmodule

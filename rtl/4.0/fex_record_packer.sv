@@ -56,7 +56,23 @@ module fex_record_packer (
   assign pack_valid = pack_full & ~stall;
 
   // a held record is offered unchanged in the next cycle
+`ifndef SYNTHESIS
+  // With scan_mode at 1 a core reset can fall and rise between two edges, and
+  // a simulator that reads disable iff only at the edges keeps the attempt.
+  // reset_since_edge holds such a pulse up to the next edge and excuses the
+  // record that it cleared.
+  logic reset_since_edge;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_since_edge <= 1'b1;
+    end else begin
+      reset_since_edge <= 1'b0;
+    end
+  end
+
   record_held: assert property (@(posedge clk) disable iff (!rst_n)
-    (pack_full && stall) |=> (pack_full && $stable(pack_data)));
+    (pack_full && stall) |=> reset_since_edge || (pack_full && $stable(pack_data)));
+`endif
 
 endmodule
