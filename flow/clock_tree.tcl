@@ -109,12 +109,21 @@ foreach {iterm old_net} $sram_clock_pins {
     lappend candidates [list {*}$tap $distance]
   }
 
-  # the buffer stands just outside the keep-out on the pin edge
+  # The buffer stands just outside the keep-out on the pin edge, the edge
+  # nearest the clock pin.
   set macro_box [$macro getBBox]
-  if {$pin_y > ([$macro_box yMin] + [$macro_box yMax]) / 2} {
-    set buffer_y [expr {[$macro_box yMax] + [dbu [expr {$halo_pin_side + 2.0}]]}]
-  } else {
-    set buffer_y [expr {[$macro_box yMin] - [dbu [expr {$halo_pin_side + 6.0}]]}]
+  set edge_distances [dict create \
+    south [expr {$pin_y - [$macro_box yMin]}] north [expr {[$macro_box yMax] - $pin_y}] \
+    west [expr {$pin_x - [$macro_box xMin]}] east [expr {[$macro_box xMax] - $pin_x}]]
+  set pin_edge [lindex [lsort -real -stride 2 -index 1 $edge_distances] 0]
+  set buffer_x $pin_x
+  set buffer_y $pin_y
+  set buffer_width [[[ord::get_db] findMaster $sram_tap_buffer] getWidth]
+  switch $pin_edge {
+    north { set buffer_y [expr {[$macro_box yMax] + [dbu [expr {$halo_pin_side + 2.0}]]}] }
+    south { set buffer_y [expr {[$macro_box yMin] - [dbu [expr {$halo_pin_side + 6.0}]]}] }
+    west  { set buffer_x [expr {[$macro_box xMin] - [dbu [expr {$halo_pin_side + 2.0}]] - $buffer_width}] }
+    east  { set buffer_x [expr {[$macro_box xMax] + [dbu [expr {$halo_pin_side + 2.0}]]}] }
   }
   set name [string map {\\ "" [ _ ] _ . _} $macro_name]
 
@@ -125,7 +134,7 @@ foreach {iterm old_net} $sram_clock_pins {
     if {[incr trials] > $sram_tap_trials} break
     $iterm connect $net
     set buffer [insert_buffer -buffer_cell $sram_tap_buffer -load_pins [get_pins $macro_name/$sram_clock_pin] \
-      -location [list [microns $pin_x] [microns $buffer_y]] -buffer_name ${name}_clock_tap -net_name ${name}_clock]
+      -location [list [microns $buffer_x] [microns $buffer_y]] -buffer_name ${name}_clock_tap -net_name ${name}_clock]
     estimate_parasitics -placement
     set lead [expr {$flop_mean - [get_property [get_pins $macro_name/$sram_clock_pin] arrival_max_rise]}]
     if {$lead >= $lead_low && $lead <= $lead_high} {

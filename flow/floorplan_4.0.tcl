@@ -133,9 +133,8 @@ proc share {region} {
 # The open stack of release 3.1: bank 0 faces the south band, bank 3 the
 # north band, banks 1 and 2 each other across the one channel. Its rows follow
 # from the free height under release 3.1's FIFO and the flop shares.
-proc open_stack_rows {free_height} {
-  global bank_height halo_pin_side halo_other_sides row_height channel_heights
-  set channel_height [dict get $channel_heights open_stack]
+proc open_stack_rows {free_height channel_height} {
+  global bank_height halo_pin_side halo_other_sides row_height
   set stack_height [expr {4 * $bank_height + 4 * $halo_pin_side + 4 * $halo_other_sides + $channel_height}]
   set spare_height [expr {$free_height - $stack_height}]
   set south_height [expr {$spare_height * [share south] / ([share south] + [share north])}]
@@ -147,13 +146,13 @@ proc open_stack_rows {free_height} {
 }
 
 if {$floorplan_style in {east_fifo east_fifo_gap east_fifo_mid}} {
-  # The FIFO against the east edge, which has no pins, turned by 90 degrees
-  # so that its pin edge faces west into the logic, its top just under the
-  # core's top. The banks keep release 3.1's rows in one open stack, against
+  # The FIFO against the east edge, which has no pins, turned by 270 degrees
+  # (DEF E) so that its pin edge, the bottom in the macro's own frame, faces
+  # west into the logic, its top just under the core's top. The banks keep release 3.1's rows in one open stack, against
   # the west edge (east_fifo), stack_west_gap um from it (east_fifo_gap), or
   # in the middle of the space west of the FIFO (east_fifo_mid).
-  lassign [open_stack_rows $stack_free_height] row_0 row_1 row_2 row_3
-  set fifo_orient R90
+  lassign [open_stack_rows $stack_free_height [dict get $channel_heights open_stack]] row_0 row_1 row_2 row_3
+  set fifo_orient R270
   set fifo_column [expr {floor(($core_width - $fifo_height) / $site_width) * $site_width}]
   set fifo_row [expr {floor(($core_height - $halo_other_sides - $fifo_width) / $row_height) * $row_height}]
   if {$floorplan_style eq "east_fifo"} {
@@ -180,7 +179,7 @@ if {$floorplan_style in {east_fifo east_fifo_gap east_fifo_mid}} {
 } elseif {$floorplan_style eq "west_stack_up"} {
   # The stack against the west edge, the FIFO unrotated in the north-east
   # corner with its pins up to the output band.
-  lassign [open_stack_rows $stack_free_height] row_0 row_1 row_2 row_3
+  lassign [open_stack_rows $stack_free_height [dict get $channel_heights open_stack]] row_0 row_1 row_2 row_3
   set bank_places [dict create \
     0 [list 0.0 $row_0 R0] \
     1 [list 0.0 $row_1 MX] \
@@ -230,22 +229,49 @@ dict for {bank place} $bank_places {
 }
 place_sram $fifo $fifo_column $fifo_row $fifo_orient
 
-# no rows under the strips
-cut_rows -halo_width_x $halo_other_sides -halo_width_y $halo_pin_side
+# No rows under the strips. Rows are cut at the pin-side halo on every side,
+# since the FIFO's pin edge is a side edge; the blockages below widen the
+# other sides.
+cut_rows -halo_width_x $halo_pin_side -halo_width_y $halo_pin_side
 
-# keep-outs around every macro, wider away from the pins: the pin edge is the
-# bottom at R0, the top at MX and the west side at R90
+# Side of a placed macro that its signal pins face, from the pins themselves
+proc pin_edge {inst} {
+  set box [$inst getBBox]
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin_box [$iterm getBBox]
+    lappend xs [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    lappend ys [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  }
+  if {$xs eq ""} {
+    error "floorplan: [$inst getName] has no signal pins"
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set distances [dict create \
+    west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+    south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+  return [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+}
+
+# keep-outs around every macro, wider away from the pin edge
 set core_box [list $margin $margin_y [expr {$margin + $core_width}] [expr {$margin_y + $core_height}]]
+set pin_edges {}
 foreach inst $macros {
   set box [$inst getBBox]
   set left [expr {[microns [$box xMin]] - $halo_other_sides}]
   set bottom [expr {[microns [$box yMin]] - $halo_other_sides}]
   set right [expr {[microns [$box xMax]] + $halo_other_sides}]
   set top [expr {[microns [$box yMax]] + $halo_other_sides}]
-  switch [$inst getOrient] {
-    MX      { set top [expr {[microns [$box yMax]] + $halo_pin_side}] }
-    R90     { set left [expr {[microns [$box xMin]] - $halo_pin_side}] }
-    default { set bottom [expr {[microns [$box yMin]] - $halo_pin_side}] }
+  set edge [pin_edge $inst]
+  lappend pin_edges "[string map {\\ ""} [$inst getName]] [$inst getOrient] $edge"
+  switch $edge {
+    north { set top [expr {[microns [$box yMax]] + $halo_pin_side}] }
+    south { set bottom [expr {[microns [$box yMin]] - $halo_pin_side}] }
+    west  { set left [expr {[microns [$box xMin]] - $halo_pin_side}] }
+    east  { set right [expr {[microns [$box xMax]] + $halo_pin_side}] }
   }
   set left [expr {max([lindex $core_box 0], $left)}]
   set right [expr {min([lindex $core_box 2], $right)}]
@@ -274,11 +300,17 @@ source [file join [file dirname [info script]] spares.tcl]
 
 # pins
 # Release 3.1's pins: the hit pins stand where release 3.1's FIFO stood, the
-# middle of the north edge, so the pin script runs with that column.
+# middle of the north edge, and the west pins where release 3.1's bank rows
+# put them, so the pin script runs with that column and those rows.
 set fifo_column_placed $fifo_column
 set fifo_column [snap [expr {($core_width - $fifo_width) / 2}] $site_width]
+set bank_rows_placed [list $bank_row_0 $bank_row_1]
+if {$floorplan_style in {east_fifo east_fifo_gap east_fifo_mid west_stack_up}} {
+  lassign [open_stack_rows $stack_free_height $release31_channel_height] bank_row_0 - - bank_row_1
+}
 source [file join [file dirname [info script]] pins.tcl]
 set fifo_column $fifo_column_placed
+lassign $bank_rows_placed bank_row_0 bank_row_1
 
 # power grid
 source [file join [file dirname [info script]] pdn_4.0.tcl]
@@ -294,6 +326,9 @@ puts $outline "floorplan_style $floorplan_style"
 puts $outline "flops [dict get $flops south] south, [dict get $flops channel] channel, [dict get $flops north] north"
 puts $outline "bank_rows_um [format %.2f $bank_row_0] [format %.2f $bank_row_1]"
 puts $outline "fifo_um [format %.2f $fifo_column] [format %.2f $fifo_row] $fifo_orient"
+foreach line $pin_edges {
+  puts $outline "macro_pin_edge $line"
+}
 puts $outline "south_band_um [format %.2f $south_height]"
 if {[info exists column_width]} {
   puts $outline "logic_column_um [format %.2f $column_width]"

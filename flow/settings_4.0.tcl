@@ -19,7 +19,7 @@ set frozen_core {1457.28 971.46}
 set utilization 0.662
 # Floorplan styles (flow/floorplan_4.0.tcl). The FIFO macro stands turned
 # against the east edge, which has no pins, its pin edge facing west. The
-# banks keep release 3.1's open stack and rows: "east_fifo" against the west
+# banks stand in release 3.1's open stack: "east_fifo" against the west
 # edge, "east_fifo_gap" stack_west_gap um from it, "east_fifo_mid" in the
 # middle of the space west of the FIFO, with logic on both sides as in
 # release 3.1. "west_stack_up" (the stack on the west edge, the FIFO
@@ -32,9 +32,9 @@ if {[info exists ::env(FLOORPLAN_STYLE)] && $::env(FLOORPLAN_STYLE) ne ""} {
   set floorplan_style $::env(FLOORPLAN_STYLE)
 }
 
-# Release 3.1's stack rows follow from the height that its FIFO left the
-# banks (fifo_row less the halo); release 4.0 keeps them, with the channel
-# at the height of the clk and rst_n pins.
+# The stack rows follow from the height that release 3.1's FIFO left the
+# banks (fifo_row less the halo), with the channel at the height of the clk
+# and rst_n pins.
 set stack_free_height 798.92
 
 # east_fifo_gap: a strip of logic between the west edge and the stack, as a
@@ -42,8 +42,15 @@ set stack_free_height 798.92
 set stack_west_gap 40.0
 
 # Channel heights by style. The open stack's channel carries the ports of
-# banks 1 and 2 and every east-west net over the stack's height.
-set channel_heights {stack 56.7 open_stack 86.0 columns 68.0}
+# banks 1 and 2 and every east-west net over the stack's height. With the
+# FIFO's pins facing the logic, about a quarter more nets left it at global
+# route than with release 3.1's 86 um channel (863 against 685), and 12 gcell
+# edges at its mouths had more wires than tracks; the channel grows by that
+# share.
+set channel_heights {stack 56.7 open_stack 104.0 columns 68.0}
+
+# release 3.1's channel, whose rows place the west pins
+set release31_channel_height 86.0
 
 # placement
 # Macros take 547,346 um2 of the core against release 3.1's 376,580, so the

@@ -82,7 +82,7 @@ foreach row [$block getRows] {
     set spans $cut
   }
   foreach span $spans {
-    lappend stretches [list {*}$span $y [$row getOrient]]
+    lappend stretches [list {*}$span $y [$row getOrient] [$box xMin]]
   }
 }
 
@@ -105,10 +105,12 @@ for {set row_index 0} {$row_index < $rows} {incr row_index} {
     set want_y [expr {[$core_rect yMin] + ($row_index + 0.5) * $step_y}]
     set best {}
     foreach stretch $stretches {
-      lassign $stretch from to y orient
+      lassign $stretch from to y orient origin
       if {$to - $from < $width_dbu} continue
+
+      # on the row's own sites, which a blockage edge need not meet
       set x [expr {min(max($want_x, $from), $to - $width_dbu)}]
-      set x [expr {$from + int(ceil(($x - $from) / double($site_dbu))) * $site_dbu}]
+      set x [expr {$origin + int(ceil(($x - $origin) / double($site_dbu))) * $site_dbu}]
       if {$x + $width_dbu > $to} continue
       set clash 0
       foreach other $taken {

@@ -256,10 +256,54 @@ def check_stack(design, sizes, values, banks, fifo):
     check_keepouts(design, sizes, values, list(banks.values()) + [fifo])
 
 
+def read_signal_pins(master):
+    """Centres of a macro's signal pin shapes in its own frame, from the LEF."""
+    import os
+    path = f"{os.environ['FLOW_HOME']}/platforms/ihp-sg13g2/lef/{master}.lef"
+    with open(path) as handle:
+        text = handle.read()
+    centres = []
+    for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+        body = pin.group(2)
+        if not re.search(r"USE\s+SIGNAL", body):
+            continue
+        for rect in re.finditer(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", body):
+            x0, y0, x1, y1 = (float(value) for value in rect.groups())
+            centres.append(((x0 + x1) / 2, (y0 + y1) / 2))
+    if not centres:
+        sys.exit(f"check_floorplan.py: {path}: no signal pin shapes")
+    return centres
+
+
+def placed_point(point, size, orient):
+    """A point of a macro's own frame in the placed frame, origin at the placed box's corner."""
+    x, y = point
+    width, height = size
+    transforms = {
+        "N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+        "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x),
+    }
+    return transforms[orient]
+
+
+def pin_sides(component, sizes):
+    """The sides of a placed macro that its signal pins lie on, with the pin count of each."""
+    master = component["master"]
+    width, height = sizes[master]
+    placed_width, placed_height = (height, width) if component["orient"] in ("E", "W", "FE", "FW") else (width, height)
+    sides = {}
+    for point in read_signal_pins(master):
+        x, y = placed_point(point, (width, height), component["orient"])
+        distances = {"west": x, "east": placed_width - x, "south": y, "north": placed_height - y}
+        side = min(distances, key=distances.get)
+        sides[side] = sides.get(side, 0) + 1
+    return sides
+
+
 def check_east_fifo(design, sizes, values, banks, fifo):
     """Release 4.0: banks 0 to 3 bottom to top in one column west of the
-    1024x64 FIFO, which stands turned (W) against the east edge with its pins
-    facing west, and a logic column between them."""
+    1024x64 FIFO, which stands turned against the east edge with every signal
+    pin facing west, and a logic column between them."""
     boxes = {}
     for bank, orientation in STACK_ORIENTATIONS.items():
         name, component = banks[bank]
@@ -275,8 +319,10 @@ def check_east_fifo(design, sizes, values, banks, fifo):
     name, component = fifo
     if component["master"] != "RM_IHPSG13_1P_1024x64_c2_bm_bist":
         fail(f"FIFO macro {name} is {component['master']}, target RM_IHPSG13_1P_1024x64_c2_bm_bist")
-    if component["orient"] != "W":
-        fail(f"macro {name} is {component['orient']}, target W (R90, pins west)")
+    sides = pin_sides(component, sizes)
+    if list(sides) != ["west"]:
+        fail(f"macro {name} at {component['orient']} has its signal pins on "
+             f"{', '.join(f'{side} ({count})' for side, count in sorted(sides.items()))}, target all west, facing the logic")
     fifo_box = macro_box(component, sizes)
     if right - fifo_box[2] > 1.0:
         fail(f"the FIFO ends at x {fifo_box[2]:.2f}, not against the core's east edge {right:.2f}")
@@ -288,7 +334,8 @@ def check_east_fifo(design, sizes, values, banks, fifo):
     if west > 0.01 and west - float(setting(values, "halo_other_sides") or 0) < 100.0:
         fail(f"logic column west of the stack {west:.1f} um: the stack stands on the edge or 100 um away")
     notes.append(f"macros: banks 0 to 3 in one column (N, FS, N, FS), {west:.1f} um from the west edge, "
-                 f"FIFO W on the east edge, logic column {column:.1f} um between them")
+                 f"FIFO {component['orient']} on the east edge with its {sum(sides.values())} signal pin shapes "
+                 f"facing {', '.join(sorted(sides))}, logic column {column:.1f} um between them")
     check_keepouts(design, sizes, values, list(banks.values()) + [fifo])
 
 
