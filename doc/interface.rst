@@ -61,12 +61,12 @@ fourth cycle. A ``smp_valid`` that comes less than four cycles after the last
 accepted one is ignored and counted in ``STROBE_ERRORS``. Longer gaps are
 allowed and cost nothing. The first sample after a reset has sample index 0.
 
-``ts_sync`` is 1 for one or more cycles. The sample that arrives in the same
-cycle as ``ts_sync``, or otherwise the next sample, gets coarse time 0. A
-record carries the coarse time of the sample before its crossing, counted from
-the last ``ts_sync`` seen before the record passed the crossing-select stage,
-modulo 2^20. A record whose crossing came before that ``ts_sync`` carries a
-time just below 2^20.
+``ts_sync`` is 1 for one or more cycles, and its last cycle counts. The
+sample that arrives in that cycle, or otherwise the next sample, gets coarse
+time 0. A record carries the coarse time of the sample before its crossing,
+counted from the last ``ts_sync`` seen before the record passed the
+crossing-select stage, modulo 2^20. A record whose crossing came before that
+``ts_sync`` carries a time just below 2^20.
 
 Hit port
 ~~~~~~~~
@@ -97,14 +97,21 @@ APB
 
 The slave follows APB (AMBA 3 with ``pready`` and ``pslverr``). ``apb_pready``
 is low from the first access-phase cycle until the core has performed the
-access and returned its acknowledge, five to nine ``apb_pclk`` cycles at the
-nominal clocks, and high for exactly the completing cycle. The first access
+access and returned its acknowledge, and high for exactly the completing
+cycle. The access phase, its completing cycle included, lasts six to nine
+``apb_pclk`` cycles at the nominal clocks (``apb_pready`` low for five to
+eight). The first access
 after an APB reset that met a request waits longer, as the section Resets
 gives. ``apb_prdata`` and
 ``apb_pslverr`` are 0 in every other cycle. All three come straight from
 registers on ``apb_pclk`` and change only at its rising edge, apart from the
 clear when ``apb_presetn`` falls. A core reset never changes them between
 edges. ``apb_prdata`` is 0 in a completion with ``apb_pslverr``.
+
+The core's request synchronizer is two ``clk`` flops. The core therefore
+performs the access in the cycle after the second ``clk`` edge that follows
+the ``apb_pclk`` edge raising the request (one edge later if the first flop
+resolves late), and a write acts from the cycle after that.
 
 Registers
 ---------
@@ -156,7 +163,8 @@ two windows offered in one cycle                       cannot happen: each bank 
 offer to a full queue in a cycle with a pop            the offer is dropped; the pop does not make room
 FIFO full and a record drained in one cycle            the extractor stays stopped in that cycle and moves
                                                        in the next
-``ts_sync`` in the same cycle as ``smp_valid``         that sample gets coarse time 0
+``ts_sync`` in the same cycle as ``smp_valid``         that sample gets coarse time 0 if ``ts_sync`` is 0
+                                                       in the next cycle
 coarse time or sample index past 2^20                  both wrap to 0; records stay correct
 =====================================================  =====================================================
 
@@ -177,9 +185,12 @@ after it rises.
 A reset pulse must be at least 1 ns long at the pin, which covers the
 flops' minimum reset pulse width at the slow corner. A shorter pulse can clear
 some flops and not others, and is outside this specification. Resets may
-fall at any time. With ``scan_mode`` at 1 the release reaches the flops
-without a synchronizer, so ``rst_n`` and ``apb_presetn`` must then rise clear
-of the recovery and removal window of their clock, as in a scan test.
+fall at any time, and either clock may stop between two of its edges. Both
+resets still assert while a clock is stopped, and an access waits until
+``clk`` runs again unless a core reset ends it. With ``scan_mode`` at 1 the
+release reaches the flops without a synchronizer, so ``rst_n`` and
+``apb_presetn`` must then rise clear of the recovery and removal window of
+their clock, as in a scan test.
 
 The bridge sees a core reset two to three ``apb_pclk`` edges after ``rst_n``
 falls, however short the pulse, and sees the core out of reset four to five
@@ -187,7 +198,8 @@ edges after ``rst_n`` rises. Both figures hold at either level of
 ``scan_mode``. The request to the core falls at once when ``rst_n`` falls,
 and the core's request synchronizer clears with the rest of the core. The
 bridge forwards no new request until it has seen the reset with no request
-up. The outcome of an APB access that meets a core reset of any length is:
+up. An access starts at the ``apb_pclk`` edge that samples its setup phase.
+The outcome of an APB access that meets a core reset of any length is:
 
 =========================================================  ============================================
 case                                                       outcome
@@ -213,14 +225,17 @@ answer, whatever the length of the pulse.
 its configuration, counters and traffic. While ``apb_presetn`` is low,
 ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 and no access is
 taken. An access that was in progress is abandoned on the bus: it never
-completes, and the master starts it again if it wants it. An access phase that
-the master holds across the reset is taken as a new access once the bridge is
-out of reset. If the reset fell after the request of that access had risen,
-the access is then performed twice. That is harmless for every register but
-the clears of ``DROPS``, ``DISCARDS`` and ``STROBE_ERRORS``, where the second
-write clears what was counted in between. With ``scan_mode`` at 0 the bridge
-leaves reset two ``apb_pclk`` edges after ``apb_presetn`` rises, and with
-``scan_mode`` at 1 at the first edge.
+completes, and the master starts it again if it wants it. The bridge takes
+any access phase that it finds while idle as a new access. An access phase
+that the master holds across the reset, or one whose setup phase falls while
+``apb_presetn`` is low or in the edges before the bridge leaves reset, is
+therefore taken as the first access after the release. If the reset fell
+after the request of a held access had risen, that access is performed
+twice. That is harmless for every register but the clears of ``DROPS``,
+``DISCARDS`` and ``STROBE_ERRORS``, where the second write clears what was
+counted in between. With ``scan_mode`` at 0 the bridge leaves reset two
+``apb_pclk`` edges after ``apb_presetn`` rises, and with ``scan_mode`` at 1 at
+the first edge.
 
 The request to the core is cleared by the core's reset only, so ``rst_n``
 must be asserted at power-up before the first APB access. A request that
