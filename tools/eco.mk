@@ -19,7 +19,8 @@ ECO_STAMPS    := $(ECO_FLOW)/stamps
 RELEASED      := $(BUILD)/flow/main
 ECO_VIEWS_DIR := $(BUILD)/eco/views
 ECO_SIGNOFF   := $(BUILD)/signoff/lodos_fex_eco
-ECO_MAKE       = $(FLOW_MAKE) FLOW_RUN=$(ECO_RUN) FILE_LIST=$(ECO_SRC)/rtl/files.f
+ECO_MAKE       = $(FLOW_MAKE) FLOW_RUN=$(ECO_RUN) FILE_LIST=$(ECO_SRC)/rtl/files.f \
+                 EXTRACT_CONFIG=signoff/lodos_fex_eco.toml
 
 ECO_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(SRAM_LIBS)/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
@@ -102,7 +103,9 @@ eco-gds: eco-route
 	  --output $(ECO_LAYOUT)/final.gds -- \
 	  $(ECO_MAKE) gds-run
 
+# The models are timed on sign-off's extraction of the ECO layout at each corner.
 eco-views: eco-gds
+	@$(ECO_MAKE) views-extract
 	@$(ECO_MAKE) views-run VIEWS_DIR=$(ECO_VIEWS_DIR)
 
 # Release 1.1's GDS must be rebuilt as runs/release-1.1.rst records it.
@@ -128,9 +131,6 @@ eco-signoff: eco-views
 	$(ECO_MAKE) scan-capture-check SCAN_STAGE=final || status=1; \
 	$(ECO_MAKE) reset-x-check RESET_X_FILES=$(ECO_SRC)/rtl/files.f || status=1; \
 	signoff run signoff/lodos_fex_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) || status=1; \
-	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
-	  cp $(ECO_SIGNOFF)/parasitics/$${corner#*:}.spef $(ECO_VIEWS_DIR)/lodos_fex_$${corner%%:*}.spef || status=1; \
-	done; \
 	$(ECO_MAKE) clock-tree-report TREE_STAGE=final SIGNOFF_OUT=$(ECO_SIGNOFF) || status=1; \
 	$(ECO_MAKE) broadcast-report BROADCAST_STAGE=final SIGNOFF_OUT=$(ECO_SIGNOFF) || status=1; \
 	$(ECO_MAKE) worst-paths SIGNOFF_OUT=$(ECO_SIGNOFF) || status=1; \

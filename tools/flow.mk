@@ -134,10 +134,10 @@ gds-run:
 	  $(addprefix --gds ,$(GDS_FILES)) --allow-empty RM_IHPSG13_1P_BITKIT_ -o $(LAYOUT_DIR)/final.gds,$(LAYOUT_DIR)/gds.log)
 
 # The clock-tree and broadcast reports time the final layout at each corner on
-# sign-off's own extraction of that corner, so they need a sign-off run of
-# this layout. REPORT_OUT and REPORT_LOGS send their files elsewhere.
-FINAL_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
-FINAL_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+# sign-off's own extraction of that corner, the one the views were made from
+# (views-extract). REPORT_OUT and REPORT_LOGS send their files elsewhere.
+FINAL_SPEF_SLOW ?= $(EXTRACT_DIR)/parasitics/slow_1p08V_125C.spef
+FINAL_SPEF_FAST ?= $(EXTRACT_DIR)/parasitics/fast_1p32V_m40C.spef
 REPORT_OUT      ?= $(REPORT_DIR)
 REPORT_LOGS     ?= $(LAYOUT_DIR)
 REPORT_ENV       = $(LAYOUT_ENV) REPORTS_DIR=$(abspath $(REPORT_OUT))
@@ -154,22 +154,64 @@ clock-tree-report:
 # Hand-off views in both modes, each mode and corner's timing model in a
 # session of its own
 VIEWS_DIR      := $(BUILD)/views
+VIEW_LOGS      ?= $(LAYOUT_DIR)
 VIEW_SDC_func  := constraints/func.sdc constraints/crossings.sdc constraints/lockup.sdc
 VIEW_SDC_shift := constraints/shift.sdc constraints/crossings.sdc
+VIEW_SPEF_slow  = $(FINAL_SPEF_SLOW)
+VIEW_SPEF_fast  = $(FINAL_SPEF_FAST)
 VIEW_ENV        = $(LAYOUT_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR))
-VIEW_SESSION    = env $(VIEW_ENV) MODE=$(1) CORNER=$(2) VIEW_SDC_FILES="$(abspath $(VIEW_SDC_$(1)))" $(LAYPNR) flow/views.tcl
+VIEW_SESSION    = env $(VIEW_ENV) MODE=$(1) CORNER=$(2) VIEW_SPEF=$(if $(VIEW_SPEF_$(2)),$(abspath $(VIEW_SPEF_$(2)))) \
+                  VIEW_SDC_FILES="$(abspath $(VIEW_SDC_$(1)))" $(LAYPNR) flow/views.tcl
+
+# The slow and fast models are timed on sign-off's extraction of the final
+# layout at that corner, not on the flow's nominal final.spef.
 views: gds
+	@$(FLOW_MAKE) views-extract
 	@$(FLOW_MAKE) views-run
+
+# Sign-off's parasitics alone, of the release's final layout (EXTRACT_CONFIG
+# names its configuration), into a folder of its own
+EXTRACT_CONFIG ?= signoff/lodos_fex.toml -D run=$(FLOW_RUN)
+EXTRACT_DIR    ?= $(BUILD)/extract/$(FLOW_RUN)
+EXTRACT_CORES  := 4
+.PHONY: views-extract
+views-extract:
+	@mkdir -p $(dir $(abspath $(EXTRACT_DIR)))
+	$(call logged,signoff run $(EXTRACT_CONFIG) -j $(EXTRACT_CORES) --only parasitics --out $(EXTRACT_DIR),$(VIEW_LOGS)/extract.log)
+	@for spef in $(FINAL_SPEF_SLOW) $(FINAL_SPEF_FAST); do \
+	  test -s $$spef || { echo "views-extract: sign-off left no $$spef"; exit 1; }; \
+	done
 
 .PHONY: views-run
 views-run:
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
-	$(call logged,$(call VIEW_SESSION,func,slow),$(LAYOUT_DIR)/views_func_slow.log)
-	$(call logged,$(call VIEW_SESSION,func,fast),$(LAYOUT_DIR)/views_func_fast.log)
-	$(call logged,$(call VIEW_SESSION,shift,slow),$(LAYOUT_DIR)/views_shift_slow.log)
-	$(call logged,$(call VIEW_SESSION,shift,fast),$(LAYOUT_DIR)/views_shift_fast.log)
+	$(call logged,$(call VIEW_SESSION,func,slow),$(VIEW_LOGS)/views_func_slow.log)
+	$(call logged,$(call VIEW_SESSION,func,fast),$(VIEW_LOGS)/views_func_fast.log)
+	$(call logged,$(call VIEW_SESSION,shift,slow),$(VIEW_LOGS)/views_shift_slow.log)
+	$(call logged,$(call VIEW_SESSION,shift,fast),$(VIEW_LOGS)/views_shift_fast.log)
+	@cp $(FINAL_SPEF_SLOW) $(VIEWS_DIR)/lodos_fex_slow.spef
+	@cp $(FINAL_SPEF_FAST) $(VIEWS_DIR)/lodos_fex_fast.spef
 	@cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/lodos_fex.gds
 	@ls $(VIEWS_DIR)
+
+# A views session without its corner's extraction must stop before it writes
+# anything. It writes into a scratch folder, so that a session that goes on
+# anyway cannot replace the real views.
+VIEWS_SPEF_CHECK := $(BUILD)/views-spef-check
+.PHONY: views-spef-check
+views-spef-check: override VIEWS_DIR := $(VIEWS_SPEF_CHECK)
+views-spef-check: override VIEW_SPEF_slow :=
+views-spef-check:
+	@rm -rf $(VIEWS_SPEF_CHECK) && mkdir -p $(VIEWS_SPEF_CHECK)
+	@echo "views session func slow without VIEW_SPEF -> $(VIEWS_SPEF_CHECK)/session.log"
+	@if $(call VIEW_SESSION,func,slow) > $(VIEWS_SPEF_CHECK)/session.log 2>&1; then \
+	  echo "views-spef-check FAIL: the session ran to its end without the slow corner's extraction"; exit 1; \
+	fi
+	@grep "views: no extraction of the slow corner" $(VIEWS_SPEF_CHECK)/session.log \
+	  || { tail -20 $(VIEWS_SPEF_CHECK)/session.log; echo "views-spef-check FAIL: the session stopped for another reason"; exit 1; }
+	@test ! -e $(VIEWS_SPEF_CHECK)/lodos_fex_func_slow.lib \
+	  || { echo "views-spef-check FAIL: a model was written"; exit 1; }
+	@echo "views-spef-check PASS: the session refused the slow corner without its extraction"
 
 # Every release: the whole build of release 1.0 from synthesis to views, then
 # the sign-off command and the project's own checks on its final layout, and
@@ -177,9 +219,8 @@ views-run:
 # (tools/release2.mk), for its ECO, release 2.1 (tools/release21.mk), for
 # release 3.0 (tools/release30.mk) and for release 3.1 (tools/release31.mk).
 # Every part runs; the target fails if any of them did. The views take each
-# corner's SPEF from sign-off's own extraction, whose slow and fast corners
-# scale the kit's nominal rules. The clock-tree and broadcast reports read
-# that extraction too, so they run last.
+# corner's SPEF from sign-off's own extraction, made just before them. The
+# clock-tree and broadcast reports read the same files.
 #
 # Four lanes run side by side, each release after the one it is built
 # from: 1.0 then 1.1, 2.0 then 2.1, 3.0 then 3.1, and 4.0. Each lane writes its own
@@ -224,9 +265,6 @@ released-signoff: views
 	$(FLOW_MAKE) scan-capture-check SCAN_STAGE=final || status=1; \
 	$(FLOW_MAKE) reset-x-check || status=1; \
 	signoff run signoff/lodos_fex.toml -D run=$(FLOW_RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
-	  cp $(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef $(VIEWS_DIR)/lodos_fex_$${corner%%:*}.spef || status=1; \
-	done; \
 	$(FLOW_MAKE) clock-tree-report TREE_STAGE=final || status=1; \
 	$(FLOW_MAKE) broadcast-report BROADCAST_STAGE=final || status=1; \
 	$(FLOW_MAKE) worst-paths || status=1; \

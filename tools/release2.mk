@@ -18,6 +18,7 @@ R2_MAKE       = $(FLOW_MAKE) FLOW_RUN=$(R2_RUN) FILE_LIST=$(ECO_SRC)/rtl/files.f
                 VIEW_SDC_func="$(VIEW_SDC_func) constraints/slew_2.0.sdc" \
                 VIEW_SDC_shift="$(VIEW_SDC_shift) constraints/slew_2.0.sdc" \
                 VIEWS_DIR=$(R2_VIEWS_DIR) SIGNOFF_OUT=$(R2_SIGNOFF) FLOORPLAN_STYLE=$(FLOORPLAN_STYLE) \
+                EXTRACT_CONFIG="signoff/lodos_fex_2.0.toml -D run=$(R2_RUN)" \
                 CHECK_FLOORPLAN_ARGS="$(R2_CHECK)"
 
 .PHONY: r2-place r2-global-route r2-route r2-gds r2-views
@@ -34,7 +35,8 @@ r2-route: eco-sources
 r2-gds: eco-sources
 	@$(R2_MAKE) gds
 
-# The views, and the spare cells' places for the integrator from the final DEF
+# The views, timed on sign-off's extraction of each corner, and the spare
+# cells' places for the integrator from the final DEF
 r2-views: eco-sources
 	@$(R2_MAKE) views
 	@$(R2_MAKE) check-floorplan PLACED_DEF=$(R2_FLOW)/layout/final.def \
@@ -55,9 +57,6 @@ r2-signoff: r2-views
 	$(R2_MAKE) scan-capture-check SCAN_STAGE=final || status=1; \
 	$(R2_MAKE) reset-x-check RESET_X_FILES=$(ECO_SRC)/rtl/files.f || status=1; \
 	signoff run signoff/lodos_fex_2.0.toml $(SIGNOFF_FLAGS) --out $(R2_SIGNOFF) || status=1; \
-	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
-	  cp $(R2_SIGNOFF)/parasitics/$${corner#*:}.spef $(R2_VIEWS_DIR)/lodos_fex_$${corner%%:*}.spef || status=1; \
-	done; \
 	$(R2_MAKE) clock-tree-report TREE_STAGE=final || status=1; \
 	$(R2_MAKE) broadcast-report BROADCAST_STAGE=final || status=1; \
 	$(R2_MAKE) worst-paths || status=1; \

@@ -23,6 +23,7 @@ R21_MAKE       = $(FLOW_MAKE) FLOW_RUN=$(R21_RUN) FILE_LIST=$(R21_SRC)/rtl/files
                  VIEW_SDC_func="$(VIEW_SDC_func) constraints/slew_2.0.sdc" \
                  VIEW_SDC_shift="$(VIEW_SDC_shift) constraints/slew_2.0.sdc" \
                  VIEWS_DIR=$(R21_VIEWS_DIR) SIGNOFF_OUT=$(R21_SIGNOFF) \
+                 EXTRACT_CONFIG=signoff/lodos_fex_2.1.toml \
                  CHECK_FLOORPLAN_ARGS="$(R21_CHECK)"
 
 .PHONY: r21-sources r21-synth
@@ -105,9 +106,10 @@ r21-netlist-check: r21-route
 	  --report $(R21_REPORTS)/netlist_check.txt,$(R21_LAYOUT)/netlist_check.log)
 	@cat $(R21_REPORTS)/netlist_check.txt
 
-# The views, and the spare list with the spares in use marked, and the reach
-# of the rest measured
+# The views, timed on sign-off's extraction of each corner, and the spare list
+# with the spares in use marked, and the reach of the rest measured
 r21-views: r21-gds
+	@$(R21_MAKE) views-extract
 	@$(R21_MAKE) views-run
 	@$(R21_MAKE) check-floorplan PLACED_DEF=$(R21_LAYOUT)/final.def \
 	  CHECK_FLOORPLAN_ARGS="$(R21_CHECK) --spare-list $(R21_VIEWS_DIR)/lodos_fex_spares.txt"
@@ -140,9 +142,6 @@ r21-signoff: r21-views
 	$(R21_MAKE) scan-capture-check SCAN_STAGE=final || status=1; \
 	$(R21_MAKE) reset-x-check RESET_X_FILES=$(R21_SRC)/rtl/files.f || status=1; \
 	signoff run signoff/lodos_fex_2.1.toml $(SIGNOFF_FLAGS) --out $(R21_SIGNOFF) || status=1; \
-	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
-	  cp $(R21_SIGNOFF)/parasitics/$${corner#*:}.spef $(R21_VIEWS_DIR)/lodos_fex_$${corner%%:*}.spef || status=1; \
-	done; \
 	$(R21_MAKE) clock-tree-report TREE_STAGE=final || status=1; \
 	$(R21_MAKE) broadcast-report BROADCAST_STAGE=final || status=1; \
 	$(R21_MAKE) worst-paths || status=1; \

@@ -27,6 +27,7 @@ R3_MAKE       = $(FLOW_MAKE) FLOW_RUN=$(R3_RUN) FILE_LIST=$(R3_FILES) \
                 SCAN_SDC_FILES=constraints/3.0/lockup.sdc STALL_NETS="$(R3_STALL_NETS)" \
                 VIEW_SDC_func="$(R3_VIEW_SDC_func)" VIEW_SDC_shift="$(R3_VIEW_SDC_shift)" \
                 VIEWS_DIR=$(R3_VIEWS_DIR) SIGNOFF_OUT=$(R3_SIGNOFF) FLOORPLAN_STYLE=$(FLOORPLAN_STYLE) \
+                EXTRACT_CONFIG="signoff/lodos_fex_3.0.toml -D run=$(R3_RUN)" \
                 CHECK_FLOORPLAN_ARGS="$(R3_CHECK)"
 
 .PHONY: r3-synth r3-place r3-global-route r3-route r3-gds r3-views r3-picture
@@ -50,6 +51,7 @@ r3-route:
 r3-gds:
 	@$(R3_MAKE) gds
 
+# the models timed on sign-off's extraction of each corner
 r3-views:
 	@$(R3_MAKE) views
 	@$(R3_MAKE) check-floorplan PLACED_DEF=$(R3_FLOW)/layout/final.def \
@@ -89,9 +91,6 @@ r3-signoff: r21-sources r3-views
 	$(R3_MAKE) scan-capture-check SCAN_STAGE=final || status=1; \
 	$(R3_MAKE) reset-x-check RESET_X_FILES=$(R3_FILES) || status=1; \
 	signoff run signoff/lodos_fex_3.0.toml $(SIGNOFF_FLAGS) --out $(R3_SIGNOFF) || status=1; \
-	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
-	  cp $(R3_SIGNOFF)/parasitics/$${corner#*:}.spef $(R3_VIEWS_DIR)/lodos_fex_$${corner%%:*}.spef || status=1; \
-	done; \
 	$(R3_MAKE) clock-tree-report TREE_STAGE=final || status=1; \
 	$(R3_MAKE) broadcast-report BROADCAST_STAGE=final || status=1; \
 	$(R3_MAKE) worst-paths || status=1; \

@@ -26,6 +26,7 @@ R31_MAKE       = $(FLOW_MAKE) FLOW_RUN=$(R31_RUN) FILE_LIST=$(R31_FILES) \
                  SCAN_SDC_FILES=constraints/3.1/lockup.sdc STALL_NETS="$(R3_STALL_NETS)" \
                  VIEW_SDC_func="$(R31_VIEW_SDC_func)" VIEW_SDC_shift="$(R31_VIEW_SDC_shift)" \
                  VIEWS_DIR=$(R31_VIEWS_DIR) SIGNOFF_OUT=$(R31_SIGNOFF) FLOORPLAN_STYLE=$(FLOORPLAN_STYLE) \
+                 EXTRACT_CONFIG="signoff/lodos_fex_3.1.toml -D run=$(R31_RUN)" \
                  CHECK_FLOORPLAN_ARGS="$(R31_CHECK)"
 
 .PHONY: r31-synth r31-place r31-clock-tree r31-global-route r31-route r31-gds r31-views r31-picture
@@ -52,6 +53,7 @@ r31-route:
 r31-gds:
 	@$(R31_MAKE) gds
 
+# the models timed on sign-off's extraction of each corner
 r31-views:
 	@$(R31_MAKE) views
 	@$(R31_MAKE) check-floorplan PLACED_DEF=$(R31_FLOW)/layout/final.def \
@@ -112,9 +114,6 @@ r31-signoff: r21-sources r31-views
 	$(R31_MAKE) scan-capture-check SCAN_STAGE=final || status=1; \
 	$(R31_MAKE) reset-x-check RESET_X_FILES=$(R31_FILES) || status=1; \
 	signoff run signoff/lodos_fex_3.1.toml $(SIGNOFF_FLAGS) --out $(R31_SIGNOFF) || status=1; \
-	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
-	  cp $(R31_SIGNOFF)/parasitics/$${corner#*:}.spef $(R31_VIEWS_DIR)/lodos_fex_$${corner%%:*}.spef || status=1; \
-	done; \
 	$(R31_MAKE) clock-tree-report TREE_STAGE=final || status=1; \
 	$(R31_MAKE) broadcast-report BROADCAST_STAGE=final || status=1; \
 	$(R31_MAKE) worst-paths || status=1; \

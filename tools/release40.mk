@@ -30,6 +30,7 @@ R40_MAKE       = $(FLOW_MAKE) FLOW_RUN=$(R40_RUN) FILE_LIST=$(R40_FILES) \
                  SCAN_SDC_FILES=constraints/4.0/lockup.sdc STALL_NETS="$(R3_STALL_NETS)" \
                  VIEW_SDC_func="$(R40_VIEW_SDC_func)" VIEW_SDC_shift="$(R40_VIEW_SDC_shift)" \
                  VIEWS_DIR=$(R40_VIEWS_DIR) SIGNOFF_OUT=$(R40_SIGNOFF) FLOORPLAN_STYLE=$(FLOORPLAN_STYLE) \
+                 EXTRACT_CONFIG="signoff/lodos_fex_4.0.toml -D run=$(R40_RUN)" \
                  CHECK_FLOORPLAN_ARGS="$(R40_CHECK)"
 
 .PHONY: r40-synth r40-place r40-clock-tree r40-global-route r40-route r40-gds r40-views r40-picture
@@ -56,6 +57,7 @@ r40-route:
 r40-gds:
 	@$(R40_MAKE) gds
 
+# the models timed on sign-off's extraction of each corner
 r40-views:
 	@$(R40_MAKE) views
 	@$(R40_MAKE) check-floorplan PLACED_DEF=$(R40_FLOW)/layout/final.def \
@@ -123,6 +125,7 @@ r40-signoff: r21-sources r40-views
 	$(FLOW_MAKE) r40-gds-check || status=1; \
 	$(FLOW_MAKE) r40-lef-check || status=1; \
 	$(FLOW_MAKE) r40-port-timing || status=1; \
+	$(R40_MAKE) views-spef-check || status=1; \
 	$(FLOW_MAKE) r40-apb-hold || status=1; \
 	$(FLOW_MAKE) lockstep-4.0 || status=1; \
 	$(FLOW_MAKE) fifo-4.0 || status=1; \
@@ -138,9 +141,6 @@ r40-signoff: r21-sources r40-views
 	$(R40_MAKE) reset-x-check RESET_X_FILES=$(R40_FILES) || status=1; \
 	signoff run signoff/lodos_fex_4.0_locked.toml --only lock,design,bench --out $(R40_SIGNOFF)_locked || status=1; \
 	signoff run signoff/lodos_fex_4.0.toml $(SIGNOFF_FLAGS) --out $(R40_SIGNOFF) || status=1; \
-	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
-	  cp $(R40_SIGNOFF)/parasitics/$${corner#*:}.spef $(R40_VIEWS_DIR)/lodos_fex_$${corner%%:*}.spef || status=1; \
-	done; \
 	$(R40_MAKE) clock-tree-report TREE_STAGE=final || status=1; \
 	$(R40_MAKE) broadcast-report BROADCAST_STAGE=final || status=1; \
 	$(FLOW_MAKE) r40-worst-paths || status=1; \
