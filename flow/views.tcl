@@ -18,6 +18,16 @@ if {$corner eq "slow"} {
 } else {
   error "views: CORNER must be slow or fast, not '$corner'"
 }
+
+# The corner's own extraction, as sign-off makes it. The flow's final.spef is
+# a nominal extraction with other rules, so it never stands in for a corner.
+set spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : ""}]
+if {$spef eq "" || ![file isfile $spef] || ![file readable $spef]} {
+  error "views: no extraction of the $corner corner (VIEW_SPEF '$spef')"
+}
+if {[file mtime $spef] < [file mtime $results/final.odb]} {
+  error "views: the $corner corner's extraction $spef is older than $results/final.odb, so it is of an earlier layout"
+}
 set views $::env(VIEWS_DIR)
 file mkdir $views
 
@@ -68,7 +78,7 @@ foreach sdc $::env(VIEW_SDC_FILES) {
 }
 set_propagated_clock [all_clocks]
 set_wire_values
-read_spef $results/final.spef
+read_spef $spef
 
 set model $views/lodos_fex_${mode}_$corner.lib
 write_timing_model -library_name lodos_fex_${mode}_$corner -cell_name lodos_fex $model
