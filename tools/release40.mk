@@ -114,7 +114,8 @@ r40-worst-paths-beside:
 
 # Sign-off of release 4.0 under its own configuration, then the project's
 # checks and reports on its final layout, as for release 3.1: the benches of
-# the FIFO, the strobe assertion and the APB hold, the lockstep bench beside
+# the FIFO, the strobe assertion, short core resets against the assertions
+# and the APB hold, the lockstep bench beside
 # release 3.1, the reset table's check of the acknowledge synchronizer on the
 # sign-off runs and on mutant 1, the proofs on mutant 13, release 3.1's twelve runs on release 4.0 (open by design,
 # signoff/pending), and the power of the sign-off, low-rate and
@@ -130,6 +131,7 @@ r40-signoff: r21-sources r40-views
 	$(FLOW_MAKE) lockstep-4.0 || status=1; \
 	$(FLOW_MAKE) fifo-4.0 || status=1; \
 	$(FLOW_MAKE) strobe-4.0 || status=1; \
+	$(FLOW_MAKE) reset-pulse || status=1; \
 	$(FLOW_MAKE) reset-checks || status=1; \
 	$(FLOW_MAKE) reset-checks-mutant1 || status=1; \
 	$(FLOW_MAKE) mutant13 MUTANT13_RTL=rtl/4.0 || status=1; \

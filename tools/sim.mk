@@ -37,6 +37,9 @@ SIM_RUNS      ?= workload latency backpressure duty cross0 core_reset+scan_reset
 SIM_CASE_ARGS         := +cases=tests/cases40
 SIM_BACKPRESSURE_ARGS := +cases=tests/held40 +held_records
 SIM_NO_CASE_RUNS      := clear_burst apb_core_reset
+# the register-map run rides on clear_burst, as design_4.0.json gives it
+SIM_REGS_RUNS         := clear_burst
+SIM_REGS_ARGS         := +regs40
 else ifeq ($(SIM_RELEASE),3.1)
 SIM_FILE_LIST ?= rtl/3.1/files.f
 SIM_TOP       := lodos_fex_tb
@@ -47,6 +50,8 @@ SIM_RUNS      ?= workload latency backpressure duty cross0 core_reset+scan_reset
 SIM_CASE_ARGS         :=
 SIM_BACKPRESSURE_ARGS :=
 SIM_NO_CASE_RUNS      :=
+SIM_REGS_RUNS         :=
+SIM_REGS_ARGS         :=
 else
 $(error SIM_RELEASE must be 4.0 or 3.1, not '$(SIM_RELEASE)')
 endif
@@ -61,10 +66,11 @@ SIM_BINARY    := $(SIM_DIR)/verilator/Vbench
 SIM_SOURCES   := $(SIM_DIR)/sources.f
 
 # A run passes when it exits 0, prints no error of the simulator, and its
-# last line other than the simulator's own closing lines is BENCH PASS.
+# last line other than the simulator's own closing lines (Verilator's "- "
+# lines, Poppy's count of repeated warnings) is BENCH PASS.
 define sim_judge
 [ $$rc -eq 0 ] && ! grep -qE '^%Error|Assertion failed|^BENCH FAIL' $(1) \
-  && [ "$$(grep -v '^- ' $(1) | tail -n 1)" = "BENCH PASS" ]
+  && [ "$$(grep -v -e '^- ' -e '^poppy: warning: ' $(1) | tail -n 1)" = "BENCH PASS" ]
 endef
 
 # runs each name in $(1) with the command in $(2), logs in $(3); with $(4)
@@ -78,6 +84,7 @@ for run in $(1); do \
   case $$run in apb_start*) random="$(SIM_RANDOM_START)";; *) random="";; esac; \
   case " $(SIM_NO_CASE_RUNS) " in *" $$run "*) cases="";; *) cases="$(if $(4),$(SIM_CASE_ARGS))";; esac; \
   case $$run in backpressure) cases="$(if $(4),$(or $(SIM_BACKPRESSURE_ARGS),$$cases),$$cases)";; esac; \
+  case " $(if $(4),$(SIM_REGS_RUNS)) " in *" $$run "*) cases="$$cases $(SIM_REGS_ARGS)";; esac; \
   $(2) +test=$$run $$random $$cases +seed=$(SIM_SEED) $(SIM_ARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; rc=$$?; \
   ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
   if $(call sim_judge,$$log); then verdict=PASS; passed=$$((passed + 1)); \

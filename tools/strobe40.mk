@@ -1,9 +1,9 @@
 # Directed bench of the strobe_spacing assertion around core resets (make
 # strobe-4.0), in Verilator and in Poppy, with the RTL's assertions on.
 # STROBE40_RTL_FILES names the tree under test, STROBE40_OLD_FILES release
-# 3.1's, whose assertion must still raise its false alarm, with paths from
-# the top folder of the repository. Included by the top Makefile after
-# tools/sim.mk.
+# 3.1's, whose own correction of the assertion must pass the same cases, with
+# paths from the top folder of the repository. Included by the top Makefile
+# after tools/sim.mk.
 
 STROBE40_DIR         := $(BUILD)/strobe40
 STROBE40_MODELS       = $(SIM_MODELS) $(SIM_SRAM_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
@@ -17,8 +17,8 @@ STROBE40_TIMEOUT     ?= 300
 STROBE40_CASES       ?= short_reset_gap2 short_reset_gap3 short_reset_gap4 one_edge_reset long_reset \
                         functional_reset steady random
 # release 3.1 must fire its assertion in the first list and pass the second
-STROBE40_ALARM_CASES ?= short_reset_gap2 short_reset_gap3 one_edge_reset
-STROBE40_QUIET_CASES ?= short_reset_gap4 long_reset functional_reset steady
+STROBE40_ALARM_CASES ?=
+STROBE40_QUIET_CASES ?= $(STROBE40_CASES)
 STROBE40_FAULTS      ?= strobe_compare_loose strobe_back_to_back strobe_phase_held
 STROBE40_FAULT_CASES ?= steady random
 
