@@ -20,7 +20,7 @@ include tools/release30.mk
 include tools/bench30.mk
 include tools/lockstep30.mk
 include tools/lockstep31.mk tools/counters31.mk
-include tools/strobe40.mk tools/fifo40.mk tools/lockstep40.mk tools/reset_checks.mk tools/mutant13.mk
+include tools/strobe40.mk tools/fifo40.mk tools/lockstep40.mk tools/reset_checks.mk tools/mutant13.mk tools/reset_pulse.mk
 include tools/release31.mk
 include tools/power31.mk
 include tools/release40.mk
@@ -77,7 +77,8 @@ ci-r31-bench: r21-sources
 # the main steps are done. A long step that never reports counts as failed.
 CI_STEPS      := ci-r40-signoff ci-signoff ci-eco-signoff ci-r2-signoff ci-r21-signoff ci-r31-bench model-check \
                  ci-r40-flow ci-scan-capture
-CI_LONG_STEPS := bench-saturation bench-stale bench-jitter ci-bench30 lockstep-4.0 fifo-4.0 strobe-4.0 counters-3.1
+CI_LONG_STEPS := bench-saturation bench-stale bench-jitter ci-bench30 lockstep-4.0 fifo-4.0 strobe-4.0 reset-pulse \
+                 counters-3.1
 CI_LOGS       := $(BUILD)/ci/logs
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); \

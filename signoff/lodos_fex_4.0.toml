@@ -69,3 +69,10 @@ built = "build/r40/views/lodos_fex_shift.sdc"
 [[rebuilt]]
 committed = "views/4.0/lodos_fex_spares.txt"
 built = "build/r40/views/lodos_fex_spares.txt"
+
+# A fault of the register map that only the register-map run sees: an access
+# with byte address bits 1:0 set is refused, where the bits must be ignored.
+[[fault]]
+name = "byte_address_refused"
+build = "sed -i -f tb/4.0/faults/regs_byte_address.sed rtl/4.0/fex_registers.sv"
+fails = "bench:run/test=clear_burst,regs40"

@@ -63,6 +63,13 @@ package lodos_fex_tb_pkg;
     return $sformatf("unused 0x%02h", word);
   endfunction
 
+  // Hand-over to a run of the bench's top (regs40). The testbench starts its
+  // own parts, so such a run takes place while a part waits in a model reset:
+  // the top sets hold_next_reset, and the next reset waits until the top
+  // clears reset_held.
+  bit hold_next_reset = 1'b0;
+  bit reset_held = 1'b0;
+
   // Expected register contents. STATUS reads as its idle value, 0, and the
   // counters hold whatever a test sets in them.
   class register_model;
@@ -75,10 +82,19 @@ package lodos_fex_tb_pkg;
     logic [15:0] discards[CHANNELS];
 
     function new();
-      reset();
+      load_reset_values();
     endfunction
 
-    function void reset();
+    task reset();
+      if (hold_next_reset) begin
+        hold_next_reset = 1'b0;
+        reset_held = 1'b1;
+        wait (!reset_held);
+      end
+      load_reset_values();
+    endtask
+
+    function void load_reset_values();
       window_length = CONFIG_RESET[5:0];
       fraction = CONFIG_RESET[10:8];
       enable = ENABLE_RESET[15:0];
