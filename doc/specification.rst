@@ -1689,10 +1689,12 @@ in a core of 971 um. Two other arrangements were argued and set aside:
 
 Plan: ``east_fifo``.
 
-- The FIFO stands against the east edge, which has no pins, rotated by 90
-  degrees (R90) so that its pin edge faces west into the logic: x 1,120.80
-  um, y 173.88 um from the core's corner, 336.46 um wide and 784.48 um
-  high, its top 13 um under the core's top.
+- The FIFO stands against the east edge, which has no pins, rotated by 270
+  degrees (R270, DEF ``E``) so that its pin edge, the bottom edge in the
+  macro's own frame, faces west into the logic: x 1,120.80 um, y 173.88 um
+  from the core's corner, 336.46 um wide and 784.48 um high, its top 13 um
+  under the core's top. Its clock pin ``A_CLK`` is then on the west face,
+  398 um above the macro's bottom.
 - The banks keep release 3.1's open stack and rows (bank rows at 109.62 to
   604.80 um, one 86.68 um channel between banks 1 and 2), moved from the
   middle to the west edge. The channel's west mouth then faces ``clk`` and
@@ -1733,8 +1735,13 @@ with a logic column of about 250 um on each side. ``east_fifo`` overflowed
 33 gcell edges at global route beside the stack and at the channel's one
 open mouth, a 40 um strip west of the stack did not relieve the channel,
 and the middle stack routed with no edge over its real capacity and met
-timing (the run record *Release 4.0 floorplan trials*). The standard cells
-of the final layout fill 83.2% of the free rows.
+timing (the run record *Release 4.0 floorplan trials*). With the FIFO's
+pins facing the logic column, about a quarter more nets leave the bank
+channel than release 3.1's 86 um channel carries at its mouths, so the
+channel is 104 um (105.58 um between the keep-outs) and the bank rows are
+98.28 to 612.36 um; the west pins keep release 3.1's places (the run
+record *Release 4.0 relayout*). The standard cells of the final layout fill
+83.4% of the free rows.
 
 Timing budgets
 ~~~~~~~~~~~~~~

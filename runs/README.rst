@@ -73,6 +73,14 @@ r40-first       36           sign-off checks     +0.219  0       +0.082  0      
 release-13      36           sign-off, 6 of 7    +0.227  0       +0.084  0         0      37,419  ``release-4.0.rst``
 so40-record     36           sign-off, record    +0.227  0       +0.084  0         0      37,419  ``release-4.0.rst``
 release-14      36           sign-off, PASS x7   +0.227  0       +0.084  0         0      37,419  ``release-4.0.rst``
+r40-r90         36           global route        0.000   0       +0.070  0         n/a    n/a     ``relayout-4.0.rst``
+r40-r270        36           global route        0.000   0       +0.009  12 edges  n/a    n/a     ``relayout-4.0.rst``
+r40-chan        36           global route        -1.712  -5.175  +0.087  0         n/a    n/a     ``relayout-4.0.rst``
+r40-mouth       36           global route        0.000   0       +0.058  0         n/a    n/a     ``relayout-4.0.rst``
+r40-x10         36           global route        0.000   0       +0.077  0         n/a    n/a     ``relayout-4.0.rst``
+r40-rc09        36           routed              0.000   0       +0.071  0         0      n/a     ``relayout-4.0.rst``
+r40-ch104       36           routed              0.000   0       +0.074  0         0      n/a     ``relayout-4.0.rst``
+r40 (relayout)  36           sign-off, record    +0.133  0       +0.079  0         0      37,449  ``relayout-4.0.rst``
 ==============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
 
 WNS and TNS are in ns. Placement rows use ideal clocks and placement

@@ -74,21 +74,21 @@ lodos_fex_3.1,timed_endpoints,30575
 lodos_fex_3.1,wire_length_um,2.11439e+06
 lodos_fex_4.0,bench_held_records,1026
 lodos_fex_4.0,bench_window_cycles,14.45
-lodos_fex_4.0,cell_area_um2,674888
+lodos_fex_4.0,cell_area_um2,676559
 lodos_fex_4.0,core_area_um2,1.41569e+06
 lodos_fex_4.0,core_aspect,1.50009
 lodos_fex_4.0,die_area_um2,1.46878e+06
 lodos_fex_4.0,excepted_endpoints,3858
 lodos_fex_4.0,exceptions,18
-lodos_fex_4.0,hold_slack_ns,0.084481
+lodos_fex_4.0,hold_slack_ns,0.079309
 lodos_fex_4.0,max_delays_ns,18.75
 lodos_fex_4.0,multicycles,3
 lodos_fex_4.0,period_ns,6.25
-lodos_fex_4.0,power_mw,21.0661
-lodos_fex_4.0,setup_slack_ns,0.226624
+lodos_fex_4.0,power_mw,21.2876
+lodos_fex_4.0,setup_slack_ns,0.133228
 lodos_fex_4.0,synth_cells,28829
 lodos_fex_4.0,timed_endpoints,30633
-lodos_fex_4.0,wire_length_um,2.17765e+06
+lodos_fex_4.0,wire_length_um,2.13056e+06
 lodos_fex_eco,bench_window_cycles,14.45
 lodos_fex_eco,cell_area_um2,639872
 lodos_fex_eco,core_area_um2,1.67295e+06

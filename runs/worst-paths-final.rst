@@ -2,7 +2,10 @@ Worst paths of the final layouts of releases 3.1 and 4.0, by class
 ==================================================================
 
 Release 3.1 closes the core clock at the slow corner with +0.124 ns of setup
-slack (sign-off), and release 4.0 with +0.227 ns. This record says which
+slack (sign-off), and release 4.0's first layout with +0.227 ns. Release
+4.0 has since been laid out again with its FIFO's pins facing the logic;
+the relayout's classes are in ``relayout-4.0.rst``, and the release 4.0
+figures below are of the first layout. This record says which
 paths those are and groups every other endpoint of each final layout by
 what limits it, so that release 4.0's layout can be read against release
 3.1's class by class.

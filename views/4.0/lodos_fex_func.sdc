@@ -11,724 +11,723 @@ create_clock -name apb_pclk -period 20.0000 [get_ports {apb_pclk}]
 set_clock_uncertainty -setup 0.2100 apb_pclk
 set_clock_uncertainty -hold 0.0500 apb_pclk
 set_propagated_clock [get_clocks {apb_pclk}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[0]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[1]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[2]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[3]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[4]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[5]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[6]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[7]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_paddr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_penable}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_penable}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_psel}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_psel}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[0]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[10]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[11]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[12]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[13]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[14]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[15]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[16]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[17]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[18]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[19]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[1]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[20]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[21]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[22]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[23]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[24]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[25]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[26]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[27]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[28]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[29]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[2]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[30]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[31]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[3]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[4]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[5]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[6]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[7]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[8]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[9]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwrite}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pwrite}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_ready}]
-set_input_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_ready}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_mode}]
-set_input_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_mode}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[0]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[100]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[100]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[101]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[101]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[102]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[102]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[103]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[103]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[104]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[104]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[105]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[105]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[106]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[106]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[107]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[107]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[108]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[108]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[109]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[109]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[10]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[110]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[110]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[111]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[111]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[112]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[112]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[113]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[113]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[114]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[114]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[115]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[115]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[116]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[116]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[117]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[117]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[118]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[118]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[119]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[119]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[11]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[120]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[120]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[121]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[121]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[122]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[122]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[123]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[123]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[124]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[124]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[125]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[125]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[126]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[126]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[127]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[127]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[128]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[128]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[129]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[129]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[12]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[130]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[130]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[131]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[131]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[132]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[132]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[133]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[133]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[134]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[134]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[135]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[135]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[136]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[136]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[137]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[137]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[138]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[138]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[139]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[139]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[13]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[140]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[140]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[141]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[141]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[142]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[142]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[143]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[143]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[144]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[144]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[145]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[145]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[146]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[146]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[147]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[147]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[148]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[148]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[149]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[149]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[14]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[150]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[150]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[151]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[151]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[152]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[152]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[153]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[153]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[154]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[154]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[155]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[155]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[156]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[156]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[157]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[157]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[158]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[158]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[159]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[159]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[15]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[160]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[160]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[161]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[161]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[162]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[162]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[163]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[163]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[164]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[164]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[165]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[165]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[166]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[166]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[167]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[167]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[168]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[168]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[169]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[169]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[16]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[170]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[170]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[171]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[171]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[172]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[172]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[173]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[173]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[174]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[174]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[175]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[175]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[176]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[176]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[177]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[177]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[178]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[178]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[179]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[179]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[17]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[180]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[180]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[181]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[181]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[182]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[182]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[183]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[183]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[184]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[184]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[185]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[185]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[186]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[186]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[187]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[187]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[188]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[188]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[189]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[189]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[18]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[190]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[190]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[191]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[191]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[19]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[1]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[20]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[21]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[22]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[23]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[24]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[25]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[26]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[27]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[28]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[29]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[2]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[30]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[31]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[32]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[33]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[34]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[35]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[36]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[37]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[38]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[39]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[3]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[40]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[41]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[42]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[43]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[44]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[45]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[46]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[47]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[48]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[48]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[49]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[49]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[4]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[50]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[50]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[51]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[51]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[52]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[52]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[53]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[53]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[54]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[54]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[55]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[55]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[56]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[56]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[57]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[57]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[58]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[58]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[59]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[59]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[5]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[60]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[60]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[61]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[61]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[62]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[62]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[63]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[63]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[64]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[64]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[65]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[65]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[66]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[66]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[67]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[67]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[68]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[68]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[69]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[69]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[6]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[70]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[70]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[71]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[71]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[72]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[72]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[73]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[73]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[74]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[74]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[75]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[75]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[76]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[76]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[77]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[77]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[78]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[78]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[79]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[79]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[7]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[80]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[80]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[81]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[81]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[82]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[82]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[83]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[83]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[84]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[84]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[85]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[85]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[86]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[86]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[87]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[87]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[88]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[88]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[89]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[89]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[8]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[90]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[90]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[91]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[91]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[92]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[92]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[93]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[93]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[94]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[94]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[95]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[95]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[96]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[96]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[97]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[97]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[98]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[98]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[99]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[99]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[9]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_valid}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {smp_valid}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {ts_sync}]
-set_input_delay 2.5000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {ts_sync}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[0]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[10]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[11]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[12]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[13]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[14]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[15]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[16]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[17]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[18]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[19]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[1]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[20]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[21]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[22]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[23]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[24]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[25]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[26]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[27]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[28]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[29]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[2]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[30]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[31]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[3]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[4]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[5]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[6]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[7]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[8]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[9]}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_prdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pready}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pready}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pslverr}]
-set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.apb_prdata[0]$_DFF_PP0_/CLK}] [get_ports {apb_pslverr}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[0]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[10]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[11]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[12]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[13]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[14]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[15]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[16]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[17]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[18]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[19]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[1]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[20]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[21]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[22]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[23]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[24]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[25]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[26]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[27]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[28]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[29]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[2]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[30]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[31]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[32]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[33]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[34]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[35]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[36]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[37]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[38]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[39]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[3]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[40]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[41]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[42]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[43]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[44]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[45]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[46]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[46]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[47]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[47]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[48]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[48]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[49]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[49]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[4]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[50]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[50]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[51]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[51]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[52]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[52]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[53]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[53]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[54]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[54]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[55]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[55]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[56]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[56]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[57]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[57]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[58]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[58]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[59]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[59]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[5]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[60]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[60]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[61]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[61]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[62]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[62]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[63]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[63]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[6]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[7]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[8]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[9]}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_valid}]
-set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {hit_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[31].entry[2]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_paddr[0]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_paddr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_paddr[1]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_paddr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_paddr[2]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_paddr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_paddr[3]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_paddr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_paddr[4]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_paddr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_paddr[5]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_paddr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_paddr[6]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_paddr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_paddr[7]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_paddr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_penable}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_penable}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_psel}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_psel}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[0]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[10]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[11]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[12]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[13]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[14]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[15]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[16]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[17]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[18]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[19]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[1]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[20]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[21]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[22]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[23]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[24]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[25]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[26]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[27]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[28]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[29]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[2]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[30]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[31]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[3]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[4]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[5]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[6]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[7]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[8]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[9]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwrite}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pwrite}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_ready}]
+set_input_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_ready}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_mode}]
+set_input_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_mode}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[0]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[100]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[100]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[101]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[101]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[102]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[102]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[103]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[103]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[104]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[104]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[105]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[105]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[106]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[106]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[107]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[107]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[108]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[108]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[109]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[109]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[10]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[110]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[110]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[111]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[111]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[112]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[112]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[113]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[113]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[114]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[114]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[115]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[115]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[116]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[116]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[117]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[117]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[118]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[118]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[119]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[119]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[11]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[120]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[120]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[121]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[121]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[122]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[122]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[123]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[123]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[124]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[124]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[125]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[125]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[126]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[126]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[127]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[127]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[128]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[128]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[129]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[129]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[12]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[130]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[130]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[131]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[131]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[132]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[132]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[133]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[133]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[134]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[134]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[135]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[135]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[136]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[136]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[137]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[137]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[138]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[138]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[139]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[139]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[13]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[140]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[140]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[141]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[141]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[142]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[142]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[143]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[143]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[144]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[144]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[145]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[145]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[146]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[146]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[147]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[147]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[148]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[148]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[149]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[149]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[14]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[150]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[150]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[151]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[151]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[152]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[152]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[153]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[153]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[154]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[154]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[155]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[155]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[156]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[156]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[157]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[157]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[158]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[158]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[159]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[159]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[15]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[160]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[160]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[161]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[161]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[162]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[162]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[163]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[163]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[164]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[164]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[165]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[165]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[166]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[166]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[167]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[167]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[168]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[168]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[169]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[169]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[16]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[170]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[170]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[171]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[171]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[172]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[172]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[173]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[173]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[174]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[174]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[175]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[175]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[176]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[176]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[177]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[177]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[178]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[178]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[179]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[179]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[17]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[180]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[180]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[181]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[181]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[182]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[182]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[183]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[183]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[184]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[184]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[185]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[185]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[186]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[186]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[187]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[187]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[188]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[188]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[189]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[189]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[18]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[190]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[190]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[191]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[191]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[19]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[1]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[20]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[21]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[22]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[23]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[24]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[25]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[26]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[27]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[28]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[29]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[2]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[30]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[31]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[32]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[33]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[34]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[35]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[36]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[37]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[38]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[39]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[3]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[40]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[41]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[42]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[43]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[44]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[45]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[46]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[47]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[48]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[48]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[49]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[49]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[4]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[50]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[50]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[51]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[51]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[52]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[52]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[53]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[53]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[54]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[54]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[55]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[55]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[56]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[56]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[57]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[57]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[58]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[58]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[59]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[59]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[5]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[60]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[60]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[61]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[61]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[62]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[62]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[63]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[63]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[64]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[64]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[65]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[65]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[66]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[66]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[67]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[67]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[68]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[68]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[69]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[69]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[6]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[70]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[70]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[71]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[71]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[72]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[72]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[73]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[73]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[74]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[74]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[75]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[75]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[76]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[76]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[77]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[77]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[78]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[78]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[79]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[79]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[7]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[80]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[80]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[81]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[81]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[82]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[82]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[83]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[83]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[84]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[84]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[85]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[85]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[86]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[86]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[87]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[87]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[88]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[88]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[89]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[89]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[8]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[90]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[90]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[91]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[91]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[92]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[92]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[93]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[93]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[94]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[94]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[95]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[95]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[96]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[96]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[97]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[97]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[98]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[98]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[99]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[99]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[9]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_valid}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {smp_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {ts_sync}]
+set_input_delay 2.5000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {ts_sync}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[0]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[10]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[11]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[12]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[13]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[14]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[15]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[16]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[17]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[18]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[19]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[1]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[20]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[21]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[22]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[23]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[24]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[25]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[26]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[27]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[28]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[29]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[2]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[30]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[31]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[3]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[4]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[5]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[6]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[7]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[8]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[9]}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_prdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pready}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pready}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pslverr}]
+set_output_delay 8.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.reset_seen$_DFF_PP0_/CLK}] [get_ports {apb_pslverr}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[0]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[10]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[11]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[12]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[13]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[14]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[15]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[16]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[17]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[18]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[19]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[1]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[20]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[21]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[22]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[23]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[24]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[25]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[26]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[27]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[28]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[29]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[2]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[30]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[31]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[32]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[33]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[34]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[35]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[36]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[37]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[38]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[39]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[3]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[40]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[41]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[42]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[43]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[44]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[45]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[46]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[46]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[47]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[47]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[48]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[48]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[49]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[49]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[4]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[50]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[50]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[51]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[51]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[52]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[52]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[53]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[53]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[54]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[54]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[55]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[55]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[56]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[56]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[57]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[57]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[58]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[58]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[59]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[59]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[5]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[60]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[60]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[61]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[61]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[62]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[62]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[63]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[63]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[6]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[7]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[8]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[9]}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_valid}]
+set_output_delay 3.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {hit_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 1.5625 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_extractor.g_window[18].entry[0]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
 set_multicycle_path -hold\
     -from [get_cells {u_output_fifo.u_sram.u_macro}]\
     -to [list [get_cells {u_output_fifo.hit_data[0]$_DFF_P_}]\
-           [get_cells {u_output_fifo.hit_data[0]$_DFF_P__8743}]\
            [get_cells {u_output_fifo.hit_data[10]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[11]$_DFF_P_}]\
+           [get_cells {u_output_fifo.hit_data[11]$_DFF_P__8908}]\
            [get_cells {u_output_fifo.hit_data[12]$_DFF_P_}]\
-           [get_cells {u_output_fifo.hit_data[12]$_DFF_P__8719}]\
            [get_cells {u_output_fifo.hit_data[13]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[14]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[15]$_DFF_P_}]\
@@ -740,7 +739,7 @@ set_multicycle_path -hold\
            [get_cells {u_output_fifo.hit_data[20]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[21]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[22]$_DFF_P_}]\
-           [get_cells {u_output_fifo.hit_data[22]$_DFF_P__8754}]\
+           [get_cells {u_output_fifo.hit_data[22]$_DFF_P__8924}]\
            [get_cells {u_output_fifo.hit_data[23]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[24]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[25]$_DFF_P_}]\
@@ -748,7 +747,6 @@ set_multicycle_path -hold\
            [get_cells {u_output_fifo.hit_data[27]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[28]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[29]$_DFF_P_}]\
-           [get_cells {u_output_fifo.hit_data[29]$_DFF_P__8747}]\
            [get_cells {u_output_fifo.hit_data[2]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[30]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[31]$_DFF_P_}]\
@@ -757,6 +755,7 @@ set_multicycle_path -hold\
            [get_cells {u_output_fifo.hit_data[34]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[35]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[36]$_DFF_P_}]\
+           [get_cells {u_output_fifo.hit_data[36]$_DFF_P__8909}]\
            [get_cells {u_output_fifo.hit_data[37]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[38]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[39]$_DFF_P_}]\
@@ -766,19 +765,21 @@ set_multicycle_path -hold\
            [get_cells {u_output_fifo.hit_data[42]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[43]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[44]$_DFF_P_}]\
+           [get_cells {u_output_fifo.hit_data[44]$_DFF_P__8891}]\
            [get_cells {u_output_fifo.hit_data[45]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[46]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[47]$_DFF_P_}]\
-           [get_cells {u_output_fifo.hit_data[47]$_DFF_P__8727}]\
            [get_cells {u_output_fifo.hit_data[48]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[49]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[4]$_DFF_P_}]\
+           [get_cells {u_output_fifo.hit_data[4]$_DFF_P__8914}]\
            [get_cells {u_output_fifo.hit_data[50]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[51]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[52]$_DFF_P_}]\
-           [get_cells {u_output_fifo.hit_data[52]$_DFF_P__8735}]\
            [get_cells {u_output_fifo.hit_data[53]$_DFF_P_}]\
+           [get_cells {u_output_fifo.hit_data[53]$_DFF_P__8899}]\
            [get_cells {u_output_fifo.hit_data[54]$_DFF_P_}]\
+           [get_cells {u_output_fifo.hit_data[54]$_DFF_P__8894}]\
            [get_cells {u_output_fifo.hit_data[55]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[56]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[57]$_DFF_P_}]\
@@ -788,7 +789,6 @@ set_multicycle_path -hold\
            [get_cells {u_output_fifo.hit_data[60]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[61]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[62]$_DFF_P_}]\
-           [get_cells {u_output_fifo.hit_data[62]$_DFF_P__8742}]\
            [get_cells {u_output_fifo.hit_data[63]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[6]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[7]$_DFF_P_}]\
@@ -796,9 +796,8 @@ set_multicycle_path -hold\
            [get_cells {u_output_fifo.hit_data[9]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[0]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[10]$_DFF_P_}]\
-           [get_cells {u_output_fifo.tail_data[10]$_DFF_P__8827}]\
+           [get_cells {u_output_fifo.tail_data[10]$_DFF_P__8892}]\
            [get_cells {u_output_fifo.tail_data[11]$_DFF_P_}]\
-           [get_cells {u_output_fifo.tail_data[11]$_DFF_P__8797}]\
            [get_cells {u_output_fifo.tail_data[12]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[13]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[14]$_DFF_P_}]\
@@ -808,15 +807,15 @@ set_multicycle_path -hold\
            [get_cells {u_output_fifo.tail_data[18]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[19]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[1]$_DFF_P_}]\
-           [get_cells {u_output_fifo.tail_data[1]$_DFF_P__8841}]\
            [get_cells {u_output_fifo.tail_data[20]$_DFF_P_}]\
+           [get_cells {u_output_fifo.tail_data[20]$_DFF_P__8884}]\
            [get_cells {u_output_fifo.tail_data[21]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[22]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[23]$_DFF_P_}]\
+           [get_cells {u_output_fifo.tail_data[23]$_DFF_P__8880}]\
            [get_cells {u_output_fifo.tail_data[24]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[25]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[26]$_DFF_P_}]\
-           [get_cells {u_output_fifo.tail_data[26]$_DFF_P__8765}]\
            [get_cells {u_output_fifo.tail_data[27]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[28]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[29]$_DFF_P_}]\
@@ -824,20 +823,21 @@ set_multicycle_path -hold\
            [get_cells {u_output_fifo.tail_data[30]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[31]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[32]$_DFF_P_}]\
+           [get_cells {u_output_fifo.tail_data[32]$_DFF_P__8893}]\
            [get_cells {u_output_fifo.tail_data[33]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[34]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[35]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[36]$_DFF_P_}]\
-           [get_cells {u_output_fifo.tail_data[36]$_DFF_P__8744}]\
            [get_cells {u_output_fifo.tail_data[37]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[38]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[39]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[3]$_DFF_P_}]\
+           [get_cells {u_output_fifo.tail_data[3]$_DFF_P__8907}]\
            [get_cells {u_output_fifo.tail_data[40]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[41]$_DFF_P_}]\
-           [get_cells {u_output_fifo.tail_data[41]$_DFF_P__8713}]\
            [get_cells {u_output_fifo.tail_data[42]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[43]$_DFF_P_}]\
+           [get_cells {u_output_fifo.tail_data[43]$_DFF_P__8873}]\
            [get_cells {u_output_fifo.tail_data[44]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[45]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[46]$_DFF_P_}]\
@@ -845,22 +845,23 @@ set_multicycle_path -hold\
            [get_cells {u_output_fifo.tail_data[48]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[49]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[4]$_DFF_P_}]\
+           [get_cells {u_output_fifo.tail_data[4]$_DFF_P__8901}]\
            [get_cells {u_output_fifo.tail_data[50]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[51]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[52]$_DFF_P_}]\
-           [get_cells {u_output_fifo.tail_data[52]$_DFF_P__8718}]\
            [get_cells {u_output_fifo.tail_data[53]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[54]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[55]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[56]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[57]$_DFF_P_}]\
-           [get_cells {u_output_fifo.tail_data[57]$_DFF_P__8736}]\
            [get_cells {u_output_fifo.tail_data[58]$_DFF_P_}]\
+           [get_cells {u_output_fifo.tail_data[58]$_DFF_P__8856}]\
            [get_cells {u_output_fifo.tail_data[59]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[5]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[60]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[61]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[62]$_DFF_P_}]\
+           [get_cells {u_output_fifo.tail_data[62]$_DFF_P__8861}]\
            [get_cells {u_output_fifo.tail_data[63]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[6]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[7]$_DFF_P_}]\
@@ -869,11 +870,10 @@ set_multicycle_path -hold\
 set_multicycle_path -setup\
     -from [get_cells {u_output_fifo.u_sram.u_macro}]\
     -to [list [get_cells {u_output_fifo.hit_data[0]$_DFF_P_}]\
-           [get_cells {u_output_fifo.hit_data[0]$_DFF_P__8743}]\
            [get_cells {u_output_fifo.hit_data[10]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[11]$_DFF_P_}]\
+           [get_cells {u_output_fifo.hit_data[11]$_DFF_P__8908}]\
            [get_cells {u_output_fifo.hit_data[12]$_DFF_P_}]\
-           [get_cells {u_output_fifo.hit_data[12]$_DFF_P__8719}]\
            [get_cells {u_output_fifo.hit_data[13]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[14]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[15]$_DFF_P_}]\
@@ -885,7 +885,7 @@ set_multicycle_path -setup\
            [get_cells {u_output_fifo.hit_data[20]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[21]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[22]$_DFF_P_}]\
-           [get_cells {u_output_fifo.hit_data[22]$_DFF_P__8754}]\
+           [get_cells {u_output_fifo.hit_data[22]$_DFF_P__8924}]\
            [get_cells {u_output_fifo.hit_data[23]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[24]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[25]$_DFF_P_}]\
@@ -893,7 +893,6 @@ set_multicycle_path -setup\
            [get_cells {u_output_fifo.hit_data[27]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[28]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[29]$_DFF_P_}]\
-           [get_cells {u_output_fifo.hit_data[29]$_DFF_P__8747}]\
            [get_cells {u_output_fifo.hit_data[2]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[30]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[31]$_DFF_P_}]\
@@ -902,6 +901,7 @@ set_multicycle_path -setup\
            [get_cells {u_output_fifo.hit_data[34]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[35]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[36]$_DFF_P_}]\
+           [get_cells {u_output_fifo.hit_data[36]$_DFF_P__8909}]\
            [get_cells {u_output_fifo.hit_data[37]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[38]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[39]$_DFF_P_}]\
@@ -911,19 +911,21 @@ set_multicycle_path -setup\
            [get_cells {u_output_fifo.hit_data[42]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[43]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[44]$_DFF_P_}]\
+           [get_cells {u_output_fifo.hit_data[44]$_DFF_P__8891}]\
            [get_cells {u_output_fifo.hit_data[45]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[46]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[47]$_DFF_P_}]\
-           [get_cells {u_output_fifo.hit_data[47]$_DFF_P__8727}]\
            [get_cells {u_output_fifo.hit_data[48]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[49]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[4]$_DFF_P_}]\
+           [get_cells {u_output_fifo.hit_data[4]$_DFF_P__8914}]\
            [get_cells {u_output_fifo.hit_data[50]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[51]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[52]$_DFF_P_}]\
-           [get_cells {u_output_fifo.hit_data[52]$_DFF_P__8735}]\
            [get_cells {u_output_fifo.hit_data[53]$_DFF_P_}]\
+           [get_cells {u_output_fifo.hit_data[53]$_DFF_P__8899}]\
            [get_cells {u_output_fifo.hit_data[54]$_DFF_P_}]\
+           [get_cells {u_output_fifo.hit_data[54]$_DFF_P__8894}]\
            [get_cells {u_output_fifo.hit_data[55]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[56]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[57]$_DFF_P_}]\
@@ -933,7 +935,6 @@ set_multicycle_path -setup\
            [get_cells {u_output_fifo.hit_data[60]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[61]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[62]$_DFF_P_}]\
-           [get_cells {u_output_fifo.hit_data[62]$_DFF_P__8742}]\
            [get_cells {u_output_fifo.hit_data[63]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[6]$_DFF_P_}]\
            [get_cells {u_output_fifo.hit_data[7]$_DFF_P_}]\
@@ -941,9 +942,8 @@ set_multicycle_path -setup\
            [get_cells {u_output_fifo.hit_data[9]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[0]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[10]$_DFF_P_}]\
-           [get_cells {u_output_fifo.tail_data[10]$_DFF_P__8827}]\
+           [get_cells {u_output_fifo.tail_data[10]$_DFF_P__8892}]\
            [get_cells {u_output_fifo.tail_data[11]$_DFF_P_}]\
-           [get_cells {u_output_fifo.tail_data[11]$_DFF_P__8797}]\
            [get_cells {u_output_fifo.tail_data[12]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[13]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[14]$_DFF_P_}]\
@@ -953,15 +953,15 @@ set_multicycle_path -setup\
            [get_cells {u_output_fifo.tail_data[18]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[19]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[1]$_DFF_P_}]\
-           [get_cells {u_output_fifo.tail_data[1]$_DFF_P__8841}]\
            [get_cells {u_output_fifo.tail_data[20]$_DFF_P_}]\
+           [get_cells {u_output_fifo.tail_data[20]$_DFF_P__8884}]\
            [get_cells {u_output_fifo.tail_data[21]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[22]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[23]$_DFF_P_}]\
+           [get_cells {u_output_fifo.tail_data[23]$_DFF_P__8880}]\
            [get_cells {u_output_fifo.tail_data[24]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[25]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[26]$_DFF_P_}]\
-           [get_cells {u_output_fifo.tail_data[26]$_DFF_P__8765}]\
            [get_cells {u_output_fifo.tail_data[27]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[28]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[29]$_DFF_P_}]\
@@ -969,20 +969,21 @@ set_multicycle_path -setup\
            [get_cells {u_output_fifo.tail_data[30]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[31]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[32]$_DFF_P_}]\
+           [get_cells {u_output_fifo.tail_data[32]$_DFF_P__8893}]\
            [get_cells {u_output_fifo.tail_data[33]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[34]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[35]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[36]$_DFF_P_}]\
-           [get_cells {u_output_fifo.tail_data[36]$_DFF_P__8744}]\
            [get_cells {u_output_fifo.tail_data[37]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[38]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[39]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[3]$_DFF_P_}]\
+           [get_cells {u_output_fifo.tail_data[3]$_DFF_P__8907}]\
            [get_cells {u_output_fifo.tail_data[40]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[41]$_DFF_P_}]\
-           [get_cells {u_output_fifo.tail_data[41]$_DFF_P__8713}]\
            [get_cells {u_output_fifo.tail_data[42]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[43]$_DFF_P_}]\
+           [get_cells {u_output_fifo.tail_data[43]$_DFF_P__8873}]\
            [get_cells {u_output_fifo.tail_data[44]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[45]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[46]$_DFF_P_}]\
@@ -990,22 +991,23 @@ set_multicycle_path -setup\
            [get_cells {u_output_fifo.tail_data[48]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[49]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[4]$_DFF_P_}]\
+           [get_cells {u_output_fifo.tail_data[4]$_DFF_P__8901}]\
            [get_cells {u_output_fifo.tail_data[50]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[51]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[52]$_DFF_P_}]\
-           [get_cells {u_output_fifo.tail_data[52]$_DFF_P__8718}]\
            [get_cells {u_output_fifo.tail_data[53]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[54]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[55]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[56]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[57]$_DFF_P_}]\
-           [get_cells {u_output_fifo.tail_data[57]$_DFF_P__8736}]\
            [get_cells {u_output_fifo.tail_data[58]$_DFF_P_}]\
+           [get_cells {u_output_fifo.tail_data[58]$_DFF_P__8856}]\
            [get_cells {u_output_fifo.tail_data[59]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[5]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[60]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[61]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[62]$_DFF_P_}]\
+           [get_cells {u_output_fifo.tail_data[62]$_DFF_P__8861}]\
            [get_cells {u_output_fifo.tail_data[63]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[6]$_DFF_P_}]\
            [get_cells {u_output_fifo.tail_data[7]$_DFF_P_}]\
@@ -1020,22 +1022,23 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_apb_bridge.req_addr[4]$_DFF_P_}]\
            [get_cells {u_apb_bridge.req_addr[5]$_DFF_P_}]\
            [get_cells {u_apb_bridge.req_addr[6]$_DFF_P_}]\
+           [get_cells {u_apb_bridge.req_addr[6]$_DFF_P__9018}]\
            [get_cells {u_apb_bridge.req_addr[7]$_DFF_P_}]\
+           [get_cells {u_apb_bridge.req_addr[7]$_DFF_P__9019}]\
            [get_cells {u_apb_bridge.req_wdata[0]$_DFF_P_}]\
-           [get_cells {u_apb_bridge.req_wdata[0]$_DFF_P__8756}]\
            [get_cells {u_apb_bridge.req_wdata[10]$_DFF_P_}]\
-           [get_cells {u_apb_bridge.req_wdata[10]$_DFF_P__8761}]\
            [get_cells {u_apb_bridge.req_wdata[11]$_DFF_P_}]\
            [get_cells {u_apb_bridge.req_wdata[12]$_DFF_P_}]\
            [get_cells {u_apb_bridge.req_wdata[13]$_DFF_P_}]\
            [get_cells {u_apb_bridge.req_wdata[14]$_DFF_P_}]\
            [get_cells {u_apb_bridge.req_wdata[15]$_DFF_P_}]\
+           [get_cells {u_apb_bridge.req_wdata[15]$_DFF_P__9020}]\
            [get_cells {u_apb_bridge.req_wdata[1]$_DFF_P_}]\
+           [get_cells {u_apb_bridge.req_wdata[1]$_DFF_P__9017}]\
            [get_cells {u_apb_bridge.req_wdata[2]$_DFF_P_}]\
            [get_cells {u_apb_bridge.req_wdata[3]$_DFF_P_}]\
            [get_cells {u_apb_bridge.req_wdata[4]$_DFF_P_}]\
            [get_cells {u_apb_bridge.req_wdata[5]$_DFF_P_}]\
-           [get_cells {u_apb_bridge.req_wdata[5]$_DFF_P__8750}]\
            [get_cells {u_apb_bridge.req_wdata[6]$_DFF_P_}]\
            [get_cells {u_apb_bridge.req_wdata[7]$_DFF_P_}]\
            [get_cells {u_apb_bridge.req_wdata[8]$_DFF_P_}]\
@@ -1047,16 +1050,15 @@ set_max_delay -ignore_clock_latency\
     -to [get_clocks {apb_pclk}] 6.2500
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_registers.ack_rdata[0]$_DFF_P_}]\
-           [get_cells {u_registers.ack_rdata[0]$_DFF_P__8746}]\
            [get_cells {u_registers.ack_rdata[10]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[11]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[12]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[13]$_DFF_P_}]\
+           [get_cells {u_registers.ack_rdata[13]$_DFF_P__9023}]\
            [get_cells {u_registers.ack_rdata[14]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[15]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[16]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[17]$_DFF_P_}]\
-           [get_cells {u_registers.ack_rdata[17]$_DFF_P__8762}]\
            [get_cells {u_registers.ack_rdata[18]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[19]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[1]$_DFF_P_}]\
@@ -1068,18 +1070,19 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_registers.ack_rdata[25]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[26]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[27]$_DFF_P_}]\
-           [get_cells {u_registers.ack_rdata[27]$_DFF_P__8769}]\
            [get_cells {u_registers.ack_rdata[28]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[29]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[2]$_DFF_P_}]\
+           [get_cells {u_registers.ack_rdata[2]$_DFF_P__9022}]\
            [get_cells {u_registers.ack_rdata[30]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[31]$_DFF_P_}]\
-           [get_cells {u_registers.ack_rdata[31]$_DFF_P__8617}]\
+           [get_cells {u_registers.ack_rdata[31]$_DFF_P__8707}]\
+           [get_cells {u_registers.ack_rdata[31]$_DFF_P__9024}]\
            [get_cells {u_registers.ack_rdata[3]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[4]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[5]$_DFF_P_}]\
-           [get_cells {u_registers.ack_rdata[5]$_DFF_P__8758}]\
            [get_cells {u_registers.ack_rdata[6]$_DFF_P_}]\
+           [get_cells {u_registers.ack_rdata[6]$_DFF_P__9021}]\
            [get_cells {u_registers.ack_rdata[7]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[8]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[9]$_DFF_P_}]\
@@ -1098,22 +1101,23 @@ set_false_path -hold\
            [get_cells {u_apb_bridge.req_addr[4]$_DFF_P_}]\
            [get_cells {u_apb_bridge.req_addr[5]$_DFF_P_}]\
            [get_cells {u_apb_bridge.req_addr[6]$_DFF_P_}]\
+           [get_cells {u_apb_bridge.req_addr[6]$_DFF_P__9018}]\
            [get_cells {u_apb_bridge.req_addr[7]$_DFF_P_}]\
+           [get_cells {u_apb_bridge.req_addr[7]$_DFF_P__9019}]\
            [get_cells {u_apb_bridge.req_wdata[0]$_DFF_P_}]\
-           [get_cells {u_apb_bridge.req_wdata[0]$_DFF_P__8756}]\
            [get_cells {u_apb_bridge.req_wdata[10]$_DFF_P_}]\
-           [get_cells {u_apb_bridge.req_wdata[10]$_DFF_P__8761}]\
            [get_cells {u_apb_bridge.req_wdata[11]$_DFF_P_}]\
            [get_cells {u_apb_bridge.req_wdata[12]$_DFF_P_}]\
            [get_cells {u_apb_bridge.req_wdata[13]$_DFF_P_}]\
            [get_cells {u_apb_bridge.req_wdata[14]$_DFF_P_}]\
            [get_cells {u_apb_bridge.req_wdata[15]$_DFF_P_}]\
+           [get_cells {u_apb_bridge.req_wdata[15]$_DFF_P__9020}]\
            [get_cells {u_apb_bridge.req_wdata[1]$_DFF_P_}]\
+           [get_cells {u_apb_bridge.req_wdata[1]$_DFF_P__9017}]\
            [get_cells {u_apb_bridge.req_wdata[2]$_DFF_P_}]\
            [get_cells {u_apb_bridge.req_wdata[3]$_DFF_P_}]\
            [get_cells {u_apb_bridge.req_wdata[4]$_DFF_P_}]\
            [get_cells {u_apb_bridge.req_wdata[5]$_DFF_P_}]\
-           [get_cells {u_apb_bridge.req_wdata[5]$_DFF_P__8750}]\
            [get_cells {u_apb_bridge.req_wdata[6]$_DFF_P_}]\
            [get_cells {u_apb_bridge.req_wdata[7]$_DFF_P_}]\
            [get_cells {u_apb_bridge.req_wdata[8]$_DFF_P_}]\
@@ -1123,16 +1127,15 @@ set_false_path -hold\
 set_false_path -hold\
     -from [list [get_cells {u_registers.ack$_DFF_PP0_}]\
            [get_cells {u_registers.ack_rdata[0]$_DFF_P_}]\
-           [get_cells {u_registers.ack_rdata[0]$_DFF_P__8746}]\
            [get_cells {u_registers.ack_rdata[10]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[11]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[12]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[13]$_DFF_P_}]\
+           [get_cells {u_registers.ack_rdata[13]$_DFF_P__9023}]\
            [get_cells {u_registers.ack_rdata[14]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[15]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[16]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[17]$_DFF_P_}]\
-           [get_cells {u_registers.ack_rdata[17]$_DFF_P__8762}]\
            [get_cells {u_registers.ack_rdata[18]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[19]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[1]$_DFF_P_}]\
@@ -1144,18 +1147,19 @@ set_false_path -hold\
            [get_cells {u_registers.ack_rdata[25]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[26]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[27]$_DFF_P_}]\
-           [get_cells {u_registers.ack_rdata[27]$_DFF_P__8769}]\
            [get_cells {u_registers.ack_rdata[28]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[29]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[2]$_DFF_P_}]\
+           [get_cells {u_registers.ack_rdata[2]$_DFF_P__9022}]\
            [get_cells {u_registers.ack_rdata[30]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[31]$_DFF_P_}]\
-           [get_cells {u_registers.ack_rdata[31]$_DFF_P__8617}]\
+           [get_cells {u_registers.ack_rdata[31]$_DFF_P__8707}]\
+           [get_cells {u_registers.ack_rdata[31]$_DFF_P__9024}]\
            [get_cells {u_registers.ack_rdata[3]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[4]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[5]$_DFF_P_}]\
-           [get_cells {u_registers.ack_rdata[5]$_DFF_P__8758}]\
            [get_cells {u_registers.ack_rdata[6]$_DFF_P_}]\
+           [get_cells {u_registers.ack_rdata[6]$_DFF_P__9021}]\
            [get_cells {u_registers.ack_rdata[7]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[8]$_DFF_P_}]\
            [get_cells {u_registers.ack_rdata[9]$_DFF_P_}]\

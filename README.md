@@ -50,47 +50,47 @@ the floorplan trials in `runs/fifo-4.0.rst`, the mutation survivors in
 - `IDENT` reads `0x4C465802`, and `STATUS` holds the FIFO's count in
   [26:16] and the output stage's in [29:28] (interface, section Release
   4.0).
-- The FIFO stands turned against the east edge, which has no pins, with
-  its own macro grid; the bank stack stands in the middle of the space
-  west of it (floorplan `east_fifo_mid`, the third of three trials).
+- The FIFO stands turned by 270 degrees against the east edge, which has
+  no pins, so that its own pins face the logic column, with its own macro
+  grid; its clock tap buffer stands beside `A_CLK`. The bank stack stands
+  in the middle of the space west of it (floorplan `east_fifo_mid`, the
+  third of three trials), with a 104 um channel between banks 1 and 2
+  (release 3.1: 86 um). The layout and its trials are in
+  `runs/relayout-4.0.rst`.
+- Each Liberty model is timed on sign-off's extraction of its own corner,
+  in every release.
 
 `make signoff-4.0` builds and signs off release 4.0 alone, and `make
 signoff` builds all seven releases in four lanes and signs each off under
 its own configuration, checking the GDS of every release against its
 recorded SHA-256. `make bench` runs release 4.0's sign-off list.
 
-Release 4.0 is commit 0ae9c85. A clean checkout of it with `build/` empty
-gives **SIGNOFF PASS** under the release bars for all seven configurations
-(release run 14, `runs/release-4.0.rst`, 59 minutes in four lanes), every
-GDS matches its recorded SHA-256, every project check passes, and `make
-signoff` exits 0. Release run 13, one commit earlier, had failed only
-release 4.0's record check, since no run had yet recorded its figures; run
-so40-record then signed release 4.0 off on that build without the release
-bars, with the kit's extra DRC rules (862 rules, clean), and recorded them.
-The figures below come from run r40 as both release runs rebuilt it, byte
-for byte the GDS of `eco/4.0_gds.sha256`. The commits after 0ae9c85 change
-documents, run records and one line of `tools/sim.mk`: at 0ae9c85 the long
-benches of CI (saturation, jitter) took release 4.0's case arguments and
-failed, and commit c1007ea gives those arguments to `make bench` alone. No
-release run uses the long benches.
+Release 4.0 was laid out again with its FIFO turned so that its pins
+face the logic, its corner models timed on the corner extractions, and its
+register-map run back in the sign-off list (`runs/relayout-4.0.rst`). The
+figures below come from run r40 of that layout, signed off with **SIGNOFF
+PASS** by `make signoff-4.0` and by run so40-record, which recorded them
+with the kit's extra DRC rules clean; the GDS is the one of
+`eco/4.0_gds.sha256`. The release run of the commit that records it is
+described in `runs/release-4.0.rst`.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
 | records held | `bench_held_records` >= 1024, intact and in order | 1,026 (release 3.1: 258); every record checked against the case, in order | sign-off bench figure, held-records run |
-| power, workload | at most 23.36 mW | 21.07 mW (release 3.1: 21.03); clock 5.69 mW by sign-off (5.78) | sign-off power, run r40 |
-| power, low rate and back-pressure | stated | 16.01 mW low rate (16.16); 23.34 mW under back-pressure | `signoff/lodos_fex_4.0_lowrate.toml`, `_backpressure.toml`, run r40 |
-| core clock, slow corner | 6.25 ns, 0.21/0.05 ns uncertainty, 5% OCV, setup slack >= 0 | +0.227 ns (typical +1.147, fast +1.602) | sign-off slack, run r40 |
-| hold | >= 0 at slow and fast | +0.308 ns slow, +0.084 ns fast | sign-off slack, run r40 |
-| `apb_pclk`, scan shift | 20 ns; 40 ns shift, eight chains | met; eight chains of 705 to 713 flops | sign-off slack, floorplan check |
+| power, workload | at most 23.36 mW | 21.29 mW (release 3.1: 21.03); clock 5.87 mW by sign-off (5.78) | sign-off power, run r40 |
+| power, low rate and back-pressure | stated | 16.30 mW low rate (16.16); 23.54 mW under back-pressure | `signoff/lodos_fex_4.0_lowrate.toml`, `_backpressure.toml`, run r40 |
+| core clock, slow corner | 6.25 ns, 0.21/0.05 ns uncertainty, 5% OCV, setup slack >= 0 | +0.133 ns (typical +1.006, fast +1.503) | sign-off slack, run r40 |
+| hold | >= 0 at slow and fast | +0.229 ns slow, +0.079 ns fast | sign-off slack, run r40 |
+| `apb_pclk`, scan shift | 20 ns; 40 ns shift, eight chains | met; eight chains of 709 flops | sign-off slack, floorplan check |
 | port budgets | as release 3.1, in ns | met; margins in the integration notes | sign-off slack |
-| input hold at the chip | every input's hold margin >= 0 at both corners | least +0.10 ns (`hit_ready`, fast); `smp_data` +0.22/+0.13, `scan_in` +0.52/+0.26 | `make r40-port-timing` |
+| input hold at the chip | every input's hold margin >= 0 at both corners, on each corner's extraction | least +0.17 ns (`apb_*`, fast); `smp_data` +0.51/+0.18, `hit_ready` +0.58/+0.23, `scan_in` +0.67/+0.24 | `make r40-port-timing` |
 | die and pins | release 3.1's; LEF size and every pin shape equal release 3.1's | 1,468,782 um2; LEF equal (361 pins, 533 shapes) | sign-off goals, `make r40-lef-check` |
-| spares, chains | every kind on a grid of at most 200 um; eight balanced chains | 54 clusters of ten kinds, farthest row point 183 um; eight chains of 705 to 713 flops | floorplan check, `make scan-check` |
+| spares, chains | every kind on a grid of at most 200 um; eight balanced chains | 54 clusters of ten kinds; eight chains of 709 flops | floorplan check, `make scan-check` |
 | rate, latency | at most 15.0 cycles a window; at most 32 cycles | 14.45; 30 cycles worst, unchanged with `hit_ready` at 1 | sign-off bench figure, bench, lockstep |
-| stall, strobe, threshold | positive slack at both corners, with register counts | setup +0.690/+1.298/+0.809 ns slow, hold +0.312/+0.334/+0.173 ns fast; 1,694, 2,564 and 59 registers | `make broadcast-report` on sign-off's SPEF, run r40 |
-| clock tree | beside release 3.1's | 1,207 buffers (1,267), skew 0.446 ns (0.509), latency 2.26 ns (2.03), clock power 5.69 mW (5.78) | clock tree log, sign-off clocks and power |
-| IR, layers, cells | 3% per rail; Metal1 to Metal5; at most 62,000 | 0.099%; met; 37,419 placed cells | sign-off ir, routing, size |
-| DRC and LVS | clean, no waiver; extra rules to the end on the final layout | clean; the extra rules (862 rules) clean on run r40's final layout in run so40-record |  sign-off drc, lvs |
+| stall, strobe, threshold | positive slack at both corners, with register counts | setup +0.878/+1.325/+1.038 ns slow, hold +0.313/+0.329/+0.135 ns fast; 1,694, 2,564 and 59 registers | `make broadcast-report` on sign-off's SPEF, run r40 |
+| clock tree | beside release 3.1's | 1,217 buffers (1,267), skew 0.357 ns (0.509), latency 1.90 ns (2.03), clock power 5.87 mW (5.78); the FIFO's tap buffer beside `A_CLK` | clock tree log, sign-off clocks and power |
+| IR, layers, cells | 3% per rail; Metal1 to Metal5; at most 62,000 | 0.052%; met; 37,449 placed cells | sign-off ir, routing, size |
+| DRC and LVS | clean, no waiver; extra rules to the end on the final layout | clean; the extra rules clean on run r40's final layout in run so40-record (1,082 s) |  sign-off drc, lvs |
 | coverage, mutants | 90%; 85% all, 70% control | 100%, 100%; 93.3%, 100% (survivors 1 and 13, `runs/mutants-4.0.rst`) | sign-off coverage, mutants |
 | function | release 3.1's with `hit_ready` at 1, cycle for cycle | the sign-off list's twelve runs pass; the lockstep bench finds no port difference with `hit_ready` held 1 and the same records up to release 3.1's first loss under back-pressure (7 runs); the placed netlist is proved equivalent to release 4.0's RTL | sign-off bench, `make lockstep-4.0`, CI |
 
@@ -511,17 +511,23 @@ None of these fails a check.
   slow corner). The kit's model gives read data at the read's own edge and
   never X, so only the FIFO unit bench, with a model that holds `A_DOUT` at
   X until the capture edge, sees a capture taken early.
-- Release 4.0: `hit_data` leaves up to 3.36 ns after the clock at the slow
-  corner in the Liberty view (release 3.1: 2.93 ns), 0.62 ns inside its
-  budget of 3.60 ns, and the output ports' worst setup path reads +0.879 ns
-  against +1.181 ns in release 3.1.
-- Release 4.0: the IR drop at the workload is 0.099% (release 3.1:
-  0.055%), still far below 3%; its worst point is a clock leaf buffer.
-- Release 4.0: the first floorplan trial, `east_fifo`, stopped in
-  clock-tree synthesis once release 3.1's pins were restored (no tap within
-  600 um gave the FIFO's clock pin its lead), so its class and power figures
-  were not taken (`runs/fifo-4.0.rst`).
-- Release 4.0: the back-pressure power (23.34 mW) is one generated case,
+- Release 4.0: `hit_data` leaves up to 3.20 ns after the clock at the slow
+  corner in the Liberty view (release 3.1: 3.10 ns), 0.67 ns inside its
+  budget of 3.60 ns, and the output ports' worst setup path reads +0.865 ns
+  against +1.181 ns in release 3.1. `hit_ready` keeps 0.16 ns of setup
+  margin in the view, and its path into the output stage's head gates is
+  the block's worst (+0.133 ns, as release 3.1's +0.123 ns).
+- Release 4.0: the bank channel's mouths carry about 1,250 gcell edges
+  over the adjusted capacity at global route (none over the real one), the
+  price of the FIFO's pins facing the logic; the detailed router clears
+  them (`runs/relayout-4.0.rst`).
+- Release 4.0: the floorplan trials of `runs/fifo-4.0.rst` ran with the
+  FIFO turned R90, its pins against the core's east edge. The first,
+  `east_fifo`, stopped in clock-tree synthesis once release 3.1's pins were
+  restored (no tap within 600 um gave the FIFO's clock pin its lead), so
+  its class and power figures were not taken. They were not run again
+  with R270; the chosen `east_fifo_mid` was.
+- Release 4.0: the back-pressure power (23.54 mW) is one generated case,
   the held-records case; it is stated, not a limit.
 - Release 4.0: `make signoff` runs four lanes whose layout steps take
   eight threads each on a machine of 15 cores, so a release run loads the
@@ -670,14 +676,32 @@ None of these fails a check.
 - Release 3.1: the power breakdown runs in OpenROAD, as the sign-off does,
   since the layout tool cannot read the sign-off's database
   (`tools/README.rst`).
-- Release 3.1 and 3.0: the sample packer's `strobe_spacing` assertion
-  fires when, with `scan_mode` at 1, a core reset shorter than a cycle
-  clears the capture unit between two edges and an early strobe follows:
-  its `disable iff` never sees the pulse. The lockstep bench met it on
-  release 3.0's RTL and now pauses early strobes for four cycles after each
-  core reset. The assertion is corrected in release 4.0 only (it moves into
-  the capture unit and exempts the first strobe after a reset; `make
-  strobe-4.0` fires the old one on release 3.1's RTL and not the new one).
+- Releases 3.0 and 1.0: the sample packer's `strobe_spacing` and the
+  record packer's `record_held` fire when, with `scan_mode` at 1, a core
+  reset shorter than a cycle falls between two edges (the first strobe
+  after it, or a record held under a stall across it): `disable iff` never
+  sees the pulse in Verilator. Their sources are those of the recorded
+  releases and keep the old assertions; releases 3.1 and 4.0 carry the
+  corrections (`make reset-pulse` shows the old ones firing). The lockstep
+  bench of release 3.0 pauses early strobes for four cycles after each
+  core reset for that reason.
+- Release 4.0 and 3.1: the corrected `record_held` excuses the edge after
+  any short core reset, so a held record that a fault dropped in that same
+  cycle goes unseen by the assertion; the reset-pulse bench still finds it
+  at the port.
+- Release 4.0: the register-map run `regs40` rides on `clear_burst`
+  (`+test=clear_burst +regs40`), since the fixed testbench starts only the
+  parts it knows: it takes over at that part's first model reset, and a run
+  in which that cannot happen fails. It takes `STROBE_ERRORS` to 0xFFFF but
+  not `DROPS` or `DISCARDS`.
+- The Liberty models carry no capacitance on the 18 unused inputs
+  (`apb_paddr[1:0]`, `apb_pwdata[31:16]`), which sign-off's extraction
+  leaves without parasitics.
+- The integration notes' summary of the resets states the figures of
+  `scan_mode` at 0 (two-flop synchronizers, release two `clk` cycles after
+  `rst_n` rises), and the functional models hold `scan_mode` at 0, so a
+  chip that runs with `scan_mode` at 1 gets no timing of the direct reset
+  paths from them; the interface's section Resets gives both levels.
 - Release 3.1: the lockstep bench catches the planted counter faults
   `count_late` in 4 of its 7 runs and `saturation_wraps` in none (no
   counter reaches 0xFFFF there); the counter unit bench catches both.
@@ -701,8 +725,8 @@ None of these fails a check.
   clock tree draws 6.71 mW of it. A placement that grew the tree to its
   bound of 1,320 buffers would take about 0.9 mW of that margin.
 - Release 3.0: the integration notes' port table, which puts back the
-  model's shortest insertion delay, shows hold margins of -0.17 ns (slow)
-  and -0.05 ns (fast) on `smp_data` and `smp_valid` and -0.27 and -0.09 ns
+  model's shortest insertion delay, shows hold margins of -0.16 ns (slow)
+  and -0.03 ns (fast) on `smp_data` and `smp_valid` and -0.27 and -0.09 ns
   on `scan_in`. Sign-off, which counts the minimum input delay from the
   mean clock arrival as the port budgets define it, passes them.
 - Release 3.0: the stall copies are checked by assertions in every run;
@@ -747,9 +771,10 @@ long benches: counter saturation, the stale-window bench and the
 synchronizer jitter runs on release 3.1's sources, the APB hold runs on
 release 4.0's and (with their bad copies and the mutant 1 comparison)
 release 2.1's sources, the lockstep bench of release 4.0 against release
-3.1, the FIFO unit bench and the `strobe_spacing` bench of release 4.0 with
-their planted faults, and the counter unit bench of release 3.1. CI has 17
-steps; the time of the last dry run is in the run record of the release.
+3.1, the FIFO unit bench, the `strobe_spacing` bench and the reset-pulse
+bench with their planted faults, and the counter unit bench of release 3.1.
+CI has 18 steps; the time of the last dry run is in the run record of the
+release.
 
 Other targets:
 
@@ -763,7 +788,7 @@ Other targets:
 | `make r40-views` | release 4.0: synthesis of `rtl/4.0`, the layout in release 3.1's outline and pins, GDS and views in `build/r40/views` |
 | `make r40-global-route R40_RUN=NAME FLOORPLAN_STYLE=STYLE`, `make r40-trial-paths`, `make r40-power-trial` | a release 4.0 floorplan trial to global route with its picture and congestion map, its worst paths by class and its power estimate |
 | `make r40-lef-check`, `make r40-port-timing`, `make r40-apb-hold` | the release 4.0 LEF against release 3.1's; the port table, failing on an input hold margin below 0; release 3.0's APB hold bench on release 4.0 |
-| `make fifo-4.0`, `make lockstep-4.0`, `make strobe-4.0` | the FIFO unit bench with its nine planted faults; release 4.0 beside release 3.1, seven runs; the `strobe_spacing` bench on releases 4.0 and 3.1 and its faults |
+| `make fifo-4.0`, `make lockstep-4.0`, `make strobe-4.0`, `make reset-pulse` | the FIFO unit bench with its nine planted faults; release 4.0 beside release 3.1, seven runs; the `strobe_spacing` bench on releases 4.0 and 3.1 and its faults; short scan-mode core resets against `record_held` and `strobe_spacing` on releases 4.0 and 3.1, and the old assertions put back |
 | `make reset-checks`, `make reset-checks-mutant1`, `make mutant13` | the reset table's check of the acknowledge synchronizer on the sign-off list and on mutant 1; the proofs on mutant 13 (`MUTANT13_RTL=rtl/4.0`) |
 | `make r31-worst-paths`, `make r40-worst-paths-beside` | worst paths by class of a signed-off final layout on sign-off's extraction, release 4.0's beside release 3.1's |
 | `make r31-views` | release 3.1: synthesis of `rtl/3.1`, the layout in release 3.0's outline, GDS and views in `build/r31/views` |
@@ -782,7 +807,7 @@ Other targets:
 | `make r2-trials` | the three release 2.0 floorplans to global route, with pictures and congestion maps |
 | `make eco-views` | release 1.1: the patched copy, its synthesis, the netlist edits, the ECO stage on a copy of the release 1.0 database, GDS and views in `build/eco/views` |
 | `make eco-signoff` | the sign-off run of the ECO and the project's checks on its layout (part of `make signoff`) |
-| `make views` | GDS, LEF, netlist, nominal SPEF, Liberty of both modes at slow and fast, and SDC of both modes in `build/views` (LEF, Liberty and SDC are also committed in `views/`) |
+| `make views` | sign-off's extraction of the final layout, then GDS, LEF, netlist, the SPEF of both corners, Liberty of both modes at slow and fast, each timed on its corner's extraction, and SDC of both modes in `build/views` (LEF, Liberty and SDC are also committed in `views/`) |
 | `make worst-paths` | the 20 worst setup and hold paths of each group and the worst path of each class, per mode and corner (part of `make signoff`) |
 | `make scan-check`, `make reset-x-check` | scan shift through every chain, and the four-state reset check |
 | `make scan-capture-check` | one scan capture edge: flops behind closed clock gates must hold |
@@ -803,7 +828,7 @@ command does not measure. Each was seen to fail once on a bad input.
 | testbench (`make bench`) | every record, its order and the cycle it reaches the port against the reference model; counters, their clears and `STROBE_ERRORS` saturation; register map; resets, the scan bypass and random start values | a corrupted expected record, a garbled stimulus line, a missing case file, a port-only stub (watchdog), counter clears that beat the event, a counter without its stop, the old rule for a record cut at the port, mutants 5 and 96, the reset bypass removed |
 | `make model-check` | the committed cases are what the model generates | an edited `.exp`, a deleted `.stim` |
 | `make ci-flow` checks | no unconstrained endpoint, no constraint that matches nothing, legal macros, every supply pin connected | a constraint naming a missing instance |
-| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, routing layers, eight balanced scan chains; for release 2.0 also the die area, the bank stack, and each spare cluster's kinds, locking, tie-offs and reach | a bank turned to FS, a truncated DEF, chains cut at delay cells; release 2.0: two spare clusters taken out (233 to 239 um from a spare) |
+| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, routing layers, eight balanced scan chains; for release 2.0 also the die area, the bank stack, and each spare cluster's kinds, locking, tie-offs and reach; for release 4.0 the side the FIFO's signal pins face, from the kit's LEF and the placed orientation | a bank turned to FS, a truncated DEF, chains cut at delay cells; release 2.0: two spare clusters taken out (233 to 239 um from a spare); release 4.0's R90 placement (pins east) |
 | `make broadcast-report` | slack of the stall, strobe and threshold paths at each corner on that corner's sign-off SPEF, the registers each reaches, by unit | a netlist without the `stall` net, a missing SPEF, a SPEF older than the layout, a SPEF with half its nets removed |
 | `make clock-tree-report` | insertion delay and skew over every register, SRAM tap lead, on each corner's sign-off SPEF | a design without a clock tree, a missing SPEF |
 | `make worst-paths` | worst paths by class on each corner's sign-off SPEF | a missing SPEF |
@@ -839,7 +864,9 @@ command does not measure. Each was seen to fail once on a bad input.
 | assertions `read_capture_second_edge`, `port_idle_after_read`, `no_consecutive_writes`, `held_single`, `held_record_stable`, `full_matches_count` (release 4.0 RTL) | the FIFO's multicycle read: nothing reaches the macro between read and capture, the capture loads only on the second edge; the waiting record and the full flag | the planted faults of `make fifo-4.0` |
 | `make lockstep-4.0` | release 4.0 equals release 3.1 at every port with `hit_ready` at 1, and gives the same records in order up to release 3.1's first loss under back-pressure; `IDENT` and `STATUS` by field | a copy whose `STATUS` keeps the stage at [27:26] (its own check of `STATUS`, bp_scan0_seed4); a copy without the write buffer (the RTL's `port_idle_after_read`, in the same run) |
 | held-records monitor (release 4.0 bench) | `FIGURE held_records N`: the records taken before the first loss, each intact and in order | release 3.1's RTL (258), a case with `hit_ready` held 1, the workload case |
-| `make strobe-4.0` | `strobe_spacing` fires on a real early strobe and not after a short core reset | release 3.1's assertion (fires after the reset), three planted early strobes |
+| `make strobe-4.0` | `strobe_spacing` fires on a real early strobe and not after a short core reset | release 3.1's old assertion (fired after the reset), three planted early strobes |
+| `make reset-pulse` | `record_held` (releases 4.0 and 3.1) and release 3.1's `strobe_spacing` hold through `rst_n` pulses between two edges with `scan_mode` at 1, and every record at the port is the one the samples since the reset give | the old assertions put back (five held cases on each tree, the strobe restart), a held record dropped under a stall |
+| `make views-spef-check` | a views session without its corner's extraction stops and writes no model | the views script that read the nominal extraction for both corners |
 | `make reset-checks`, `make reset-checks-mutant1` | the reset table's row for the acknowledge synchronizer (`ack_sync_cleared`), bound into the bridge | mutant 1 (fails at 8,454 ns) |
 | `make mutant13` | mutant 13 equals the design at every output under the extractor's hold rule with `scan_en` at 0 | the same proofs with the spacing assumption, the hold rule or `scan_en` taken away (three counterexamples) |
 | `make r40-worst-paths-beside` (`scripts/worst_paths_table.py`) | worst paths by class of both final layouts; the register figures within 5 ps of sign-off | a report without parasitics read first (150 ps above sign-off) |
