@@ -81,6 +81,7 @@ r40-x10         36           global route        0.000   0       +0.077  0      
 r40-rc09        36           routed              0.000   0       +0.071  0         0      n/a     ``relayout-4.0.rst``
 r40-ch104       36           routed              0.000   0       +0.074  0         0      n/a     ``relayout-4.0.rst``
 r40 (relayout)  36           sign-off, record    +0.133  0       +0.079  0         0      37,449  ``relayout-4.0.rst``
+release-15      36           sign-off, PASS x7   +0.133  0       +0.079  0         0      37,449  ``release-4.0.rst``
 ==============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
 
 WNS and TNS are in ns. Placement rows use ideal clocks and placement

@@ -183,7 +183,7 @@ hold, slow / fast (ns)                  +0.308 / +0.084  +0.229 / +0.079
 power, workload (mW)                    21.07            21.29
 power, low rate / back-pressure (mW)    16.01 / 23.34    16.30 / 23.54
 clock power (mW)                        5.69             5.87
-clock tree buffers, skew, latency (ns)  1,207, 0.446,    1,217, 0.357,
+clock tree buffers, skew, latency (ns)  1,207, 0.446,    1,235, 0.357,
                                         2.26             1.90
 wire length (m)                         2.178            2.131
 placed cells                            37,419           37,449

@@ -1,5 +1,5 @@
-Release 4.0: release runs 13 and 14
-===================================
+Release 4.0: release runs 13, 14 and 15
+=======================================
 
 Release 4.0 is release 3.1 with a 1,024-record output FIFO in one
 ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, laid out in release 3.1's outline and
@@ -7,6 +7,56 @@ pins at 160 MHz (specification, section Release 4.0 output FIFO). Its
 floorplan trials are in ``fifo-4.0.rst``, its worst paths by class beside
 release 3.1's in ``worst-paths-final.rst``, and the survivors of its
 mutation run in ``mutants-4.0.rst``.
+
+Release run 15
+--------------
+
+Release run 15 ran ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit 190873c, the relayout of release 4.0 (``relayout-4.0.rst``:
+the FIFO's pins facing the logic, every release's Liberty models timed on
+the corner extractions, the register-map run back in release 4.0's list, the
+corrected assertions), with ``build/`` empty and nothing else on the
+machine, from 01:02 to 01:53, 51 minutes, in the four lanes. All seven
+releases signed off and ``make signoff`` ended with exit 0::
+
+    SIGNOFF PASS lodos_fex: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS lodos_fex_eco: 33 passed; not applicable: levels
+    SIGNOFF PASS lodos_fex_2.0: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS lodos_fex_2.1: 33 passed; not applicable: levels
+    SIGNOFF PASS lodos_fex_3.0: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS lodos_fex_3.1: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS lodos_fex_4.0: 32 passed; not applicable: frozen, levels
+
+Every GDS matched its record, release 4.0's the new one of
+``eco/4.0_gds.sha256``, and every project check passed on all seven
+layouts, among them ``reset-pulse``, ``views-spef-check``, the LEF and
+port-timing checks and release 4.0's planted register-map fault. Every
+committed Liberty model of the seven releases equals the one this run
+wrote, byte for byte, and release 4.0's LEF, SDCs and spare list too. The
+lockstep wrap runs took 111 s (release 3.0), 143 s (release 3.1) and 145 s
+(release 4.0) of their 600 s.
+
+Views of release 4.0 from release run 15 (``build/r40/views``; the GDS is
+``eco/4.0_gds.sha256``'s, the SPEF files are sign-off's corner extractions
+and carry their date):
+
+============================  ==========  ================================================================
+file                               bytes  SHA-256
+============================  ==========  ================================================================
+``lodos_fex.gds``             48,613,542  3142f607d51648fcfb98362eed5831bb097799d8d8dc270e562d61256823fb9c
+``lodos_fex.lef``                156,296  578a9cdc40d905c33f40272270fd238096840f93e094da72774540677b52d71b
+``lodos_fex.v``                4,966,033  c5e5916ab9582dcb034ec0000f258298d60079e395ab6b83231a8765b1ec3aa5
+``lodos_fex_func.sdc``           151,781  7d47d0a4d69cfbe709661eb5a163359fa600a60bd4b833554be64f7ad64598e6
+``lodos_fex_func_fast.lib``      871,854  e05be6b7b273d56427f25b071d68bc2565f28dca6103d44ca9bc1cfc76152069
+``lodos_fex_func_slow.lib``      869,068  f2102864adf3910f4d55c5166dc6adcd9007911a040d050c0f50fc8d3543fbb0
+``lodos_fex_shift.sdc``          136,544  a0de5de75af1cab403f55548f69e367f6d0fd077a3504fca9778461b9addf26f
+``lodos_fex_shift_fast.lib``     873,421  c07e898a373754b64d99ccddf8f305655a0c9bdaaf3a62429e78f38d48f5c845
+``lodos_fex_shift_slow.lib``     870,676  9f83fe2504df8f825c97c5a07af1ac4903a83ec161f914c697315725a16ed5b5
+``lodos_fex_spares.txt``          48,969  ec9839cc0a91bb9ebe2239d25edd657f2e7b5abf9b5efef33272b5d7efa8a203
+============================  ==========  ================================================================
+
+The sections below are of release 4.0's first layout, with its FIFO turned
+R90.
 
 Release run 13
 --------------
@@ -201,6 +251,8 @@ commit      steps passed        time        failed
                                             benches took release 4.0's case arguments
                                             (fixed in c1007ea)
 c1007ea     17 of 17            17 min      none
+37c8c9a     18 of 18            17 min      none (after release run 15; ``reset-pulse`` is the
+                                            new step)
 ==========  ==================  ==========  =====================================================
 
 CI's steps on release 4.0 are its source checks (lock, design, the twelve

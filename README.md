@@ -65,14 +65,17 @@ signoff` builds all seven releases in four lanes and signs each off under
 its own configuration, checking the GDS of every release against its
 recorded SHA-256. `make bench` runs release 4.0's sign-off list.
 
-Release 4.0 was laid out again with its FIFO turned so that its pins
-face the logic, its corner models timed on the corner extractions, and its
-register-map run back in the sign-off list (`runs/relayout-4.0.rst`). The
-figures below come from run r40 of that layout, signed off with **SIGNOFF
-PASS** by `make signoff-4.0` and by run so40-record, which recorded them
-with the kit's extra DRC rules clean; the GDS is the one of
-`eco/4.0_gds.sha256`. The release run of the commit that records it is
-described in `runs/release-4.0.rst`.
+The figures below come from run r40, signed off with **SIGNOFF PASS** by
+`make signoff-4.0` and by run so40-record, which recorded them with the
+kit's extra DRC rules clean (`runs/relayout-4.0.rst`); the GDS is the one
+of `eco/4.0_gds.sha256`.
+
+Release 4.0 is commit 190873c. A clean checkout of it with `build/` empty
+gives **SIGNOFF PASS** under the release bars for all seven configurations
+(release run 15, `runs/release-4.0.rst`, 51 minutes in four lanes), every
+GDS matches its recorded SHA-256, every committed view equals the one the
+run wrote, every project check passes, and `make signoff` exits 0. The
+commits after 190873c change documents and run records only.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
@@ -88,7 +91,7 @@ described in `runs/release-4.0.rst`.
 | spares, chains | every kind on a grid of at most 200 um; eight balanced chains | 54 clusters of ten kinds; eight chains of 709 flops | floorplan check, `make scan-check` |
 | rate, latency | at most 15.0 cycles a window; at most 32 cycles | 14.45; 30 cycles worst, unchanged with `hit_ready` at 1 | sign-off bench figure, bench, lockstep |
 | stall, strobe, threshold | positive slack at both corners, with register counts | setup +0.878/+1.325/+1.038 ns slow, hold +0.313/+0.329/+0.135 ns fast; 1,694, 2,564 and 59 registers | `make broadcast-report` on sign-off's SPEF, run r40 |
-| clock tree | beside release 3.1's | 1,217 buffers (1,267), skew 0.357 ns (0.509), latency 1.90 ns (2.03), clock power 5.87 mW (5.78); the FIFO's tap buffer beside `A_CLK` | clock tree log, sign-off clocks and power |
+| clock tree | beside release 3.1's | 1,235 buffers (1,267), skew 0.357 ns (0.509), latency 1.90 ns (2.03), clock power 5.87 mW (5.78); the FIFO's tap buffer beside `A_CLK` | clock tree log, sign-off clocks and power |
 | IR, layers, cells | 3% per rail; Metal1 to Metal5; at most 62,000 | 0.052%; met; 37,449 placed cells | sign-off ir, routing, size |
 | DRC and LVS | clean, no waiver; extra rules to the end on the final layout | clean; the extra rules clean on run r40's final layout in run so40-record (1,082 s) |  sign-off drc, lvs |
 | coverage, mutants | 90%; 85% all, 70% control | 100%, 100%; 93.3%, 100% (survivors 1 and 13, `runs/mutants-4.0.rst`) | sign-off coverage, mutants |
@@ -713,8 +716,8 @@ None of these fails a check.
   240 s limit while a second release run and a CI dry run shared the
   machine. It passed alone on the same build in 84 s; the limit is now
   600 s, and release run 13 passed it in 130 s.
-- Release 4.0: CI has 17 steps. A dry run from a clean clone of c1007ea
-  with an empty HOME passed all 17 in 17 minutes on its own
+- Release 4.0: CI has 18 steps. A dry run from a clean clone of 37c8c9a
+  with an empty HOME passed all 18 in 17 minutes on its own
   (`runs/release-4.0.rst`).
 - Release 3.1: CI has 15 steps. A dry run from a clean clone of 8a8b954
   with an empty HOME passed all 15 in 18 minutes on its own; beside a
