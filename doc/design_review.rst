@@ -958,15 +958,18 @@ release 3.1's with ``hit_ready`` held 1 or toggling. It found these faults.
      - Wording corrected in the specification and interface.
      - Documents
 
-Rows F1 to F5 and F7 to F11 are closed by release 4.0 as built (run r40,
-release run 13). The FIFO stands turned against the east edge with its
-own macro grid; of the three trials that turned it, the stack against the
-west edge overflowed 33 gcell edges, a 40 um strip west of the stack
-still crowded the channel, and the stack in the middle of the space routed
-with 382 tracks over the adjusted capacity and none over the real one
-(F1, ``runs/fifo-4.0.rst``). The area table counts the final layout's
-cells, which fill 83.2% of the free rows (86.3% of the core with the macros) by the floorplan check (F2). The FIFO unit bench drains
-a full FIFO at one record in three, in 14.45 and in four cycles, and the
+Rows F1 to F5 and F7 to F11 are closed by release 4.0 as built: the
+relayout of run r40, released in release run 15. The FIFO stands turned
+against the east edge with its own macro grid and its pins facing the
+logic column, beside a bank channel of 104 um (the run record *Release
+4.0 relayout*); of the three trials that first turned it, the stack
+against the west edge overflowed 33 gcell edges, a 40 um strip west of the
+stack still crowded the channel, and the stack in the middle of the space
+routed with 382 tracks over the adjusted capacity and none over the real
+one (F1, the run record *Release 4.0 floorplan trials*). The area table
+counts the final layout's cells, which fill 83.4% of the free rows (86.5%
+of the core with the macros) by the floorplan check (F2). The FIFO unit
+bench drains a full FIFO at one record in three, in 14.45 and in four cycles, and the
 drains follow (1 - 3r) / 2 within a few cycles (F3). The assertions
 ``port_idle_after_read`` and ``no_consecutive_writes`` run in every
 sign-off run (F4). Release 4.0's list runs release 3.1's twelve runs on
@@ -985,12 +988,15 @@ SDC carries the multicycle path, and the integration notes' section
 Release 4.0 states the drain rule and the ``IDENT`` rule (F10). The
 documents carry F11.
 
-F6 is closed by the worst paths by class of the final layout
-(``runs/worst-paths-final.rst``), all on sign-off's extraction at the slow
-corner: the FIFO's read capture under the multicycle exception keeps
-+4.087 ns (the plan gave about 4.6 ns), its macro inputs +1.229 ns
-(``fifo_count`` to ``A_WEN``), the full flag into its copies +2.058 ns,
-the output stage +0.765 ns, the stall +0.759 ns and ``hit_ready`` into the
-head gates +0.365 ns; the block's worst path, +0.226 ns, is a
-discriminator path that the FIFO does not touch. Every class keeps
-positive hold at both corners.
+F6 is closed by the worst paths by class, all on sign-off's extraction at
+the slow corner. On run r40's first layout (the run record *Worst paths of
+the final layouts of releases 3.1 and 4.0, by class*) the FIFO's read
+capture under the multicycle exception kept +4.087 ns (the plan gave about
+4.6 ns), its macro inputs +1.229 ns (``fifo_count`` to ``A_WEN``), the
+full flag into its copies +2.058 ns, the output stage +0.765 ns, the stall
++0.759 ns and ``hit_ready`` into the head gates +0.365 ns, and every class
+kept positive hold at both corners. On the relayout, as built, the read
+capture keeps +3.639 ns, the macro inputs +1.699 ns and the stall
++1.046 ns; the block's worst path, +0.133 ns, is ``hit_ready`` into the
+head gate ``g_head[4]``, and every class listed there keeps positive hold
+at the fast corner (the run record *Release 4.0 relayout*).
