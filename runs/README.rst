@@ -82,6 +82,7 @@ r40-rc09        36           routed              0.000   0       +0.071  0      
 r40-ch104       36           routed              0.000   0       +0.074  0         0      n/a     ``relayout-4.0.rst``
 r40 (relayout)  36           sign-off, record    +0.133  0       +0.079  0         0      37,449  ``relayout-4.0.rst``
 release-15      36           sign-off, PASS x7   +0.133  0       +0.079  0         0      37,449  ``release-4.0.rst``
+release-16      36           sign-off, PASS x7   +0.133  0       +0.079  0         0      37,449  ``release-4.0.rst``
 ==============  ===========  ==================  ======  ======  ======  ========  =====  ======  ============================
 
 WNS and TNS are in ns. Placement rows use ideal clocks and placement
@@ -203,3 +204,15 @@ committed): from a clean checkout it built and signed off all seven
 releases under the release bars, all seven passed, every GDS matched its
 record, and ``make signoff`` ended with exit 0. The release-14 row gives
 release 4.0's figures.
+
+The rows r40-r90 to r40-ch104 are the trials of release 4.0's relayout
+(the FIFO turned R270 so that its pins face the logic), to global route or
+routed, with the flow's figures after its repair; r40-ch104's 104 um
+channel became the relayout, built as run r40. The row r40 (relayout) is
+its sign-off with ``--record`` (run so40-record, with the kit's extra DRC
+rules). Release run 15 (commit
+190873c) and release run 16 (commit 31f34ea, on a machine of 15 cores)
+each built and signed off all seven releases from a clean checkout under
+the release bars: all seven passed, every GDS matched its record, every
+committed view equalled the rebuilt one, and ``make signoff`` ended with
+exit 0. The release-16 row gives release 4.0's figures.

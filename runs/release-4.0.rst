@@ -1,5 +1,5 @@
-Release 4.0: release runs 13, 14 and 15
-=======================================
+Release 4.0: release runs 13 to 16
+==================================
 
 Release 4.0 is release 3.1 with a 1,024-record output FIFO in one
 ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, laid out in release 3.1's outline and
@@ -7,6 +7,27 @@ pins at 160 MHz (specification, section Release 4.0 output FIFO). Its
 floorplan trials are in ``fifo-4.0.rst``, its worst paths by class beside
 release 3.1's in ``worst-paths-final.rst``, and the survivors of its
 mutation run in ``mutants-4.0.rst``.
+
+Release run 16
+--------------
+
+Release run 16 ran ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit 31f34ea (release 4.0 as in release run 15, with its
+records), with ``build/`` empty and nothing else running, on a machine of
+15 cores with ``signoff`` 1.6d, from 03:27 to 04:21, 54 minutes, in the
+four lanes. All seven releases signed off with the same seven lines as
+release run 15 below, and ``make signoff`` ended with exit 0. Every GDS
+matched its record, every project check passed, and all 46 committed view
+files (``views/`` and ``views/2.0`` to ``views/4.0``) equal the ones this
+run wrote, byte for byte; release 4.0's GDS and scan netlist have the
+SHA-256 of the table below. The floorplan check on release 4.0's final
+layout gave::
+
+    ok   utilization of the placed design: cells and macros over the core 86.5%, standard cells over the free core 83.4%
+    check_floorplan.py: PASS on build/flow/r40/layout/final.def
+
+The lockstep wrap runs took 112 s (release 3.0), 133 s (release 3.1) and
+143 s (release 4.0) of their 600 s.
 
 Release run 15
 --------------

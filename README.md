@@ -74,8 +74,10 @@ Release 4.0 is commit 190873c. A clean checkout of it with `build/` empty
 gives **SIGNOFF PASS** under the release bars for all seven configurations
 (release run 15, `runs/release-4.0.rst`, 51 minutes in four lanes), every
 GDS matches its recorded SHA-256, every committed view equals the one the
-run wrote, every project check passes, and `make signoff` exits 0. The
-commits after 190873c change documents and run records only.
+run wrote, every project check passes, and `make signoff` exits 0. Release
+run 16, of commit 31f34ea on a machine of 15 cores, gave the same in 54
+minutes. The commits after 190873c change documents, run records and one
+comment in a sign-off configuration only.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
