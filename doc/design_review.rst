@@ -969,8 +969,8 @@ routed with 382 tracks over the adjusted capacity and none over the real
 one (F1, the run record *Release 4.0 floorplan trials*). The area table
 counts the final layout's cells, which fill 83.4% of the free rows (86.5%
 of the core with the macros) by the floorplan check (F2). The FIFO unit
-bench drains a full FIFO at one record in three, in 14.45 and in four cycles, and the
-drains follow (1 - 3r) / 2 within a few cycles (F3). The assertions
+bench drains a full FIFO at one record in three, in 14.45 and in four
+cycles, and the drains follow (1 - 3r) / 2 within a few cycles (F3). The assertions
 ``port_idle_after_read`` and ``no_consecutive_writes`` run in every
 sign-off run (F4). Release 4.0's list runs release 3.1's twelve runs on
 the model's release 4.0 cases with a package of release 4.0's values, and
@@ -988,8 +988,8 @@ SDC carries the multicycle path, and the integration notes' section
 Release 4.0 states the drain rule and the ``IDENT`` rule (F10). The
 documents carry F11.
 
-F6 is closed by the worst paths by class, all on sign-off's extraction at
-the slow corner. On run r40's first layout (the run record *Worst paths of
+F6 is closed by the worst paths by class on sign-off's extraction, setup
+at the slow corner. On run r40's first layout (the run record *Worst paths of
 the final layouts of releases 3.1 and 4.0, by class*) the FIFO's read
 capture under the multicycle exception kept +4.087 ns (the plan gave about
 4.6 ns), its macro inputs +1.229 ns (``fifo_count`` to ``A_WEN``), the
