@@ -274,6 +274,8 @@ commit      steps passed        time        failed
 c1007ea     17 of 17            17 min      none
 37c8c9a     18 of 18            17 min      none (after release run 15; ``reset-pulse`` is the
                                             new step)
+0bd7aeb     18 of 18            19 min      none (after release run 16, on the machine of
+                                            15 cores)
 ==========  ==================  ==========  =====================================================
 
 CI's steps on release 4.0 are its source checks (lock, design, the twelve
